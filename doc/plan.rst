@@ -1,0 +1,677 @@
+Ascella-LL specification
+========================
+
+Ascella-LL is the link layer of one fabric port of a storage-class memory
+controller. It takes four 32-bit lanes from the SerDes PHY on its south edge,
+turns them into one 128-bit flit per core cycle, checks and buffers received
+packets per virtual channel (VC), and sends request packets out over the same
+four lanes with replay on error. A table of 256 request tags retries requests
+end to end. The block is hardened flat as ``ascella_ll`` in ASAP7 at 1.0 GHz
+and is placed twice in the controller.
+
+This document is the specification. The ports and registers are given in
+:doc:`interface`, the faults found in the plan and their cover in
+:doc:`design_review`, and the notes for chip integration in
+:doc:`integration`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Source
+     - Period
+     - Uncertainty setup / hold
+   * - ``core_clk``
+     - ``core_clk``
+     - SoC PLL, mid north edge
+     - 1.000 ns
+     - 30 / 8 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - ``rx_clk[3:0]``
+     - PHY CDR, one per lane, south edge beside its data
+     - 0.9997 ns (1.0 GHz +300 ppm)
+     - 30 / 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - fabric clock, west edge
+     - 2.500 ns
+     - 75 / 8 ps
+   * - ``scan_clk``
+     - ``scan_clk``
+     - tester, east edge, mode ``shift`` only
+     - 10.0 ns
+     - 30 / 8 ps
+
+The functional clocks are asynchronous to each other. The block has two
+modes. In ``func`` (``test_mode`` = 0, ``scan_en`` = 0) every domain runs on
+its own clock. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) a clock mux
+at the root of each of the six functional domains selects ``scan_clk``, so
+every scan chain shifts on ``scan_clk`` and no chain crosses a domain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n`` low
+     - ``core_clk`` and all four lane domains
+     - 16 ``core_clk`` cycles
+     - Link state returns to INIT, transmit staging, replay state, receive
+       buffers, tag table and counters are cleared. ``req_ready`` and
+       ``rsp_valid`` are low from the first ``core_clk`` edge of the reset
+       until it has ended. After the reset ``req_ready`` stays low for the
+       completion lifetime (2,048 cycles) so that no completion of a request
+       sent before the reset can be taken for a new one. An AHB access to a
+       core register during the reset ends with an ERROR response.
+   * - ``rx_locked[i]`` low
+     - lane *i*
+     - 16 ``core_clk`` cycles, with or without ``rx_clk[i]`` running
+     - The lane's capture, marker lock and elastic-buffer write side are held
+       in reset. The core side sees the lane down within 4 ``core_clk``
+       cycles, empties its deskew FIFO and drops alignment. The link state is
+       kept and recovery is by NAK and replay (see `Lane loss`_).
+   * - ``hresetn`` low
+     - ``hclk``
+     - 4 ``hclk`` cycles
+     - AHB registers in the ``hclk`` domain return to their reset values.
+       ``hreadyout`` is high and no transfer is accepted. A core register
+       access under way is abandoned; the core side finishes its half of the
+       handshake and changes nothing else. Core-side registers keep their
+       values.
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer in each domain that it clears. Flops outside the reset
+synchronizers use synchronous resets, because ASAP7 has no scan flop with an
+asynchronous reset. A lane's reset is asserted while ``core_rst_n`` or
+``rx_locked[i]`` is low. The minimum lengths cover the synchronizer, the
+longest clear pipeline (the deskew FIFO drain) and the four-phase handshakes.
+In ``shift`` mode ``test_mode`` holds every synchronized reset inactive.
+
+Lane protocol
+-------------
+
+Word stream
+~~~~~~~~~~~
+
+Every lane carries one 32-bit word per cycle. Each transmitter counts words
+from 0 to 1,023 on all four lanes together. Word 0 is an alignment marker,
+words 1 and 2 are skip words, and words 3 to 1,023 carry data. The marker and
+skip words are sent unscrambled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Value
+   * - Alignment marker
+     - ``32'h4B1E_A5C3``
+   * - Skip
+     - ``32'h1C1C_1C1C``
+
+Scrambler
+~~~~~~~~~
+
+Data words are scrambled by an additive PRBS31 generator per lane
+(polynomial x\ :sup:`31` + x\ :sup:`28` + 1). The 31-bit state is reseeded
+at each marker and advances by 32 steps on each data word, never on a marker
+or skip word. For each of the 32 bits, from bit 0 to bit 31, the next key bit
+is ``s[30] ^ s[27]``, the state shifts left by one with that bit entering at
+bit 0, and the key bit is XORed into the word's bit. The descrambler is the
+same. The seeds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Seed
+   * - 0
+     - ``31'h1234_5678``
+   * - 1
+     - ``31'h1335_5779``
+   * - 2
+     - ``31'h1436_587A``
+   * - 3
+     - ``31'h1537_597B``
+
+Marker lock
+~~~~~~~~~~~
+
+A receiving lane searches for the marker value. When it finds one it counts
+1,024 words and looks for a second marker exactly there. After the second
+marker the lane is marker-locked. A locked lane recognizes markers and skip
+words by their position in its word count, never by their value, and
+descrambles words 3 to 1,023. A locked lane that finds a value other than the
+marker at position 0 counts a miss, and a marker at position 0 clears the
+count. Two misses in a row drop the lock and restart the search. Only a locked
+lane writes its elastic buffer.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each lane has an elastic buffer of 8 entries, each holding 32 data bits and a
+2-bit word type (data, marker, skip). The write side runs on the lane's
+``rx_clk`` and the read side on ``core_clk``. Each side keeps a 4-bit binary
+pointer and a 4-bit Gray copy in a register (``write_gray``, ``read_gray``),
+and each Gray pointer reaches the other side through a two-stage
+synchronizer.
+
+* The write side writes every word of a locked lane, but drops the first
+  skip word of a skip set when its occupancy (write pointer minus
+  synchronized read pointer) is above 5.
+* The read side starts reading once its occupancy (synchronized write
+  pointer minus read pointer) reaches 4 after the lane comes up. It then
+  reads one entry per cycle while the occupancy is above 0. When the head
+  entry is the first skip word of a skip set and the occupancy is below 3, it
+  outputs that skip word twice, which adds one.
+
+Each pointer therefore moves by at most one per cycle. At 600 ppm of
+difference one word of slip accrues every 1,667 words, so one add or drop
+per skip set is enough. Skip words are discarded after the elastic buffer, so
+an add or drop only shows as a one-cycle gap in the lane's word stream.
+
+Deskew
+~~~~~~
+
+Deskew keeps a FIFO of ``DESKEW_DEPTH`` words per lane (parameter, 8 in this
+block, 4 to 16 accepted) holding data and marker words. Skip words are never
+written into it. Lane *i* carries flit bits [32\ *i*\ +31:32\ *i*].
+
+* While not aligned, each lane whose head is not a marker discards its head.
+  When all four heads are markers, all four are released together and the
+  lanes are aligned.
+* While aligned, the four heads are released together in each cycle in
+  which all four FIFOs hold a word. Four data words form one flit. Four
+  markers form no flit. A mix of markers and data drops alignment.
+* A lane that goes down drops alignment and empties its FIFO.
+
+The release is decided combinationally from the four head flags in the cycle
+after the last marker is written, because a registered release would cost an
+entry. The worst occupancy of the early lane is the marker plus the rated
+skew plus one word from a drop in the early lane and an add in the late lane
+in one skip set, so the rated lane-to-lane skew is ``DESKEW_DEPTH`` minus 2
+words (6 ns here). A flit leaves deskew in a register (``flit_valid``,
+``flit``).
+
+Flits
+-----
+
+Every link cycle carries one flit. A packet is a header flit followed by 0 to
+4 payload flits, always back to back in the flit stream. Control flits stand
+alone between packets. Payload flits have no format of their own. The
+receiver knows them from the length in their header.
+
+Header and control flits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits [127:124] give the flit type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Flit
+   * - 0
+     - IDLE (control)
+   * - 1
+     - INIT (control)
+   * - 2
+     - ACK, which is a NAK when bit 123 is set (control)
+   * - 3
+     - REPLAY_START (control)
+   * - 8
+     - packet header
+   * - other
+     - invalid, treated as a corrupted flit
+
+Control flit fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:124]
+     - type
+   * - [123]
+     - NAK (ACK only)
+   * - [122]
+     - seen (INIT only): the sender has received an INIT since it entered
+       INIT
+   * - [120:112]
+     - next expected sequence number of VC0 (ACK only)
+   * - [104:96]
+     - next expected sequence number of VC1 (ACK only)
+   * - [95:80]
+     - freed-flit count of VC0, cumulative modulo 2\ :sup:`16` (ACK only)
+   * - [79:64]
+     - freed-flit count of VC1 (ACK only)
+   * - [15:0]
+     - control CRC
+   * - all others
+     - zero
+
+Header flit fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Filled by
+   * - [127:124]
+     - type = 8
+     - block
+   * - [123]
+     - VC
+     - block, from ``req_sideband``
+   * - [122:120]
+     - length, payload flits 0 to 4
+     - block, from ``req_sideband``
+   * - [119:111]
+     - sequence number
+     - block
+   * - [110:104]
+     - zero
+     - block
+   * - [103:72]
+     - LCRC
+     - block
+   * - [71:40]
+     - ECRC
+     - block
+   * - [39:0]
+     - transaction header
+     - transaction layer, except the generation
+
+Transaction header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - tag
+   * - [15:8]
+     - generation, filled by the block for requests and echoed in completions
+   * - [17:16]
+     - kind: 0 read request, 1 write request, 2 completion, 3 reserved
+   * - [19:18]
+     - completion status: 0 good, 1 timeout (made by this block), 2 error
+       (from the partner)
+   * - [39:20]
+     - address or other fields of the transaction layer, carried unchanged
+
+CRCs
+~~~~
+
+All three CRCs are computed MSB first over 128-bit flits, bit 127 of each
+flit first, with no reflection and no final inversion. For each bit *b* the
+feedback is the CRC's top bit XOR *b*, the CRC shifts left by one, and the
+polynomial is XORed in when the feedback is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CRC
+     - Width, polynomial
+     - Initial value
+     - Covers
+   * - LCRC
+     - 32, ``32'h04C1_1DB7``
+     - all ones
+     - the header flit with bits [103:40] zero, then each payload flit
+   * - ECRC
+     - 32, ``32'h1EDC_6F41``
+     - all ones
+     - the header flit with bits [127:40] zero, then each payload flit
+   * - control CRC
+     - 16, ``16'h1021``
+     - all ones
+     - bits [127:16] of the control flit (112 bits)
+
+The LCRC leaves out both CRC fields. A corrupted ECRC field is therefore an
+ECRC error, which the tag deadline recovers, and not a link error.
+
+Link protocol
+-------------
+
+Link states
+~~~~~~~~~~~
+
+After ``core_rst_n`` the link is in INIT and sends INIT flits in every
+cycle. The seen bit is set once an INIT has been received in this INIT
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Received
+     - Action
+   * - INIT
+     - INIT with seen = 0
+     - set seen
+   * - INIT
+     - INIT with seen = 1
+     - set seen, go ACTIVE
+   * - INIT
+     - any other good flit, with seen set
+     - go ACTIVE and handle the flit
+   * - INIT
+     - any other flit, seen clear, or a bad flit
+     - ignore
+   * - ACTIVE
+     - INIT with seen = 0
+     - restart: clear the link state, go INIT with seen set
+   * - ACTIVE
+     - INIT with seen = 1
+     - ignore
+
+Because the link keeps order, every INIT with seen = 0 of one end arrives
+before any flit that it sends once seen is set. One reset of either end
+therefore gives exactly one restart of the other and no restart of itself.
+Clearing the link state sets sequence numbers, freed counts and credits of
+both VCs to zero, empties transmit staging, ends any replay, discards the
+contents of the replay and receive buffers, and leaves the receiver out of
+its error state. The tag table is kept, and its deadlines recover the
+requests whose packets were discarded. Requests are accepted while INIT as
+well and wait in staging.
+
+Sequence numbers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sequence numbers count flits per VC modulo 512. A packet's header carries
+the number of its header flit, and its payload flits take the following
+numbers. The low 8 bits of a flit's number are its replay-buffer address. The
+block assigns numbers as packets enter staging, in the order in which each VC
+sends them.
+
+The receiver has 512 flits of buffer per VC. The transmitter counts the
+flits it has sent for the first time per VC (``sent``, 16 bits), and the
+receiver counts the flits that have left its buffer per VC (``freed``, 16
+bits), whether delivered or dropped for a bad ECRC or a duplicate tag. Every
+ACK flit carries both freed counts. A packet of *n* flits may be sent for the
+first time only while ``freed`` + 512 - ``sent`` >= *n* (modulo
+2\ :sup:`16`), and only while its flits fit in the replay buffer: ``sent`` +
+*n* - ``acked`` <= 256. A replay charges nothing. A flit discarded before
+acceptance (bad LCRC, out of sequence, duplicate, or lost with a lane) never
+enters the buffer and is never counted as freed. Its replay is counted once
+it is accepted. Credit therefore neither leaks nor doubles.
+
+Receiving
+~~~~~~~~~
+
+The receiver parses the flit stream from deskew. Between packets it reads a
+header or control flit. After a header of length *n* the next *n* flits are
+that packet's payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit or event
+     - Condition
+     - Action
+   * - control flit
+     - control CRC good
+     - handle it (ACK to the replay control, INIT by link state, REPLAY_START
+       leaves the error state)
+   * - control flit or unknown type
+     - control CRC bad or type invalid
+     - error
+   * - packet, at its last flit
+     - error state
+     - discard
+   * - packet, at its last flit
+     - LCRC bad
+     - discard, error
+   * - packet, at its last flit
+     - LCRC good, sequence number = expected
+     - accept: write to the receive buffer, expected += *n* + 1
+   * - packet, at its last flit
+     - LCRC good, sequence number 1 to 256 behind expected
+     - discard silently (duplicate of an accepted packet)
+   * - packet, at its last flit
+     - LCRC good, other sequence number
+     - discard, error
+   * - accepted packet
+     - ECRC bad
+     - acknowledged, marked to be dropped, counted in ``ECRC_ERRORS``
+   * - alignment regained after a lane loss
+     -
+     - error
+
+An error moves the receiver into the error state. If it was not already
+there, one NAK is sent and ``LCRC_ERRORS`` counts it. In the error state
+every packet is discarded and control flits are still handled. A good
+REPLAY_START ends the error state. A packet is delivered on the response
+port only after its last flit passed both checks.
+
+Acknowledging
+~~~~~~~~~~~~~
+
+The receiver's expected sequence numbers and freed counts are sent in ACK
+flits. The transmitter sends an ACK between packets when a NAK is pending,
+when these values changed and 16 cycles have passed since the last ACK, or
+in place of an IDLE flit when they changed at all. A NAK is an ACK flit with
+bit 123 set.
+
+Replay
+~~~~~~
+
+An ACK or NAK moves each VC's acknowledged number to the number it carries,
+which frees the replay buffer up to it. A NAK also starts a replay, as does
+the replay timer when no ACK has moved an acknowledged number for 512 cycles
+while flits are unacknowledged. A replay rewinds both VCs, because the
+receiver discards every flit after an error whatever its VC.
+
+* The packet in progress is cut after its current flit, and no new packet
+  starts until the replay ends.
+* The replay sends a REPLAY_START flit, then the unacknowledged flits of one
+  VC, then those of the other. The VC of the cut packet goes last, and the
+  rest of the cut packet follows its replayed flits directly, so that the
+  receiver sees it whole. With no cut packet VC0 goes first.
+* A NAK that arrives during a replay ends that replay after its current flit
+  and starts a new one.
+
+Replayed flits come from the replay buffer, which holds each flit exactly as
+it was first sent, its header's CRCs included. The replay buffer is written
+as each new flit leaves the transmit mux and is never written during a
+replay, so its single port never sees a read and a write together.
+
+The NAK that leaves deskew in cycle 0 produces the first replayed flit in the
+transmit output registers in cycle 6, or 9 when a skip set falls in the
+window. The specification's bound is 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at the end of the cycle
+   * - 0
+     - control flit in the deskew output register
+   * - 1
+     - control CRC checked, fields registered
+   * - 2
+     - acknowledged numbers of both VCs compared and updated, packet in
+       progress cut, replay read address and chip enable registered
+   * - 3
+     - replay RAM read, REPLAY_START flit in the transmit mux register
+   * - 4
+     - RAM output through the transmit mux into its register
+   * - 5
+     - lane words in the stripe registers
+   * - 6
+     - first replayed flit, scrambled, in the transmit output registers
+
+Lane loss
+~~~~~~~~~
+
+A lane that loses lock or marker lock drops alignment. The flits in flight
+are lost with it. When the four lanes are aligned again the receiver enters
+the error state and sends a NAK, and the partner replays from the numbers it
+carries. The partner's replay timer covers a NAK that is lost too.
+
+Transmit path
+-------------
+
+The transaction layer gives one flit per cycle on ``req_data`` with start,
+end, VC and length in ``req_sideband``. Each VC has a staging buffer of 8
+flits. A flit enters staging in the cycle after it is accepted. The block
+fills in the header's type, VC, length, sequence number, generation and both
+CRCs, and computes the CRCs as the flits enter.
+
+A packet becomes eligible when its last flit is staged, its CRCs are
+complete, and 6 cycles have passed since its header was accepted. The fixed
+delay makes staging a delay line for a transaction layer that sends packets
+back to back, so the output never waits for a long packet behind a short
+one. With 8 flits per VC one VC alone sustains one flit per cycle for any
+mix of lengths, header-only reads included.
+
+The arbiter picks among eligible packets whose VC has credit and replay
+space, so a VC short of credit never holds the other back inside the block.
+It alternates between the VCs when both can send. With one ``req_ready`` for
+both VCs, a flit whose VC's staging is full waits in a one-flit skid
+register, and ``req_ready`` falls one cycle ahead. This is the port's only
+head-of-line block.
+
+The transmit mux chooses, in this order: a replay's flits, a pending NAK or
+ACK at a packet boundary, the next flit of the packet in progress, a new
+eligible packet, an ACK in place of an IDLE, and IDLE. Each lane's
+transmitter inserts the skip set, stalling staging, transmit mux and stripe
+register together for the three cycles of each skip set, so that no flit is
+lost and no packet is split. The stripe registers follow the mux register.
+The scrambler's key is applied as a word enters the transmit output
+register, which drives ``tx_data`` directly, so a word held in the stripe
+register across a skip set takes the key of the new marker period.
+
+Receive buffers
+---------------
+
+Each VC has two RAM banks, even and odd sequence numbers, 256 flits each. An
+accepted packet's flits are written at their sequence numbers, the header
+flit with a drop mark when its ECRC was bad. A packet becomes readable once
+its last flit is written. A read goes only to a bank that is not written in
+that cycle. The output side reads packets per VC in order and alternates
+between the VCs at packet boundaries. Before a completion is delivered its
+tag and generation are looked up in the tag table. A completion for a tag
+that is not valid, or whose generation differs, is a duplicate and is
+dropped and counted in ``DUP_COMPLETIONS``. A delivered completion frees its
+tag. A dropped packet's flits are freed without using the response port. A
+4-flit output FIFO holds flits for the response port and hides the one-cycle
+slips of the bank schedule. The tag table's timeout completions enter the
+response port between packets.
+
+Request tags and end-to-end retry
+---------------------------------
+
+The transaction layer gives each request an 8-bit tag and does not reuse a
+tag until the block has returned its completion. Each tag has a valid bit
+and an 8-bit generation in flip-flops, and an entry in the tag RAM of its
+parity (deadline, retry count, VC, payload flag). The header store keeps
+each request's header flit at its tag.
+
+* On acceptance of a request's header the generation of its tag is
+  incremented and written into the header, the header is written to the
+  header store, and the entry write (deadline = now + ``REISSUE_TIMEOUT``,
+  retry count 0) is issued to the tag RAM. The valid bit is set in the cycle
+  in which that write lands.
+* A scanner reads one tag entry per cycle, alternating between the two tag
+  RAMs, so it visits each tag every 256 cycles. It samples the tag's valid
+  bit and generation in the cycle of its read. At its compare stage it drops
+  the result unless the tag is still valid with the same generation and no
+  entry write for that tag landed after the read.
+* A tag past its deadline is reissued when it is a read request with a
+  retry count below ``RETRY_LIMIT``: the header is read from the header store
+  in a cycle in which ``req_ready`` is low, and is sent as a new packet with
+  the same tag and generation. The entry is rewritten with a new deadline and
+  the retry count plus one.
+* A write request past its deadline, or a read past its retry limit, gets a
+  completion with timeout status on the response port and its tag is freed.
+* Before a reissue or a timeout is carried out the tag's valid bit and
+  generation are checked once more, and the action is dropped if they
+  changed.
+
+A completion arrives no later than 2,048 cycles after its request left this
+block's transmitter, or never. This completion lifetime is a requirement on
+the partner. Because a tag's request and completion take at least 12 cycles
+through this block alone, 256 generations take longer than the lifetime, so
+a late completion never matches a newer use of its tag. After a core reset
+the block accepts no request for 2,048 cycles for the same reason, because
+the generations restart.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Gray write pointer, lane to core, and Gray read pointer, core to lane
+       (two per lane)
+     - two-stage synchronizer, bounded to 600 ps launch to first stage,
+       bit-to-bit spread at most 100 ps
+   * - elastic-buffer words
+     - qualified by the synchronized write pointer
+   * - ``rx_locked`` and ``core_rst_n`` into each lane
+     - reset synchronizer
+   * - lane-down status into ``core_clk``
+     - synchronizer
+   * - AHB register request and acknowledge
+     - four-phase handshake through synchronizers
+   * - AHB register address, write data and read data
+     - held stable during the handshake, qualified by it
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+     - Port schedule
+   * - 2 replay
+     - fakeram_256x128 (1RW)
+     - unacknowledged flits, one per VC
+     - written as each new flit leaves the transmit mux, read only during a
+       replay, in which no new flit is sent
+   * - 4 receive
+     - fakeram_256x128 (1RW)
+     - VC and even or odd sequence number
+     - a write goes to one bank per cycle, a read only to a bank not written
+       in that cycle
+   * - 1 header store
+     - fakeram_256x128 (1RW)
+     - request header flit by tag
+     - written in the cycle after a header is accepted, read for a reissue
+       in a cycle in which no header is written
+   * - 2 tag
+     - fakeregfile_128x64 (1R1W)
+     - tag entry, even and odd tag
+     - scanner reads on the read port, allocation and retry updates on the
+       write port
+
+Every RAM output is registered in the cycle after the read. The RAM views are
+typical only, so their timing arcs carry a 10% derate, and figures that rest
+on them are estimates.
+
+Size
+----
+
+The architecture estimate is about 30,000 logic cells before repair and hold
+buffering. Transmit staging of 8 flits per VC and the 8-bit generations add
+to that. ``DESKEW_DEPTH`` moves the count by about 260 cells per word and is
+set from the first synthesis to come nearest 50,000 placed cells within 4 to
+16. The count and the choice are recorded in ``runs/``.
