@@ -1,0 +1,477 @@
+// Receive link layer
+
+module rx_link (
+  input  logic         core_clk,
+  input  logic         core_reset,
+
+  // flits from deskew
+  input  logic         flit_valid,
+  input  logic [127:0] flit,
+  input  logic         aligned,
+
+  // link state to tx_link
+  output logic         link_active,
+  output logic         init_seen,
+  output logic         link_clear,
+  output logic         nak_request,
+  output logic [8:0]   expected_seq0,
+  output logic [8:0]   expected_seq1,
+
+  // received ACK and NAK fields to replay control
+  output logic         ack_valid,
+  output logic         ack_nak,
+  output logic [8:0]   ack_seq0,
+  output logic [8:0]   ack_seq1,
+  output logic [15:0]  ack_freed0,
+  output logic [15:0]  ack_freed1,
+
+  // flit writes to rx_buffer
+  output logic         write_valid,
+  output logic         write_header,
+  output logic         write_vc,
+  output logic [8:0]   write_sequence,
+  output logic [127:0] write_data,
+
+  // events
+  output logic         nak_sent,
+  output logic         ecrc_error
+);
+
+  localparam logic [3:0] TYPE_IDLE = 4'd0;
+  localparam logic [3:0] TYPE_INIT = 4'd1;
+  localparam logic [3:0] TYPE_ACK = 4'd2;
+  localparam logic [3:0] TYPE_REPLAY_START = 4'd3;
+  localparam logic [3:0] TYPE_HEADER = 4'd8;
+
+  localparam logic [127:0] LCRC_HEADER_MASK = {24'hFF_FFFF, 64'h0, 40'hFF_FFFF_FFFF};
+  localparam logic [127:0] ECRC_HEADER_MASK = {88'h0, 40'hFF_FFFF_FFFF};
+
+  // Classification inputs
+  logic        in_valid;
+  logic [3:0]  flit_type;
+  logic [2:0]  length_field;
+  logic        flit_vc;
+  logic [8:0]  flit_sequence;
+  logic [2:0]  payload_left;
+  logic        at_boundary;
+  logic        is_header;
+  logic        is_payload;
+  logic        is_control;
+  logic        is_invalid;
+  logic        is_last;
+  logic [15:0] control_crc_value;
+  logic        control_good;
+  logic        init_received;
+  logic        aligned_previous;
+  logic        regained;
+
+  // Packet in progress
+  logic        packet_vc;
+  logic [8:0]  packet_sequence;
+  logic [2:0]  packet_length;
+  logic [31:0] packet_lcrc;
+  logic [31:0] packet_ecrc;
+  logic [39:0] packet_transaction;
+  logic        packet_writing;
+  logic [8:0]  next_flit_sequence;
+
+  // Speculative write pointers
+  logic [8:0]  speculative [2];
+  logic        header_writing;
+  logic [8:0]  speculative_base;
+  logic [8:0]  expected_base;
+
+  // Stage 1
+  logic         s1_packet;
+  logic         s1_first;
+  logic         s1_last;
+  logic         s1_writing;
+  logic         s1_vc;
+  logic [8:0]   s1_sequence;
+  logic [127:0] s1_flit;
+  logic [8:0]   s1_packet_sequence;
+  logic [2:0]   s1_packet_length;
+  logic [31:0]  s1_lcrc;
+  logic [31:0]  s1_ecrc;
+  logic [39:0]  s1_transaction;
+  logic         s1_init;
+  logic         s1_init_seen;
+  logic         s1_replay_start;
+  logic         s1_good_other;
+  logic         s1_bad;
+  logic         s1_regained;
+
+  // Stage 2
+  logic [31:0]  lcrc_running;
+  logic [31:0]  ecrc_running;
+  logic [31:0]  lcrc_seed;
+  logic [31:0]  ecrc_seed;
+  logic [127:0] lcrc_data;
+  logic [127:0] ecrc_data;
+  logic [31:0]  lcrc_next;
+  logic [31:0]  ecrc_next;
+  logic         s2_packet;
+  logic         s2_first;
+  logic         s2_last;
+  logic         s2_writing;
+  logic         s2_vc;
+  logic [8:0]   s2_sequence;
+  logic [127:0] s2_flit;
+  logic [8:0]   s2_packet_sequence;
+  logic [8:0]   s2_next_sequence;
+  logic [2:0]   s2_packet_length;
+  logic [31:0]  s2_lcrc;
+  logic [31:0]  s2_ecrc;
+  logic [39:0]  s2_transaction;
+  logic         s2_init;
+  logic         s2_init_seen;
+  logic         s2_replay_start;
+  logic         s2_good_other;
+  logic         s2_bad;
+  logic         s2_regained;
+
+  // Verdict
+  logic        link_seen;
+  logic        error_state;
+  logic [8:0]  expected [2];
+  logic        packet_done;
+  logic        lcrc_good;
+  logic        ecrc_good;
+  logic [8:0]  expected_packet;
+  logic        sequence_equal;
+  logic [8:0]  distance;
+  logic        duplicate;
+  logic        good_control;
+  logic        go_active;
+  logic        handle_packet;
+  logic        considered;
+  logic        accept;
+  logic        silent;
+  logic        packet_error;
+  logic        error_event;
+  logic        restart;
+  logic [1:0]  rollback;
+  logic        commit_valid;
+  logic        commit_vc;
+  logic [8:0]  commit_sequence;
+  logic [2:0]  commit_length;
+  logic        commit_drop;
+  logic [39:0] commit_transaction;
+  logic        payload_write;
+
+  // Decode the flit in the deskew register
+  assign in_valid = flit_valid & aligned;
+  assign flit_type = flit[127:124];
+  assign length_field = flit[122:120];
+  assign flit_vc = flit[123];
+  assign flit_sequence = flit[119:111];
+  assign at_boundary = (payload_left == 3'd0);
+  assign is_header = in_valid & at_boundary & (flit_type == TYPE_HEADER) & (length_field <= 3'd4);
+  assign is_payload = in_valid & ~at_boundary;
+  assign is_control = in_valid & at_boundary & (flit_type[3:2] == 2'b00);
+  assign is_invalid = in_valid & at_boundary & ~is_header & ~is_control;
+  assign is_last = (is_header & (length_field == 3'd0)) | (is_payload & (payload_left == 3'd1));
+  assign regained = aligned & ~aligned_previous;
+
+  // Check the control CRC
+  control_crc u_control_crc (
+    .flit (flit),
+    .crc  (control_crc_value)
+  );
+
+  assign control_good = (control_crc_value == flit[15:0]);
+
+  // Track payload flits of the packet in progress
+  always_ff @(posedge core_clk) begin
+    if (core_reset | ~aligned) begin
+      payload_left <= 3'd0;
+    end else if (is_header) begin
+      payload_left <= length_field;
+    end else if (is_payload) begin
+      payload_left <= payload_left - 3'd1;
+    end
+  end
+
+  // Note alignment changes and INITs seen since reset
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      aligned_previous <= 1'b0;
+      init_received <= 1'b0;
+    end else begin
+      aligned_previous <= aligned;
+      if (is_control & (flit_type == TYPE_INIT) & control_good) begin
+        init_received <= 1'b1;
+      end
+    end
+  end
+
+  // Register ACK fields for replay control
+  // An ACK counts once any INIT has arrived since reset, which is exactly when
+  // the link is ACTIVE or INIT with seen set, and needs no wait for the
+  // in-order link state below.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ack_valid <= 1'b0;
+    end else begin
+      ack_valid <= is_control & (flit_type == TYPE_ACK) & control_good & init_received;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    ack_nak <= flit[123];
+    ack_seq0 <= flit[120:112];
+    ack_seq1 <= flit[104:96];
+    ack_freed0 <= flit[95:80];
+    ack_freed1 <= flit[79:64];
+  end
+
+  // Decide whether a header's payload is written
+  // A verdict that rolls the pointer back in this cycle is forwarded, so
+  // that the first packet after a REPLAY_START sees the restored pointer.
+  assign speculative_base = speculative[flit_vc];
+  assign expected_base = expected[flit_vc];
+  assign header_writing = rollback[flit_vc] ? (flit_sequence == expected_base) : (flit_sequence == speculative_base);
+
+  always_ff @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++) begin
+      if (core_reset | restart) begin
+        speculative[vc] <= 9'd0;
+      end else if (is_header & header_writing & (flit_vc == vc[0])) begin
+        speculative[vc] <= flit_sequence + 9'(length_field) + 9'd1;
+      end else if (rollback[vc]) begin
+        speculative[vc] <= expected[vc];
+      end
+    end
+  end
+
+  // Hold the header fields of the packet in progress
+  always_ff @(posedge core_clk) begin
+    if (is_header) begin
+      packet_vc <= flit_vc;
+      packet_sequence <= flit_sequence;
+      packet_length <= length_field;
+      packet_lcrc <= flit[103:72];
+      packet_ecrc <= flit[71:40];
+      packet_transaction <= flit[39:0];
+      packet_writing <= header_writing;
+      next_flit_sequence <= flit_sequence + 9'd1;
+    end else if (is_payload) begin
+      next_flit_sequence <= next_flit_sequence + 9'd1;
+    end
+  end
+
+  // Stage 1 control
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s1_packet <= 1'b0;
+      s1_init <= 1'b0;
+      s1_replay_start <= 1'b0;
+      s1_good_other <= 1'b0;
+      s1_bad <= 1'b0;
+      s1_regained <= 1'b0;
+    end else begin
+      s1_packet <= is_header | is_payload;
+      s1_init <= is_control & (flit_type == TYPE_INIT) & control_good;
+      s1_replay_start <= is_control & (flit_type == TYPE_REPLAY_START) & control_good;
+      s1_good_other <= is_control & ((flit_type == TYPE_IDLE) | (flit_type == TYPE_ACK)) & control_good;
+      s1_bad <= (is_control & ~control_good) | is_invalid;
+      s1_regained <= regained;
+    end
+  end
+
+  // Stage 1 data
+  always_ff @(posedge core_clk) begin
+    s1_first <= is_header;
+    s1_last <= is_last;
+    s1_flit <= flit;
+    s1_init_seen <= flit[122];
+    if (is_header) begin
+      s1_writing <= header_writing;
+      s1_vc <= flit_vc;
+      s1_sequence <= flit_sequence;
+      s1_packet_sequence <= flit_sequence;
+      s1_packet_length <= length_field;
+      s1_lcrc <= flit[103:72];
+      s1_ecrc <= flit[71:40];
+      s1_transaction <= flit[39:0];
+    end else begin
+      s1_writing <= packet_writing;
+      s1_vc <= packet_vc;
+      s1_sequence <= next_flit_sequence;
+      s1_packet_sequence <= packet_sequence;
+      s1_packet_length <= packet_length;
+      s1_lcrc <= packet_lcrc;
+      s1_ecrc <= packet_ecrc;
+      s1_transaction <= packet_transaction;
+    end
+  end
+
+  // Update both packet CRCs
+  assign lcrc_seed = s1_first ? 32'hFFFF_FFFF : lcrc_running;
+  assign ecrc_seed = s1_first ? 32'hFFFF_FFFF : ecrc_running;
+  assign lcrc_data = s1_first ? (s1_flit & LCRC_HEADER_MASK) : s1_flit;
+  assign ecrc_data = s1_first ? (s1_flit & ECRC_HEADER_MASK) : s1_flit;
+
+  lcrc_update u_lcrc_update (
+    .crc      (lcrc_seed),
+    .data     (lcrc_data),
+    .next_crc (lcrc_next)
+  );
+
+  ecrc_update u_ecrc_update (
+    .crc      (ecrc_seed),
+    .data     (ecrc_data),
+    .next_crc (ecrc_next)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (s1_packet) begin
+      lcrc_running <= lcrc_next;
+      ecrc_running <= ecrc_next;
+    end
+  end
+
+  // Stage 2
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s2_packet <= 1'b0;
+      s2_init <= 1'b0;
+      s2_replay_start <= 1'b0;
+      s2_good_other <= 1'b0;
+      s2_bad <= 1'b0;
+      s2_regained <= 1'b0;
+    end else begin
+      s2_packet <= s1_packet;
+      s2_init <= s1_init;
+      s2_replay_start <= s1_replay_start;
+      s2_good_other <= s1_good_other;
+      s2_bad <= s1_bad;
+      s2_regained <= s1_regained;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_writing <= s1_writing;
+    s2_vc <= s1_vc;
+    s2_sequence <= s1_sequence;
+    s2_flit <= s1_flit;
+    s2_packet_sequence <= s1_packet_sequence;
+    s2_next_sequence <= s1_packet_sequence + 9'(s1_packet_length) + 9'd1;
+    s2_packet_length <= s1_packet_length;
+    s2_lcrc <= s1_lcrc;
+    s2_ecrc <= s1_ecrc;
+    s2_transaction <= s1_transaction;
+    s2_init_seen <= s1_init_seen;
+  end
+
+  // Judge the packet at its last flit
+  assign packet_done = s2_packet & s2_last;
+  assign lcrc_good = (lcrc_running == s2_lcrc);
+  assign ecrc_good = (ecrc_running == s2_ecrc);
+  assign expected_packet = expected[s2_vc];
+  assign sequence_equal = (s2_packet_sequence == expected_packet);
+  assign distance = expected_packet - s2_packet_sequence;
+  assign duplicate = (~distance[8] & (distance != 9'd0)) | (distance == 9'h100);
+
+  // Follow the link state table
+  assign good_control = s2_replay_start | s2_good_other;
+  assign go_active = ~link_active & link_seen & (good_control | (packet_done & lcrc_good));
+  assign handle_packet = packet_done & (link_active | go_active);
+  assign restart = link_active & s2_init & ~s2_init_seen;
+
+  assign considered = handle_packet & ~error_state;
+  assign accept = considered & lcrc_good & sequence_equal & s2_writing;
+  assign silent = considered & lcrc_good & ~sequence_equal & duplicate;
+  assign packet_error = considered & ~accept & ~silent;
+  assign error_event = packet_error | (link_active & (s2_bad | s2_regained));
+
+  // Undo the write pointer after a packet that wrote and was not taken
+  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained;
+  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      link_active <= 1'b0;
+      link_seen <= 1'b0;
+    end else if (restart) begin
+      link_active <= 1'b0;
+      link_seen <= 1'b1;
+    end else if (~link_active & s2_init) begin
+      link_seen <= 1'b1;
+      link_active <= s2_init_seen;
+    end else if (go_active) begin
+      link_active <= 1'b1;
+    end
+  end
+
+  assign init_seen = link_seen;
+
+  // Enter and leave the error state
+  always_ff @(posedge core_clk) begin
+    if (core_reset | restart) begin
+      error_state <= 1'b0;
+    end else if (error_event) begin
+      error_state <= 1'b1;
+    end else if (s2_replay_start & (link_active | go_active)) begin
+      error_state <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      nak_request <= 1'b0;
+      link_clear <= 1'b0;
+      ecrc_error <= 1'b0;
+    end else begin
+      nak_request <= error_event & ~error_state;
+      link_clear <= restart;
+      ecrc_error <= accept & ~ecrc_good;
+    end
+  end
+
+  assign nak_sent = nak_request;
+
+  // Advance the expected sequence number
+  always_ff @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++) begin
+      if (core_reset | restart) begin
+        expected[vc] <= 9'd0;
+      end else if (accept & (s2_vc == vc[0])) begin
+        expected[vc] <= s2_next_sequence;
+      end
+    end
+  end
+
+  assign expected_seq0 = expected[0];
+  assign expected_seq1 = expected[1];
+
+  // Commit an accepted packet with its header
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    commit_vc <= s2_vc;
+    commit_sequence <= s2_packet_sequence;
+    commit_length <= s2_packet_length;
+    commit_drop <= ~ecrc_good;
+    commit_transaction <= s2_transaction;
+  end
+
+  // Merge payload writes and header commits
+  // The flit after a packet's last flit is never payload, so a commit and a
+  // payload write never meet in one cycle.
+  assign payload_write = s2_packet & ~s2_first & s2_writing;
+  assign write_valid = commit_valid | payload_write;
+  assign write_header = commit_valid;
+  assign write_vc = commit_valid ? commit_vc : s2_vc;
+  assign write_sequence = commit_valid ? commit_sequence : s2_sequence;
+  assign write_data = commit_valid ? {TYPE_HEADER, commit_vc, commit_length, commit_sequence, 6'd0, commit_drop, 64'd0, commit_transaction} : s2_flit;
+
+endmodule
