@@ -1,0 +1,1198 @@
+// Ascella-LL testbench
+
+`timescale 1ns/1ps
+
+module ascella_ll_tb;
+  import tb_pkg::*;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  real hclk_period = 2.5;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.7;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // Ports
+  logic         core_rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic [3:0]   rx_locked = 4'h0;
+  logic [3:0]   rx_clk;
+  logic [31:0]  rx_data0;
+  logic [31:0]  rx_data1;
+  logic [31:0]  rx_data2;
+  logic [31:0]  rx_data3;
+  logic [31:0]  tx_data0;
+  logic [31:0]  tx_data1;
+  logic [31:0]  tx_data2;
+  logic [31:0]  tx_data3;
+  logic         req_valid;
+  logic         req_ready;
+  logic [127:0] req_data;
+  logic [23:0]  req_sideband;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [127:0] rsp_data;
+  logic [23:0]  rsp_sideband;
+  logic         hsel = 1'b0;
+  logic [31:0]  haddr = '0;
+  logic [1:0]   htrans = '0;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  assign hready = hreadyout;
+
+  ascella_ll dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk       (rx_clk),
+    .rx_locked    (rx_locked),
+    .rx_data0     (rx_data0),
+    .rx_data1     (rx_data1),
+    .rx_data2     (rx_data2),
+    .rx_data3     (rx_data3),
+    .tx_data0     (tx_data0),
+    .tx_data1     (tx_data1),
+    .tx_data2     (tx_data2),
+    .tx_data3     (tx_data3),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_data     (req_data),
+    .req_sideband (req_sideband),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
+    .rsp_data     (rsp_data),
+    .rsp_sideband (rsp_sideband),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  partner_link u_partner (
+    .core_clk (core_clk),
+    .tx_data0 (tx_data0),
+    .tx_data1 (tx_data1),
+    .tx_data2 (tx_data2),
+    .tx_data3 (tx_data3),
+    .rx_clk   (rx_clk),
+    .rx_data0 (rx_data0),
+    .rx_data1 (rx_data1),
+    .rx_data2 (rx_data2),
+    .rx_data3 (rx_data3)
+  );
+
+  transaction_model u_transaction (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_data     (req_data),
+    .req_sideband (req_sideband),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
+    .rsp_data     (rsp_data),
+    .rsp_sideband (rsp_sideband)
+  );
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // Port rules around resets
+
+  int core_reset_edges;
+  longint core_release_cycle = -1;
+  bit quiet_pending;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      quiet_pending = 0;
+      if (core_reset_edges >= 2) begin
+        if (req_ready === 1'b1)
+          fail("req_ready high during core reset");
+        if (rsp_valid === 1'b1)
+          fail("rsp_valid high during core reset");
+      end
+    end else begin
+      if (core_reset_edges != 0) begin
+        core_release_cycle = cycle;
+        quiet_pending = 1;
+        core_reset_edges = 0;
+      end
+      if (quiet_pending) begin
+        if (req_ready === 1'b1) begin
+          if (cycle - core_release_cycle < 2048)
+            fail($sformatf("req_ready high %0d cycles after core reset, before the 2,048-cycle quiet time",
+                           cycle - core_release_cycle));
+          else
+            note($sformatf("req_ready rises %0d cycles after core reset", cycle - core_release_cycle));
+          quiet_pending = 0;
+        end else if (cycle - core_release_cycle == 2048 + 24)
+          fail("req_ready still low 2,072 cycles after core reset");
+      end
+    end
+  end
+
+  int hreset_edges;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_edges++;
+      if (hreset_edges >= 2 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("during hresetn hreadyout %b hresp %b, expected 1 and 0", hreadyout, hresp));
+    end else
+      hreset_edges = 0;
+  end
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite master: drive after the falling edge, sample just before the rising edge
+
+  bit ahb_aborted;
+
+  task automatic ahb_access(input bit write, input logic [31:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                            output int waits);
+    bit error_first;
+    error = 0;
+    error_first = 0;
+    waits = 0;
+    read_data = 'x;
+    ahb_aborted = 0;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    #0.1;
+    while (!hreadyout) begin
+      @(negedge hclk);
+      #0.1;
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write_data;
+    forever begin
+      #0.1;
+      if (!hresetn) begin
+        ahb_aborted = 1;
+        break;
+      end
+      if (hreadyout) begin
+        read_data = hrdata;
+        error = hresp;
+        break;
+      end
+      if (hresp)
+        error_first = 1;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("AHB access to %08h holds hreadyout low for 200 cycles", address));
+        break;
+      end
+      @(negedge hclk);
+    end
+    if (error && !error_first)
+      fail($sformatf("ERROR response to %08h without its first cycle", address));
+    @(posedge hclk);
+  endtask
+
+  task automatic reg_read(input logic [7:0] offset, output logic [31:0] value);
+    bit error;
+    int waits;
+    ahb_access(0, {24'h0, offset}, '0, 3'd2, value, error, waits);
+    if (error)
+      fail($sformatf("ERROR response to a read of register %02h", offset));
+  endtask
+
+  task automatic reg_write(input logic [7:0] offset, input logic [31:0] value);
+    bit error;
+    int waits;
+    logic [31:0] unused;
+    ahb_access(1, {24'h0, offset}, value, 3'd2, unused, error, waits);
+    if (error)
+      fail($sformatf("ERROR response to a write of register %02h", offset));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] offset, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(offset, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+    else
+      note($sformatf("%s = %0d", name, value));
+  endtask
+
+  task automatic set_reissue_timeout(int value);
+    reg_write(REG_REISSUE_TIMEOUT, value);
+    reissue_timeout = value;
+  endtask
+
+  task automatic set_retry_limit(int value);
+    reg_write(REG_RETRY_LIMIT, value);
+    retry_limit = value;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_link(int limit, string what);
+    longint start;
+    start = cycle;
+    while (!(partner_active && block_active && partner_rx_locked)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("link not active %0d cycles after %s", limit, what));
+        return;
+      end
+    end
+    note($sformatf("link active %0d cycles after %s", cycle - start, what));
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint start;
+    start = cycle;
+    while (req_ready !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail("req_ready does not rise");
+        return;
+      end
+    end
+  endtask
+
+  task automatic configure_lanes(real ppm, int skew0, int skew1, int skew2, int skew3);
+    rx_period = core_period * (1.0 - ppm * 1.0e-6);
+    lane_skew = '{skew0, skew1, skew2, skew3};
+    note($sformatf("rx_clk period %.7f ns (%.0f ppm), lane skew %0d %0d %0d %0d words", rx_period, ppm,
+                   skew0, skew1, skew2, skew3));
+  endtask
+
+  task automatic core_reset(int length);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    block_reset_pending = 1;
+    partner_active = 0;
+    block_active = 0;
+    wait_cycles(length);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    block_reset_pending = 0;
+    reissue_timeout = 1024;
+    retry_limit = 2;
+  endtask
+
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_locked = 4'h0;
+    block_reset_pending = 1;
+    wait_cycles(20);
+    hresetn = 1'b1;
+    rx_locked = 4'hF;
+    wait_cycles(4);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    block_reset_pending = 0;
+    wait_link(6000, "reset");
+  endtask
+
+  // Stop new requests and wait until every tag has its completion or timeout
+  task automatic drain(int limit);
+    longint start;
+    traffic_enable = 0;
+    start = cycle;
+    while (u_transaction.outstanding_tags() != 0 || directed_requests.size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d tags still outstanding %0d cycles after traffic stopped",
+                       u_transaction.outstanding_tags(), limit));
+        for (int tag = 0; tag < 256; tag++)
+          if (tags[tag].outstanding)
+            note($sformatf("  tag %0d gen %0d %s VC%0d accepted %0d, deadline %0d, reissues %0d, seen %0d", tag,
+                           tags[tag].generation, tags[tag].is_write ? "write" : "read", tags[tag].vc,
+                           tags[tag].accept_cycle, tags[tag].deadline, tags[tag].reissues, tags[tag].seen_on_link));
+        return;
+      end
+    end
+    wait_cycles(200);
+    note($sformatf("drained in %0d cycles", cycle - start));
+  endtask
+
+  task automatic request(logic [1:0] kind, bit vc, int tag);
+    directed_request_t entry;
+    entry.kind = kind;
+    entry.vc = vc;
+    entry.length = kind == KIND_WRITE ? 4 : 0;
+    entry.tag = tag;
+    directed_requests.push_back(entry);
+  endtask
+
+  task automatic wait_tag_done(int tag, int limit);
+    longint start;
+    start = cycle;
+    while (directed_requests.size() != 0 || !tags[tag].outstanding) begin
+      @(posedge core_clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("request with tag %0d not accepted", tag));
+        return;
+      end
+    end
+    while (tags[tag].outstanding) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("tag %0d not resolved within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters(int lcrc, int ecrc, int duplicates, int reissues, int timeouts, int replays);
+    expect_reg(REG_LCRC_ERRORS, lcrc, "LCRC_ERRORS");
+    expect_reg(REG_ECRC_ERRORS, ecrc, "ECRC_ERRORS");
+    expect_reg(REG_DUP_COMPLETIONS, duplicates, "DUP_COMPLETIONS");
+    expect_reg(REG_REISSUES, reissues, "REISSUES");
+    expect_reg(REG_TIMEOUTS, timeouts, "TIMEOUTS");
+    expect_reg(REG_REPLAYS, replays, "REPLAYS");
+  endtask
+
+  task automatic check_counters_observed();
+    u_transaction.final_drain();
+    check_counters(observed_block_naks, expected_ecrc_drops, expected_dup_drops, observed_reissues,
+                   delivered_timeouts, replays_started_seen);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+
+  // Sustained traffic: throughput figures and activity for power
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_block_nonidle;
+    longint start_block_skip;
+    longint start_partner_nonidle;
+    longint start_partner_skips;
+    longint window;
+    real tx_rate;
+    real rx_rate;
+    watchdog_cycles = 17000;
+    configure_lanes(300.0, 0, 1, 2, 3);
+    lane_phase = '{0.0, 0.2, 0.4, 0.6};
+    lane_delay = '{0.10, 0.20, 0.30, 0.45};
+    traffic_pattern = 0;
+    traffic_enable = 1;
+    bring_up();
+    wait_ready(2200);
+    wait_cycles(600);
+
+    start_cycle = cycle;
+    start_block_nonidle = block_flits_nonidle;
+    start_block_skip = block_skip_cycles;
+    start_partner_nonidle = partner_flits_sent_nonidle;
+    start_partner_skips = partner_skip_sets;
+    wait_cycles(10240);
+    window = cycle - start_cycle;
+    tx_rate = 100.0 * real'(block_flits_nonidle - start_block_nonidle) /
+              real'(window - (block_skip_cycles - start_block_skip));
+    rx_rate = 100.0 * real'(partner_flits_sent_nonidle - start_partner_nonidle) /
+              real'(window - 3 * (partner_skip_sets - start_partner_skips));
+    note($sformatf("window %0d cycles, %0d of our skip cycles, %0d partner skip sets, %0d requests accepted",
+                   window, block_skip_cycles - start_block_skip, partner_skip_sets - start_partner_skips,
+                   requests_accepted));
+    $display("FIGURE tx_flit_rate_pct %.2f", tx_rate);
+    $display("FIGURE rx_flit_rate_pct %.2f", rx_rate);
+
+    drain(3000);
+    check_counters_observed();
+    if (observed_block_naks != 0 || replays_started_seen != 0)
+      fail("NAK or replay in the error-free workload");
+  endtask
+
+  // Lanes at +300 or -300 ppm with the rated lane-to-lane skew
+  task automatic test_lane(real ppm);
+    watchdog_cycles = 41000;
+    configure_lanes(ppm, 0, 2, 4, 6);
+    // The late lane has the early lane's phase, so the skew is exactly 6 words
+    lane_phase = '{0.0, 0.3, 0.65, 0.0};
+    lane_delay = '{0.45, 0.10, 0.30, 0.20};
+    traffic_pattern = 3;
+    rsp_ready_pattern = 3;
+    traffic_enable = 1;
+    bring_up();
+    wait_ready(2200);
+    while (cycle < 37500)
+      wait_cycles(500);
+    note($sformatf("%0d requests accepted, %0d completions delivered", requests_accepted, delivered_completions));
+    drain(2500);
+    check_counters_observed();
+    if (observed_block_naks != 0 || replays_started_seen != 0)
+      fail("NAK or replay on the lane test");
+    if (delivered_completions < 1000)
+      fail($sformatf("only %0d completions delivered", delivered_completions));
+  endtask
+
+  // Front-end bound, rx_data pin to the deskew output register, in core cycles.
+  // The spec fixes no stage count before deskew, so the bound counts the stages it names:
+  // capture on the next rx_clk edge (1), descramble (1), elastic-buffer write (1), write
+  // pointer through the two-stage synchronizer with up to one cycle of phase (3), the words
+  // ahead in the buffer, whose write side keeps at most 6 and so at most 5 ahead (5), and
+  // the deskew FIFO write and flit register (2).
+  localparam int FRONT_END_MAX = 13;
+
+  real nak_latency[$];
+  bit nak_latency_skip[$];
+
+  task automatic measure_nak(int offset);
+    longint start;
+    real latency;
+    // Aim the NAK so that our skip set falls at a chosen place in the replay window
+    start = cycle;
+    while (block_tx_position != (1024 - offset) % 1024) begin
+      @(posedge core_clk);
+      if (cycle - start > 1100) begin
+        fail("our lanes lost their word count");
+        return;
+      end
+    end
+    nak_word_index = -1;
+    replay_load_seen = 0;
+    nak_timing_armed = 1;
+    force_partner_nak = 1;
+    start = cycle;
+    while (!replay_load_seen) begin
+      @(posedge core_clk);
+      if (cycle - start > 400) begin
+        fail("no replayed flit after a NAK");
+        nak_timing_armed = 0;
+        return;
+      end
+    end
+    nak_timing_armed = 0;
+    latency = (replay_load_time - nak_pin_time) / core_period;
+    nak_latency.push_back(latency);
+    nak_latency_skip.push_back(last_tx_marker_time > nak_pin_time && last_tx_marker_time < replay_load_time);
+    note($sformatf("NAK at the pins to first replayed flit loaded: %.2f cycles%s", latency,
+                   nak_latency_skip[$] ? ", skip set in the window" : ""));
+    if (latency > real'(FRONT_END_MAX + 10) + 1.0)
+      fail($sformatf("NAK to first replayed flit %.2f cycles, bound %0d front end plus 10", latency,
+                     FRONT_END_MAX));
+    wait_cycles(150);
+  endtask
+
+  task automatic expect_naks(int previous, int added, string what);
+    if (observed_block_naks != previous + added)
+      fail($sformatf("%s: %0d NAKs from our block, expected %0d", what, observed_block_naks - previous, added));
+  endtask
+
+  task automatic test_errors();
+    int naks;
+    int replays;
+    longint start;
+    real low;
+    real high;
+    watchdog_cycles = 26000;
+    configure_lanes(300.0, 0, 0, 0, 0);
+    lane_phase = '{0.0, 0.1, 0.2, 0.3};
+    traffic_pattern = 1;
+    traffic_enable = 1;
+    bring_up();
+    set_reissue_timeout(600);
+    wait_ready(2200);
+    wait_cycles(300);
+
+    note("LCRC error");
+    naks = observed_block_naks;
+    inject_lcrc_error = 1;
+    wait_cycles(400);
+    expect_naks(naks, 1, "LCRC error");
+
+    note("control CRC error");
+    naks = observed_block_naks;
+    inject_control_error = 1;
+    wait_cycles(400);
+    expect_naks(naks, 1, "control CRC error");
+
+    note("corrupted length");
+    naks = observed_block_naks;
+    inject_length_error = 1;
+    wait_cycles(600);
+    expect_naks(naks, 1, "corrupted length");
+
+    note("invalid flit type");
+    naks = observed_block_naks;
+    inject_bad_type = 1;
+    wait_cycles(400);
+    expect_naks(naks, 1, "invalid type");
+
+    note("ECRC-only error");
+    naks = observed_block_naks;
+    inject_ecrc_error = 1;
+    wait_cycles(400);
+    expect_naks(naks, 0, "ECRC-only error");
+
+    note("lost NAK from our block, partner replay timer");
+    naks = observed_block_naks;
+    ignore_next_block_nak = 1;
+    inject_lcrc_error = 1;
+    wait_cycles(1000);
+    expect_naks(naks, 1, "lost NAK");
+
+    note("lost NAK from the partner, our replay timer");
+    replays = replays_started_seen;
+    force_partner_silent_error = 1;
+    start = cycle;
+    while (replays_started_seen == replays && cycle - start < 1000)
+      @(posedge core_clk);
+    if (replays_started_seen == replays)
+      fail("our replay timer never replayed");
+    else begin
+      note($sformatf("our replay timer replays %0d cycles after the partner's last ACK",
+                     cycle - partner_last_ack_cycle));
+      if (cycle - partner_last_ack_cycle < 512 || cycle - partner_last_ack_cycle > 512 + 64)
+        fail($sformatf("replay timer fired %0d cycles after the last ACK, expected 512 plus the path",
+                       cycle - partner_last_ack_cycle));
+    end
+    wait_cycles(200);
+
+    note("NAK sweep across packet positions and skip sets");
+    for (int offset = 6; offset <= 26; offset += 2)
+      measure_nak(offset);
+    for (int i = 0; i < 40; i++) begin
+      if (cut_position_hits[0] != 0 && cut_position_hits[1] != 0 && cut_position_hits[2] != 0 &&
+          cut_position_hits[3] != 0 && cut_position_hits[5] != 0 && i >= 12)
+        break;
+      measure_nak(200 + 37 * i);
+    end
+    note($sformatf("cut after header %0d, after payload 1 %0d, 2 %0d, 3 %0d, at a packet boundary %0d",
+                   cut_position_hits[0], cut_position_hits[1], cut_position_hits[2], cut_position_hits[3],
+                   cut_position_hits[5]));
+    for (int position = 0; position < 6; position++)
+      if (position != 4 && cut_position_hits[position] == 0)
+        fail($sformatf("no NAK landed at packet position %0d", position));
+    low = 1.0e9;
+    high = 0.0;
+    foreach (nak_latency[i])
+      if (!nak_latency_skip[i]) begin
+        if (nak_latency[i] < low)
+          low = nak_latency[i];
+        if (nak_latency[i] > high)
+          high = nak_latency[i];
+      end
+    note($sformatf("NAK latency without a skip set %.2f to %.2f cycles", low, high));
+    if (high - low > 2.0)
+      fail($sformatf("NAK latency spreads %.2f cycles without a skip set: the packet in progress is not cut",
+                     high - low));
+
+    drain(3000);
+    check_counters_observed();
+  endtask
+
+  // End-to-end retry
+  task automatic test_retry();
+    int reissues;
+    watchdog_cycles = 16000;
+    configure_lanes(-300.0, 1, 0, 2, 1);
+    lane_phase = '{0.5, 0.1, 0.3, 0.9};
+    traffic_enable = 0;
+    bring_up();
+    wait_ready(2200);
+    set_reissue_timeout(300);
+
+    note("lost completion: reissue");
+    drop_completion_count[10] = 1;
+    request(KIND_READ, 0, 10);
+    wait_tag_done(10, 1000);
+    if (tags[10].reissues != 1)
+      fail($sformatf("tag 10 reissued %0d times, expected once", tags[10].reissues));
+
+    note("late duplicate completion");
+    duplicate_completion[11] = 80;
+    request(KIND_READ, 1, 11);
+    wait_tag_done(11, 600);
+    wait_cycles(200);
+
+    note("original completion later than its reissue");
+    completion_delay_tag[12] = 450;
+    request(KIND_READ, 1, 12);
+    wait_tag_done(12, 1200);
+    wait_cycles(400);
+
+    note("write times out");
+    drop_completion_count[20] = 1;
+    request(KIND_WRITE, 0, 20);
+    wait_tag_done(20, 1000);
+
+    note("read past RETRY_LIMIT 1");
+    set_retry_limit(1);
+    drop_completion_count[30] = 2;
+    request(KIND_READ, 1, 30);
+    wait_tag_done(30, 1600);
+
+    note("read past RETRY_LIMIT 2");
+    set_retry_limit(2);
+    drop_completion_count[31] = 3;
+    request(KIND_READ, 0, 31);
+    wait_tag_done(31, 2000);
+
+    note("completion with error status");
+    error_status_completion[40] = 1;
+    request(KIND_READ, 0, 40);
+    wait_tag_done(40, 400);
+
+    note("reuse of tags whose old deadline has passed");
+    read_completion_length = 0;
+    for (int tag = 0; tag < 256; tag++)
+      request(KIND_READ, tag[0], tag);
+    drain(2000);
+    wait_cycles(350);
+    reissues = observed_reissues;
+    for (int tag = 255; tag >= 0; tag--)
+      request(KIND_READ, tag[1], tag);
+    drain(2000);
+    wait_cycles(350);
+    for (int i = 0; i < 256; i++)
+      request(KIND_READ, i[0], (i * 97 + 13) % 256);
+    drain(2000);
+    if (observed_reissues != reissues)
+      fail($sformatf("%0d reissues of reused tags whose completions were on time", observed_reissues - reissues));
+
+    check_counters_observed();
+  endtask
+
+  // Resets of each domain
+  task automatic abandon_ahb_at(int hclk_edges, bit write);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    fork
+      ahb_access(write, {24'h0, write ? REG_RETRY_LIMIT : REG_REISSUE_TIMEOUT}, 32'd3, 3'd2, value, error, waits);
+      begin
+        repeat (hclk_edges) @(posedge hclk);
+        #0.3;
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        #0.3;
+        hresetn = 1'b1;
+      end
+    join
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
+  task automatic first_ahb_after_hreset();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    // Drive the address phase so that the first rising edge after hresetn rises takes it
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = {24'h0, REG_ID};
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    #0.1;
+    while (!hreadyout) begin
+      @(negedge hclk);
+      #0.1;
+    end
+    if (hresp || hrdata !== 32'h4153_4C01)
+      fail($sformatf("first AHB read after hresetn: %08h, hresp %b", hrdata, hresp));
+    @(posedge hclk);
+  endtask
+
+  task automatic hreset_during_handshake();
+    logic [31:0] value;
+    for (int edges = 0; edges < 7; edges++) begin
+      abandon_ahb_at(edges, edges[0]);
+      first_ahb_after_hreset();
+      expect_reg(REG_REISSUE_TIMEOUT, 32'd777, "REISSUE_TIMEOUT after hresetn");
+      reg_read(REG_RETRY_LIMIT, value);
+      if (value != 2 && value != 3)
+        fail($sformatf("RETRY_LIMIT reads %0d after an abandoned write", value));
+      expect_reg(REG_SCRATCH, 32'h0, "SCRATCH after hresetn");
+      reg_write(REG_RETRY_LIMIT, 2);
+      reg_write(REG_SCRATCH, 32'h5A5A_0000 + edges);
+    end
+  endtask
+
+  task automatic core_reset_during_handshake();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    for (int edges = 0; edges < 8; edges++) begin
+      fork
+        ahb_access(0, {24'h0, REG_REISSUE_TIMEOUT}, 32'd0, 3'd2, value, error, waits);
+        begin
+          repeat (edges + 1) @(posedge core_clk);
+          core_reset(16);
+        end
+      join
+      if (!error && value != 32'd777 && value != 32'd1024)
+        fail($sformatf("REISSUE_TIMEOUT read %0d across a core reset", value));
+      reg_write(REG_REISSUE_TIMEOUT, 777);
+    end
+  endtask
+
+  task automatic first_access_after_core_reset();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    fork
+      core_reset(16);
+      begin
+        wait (core_rst_n == 1'b0);
+        wait (core_rst_n == 1'b1);
+        ahb_access(0, {24'h0, REG_REISSUE_TIMEOUT}, 32'd0, 3'd2, value, error, waits);
+      end
+    join
+    if (!error && value != 32'd1024)
+      fail($sformatf("REISSUE_TIMEOUT reads %0d in the first access after core reset", value));
+    note($sformatf("first core-register access after core reset: %s", error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic lane_loss(int lane, bit clock_stopped);
+    int naks;
+    longint accepted;
+    naks = observed_block_naks;
+    note($sformatf("rx_locked[%0d] low for 16 cycles, rx_clk %s", lane, clock_stopped ? "stopped" : "running"));
+    relaxed = 1;
+    if (clock_stopped)
+      lane_clock_run[lane] = 0;
+    rx_locked[lane] = 1'b0;
+    wait_cycles(16);
+    lane_clock_run[lane] = 1;
+    rx_locked[lane] = 1'b1;
+    accepted = delivered_completions;
+    wait_cycles(2600);
+    relaxed = 0;
+    if (observed_block_naks == naks)
+      fail("no NAK from our block after a lane loss");
+    if (delivered_completions == accepted)
+      fail("no completion delivered after a lane loss");
+  endtask
+
+  task automatic test_resets();
+    int restarts;
+    watchdog_cycles = 30000;
+    configure_lanes(300.0, 0, 1, 3, 2);
+    lane_phase = '{0.2, 0.4, 0.0, 0.7};
+    traffic_pattern = 3;
+    rsp_ready_pattern = 3;
+
+    note("random start, then every reset together at its minimum length");
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_locked = 4'($urandom());
+    block_reset_pending = 1;
+    relaxed = 1;
+    wait_cycles($urandom_range(50, 300));
+    fork
+      begin
+        #0.2;
+        core_rst_n = 1'b0;
+        rx_locked = 4'h0;
+        wait_cycles(16);
+        #(core_period * 0.4);
+        core_rst_n = 1'b1;
+        rx_locked = 4'hF;
+        block_reset_pending = 0;
+      end
+      begin
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        first_ahb_after_hreset();
+      end
+    join
+    relaxed = 0;
+    traffic_enable = 1;
+    wait_link(6000, "all resets");
+    set_reissue_timeout(500);
+    wait_ready(2200);
+    wait_cycles(800);
+
+    note("core reset alone in mid-traffic");
+    restarts = partner_restarts;
+    core_reset(16);
+    wait_link(6000, "core reset");
+    if (partner_restarts != restarts + 1)
+      fail($sformatf("partner restarted %0d times after our core reset, expected once", partner_restarts - restarts));
+    set_reissue_timeout(500);
+    wait_ready(2200);
+    wait_cycles(600);
+
+    lane_loss(1, 0);
+    lane_loss(2, 1);
+
+    note("hresetn alone during core-register handshakes");
+    reg_write(REG_REISSUE_TIMEOUT, 777);
+    reissue_timeout = 777;
+    hreset_during_handshake();
+
+    note("core reset during core-register handshakes");
+    core_reset_during_handshake();
+    first_access_after_core_reset();
+    wait_link(6000, "core resets");
+    set_reissue_timeout(500);
+    wait_ready(2200);
+    wait_cycles(800);
+    drain(3000);
+  endtask
+
+  // AHB registers
+  task automatic expect_error(input bit write, input logic [31:0] address, input logic [2:0] size, input string what);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    ahb_access(write, address, 32'hDEAD_BEEF, size, value, error, waits);
+    if (!error)
+      fail($sformatf("%s: no ERROR response", what));
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int events;
+    longint start;
+    watchdog_cycles = 16000;
+    configure_lanes(-300.0, 0, 0, 1, 1);
+    traffic_pattern = 3;
+    traffic_enable = 1;
+    bring_up();
+
+    note("identifier, scratch and wait states");
+    ahb_access(0, 32'h0000_0000, '0, 3'd2, value, error, waits);
+    if (error || value !== 32'h4153_4C01 || waits != 0)
+      fail($sformatf("ID reads %08h with %0d wait states, error %b", value, waits, error));
+    ahb_access(0, 32'hFFFF_FF00, '0, 3'd2, value, error, waits);
+    if (error || value !== 32'h4153_4C01)
+      fail($sformatf("ID at FFFFFF00 reads %08h", value));
+    expect_reg(REG_SCRATCH, 32'h0, "SCRATCH reset");
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] pattern;
+      pattern = i == 0 ? 32'hA5A5_5A5A : i == 1 ? 32'hFFFF_FFFF : 32'h0000_0001;
+      ahb_access(1, 32'h0000_0104, pattern, 3'd2, value, error, waits);
+      if (error || waits != 0)
+        fail("SCRATCH write with an error or a wait state");
+      expect_reg(REG_SCRATCH, pattern, "SCRATCH");
+    end
+    ahb_access(1, 32'h0000_0000, 32'h1234_5678, 3'd2, value, error, waits);
+    expect_reg(REG_ID, 32'h4153_4C01, "ID after a write");
+    ahb_access(0, {24'h0, REG_STATUS}, '0, 3'd2, value, error, waits);
+    if (error || value !== 32'h3F)
+      fail($sformatf("STATUS reads %08h, expected 0000003F", value));
+    if (waits == 0 || waits > 40)
+      fail($sformatf("core register read took %0d wait states", waits));
+    note($sformatf("core register read with %0d wait states", waits));
+
+    note("control registers");
+    expect_reg(REG_REISSUE_TIMEOUT, 32'd1024, "REISSUE_TIMEOUT reset");
+    expect_reg(REG_RETRY_LIMIT, 32'd2, "RETRY_LIMIT reset");
+    reg_write(REG_REISSUE_TIMEOUT, 32'hABCD_1234);
+    expect_reg(REG_REISSUE_TIMEOUT, 32'h0000_1234, "REISSUE_TIMEOUT");
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFFD);
+    expect_reg(REG_RETRY_LIMIT, 32'h1, "RETRY_LIMIT");
+    set_retry_limit(2);
+    set_reissue_timeout(300);
+    check_counters(0, 0, 0, 0, 0, 0);
+
+    note("counter events");
+    inject_lcrc_error = 1;
+    wait_cycles(300);
+    force_partner_nak = 1;
+    wait_cycles(300);
+    force_partner_nak = 1;
+    wait_cycles(300);
+    inject_ecrc_error = 1;
+    wait_cycles(100);
+    inject_ecrc_error = 1;
+    wait_cycles(100);
+    traffic_enable = 0;
+    wait_cycles(300);
+    duplicate_completion[200] = 40;
+    request(KIND_READ, 1, 200);
+    drop_completion_count[201] = 1;
+    request(KIND_READ, 0, 201);
+    drain(2500);
+    check_counters_observed();
+
+    note("clear on write");
+    for (int i = 0; i < 6; i++) begin
+      reg_write(8'h14 + 8'(4 * i), 32'hFFFF_FFFF);
+      expect_reg(8'h14 + 8'(4 * i), 32'h0, "counter after clear");
+    end
+
+    note("clear against a stream of ECRC errors");
+    ecrc_bad_every = 1;
+    read_completion_length = 0;
+    traffic_pattern = 2;
+    traffic_enable = 1;
+    wait_cycles(200);
+    events = expected_ecrc_drops;
+    start = cycle;
+    reg_write(REG_ECRC_ERRORS, 0);
+    wait_cycles(300);
+    traffic_enable = 0;
+    ecrc_bad_every = 0;
+    wait_cycles(200);
+    reg_read(REG_ECRC_ERRORS, value);
+    note($sformatf("ECRC_ERRORS %0d after a clear under load", value));
+    if (value == 0 || value > 300)
+      fail($sformatf("ECRC_ERRORS %0d after a clear under load, expected the errors since the clear", value));
+    drain(2500);
+    reg_write(REG_ECRC_ERRORS, 0);
+
+    note("ERROR responses");
+    expect_error(0, 32'h0000_0000, 3'd0, "byte read of ID");
+    expect_error(1, 32'h0000_0004, 3'd1, "halfword write of SCRATCH");
+    expect_reg(REG_SCRATCH, 32'h0000_0001, "SCRATCH after a bad-size write");
+    expect_error(0, {24'h0, REG_STATUS}, 3'd0, "byte read of STATUS");
+    expect_error(1, {24'h0, REG_REISSUE_TIMEOUT}, 3'd3, "doubleword write of REISSUE_TIMEOUT");
+    expect_reg(REG_REISSUE_TIMEOUT, 32'd300, "REISSUE_TIMEOUT after a bad-size write");
+    expect_error(0, 32'h0000_002C, 3'd2, "unmapped 2C");
+    expect_error(1, 32'h0000_0080, 3'd2, "unmapped 80");
+    expect_error(0, 32'h0000_00FC, 3'd2, "unmapped FC");
+
+    note("core registers during core reset");
+    fork
+      core_reset(120);
+      begin
+        wait (core_rst_n == 1'b0);
+        repeat (3) @(posedge hclk);
+        expect_error(0, {24'h0, REG_STATUS}, 3'd2, "STATUS during core reset");
+        expect_error(1, {24'h0, REG_REISSUE_TIMEOUT}, 3'd2, "REISSUE_TIMEOUT write during core reset");
+        expect_reg(REG_ID, 32'h4153_4C01, "ID during core reset");
+        expect_reg(REG_SCRATCH, 32'h0000_0001, "SCRATCH during core reset");
+      end
+    join
+    wait_cycles(10);
+    expect_reg(REG_REISSUE_TIMEOUT, 32'd1024, "REISSUE_TIMEOUT after core reset");
+    expect_reg(REG_LCRC_ERRORS, 32'd0, "LCRC_ERRORS after core reset");
+  endtask
+
+  // Credit and back-pressure
+  task automatic test_credit();
+    longint start_cycle;
+    longint start_vc0;
+    longint start_vc1;
+    longint start_nonidle;
+    longint start_skip;
+    longint start_requests;
+    longint window;
+    real vc1_rate;
+    real nonidle_rate;
+    real request_rate;
+    watchdog_cycles = 16000;
+    configure_lanes(300.0, 2, 0, 1, 0);
+    lane_phase = '{0.1, 0.5, 0.8, 0.3};
+    traffic_pattern = 1;
+    traffic_enable = 1;
+    check_freed_against_delivered = 1;
+    bring_up();
+    wait_ready(2200);
+    wait_cycles(300);
+
+    note("VC0 credit withheld while VC1 flows");
+    hold_credit[0] = 1;
+    credit_fill_mode = 1;
+    wait_cycles(900);
+    start_cycle = cycle;
+    start_vc0 = vc_first_sends[0];
+    start_vc1 = vc_first_sends[1];
+    start_nonidle = block_flits_nonidle;
+    start_skip = block_skip_cycles;
+    wait_cycles(1200);
+    window = cycle - start_cycle - (block_skip_cycles - start_skip);
+    vc1_rate = 100.0 * real'(vc_first_sends[1] - start_vc1) / real'(window);
+    nonidle_rate = 100.0 * real'(block_flits_nonidle - start_nonidle) / real'(window);
+    note($sformatf("VC0 credit withheld: VC0 %0d flits, VC1 %.1f%%, non-idle %.1f%%", vc_first_sends[0] - start_vc0,
+                   vc1_rate, nonidle_rate));
+    if (vc_first_sends[0] != start_vc0)
+      fail("VC0 flits sent without credit");
+    if (vc1_rate < 85.0 || nonidle_rate < 99.0)
+      fail("VC1 held back by VC0's missing credit");
+    hold_credit[0] = 0;
+    credit_fill_mode = 0;
+    wait_cycles(600);
+    if (vc_first_sends[0] == start_vc0)
+      fail("VC0 does not resume after its credit returns");
+
+    note("header-only reads at one per cycle on VC0");
+    read_completion_length = 0;
+    traffic_pattern = 2;
+    wait_cycles(400);
+    start_cycle = cycle;
+    start_nonidle = block_flits_nonidle;
+    start_skip = block_skip_cycles;
+    start_requests = requests_accepted;
+    wait_cycles(2000);
+    window = cycle - start_cycle - (block_skip_cycles - start_skip);
+    nonidle_rate = 100.0 * real'(block_flits_nonidle - start_nonidle) / real'(window);
+    request_rate = 100.0 * real'(requests_accepted - start_requests) / real'(window);
+    note($sformatf("header-only reads: %.1f%% of cycles accept a request, %.1f%% carry a flit", request_rate,
+                   nonidle_rate));
+    if (nonidle_rate < 99.0 || request_rate < 90.0)
+      fail("header-only requests do not reach one flit per cycle");
+
+    note("response back-pressure");
+    read_completion_length = 4;
+    traffic_pattern = 4;
+    rsp_ready_pattern = 1;
+    wait_cycles(1500);
+    rsp_ready_pattern = 2;
+    wait_cycles(1500);
+    rsp_ready_pattern = 0;
+    wait_cycles(500);
+    drain(3000);
+    check_counters_observed();
+  endtask
+
+  // Link initialization
+  task automatic test_init();
+    int block_before;
+    int partner_before;
+    int periods;
+    watchdog_cycles = 22000;
+    configure_lanes(-300.0, 0, 3, 1, 2);
+    lane_phase = '{0.6, 0.2, 0.9, 0.4};
+    traffic_pattern = 3;
+    traffic_enable = 1;
+    bring_up();
+    set_reissue_timeout(400);
+    wait_ready(2200);
+    wait_cycles(500);
+
+    note("partner restarts while our block is active");
+    block_before = block_restarts;
+    partner_before = partner_restarts;
+    relaxed = 1;
+    inject_partner_restart = 1;
+    wait_cycles(20);
+    wait_link(1000, "partner restart");
+    wait_cycles(300);
+    relaxed = 0;
+    if (block_restarts != block_before + 1 || partner_restarts != partner_before + 1)
+      fail($sformatf("partner restart: our block restarted %0d times, the partner %0d times",
+                     block_restarts - block_before, partner_restarts - partner_before));
+
+    note("partner restart with trailing INITs");
+    block_before = block_restarts;
+    inject_trailing_inits = 8;
+    relaxed = 1;
+    inject_partner_restart = 1;
+    wait_cycles(20);
+    wait_link(1000, "partner restart");
+    wait_cycles(300);
+    relaxed = 0;
+    inject_trailing_inits = 0;
+    if (block_restarts != block_before + 1)
+      fail($sformatf("trailing INITs: our block restarted %0d times", block_restarts - block_before));
+
+    note("our block resets while the partner is active");
+    block_before = block_restarts;
+    partner_before = partner_restarts;
+    core_reset(16);
+    wait_link(6000, "core reset");
+    set_reissue_timeout(400);
+    if (partner_restarts != partner_before + 1 || block_restarts != block_before)
+      fail($sformatf("core reset: partner restarted %0d times, our block %0d times",
+                     partner_restarts - partner_before, block_restarts - block_before));
+    wait_ready(2200);
+    wait_cycles(400);
+
+    note("no endless restart");
+    periods = block_init_periods;
+    partner_before = partner_restarts;
+    wait_cycles(2000);
+    if (block_init_periods != periods || partner_restarts != partner_before)
+      fail("the link restarts again without a cause");
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run one test
+
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($test$plusargs("stall_ready=1"))
+      stall_ready = 1;
+    $display("test %s, core_clk period %.3f ns", test_name, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "lane_plus": test_lane(300.0);
+      "lane_minus": test_lane(-300.0);
+      "errors": test_errors();
+      "retry": test_retry();
+      "resets": test_resets();
+      "regs": test_regs();
+      "credit": test_credit();
+      "init": test_init();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  task automatic finish_test();
+    $display("test %s ends at cycle %0d with %0d failures", test_name, cycle, failures);
+    if (failures != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge core_clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_test();
+    end
+
+endmodule

@@ -1,0 +1,976 @@
+// Partner link end and PHY lane model
+
+`timescale 1ns/1ps
+
+module partner_link
+  import tb_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic [31:0] tx_data0,
+  input  logic [31:0] tx_data1,
+  input  logic [31:0] tx_data2,
+  input  logic [31:0] tx_data3,
+  output logic [3:0]  rx_clk,
+  output logic [31:0] rx_data0,
+  output logic [31:0] rx_data1,
+  output logic [31:0] rx_data2,
+  output logic [31:0] rx_data3
+);
+
+  // ---------------------------------------------------------------------
+  // Partner transmitter
+
+  typedef struct {
+    packet_t flits;
+    int length;
+    bit vc;
+    logic [7:0] tag;
+    logic [7:0] generation;
+    bit ecrc_bad;
+    longint ready_cycle;
+    longint received_cycle;
+  } pending_completion_t;
+
+  typedef struct {
+    logic [127:0] flit;
+    bit vc;
+    bit first_send;
+  } replay_item_t;
+
+  bit link_init = 1;
+  bit link_seen;
+  int trailing_inits;
+
+  logic [15:0] sent_count[2];
+  logic [8:0] acked_seq[2];
+  logic [15:0] block_freed[2];
+  logic [127:0] replay_store[2][512];
+
+  pending_completion_t completion_queue[2][$];
+  bit next_vc;
+
+  // packet in progress, first sends
+  logic [127:0] packet_rest[$];
+  bit packet_vc;
+  bit packet_corrupt[$];
+
+  // replay
+  replay_item_t replay_queue[$];
+  bit replay_requested;
+  int replay_timer;
+
+  // acknowledgement state
+  logic [8:0] last_ack_seq[2];
+  logic [15:0] last_ack_freed[2];
+  int cycles_since_ack;
+  bit nak_pending;
+
+  // word history per lane
+  logic [31:0] word_history[64][4];
+  longint words_produced;
+  logic [30:0] scrambler[4];
+  longint word_counter_offset = 1000;
+  longint nonidle_flag_history[64];
+
+  // receiver values sent in our ACKs
+  logic [8:0] expected_seq[2];
+  logic [15:0] freed_count[2];
+  logic [15:0] freed_held[2];
+  bit rx_error;
+
+  function automatic logic [127:0] make_ack(bit nak);
+    return control_flit(TYPE_ACK, nak, 1'b0, expected_seq[0], expected_seq[1], freed_count[0], freed_count[1]);
+  endfunction
+
+  function automatic bit ack_changed();
+    return last_ack_seq[0] != expected_seq[0] || last_ack_seq[1] != expected_seq[1] ||
+           last_ack_freed[0] != freed_count[0] || last_ack_freed[1] != freed_count[1];
+  endfunction
+
+  function automatic logic [127:0] send_ack();
+    logic [127:0] flit;
+    flit = make_ack(nak_pending);
+    nak_pending = 0;
+    last_ack_seq = expected_seq;
+    last_ack_freed = freed_count;
+    partner_advertised_freed = freed_count;
+    partner_last_ack_cycle = cycle;
+    cycles_since_ack = 0;
+    if (inject_control_error) begin
+      inject_control_error = 0;
+      flit[40] = ~flit[40];
+      note("partner: control flit sent with a bad control CRC");
+    end
+    return flit;
+  endfunction
+
+  function automatic int unacked(bit vc);
+    logic [8:0] distance;
+    distance = sent_count[vc][8:0] - acked_seq[vc];
+    return int'(distance);
+  endfunction
+
+  // Clear the partner's link state on entering INIT
+  function automatic void clear_link_state();
+    for (int vc = 0; vc < 2; vc++) begin
+      sent_count[vc] = '0;
+      acked_seq[vc] = '0;
+      acked_count[vc] = 0;
+      block_freed[vc] = '0;
+      expected_seq[vc] = '0;
+      freed_count[vc] = '0;
+      freed_held[vc] = '0;
+      last_ack_seq[vc] = '0;
+      last_ack_freed[vc] = '0;
+    end
+    packet_rest.delete();
+    packet_corrupt.delete();
+    replay_queue.delete();
+    replay_requested = 0;
+    replay_timer = 0;
+    nak_pending = 0;
+    rx_error = 0;
+    for (int vc = 0; vc < 2; vc++)
+      foreach (sent_completions[vc][i])
+        sent_completions[vc][i].optional = 1;
+  endfunction
+
+  function automatic void enter_init(bit seen);
+    clear_link_state();
+    link_init = 1;
+    link_seen = seen;
+    partner_active = 0;
+  endfunction
+
+  // Record a flit sent for the first time
+  function automatic void record_first_send(bit vc, logic [127:0] flit);
+    replay_store[vc][sent_count[vc][8:0]] = flit;
+    sent_count[vc] = sent_count[vc] + 1;
+  endfunction
+
+  // Build the replay: REPLAY_START, the other VC, the cut VC, then the rest of the cut packet
+  function automatic void build_replay();
+    bit cut;
+    bit first_vc;
+    replay_item_t item;
+    logic [127:0] rest[$];
+    cut = packet_rest.size() != 0;
+    foreach (replay_queue[i])
+      if (replay_queue[i].first_send)
+        rest.push_back(replay_queue[i].flit);
+    if (rest.size() != 0)
+      cut = 1;
+    foreach (packet_rest[i])
+      rest.push_back(packet_rest[i]);
+    packet_rest.delete();
+    packet_corrupt.delete();
+    replay_queue.delete();
+    first_vc = cut ? !packet_vc : 1'b0;
+    item.flit = control_flit(TYPE_REPLAY_START, 0, 0, 0, 0, 0, 0);
+    item.vc = 0;
+    item.first_send = 0;
+    replay_queue.push_back(item);
+    for (int pass = 0; pass < 2; pass++) begin
+      bit vc;
+      vc = pass == 0 ? first_vc : !first_vc;
+      for (int i = 0; i < unacked(vc); i++) begin
+        item.flit = replay_store[vc][acked_seq[vc] + 9'(i)];
+        item.vc = vc;
+        item.first_send = 0;
+        replay_queue.push_back(item);
+      end
+    end
+    foreach (rest[i]) begin
+      item.flit = rest[i];
+      item.vc = packet_vc;
+      item.first_send = 1;
+      replay_queue.push_back(item);
+    end
+    replay_timer = 0;
+  endfunction
+
+  function automatic bit credit_ok(bit vc, int flits);
+    logic [15:0] available;
+    available = block_freed[vc] + 16'd512 - sent_count[vc];
+    return available >= 16'(flits) && unacked(vc) + flits <= 256;
+  endfunction
+
+  // Start the next completion packet of one VC
+  function automatic logic [127:0] start_completion(bit vc);
+    pending_completion_t entry;
+    completion_record_t record;
+    packet_t packet;
+    entry = completion_queue[vc].pop_front();
+    packet = entry.flits;
+    packet[0][127:124] = TYPE_HEADER;
+    packet[0][123] = vc;
+    packet[0][122:120] = 3'(entry.length);
+    packet[0][119:111] = sent_count[vc][8:0];
+    packet[0][110:104] = '0;
+    packet = seal_packet(packet, entry.length);
+    if (entry.ecrc_bad)
+      packet[0][50] = ~packet[0][50];
+    record.flits = packet;
+    record.length = entry.length;
+    record.seq = sent_count[vc][8:0];
+    record.tag = entry.tag;
+    record.generation = entry.generation;
+    record.ecrc_bad = entry.ecrc_bad;
+    record.optional = 0;
+    record.sent_cycle = cycle;
+    sent_completions[vc].push_back(record);
+    packet_vc = vc;
+    for (int i = 1; i <= entry.length; i++) begin
+      packet_rest.push_back(packet[i]);
+      packet_corrupt.push_back(0);
+    end
+    if (inject_lcrc_error) begin
+      inject_lcrc_error = 0;
+      note($sformatf("partner: packet VC%0d seq %0d sent with a bad LCRC", vc, record.seq));
+      if (entry.length == 0) begin
+        record_first_send(vc, packet[0]);
+        packet[0][20] = ~packet[0][20];
+        return packet[0];
+      end
+      packet_corrupt[packet_corrupt.size() - 1] = 1;
+    end
+    record_first_send(vc, packet[0]);
+    if (inject_length_error) begin
+      inject_length_error = 0;
+      note($sformatf("partner: header VC%0d seq %0d sent with length %0d in place of %0d", vc, record.seq,
+                     (entry.length + 2) % 5, entry.length));
+      packet[0][122:120] = 3'((entry.length + 2) % 5);
+    end
+    return packet[0];
+  endfunction
+
+  function automatic bit completion_ready(bit vc);
+    // A completion past its lifetime is never sent
+    while (completion_queue[vc].size() != 0 && cycle - completion_queue[vc][0].received_cycle > 1900) begin
+      note($sformatf("partner: completion for tag %0d past its lifetime, discarded", completion_queue[vc][0].tag));
+      void'(completion_queue[vc].pop_front());
+    end
+    return completion_queue[vc].size() != 0 && completion_queue[vc][0].ready_cycle <= cycle &&
+           credit_ok(vc, completion_queue[vc][0].length + 1);
+  endfunction
+
+  // Choose the partner's next flit
+  function automatic logic [127:0] next_partner_flit();
+    logic [127:0] flit;
+    cycles_since_ack++;
+
+    if (inject_partner_restart) begin
+      inject_partner_restart = 0;
+      partner_restarts++;
+      note("partner: link restart, INIT with seen clear");
+      enter_init(0);
+    end
+
+    if (link_init)
+      return control_flit(TYPE_INIT, 0, link_seen, 0, 0, 0, 0);
+
+    if (trailing_inits > 0) begin
+      trailing_inits--;
+      return control_flit(TYPE_INIT, 0, 1'b1, 0, 0, 0, 0);
+    end
+
+    // replay timer
+    if ((unacked(0) != 0 || unacked(1) != 0) && replay_queue.size() == 0) begin
+      replay_timer++;
+      if (replay_timer >= 512) begin
+        note("partner: replay timer expired");
+        replay_requested = 1;
+      end
+    end else if (unacked(0) == 0 && unacked(1) == 0)
+      replay_timer = 0;
+
+    if (replay_requested) begin
+      replay_requested = 0;
+      build_replay();
+    end
+
+    if (replay_queue.size() != 0) begin
+      replay_item_t item;
+      item = replay_queue.pop_front();
+      if (item.first_send)
+        record_first_send(item.vc, item.flit);
+      return item.flit;
+    end
+
+    if (packet_rest.size() != 0) begin
+      bit corrupt;
+      flit = packet_rest.pop_front();
+      corrupt = packet_corrupt.pop_front();
+      record_first_send(packet_vc, flit);
+      if (corrupt)
+        flit[3] = ~flit[3];
+      return flit;
+    end
+
+    // between packets
+    if (nak_pending || (ack_changed() && cycles_since_ack >= 16))
+      return send_ack();
+
+    if (inject_bad_type) begin
+      inject_bad_type = 0;
+      note("partner: flit of an invalid type sent");
+      flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+      flit[127:124] = 4'd5;
+      return flit;
+    end
+
+    if (completions_enabled) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        bit vc;
+        vc = next_vc ^ attempt[0];
+        if (completion_ready(vc)) begin
+          next_vc = !vc;
+          return start_completion(vc);
+        end
+      end
+    end
+
+    if (partner_ack_in_idle && ack_changed())
+      return send_ack();
+
+    flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    if (inject_control_error) begin
+      inject_control_error = 0;
+      flit[33] = ~flit[33];
+      note("partner: IDLE flit sent with a bad control CRC");
+    end
+    return flit;
+  endfunction
+
+  // Produce one word of every lane at the partner's transmitter
+  function automatic void produce_word_cycle();
+    longint position;
+    logic [127:0] flit;
+    int slot;
+    slot = int'(words_produced % 64);
+    position = (words_produced + word_counter_offset) % 1024;
+    nonidle_flag_history[slot] = 0;
+    if (position == 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        word_history[slot][lane] = MARKER;
+        scrambler[lane] = lane_seed(lane);
+      end
+      partner_skip_sets++;
+    end else if (position < 3) begin
+      for (int lane = 0; lane < 4; lane++)
+        word_history[slot][lane] = SKIP;
+    end else begin
+      flit = next_partner_flit();
+      if (flit[127:124] != TYPE_IDLE) begin
+        partner_flits_sent_nonidle++;
+        nonidle_flag_history[slot] = 1;
+      end
+      if (flit[127:124] == TYPE_INIT)
+        partner_last_init_cycle = cycle;
+      if (flit[127:124] == TYPE_ACK && flit[123] && nak_timing_armed && nak_word_index < 0) begin
+        nak_word_index = words_produced;
+        for (int lane = 0; lane < 4; lane++)
+          lane_nak_time[lane] = 0.0;
+      end
+      for (int lane = 0; lane < 4; lane++)
+        word_history[slot][lane] = scramble_word(flit[32 * lane +: 32], scrambler[lane]);
+    end
+    words_produced++;
+  endfunction
+
+  function automatic logic [31:0] lane_word(int lane, longint index);
+    logic [31:0] word;
+    if (index < 0)
+      return 32'h0;
+    while (words_produced <= index)
+      produce_word_cycle();
+    word = word_history[int'(index % 64)][lane];
+    if (lane_corrupt[lane]) begin
+      lane_corrupt[lane] = 0;
+      word = word ^ 32'h0001_0000;
+    end
+    return word;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // PHY lane model: per-lane rx_clk, skew in whole words, data after each edge
+
+  logic [31:0] lane_data[4];
+  real lane_start = 3.0;
+  real lane_nak_time[4];
+
+  assign rx_data0 = lane_data[0];
+  assign rx_data1 = lane_data[1];
+  assign rx_data2 = lane_data[2];
+  assign rx_data3 = lane_data[3];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : phy_lane
+    initial begin
+      longint edge_index;
+      longint index;
+      real rise;
+      edge_index = 0;
+      rx_clk[lane] = 1'b0;
+      lane_data[lane] = 32'h0;
+      forever begin
+        rise = lane_start + lane_phase[lane] + real'(edge_index) * rx_period;
+        if (rise > $realtime)
+          #(rise - $realtime);
+        if (lane_clock_run[lane])
+          rx_clk[lane] = 1'b1;
+        #(lane_delay[lane]);
+        index = edge_index - longint'(lane_skew[lane]);
+        lane_data[lane] = lane_word(lane, index);
+        if (nak_word_index >= 0 && index == nak_word_index)
+          lane_nak_time[lane] = $realtime;
+        #(rx_period / 2.0 - lane_delay[lane]);
+        rx_clk[lane] = 1'b0;
+        edge_index++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Partner receiver: our transmit lanes, aligned at the outputs
+
+  bit tx_locked;
+  int tx_position;
+  logic [30:0] descrambler[4];
+
+  int rx_remaining;
+  int rx_index;
+  int rx_length;
+  bit rx_vc;
+  logic [8:0] rx_seq;
+  packet_t rx_packet;
+
+  logic [15:0] block_sent[2];
+  logic [127:0] block_copy[2][512];
+  longint block_accepted[2];
+
+  // replay order checking
+  typedef struct {
+    bit vc;
+    logic [8:0] seq;
+  } slot_t;
+  slot_t replay_expect[$];
+  bit in_block_replay;
+  bit replay_flexible;
+  bit replay_first_pending;
+  longint acked_count[2];
+  longint partner_last_init_cycle = -100000;
+
+  function automatic void block_flit_first_header(bit vc, logic [127:0] flit);
+    logic [7:0] tag;
+    bit matched;
+    tag = flit[7:0];
+    matched = 0;
+
+    // drop flushed entries that never reached the lanes
+    while (expected_requests[vc].size() != 0 && expected_requests[vc][0].optional &&
+           !(expected_requests[vc][0].sideband[0] && expected_requests[vc][0].data[7:0] == tag)) begin
+      void'(expected_requests[vc].pop_front());
+    end
+
+    if (expected_requests[vc].size() != 0 && expected_requests[vc][0].sideband[0] &&
+        expected_requests[vc][0].data[7:0] == tag) begin
+      request_flit_t head;
+      head = expected_requests[vc].pop_front();
+      matched = 1;
+      if (flit[127:124] != TYPE_HEADER || flit[123] != vc || flit[122:120] != head.sideband[5:3] ||
+          flit[110:104] != 0)
+        fail($sformatf("request header link fields wrong VC%0d tag %0d: %032h", vc, tag, flit));
+      if (flit[39:16] != head.data[39:16])
+        fail($sformatf("request header tag %0d transaction fields %06h, expected %06h", tag, flit[39:16],
+                       head.data[39:16]));
+      if (flit[15:8] != tags[tag].generation)
+        fail($sformatf("request tag %0d generation %0d, expected %0d", tag, flit[15:8], tags[tag].generation));
+      tags[tag].seen_on_link = 1;
+    end else if (tags[tag].outstanding && !tags[tag].is_write && tags[tag].vc == vc &&
+                 flit[39:0] == {tags[tag].header[39:16], tags[tag].generation, tag} &&
+                 flit[122:120] == 0) begin
+      matched = 1;
+      observed_reissues++;
+      tags[tag].reissues++;
+      if (!relaxed && cycle < tags[tag].deadline)
+        fail($sformatf("tag %0d reissued at cycle %0d before its deadline %0d", tag, cycle, tags[tag].deadline));
+      if (!relaxed && cycle > tags[tag].deadline + 256 + 96)
+        fail($sformatf("tag %0d reissued at cycle %0d, deadline %0d passed by more than a scan",
+                       tag, cycle, tags[tag].deadline));
+      if (tags[tag].reissues > tags[tag].retry_limit)
+        fail($sformatf("tag %0d reissued %0d times, retry limit %0d", tag, tags[tag].reissues, tags[tag].retry_limit));
+      note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
+      tags[tag].deadline = cycle + reissue_timeout;
+    end
+
+    if (!matched)
+      fail($sformatf("first send of an unexpected header on VC%0d: %032h (expected %s)", vc, flit,
+                     expected_requests[vc].size() ? $sformatf("tag %0d", expected_requests[vc][0].data[7:0]) : "none"));
+  endfunction
+
+  function automatic void block_flit_first_payload(bit vc, logic [127:0] flit);
+    request_flit_t head;
+    if (expected_requests[vc].size() == 0 || expected_requests[vc][0].sideband[0]) begin
+      fail($sformatf("first send of an unexpected payload flit on VC%0d", vc));
+      return;
+    end
+    head = expected_requests[vc].pop_front();
+    if (head.data != flit)
+      fail($sformatf("payload flit on VC%0d is %032h, expected %032h", vc, flit, head.data));
+  endfunction
+
+  // Check one flit of a packet against first sends and replays
+  function automatic void block_packet_flit(bit vc, logic [8:0] seq, int index, logic [127:0] flit);
+    logic [8:0] next;
+    logic [8:0] behind;
+    bit was_in_replay;
+    next = block_sent[vc][8:0];
+    was_in_replay = in_block_replay;
+    if (in_block_replay) begin
+      if (replay_first_pending && replay_flexible && replay_expect.size() != 0 && replay_expect[0].vc != vc)
+        expect_block_replay(1, replay_cut_vc, replay_cut_seq, replay_cut_length, 1);
+      replay_first_pending = 0;
+      if (replay_expect.size() == 0)
+        in_block_replay = 0;
+      else begin
+        if (replay_expect[0].vc != vc || replay_expect[0].seq != seq)
+          fail($sformatf("replay order: got VC%0d seq %0d, expected VC%0d seq %0d", vc, seq,
+                         replay_expect[0].vc, replay_expect[0].seq));
+        void'(replay_expect.pop_front());
+        if (replay_expect.size() == 0)
+          in_block_replay = 0;
+      end
+    end
+
+    if (seq == next) begin
+      if (index == 0)
+        block_flit_first_header(vc, flit);
+      else
+        block_flit_first_payload(vc, flit);
+      block_copy[vc][seq] = flit;
+      block_sent[vc] = block_sent[vc] + 1;
+      vc_first_sends[vc]++;
+    end else begin
+      behind = next - seq;
+      if (behind >= 1 && behind <= 256) begin
+        if (!was_in_replay && !relaxed)
+          fail($sformatf("flit VC%0d seq %0d sent again outside a replay", vc, seq));
+        if (block_copy[vc][seq] != flit)
+          fail($sformatf("replayed flit VC%0d seq %0d differs from its first send", vc, seq));
+      end else if (!relaxed)
+        fail($sformatf("flit VC%0d seq %0d ahead of the next new number %0d: flits lost", vc, seq, next));
+    end
+  endfunction
+
+  // Build the expected replay order after REPLAY_START from our block
+  function automatic void expect_block_replay(bit cut, bit cut_vc, logic [8:0] cut_seq, int cut_length,
+                                             bit swap);
+    bit first_vc;
+    bit rest;
+    slot_t slot;
+    replay_expect.delete();
+    rest = cut && 9'(cut_seq + 9'(cut_length) - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc]);
+    // A cut replayed packet leaves no rest, so either VC order is taken
+    replay_flexible = cut && !rest;
+    first_vc = rest ? !cut_vc : 1'b0;
+    if (swap)
+      first_vc = !first_vc;
+    for (int pass = 0; pass < 2; pass++) begin
+      bit vc;
+      logic [8:0] count;
+      vc = pass == 0 ? first_vc : !first_vc;
+      count = block_sent[vc][8:0] - last_ack_seq[vc];
+      for (int i = 0; i < int'(count); i++) begin
+        slot.vc = vc;
+        slot.seq = last_ack_seq[vc] + 9'(i);
+        replay_expect.push_back(slot);
+      end
+    end
+    if (rest) begin
+      for (int i = 0; i <= cut_length; i++) begin
+        logic [8:0] seq;
+        seq = cut_seq + 9'(i);
+        if (9'(seq - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc])) begin
+          slot.vc = cut_vc;
+          slot.seq = seq;
+          replay_expect.push_back(slot);
+        end
+      end
+    end
+    in_block_replay = replay_expect.size() != 0;
+  endfunction
+
+  // Deliver a request to the partner's transaction layer
+  function automatic void answer_request(packet_t packet, int length, bit vc);
+    logic [7:0] tag;
+    logic [1:0] kind;
+    pending_completion_t entry;
+    tag = packet[0][7:0];
+    kind = packet[0][17:16];
+    if (drop_completion_count[tag] > 0) begin
+      drop_completion_count[tag]--;
+      note($sformatf("partner: completion for tag %0d withheld", tag));
+      return;
+    end
+    entry.flits = '0;
+    entry.flits[0][39:0] = {packet[0][39:20], error_status_completion[tag] ? STATUS_ERROR : STATUS_GOOD,
+                            KIND_COMPLETION, packet[0][15:8], tag};
+    entry.length = kind == KIND_READ ? read_completion_length : 0;
+    for (int i = 1; i <= entry.length; i++)
+      entry.flits[i] = {$urandom(), $urandom(), $urandom(), tag, packet[0][15:8], 8'(i), 8'hC0};
+    entry.vc = vc;
+    entry.tag = tag;
+    entry.generation = packet[0][15:8];
+    entry.ecrc_bad = ecrc_bad_completion[tag];
+    ecrc_bad_completion[tag] = 0;
+    entry.ready_cycle = cycle + completion_delay + completion_delay_tag[tag];
+    entry.received_cycle = cycle;
+    completion_delay_tag[tag] = 0;
+    if ((inject_ecrc_error || ecrc_bad_every) && !entry.ecrc_bad) begin
+      inject_ecrc_error = 0;
+      entry.ecrc_bad = 1;
+      note($sformatf("partner: completion for tag %0d will carry a bad ECRC", tag));
+    end
+    completion_queue[vc].push_back(entry);
+    if (duplicate_completion[tag] > 0) begin
+      entry.ready_cycle = cycle + duplicate_completion[tag];
+      entry.ecrc_bad = 0;
+      duplicate_completion[tag] = 0;
+      completion_queue[vc].push_back(entry);
+      note($sformatf("partner: completion for tag %0d will be sent twice", tag));
+    end
+  endfunction
+
+  // Partner receiver's handling of a finished packet from our block
+  function automatic void block_packet_done();
+    logic [31:0] lcrc;
+    logic [31:0] ecrc;
+    logic [8:0] behind;
+    lcrc = packet_lcrc(rx_packet, rx_length);
+    ecrc = packet_ecrc(rx_packet, rx_length);
+    if (lcrc != rx_packet[0][103:72])
+      fail($sformatf("LCRC of our packet VC%0d seq %0d is %08h, expected %08h", rx_vc, rx_seq,
+                     rx_packet[0][103:72], lcrc));
+    if (ecrc != rx_packet[0][71:40])
+      fail($sformatf("ECRC of our packet VC%0d seq %0d is %08h, expected %08h", rx_vc, rx_seq,
+                     rx_packet[0][71:40], ecrc));
+
+    if (link_init) begin
+      if (!link_seen)
+        return;
+      link_init = 0;
+      partner_active = 1;
+      note("partner: link active on a packet");
+    end
+
+    if (rx_error)
+      return;
+
+    if (force_partner_nak || force_partner_silent_error) begin
+      note($sformatf("partner: treats our packet VC%0d seq %0d as bad, %s", rx_vc, rx_seq,
+                     force_partner_nak ? "NAK" : "no NAK"));
+      rx_error = 1;
+      nak_pending = force_partner_nak;
+      force_partner_nak = 0;
+      force_partner_silent_error = 0;
+      return;
+    end
+
+    if (rx_seq == expected_seq[rx_vc]) begin
+      expected_seq[rx_vc] = expected_seq[rx_vc] + 9'(rx_length + 1);
+      block_accepted[rx_vc] += rx_length + 1;
+      if (hold_credit[rx_vc])
+        freed_held[rx_vc] = freed_held[rx_vc] + 16'(rx_length + 1);
+      else
+        freed_count[rx_vc] = freed_count[rx_vc] + 16'(rx_length + 1);
+      answer_request(rx_packet, rx_length, rx_vc);
+    end else begin
+      behind = expected_seq[rx_vc] - rx_seq;
+      if (!(behind >= 1 && behind <= 256)) begin
+        if (!relaxed)
+          fail($sformatf("our packet VC%0d seq %0d out of sequence, partner expects %0d", rx_vc, rx_seq,
+                         expected_seq[rx_vc]));
+        rx_error = 1;
+        nak_pending = 1;
+      end
+    end
+  endfunction
+
+  // Partner receiver's handling of a control flit from our block
+  function automatic void block_control(logic [127:0] flit);
+    logic [3:0] kind;
+    kind = flit[127:124];
+
+    if (kind == TYPE_INIT) begin
+      if (block_active) begin
+        block_active = 0;
+        block_init_periods++;
+        if (flit[122])
+          block_restarts++;
+        note($sformatf("our block sends INIT again (seen %0d)", flit[122]));
+        if (flit[122] && cycle - partner_last_init_cycle > 3000)
+          fail("our block sends INIT with seen set although no INIT was sent to it");
+        if (!flit[122])
+          expect_block_reset_flush();
+        else
+          flush_after_block_restart();
+      end
+      block_last_init_cycle = cycle;
+      if (link_init) begin
+        link_seen = 1;
+        if (flit[122]) begin
+          link_init = 0;
+          partner_active = 1;
+          trailing_inits = inject_trailing_inits;
+          note("partner: link active");
+        end
+      end else if (!flit[122]) begin
+        partner_restarts++;
+        note("partner: INIT with seen clear while active, restart");
+        enter_init(1);
+      end
+      return;
+    end
+
+    if (!block_active) begin
+      block_active = 1;
+      note("our block is active");
+    end
+
+    if (link_init) begin
+      if (!link_seen)
+        return;
+      link_init = 0;
+      partner_active = 1;
+      note("partner: link active on a control flit");
+    end
+
+    if (kind == TYPE_ACK) begin
+      for (int vc = 0; vc < 2; vc++) begin
+        logic [8:0] new_seq;
+        logic [15:0] new_freed;
+        logic [8:0] moved;
+        logic [15:0] accepted;
+        new_seq = vc == 0 ? flit[120:112] : flit[104:96];
+        new_freed = vc == 0 ? flit[95:80] : flit[79:64];
+        moved = new_seq - acked_seq[vc];
+        if (int'(moved) > unacked(vc))
+          fail($sformatf("ACK VC%0d seq %0d beyond the flits sent (acked %0d, next %0d)", vc, new_seq,
+                         acked_seq[vc], sent_count[vc][8:0]));
+        else if (moved != 0) begin
+          acked_seq[vc] = new_seq;
+          acked_count[vc] += moved;
+          replay_timer = 0;
+        end
+        if (check_freed_against_delivered && $signed(16'(delivered_flits[vc]) - new_freed) < 0)
+          fail($sformatf("freed count VC%0d %0d exceeds the %0d flits delivered", vc, new_freed,
+                         16'(delivered_flits[vc])));
+        if (!relaxed && $signed(16'(acked_count[vc]) - new_freed) < 0)
+          fail($sformatf("freed count VC%0d %0d exceeds the %0d flits accepted", vc, new_freed, 16'(acked_count[vc])));
+        if (16'(new_freed - block_freed[vc]) > 16'd4096)
+          fail($sformatf("freed count VC%0d went back from %0d to %0d", vc, block_freed[vc], new_freed));
+        block_freed[vc] = new_freed;
+      end
+      if (flit[123]) begin
+        observed_block_naks++;
+        note($sformatf("our block sends NAK (VC0 %0d, VC1 %0d)", flit[120:112], flit[104:96]));
+        if (ignore_next_block_nak) begin
+          ignore_next_block_nak = 0;
+          note("partner: this NAK is lost");
+        end else
+          replay_requested = 1;
+      end
+    end else if (kind == TYPE_REPLAY_START) begin
+      if (rx_error)
+        note("partner: leaves the error state on REPLAY_START");
+      rx_error = 0;
+    end
+  endfunction
+
+  // Our block restarted its link: requests in staging and replay are gone
+  function automatic void flush_after_block_restart();
+    for (int vc = 0; vc < 2; vc++) begin
+      foreach (expected_requests[vc][i])
+        expected_requests[vc][i].optional = 1;
+      block_sent[vc] = '0;
+    end
+    replay_expect.delete();
+    in_block_replay = 0;
+  endfunction
+
+  function automatic void expect_block_reset_flush();
+    flush_after_block_restart();
+  endfunction
+
+  // Framing of our flit stream
+  function automatic void block_flit(logic [127:0] flit);
+    logic [3:0] kind;
+
+    if (rx_remaining > 0) begin
+      if (is_replay_start(flit)) begin
+        note($sformatf("REPLAY_START from our block cuts packet VC%0d seq %0d after flit %0d", rx_vc, rx_seq,
+                       rx_index - 1));
+        block_replay_start(1);
+        rx_remaining = 0;
+        block_control(flit);
+        return;
+      end
+      block_packet_flit(rx_vc, rx_seq + 9'(rx_index), rx_index, flit);
+      rx_packet[rx_index] = flit;
+      rx_index++;
+      rx_remaining--;
+      block_flits_nonidle++;
+      if (rx_remaining == 0)
+        block_packet_done();
+      return;
+    end
+
+    kind = flit[127:124];
+    if (kind == TYPE_HEADER) begin
+      block_flits_nonidle++;
+      if (!block_active) begin
+        block_active = 1;
+        note("our block is active");
+      end
+      rx_packet = '0;
+      rx_packet[0] = flit;
+      rx_vc = flit[123];
+      rx_length = int'(flit[122:120]);
+      rx_seq = flit[119:111];
+      rx_index = 1;
+      if (rx_length > 4) begin
+        fail($sformatf("our header has length %0d", rx_length));
+        rx_length = 4;
+      end
+      block_packet_flit(rx_vc, rx_seq, 0, flit);
+      rx_remaining = rx_length;
+      if (rx_length == 0)
+        block_packet_done();
+      return;
+    end
+
+    if (kind != TYPE_IDLE && kind != TYPE_INIT && kind != TYPE_ACK && kind != TYPE_REPLAY_START) begin
+      fail($sformatf("our block sent a flit of type %0d: %032h", kind, flit));
+      return;
+    end
+    if (!control_flit_ok(flit)) begin
+      fail($sformatf("our control flit has a bad CRC or nonzero field: %032h", flit));
+      return;
+    end
+    if (kind == TYPE_IDLE)
+      block_flits_idle++;
+    else
+      block_flits_nonidle++;
+    if (kind == TYPE_REPLAY_START)
+      block_replay_start(0);
+    block_control(flit);
+  endfunction
+
+  // REPLAY_START from our block
+
+  bit replay_cut_vc;
+  logic [8:0] replay_cut_seq;
+  int replay_cut_length;
+  bit first_replayed_next;
+
+  function automatic void block_replay_start(bit cut);
+    replays_started_seen++;
+    replay_cut_vc = rx_vc;
+    replay_cut_seq = rx_seq;
+    replay_cut_length = rx_length;
+    expect_block_replay(cut, rx_vc, rx_seq, rx_length, 0);
+    replay_first_pending = 1;
+    if (cut && rx_length == 4)
+      cut_position_hits[rx_index - 1]++;
+    else if (!cut)
+      cut_position_hits[5]++;
+    note($sformatf("REPLAY_START from our block, %0d flits to replay", replay_expect.size()));
+    if (nak_timing_armed && !replay_load_seen && replay_expect.size() != 0)
+      first_replayed_next = 1;
+  endfunction
+
+  // Sample our lanes
+  always @(posedge core_clk) begin
+    logic [31:0] words[4];
+    logic [127:0] flit;
+    bit all_marker;
+    bit any_marker;
+    words[0] = tx_data0;
+    words[1] = tx_data1;
+    words[2] = tx_data2;
+    words[3] = tx_data3;
+    all_marker = 1;
+    any_marker = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      all_marker &= words[lane] == MARKER;
+      any_marker |= words[lane] == MARKER;
+    end
+
+    if (block_reset_pending) begin
+      tx_locked = 0;
+      partner_rx_locked = 0;
+      rx_remaining = 0;
+    end else if (!tx_locked) begin
+      if (all_marker) begin
+        tx_locked = 1;
+        partner_rx_locked = 1;
+        tx_position = 0;
+        for (int lane = 0; lane < 4; lane++)
+          descrambler[lane] = lane_seed(lane);
+        note("partner: our lanes marker-locked");
+        block_skip_cycles++;
+      end else if (any_marker)
+        fail("marker on some of our lanes only");
+    end else begin
+      tx_position = (tx_position + 1) % 1024;
+      block_tx_position = tx_position;
+      if (tx_position == 0) begin
+        block_skip_cycles++;
+        last_tx_marker_time = $realtime;
+        if (!all_marker) begin
+          fail($sformatf("our lanes lack the marker at word 0: %08h %08h %08h %08h", words[0], words[1],
+                         words[2], words[3]));
+          tx_locked = 0;
+        end
+        for (int lane = 0; lane < 4; lane++)
+          descrambler[lane] = lane_seed(lane);
+      end else if (tx_position < 3) begin
+        block_skip_cycles++;
+        for (int lane = 0; lane < 4; lane++)
+          if (words[lane] != SKIP)
+            fail($sformatf("our lane %0d word %0d is %08h, expected a skip word", lane, tx_position, words[lane]));
+      end else begin
+        for (int lane = 0; lane < 4; lane++)
+          flit[32 * lane +: 32] = scramble_word(words[lane], descrambler[lane]);
+        if (first_replayed_next) begin
+          first_replayed_next = 0;
+          replay_load_time = $realtime - core_period;
+          replay_load_seen = 1;
+        end
+        block_flit(flit);
+      end
+    end
+  end
+
+  // Release held credit
+  always @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++)
+      if (!hold_credit[vc] && freed_held[vc] != 0) begin
+        freed_count[vc] = freed_count[vc] + freed_held[vc];
+        freed_held[vc] = '0;
+      end
+  end
+
+  // NAK time at the pins: the last lane to drive the NAK's word
+  always @(posedge core_clk) begin
+    if (nak_word_index >= 0) begin
+      real latest;
+      latest = 0.0;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_nak_time[lane] > latest)
+          latest = lane_nak_time[lane];
+      nak_pin_time = latest;
+    end
+  end
+
+endmodule

@@ -1,0 +1,336 @@
+// Testbench package
+
+package tb_pkg;
+
+  // Lane words
+  localparam logic [31:0] MARKER = 32'h4B1E_A5C3;
+  localparam logic [31:0] SKIP = 32'h1C1C_1C1C;
+
+  // CRC polynomials
+  localparam logic [31:0] LCRC_POLY = 32'h04C1_1DB7;
+  localparam logic [31:0] ECRC_POLY = 32'h1EDC_6F41;
+  localparam logic [15:0] CONTROL_POLY = 16'h1021;
+
+  // Flit types
+  localparam logic [3:0] TYPE_IDLE = 4'd0;
+  localparam logic [3:0] TYPE_INIT = 4'd1;
+  localparam logic [3:0] TYPE_ACK = 4'd2;
+  localparam logic [3:0] TYPE_REPLAY_START = 4'd3;
+  localparam logic [3:0] TYPE_HEADER = 4'd8;
+
+  // Transaction kinds and status
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_COMPLETION = 2'd2;
+  localparam logic [1:0] STATUS_GOOD = 2'd0;
+  localparam logic [1:0] STATUS_TIMEOUT = 2'd1;
+  localparam logic [1:0] STATUS_ERROR = 2'd2;
+
+  // Register offsets
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SCRATCH = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_REISSUE_TIMEOUT = 8'h0C;
+  localparam logic [7:0] REG_RETRY_LIMIT = 8'h10;
+  localparam logic [7:0] REG_LCRC_ERRORS = 8'h14;
+  localparam logic [7:0] REG_ECRC_ERRORS = 8'h18;
+  localparam logic [7:0] REG_DUP_COMPLETIONS = 8'h1C;
+  localparam logic [7:0] REG_REISSUES = 8'h20;
+  localparam logic [7:0] REG_TIMEOUTS = 8'h24;
+  localparam logic [7:0] REG_REPLAYS = 8'h28;
+
+  // Scrambler and CRCs by their serial definitions
+
+  function automatic logic [30:0] lane_seed(int lane);
+    case (lane)
+      0: return 31'h1234_5678;
+      1: return 31'h1335_5779;
+      2: return 31'h1436_587A;
+      default: return 31'h1537_597B;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] scramble_word(input logic [31:0] word, inout logic [30:0] state);
+    logic key;
+    for (int b = 0; b < 32; b++) begin
+      key = state[30] ^ state[27];
+      state = {state[29:0], key};
+      word[b] = word[b] ^ key;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] crc32_flit(logic [31:0] crc, logic [127:0] flit, logic [31:0] poly);
+    logic feedback;
+    for (int b = 127; b >= 0; b--) begin
+      feedback = crc[31] ^ flit[b];
+      crc = {crc[30:0], 1'b0};
+      if (feedback)
+        crc = crc ^ poly;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] control_crc(logic [111:0] bits);
+    logic [15:0] crc;
+    logic feedback;
+    crc = 16'hFFFF;
+    for (int b = 111; b >= 0; b--) begin
+      feedback = crc[15] ^ bits[b];
+      crc = {crc[14:0], 1'b0};
+      if (feedback)
+        crc = crc ^ CONTROL_POLY;
+    end
+    return crc;
+  endfunction
+
+  // Packet flits: index 0 is the header, 1 to 4 the payload
+  typedef logic [4:0][127:0] packet_t;
+
+  function automatic logic [31:0] packet_lcrc(packet_t packet, int length);
+    logic [31:0] crc;
+    logic [127:0] header;
+    header = packet[0];
+    header[103:40] = '0;
+    crc = crc32_flit(32'hFFFF_FFFF, header, LCRC_POLY);
+    for (int i = 1; i <= length; i++)
+      crc = crc32_flit(crc, packet[i], LCRC_POLY);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] packet_ecrc(packet_t packet, int length);
+    logic [31:0] crc;
+    logic [127:0] header;
+    header = packet[0];
+    header[127:40] = '0;
+    crc = crc32_flit(32'hFFFF_FFFF, header, ECRC_POLY);
+    for (int i = 1; i <= length; i++)
+      crc = crc32_flit(crc, packet[i], ECRC_POLY);
+    return crc;
+  endfunction
+
+  function automatic packet_t seal_packet(packet_t packet, int length);
+    packet[0][103:72] = packet_lcrc(packet, length);
+    packet[0][71:40] = packet_ecrc(packet, length);
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] control_flit(logic [3:0] kind, logic nak, logic seen,
+                                                logic [8:0] seq0, logic [8:0] seq1,
+                                                logic [15:0] freed0, logic [15:0] freed1);
+    logic [127:0] flit;
+    flit = '0;
+    flit[127:124] = kind;
+    flit[123] = nak;
+    flit[122] = seen;
+    flit[120:112] = seq0;
+    flit[104:96] = seq1;
+    flit[95:80] = freed0;
+    flit[79:64] = freed1;
+    flit[15:0] = control_crc(flit[127:16]);
+    return flit;
+  endfunction
+
+  // Check a control flit's CRC and its zero fields
+  function automatic bit control_flit_ok(logic [127:0] flit);
+    logic [127:0] mask;
+    if (control_crc(flit[127:16]) != flit[15:0])
+      return 0;
+    mask = '1;
+    mask[127:124] = '0;
+    mask[15:0] = '0;
+    case (flit[127:124])
+      TYPE_INIT: mask[122] = 1'b0;
+      TYPE_ACK: begin
+        mask[123] = 1'b0;
+        mask[120:112] = '0;
+        mask[104:96] = '0;
+        mask[95:64] = '0;
+      end
+      default: ;
+    endcase
+    return (flit & mask) == '0;
+  endfunction
+
+  function automatic bit is_replay_start(logic [127:0] flit);
+    return flit[127:124] == TYPE_REPLAY_START && control_flit_ok(flit);
+  endfunction
+
+  function automatic logic [8:0] seq_distance(logic [8:0] from, logic [8:0] to);
+    return to - from;
+  endfunction
+
+  // Shared bench state
+
+  longint cycle;
+  int failures;
+  int max_failures = 40;
+  string test_name;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= max_failures)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Request flits that the block accepted, per VC, in order
+  typedef struct {
+    logic [127:0] data;
+    logic [23:0] sideband;
+    longint accept_cycle;
+    bit optional;
+  } request_flit_t;
+
+  request_flit_t expected_requests[2][$];
+
+  // Request tags as the transaction layer sees them
+  typedef struct {
+    bit outstanding;
+    bit is_write;
+    bit vc;
+    logic [7:0] generation;
+    logic [39:0] header;
+    longint accept_cycle;
+    longint deadline;
+    int timeout;
+    int reissues;
+    int retry_limit;
+    bit seen_on_link;
+  } tag_state_t;
+
+  tag_state_t tags[256];
+  logic [7:0] tag_generation[256];
+
+  // Completions that the partner sent for the first time, per VC
+  typedef struct {
+    packet_t flits;
+    int length;
+    logic [8:0] seq;
+    logic [7:0] tag;
+    logic [7:0] generation;
+    bit ecrc_bad;
+    bit optional;
+    longint sent_cycle;
+  } completion_record_t;
+
+  completion_record_t sent_completions[2][$];
+
+  // Register values the bench predicts
+  int reissue_timeout = 1024;
+  int retry_limit = 2;
+  int expected_ecrc_drops;
+  int expected_dup_drops;
+  int delivered_completions;
+  int delivered_timeouts;
+  int observed_reissues;
+  int observed_block_naks;
+  int observed_block_replays;
+
+  // Link state seen by the partner
+  bit partner_active;
+  bit partner_rx_locked;
+  int partner_restarts;
+  int block_restarts;
+  int block_init_periods;
+  longint block_last_init_cycle;
+  bit block_reset_pending;
+
+  // Partner knobs
+  bit hold_credit[2];
+  int read_completion_length = 4;
+  int completion_delay;
+  bit completions_enabled = 1;
+  int drop_completion_count[256];
+  int duplicate_completion[256];
+  bit ecrc_bad_completion[256];
+  bit error_status_completion[256];
+  bit duplicate_ack_policy;
+  bit partner_ack_in_idle = 1;
+
+  // One-shot fault requests to the partner transmitter
+  bit inject_lcrc_error;
+  bit inject_ecrc_error;
+  bit inject_control_error;
+  bit inject_length_error;
+  bit inject_bad_type;
+  bit inject_partner_restart;
+  int inject_trailing_inits;
+
+  // One-shot requests to the partner receiver
+  bit force_partner_nak;
+  bit force_partner_silent_error;
+  int nak_packet_position = -1;
+
+  // Partner flit accounting for the figures
+  longint partner_flits_sent_nonidle;
+  longint partner_skip_sets;
+  longint block_flits_nonidle;
+  longint block_flits_idle;
+  longint block_skip_cycles;
+
+  // NAK timing
+  real core_period = 1.0;
+  real last_tx_marker_time;
+  real nak_pin_time;
+  longint nak_word_index = -1;
+  bit nak_timing_armed;
+  real replay_load_time;
+  bit replay_load_seen;
+  bit replay_window_skip;
+
+  // Replays seen on our lanes
+  int replays_started_seen;
+  int timer_replays_expected;
+
+  // Relaxed checking across link restarts and resets
+  bit relaxed;
+
+  // PHY lane model settings
+  real rx_period = 0.9997;
+  real lane_phase[4] = '{0.0, 0.0, 0.0, 0.0};
+  int lane_skew[4] = '{0, 0, 0, 0};
+  real lane_delay[4] = '{0.25, 0.25, 0.25, 0.25};
+  bit lane_clock_run[4] = '{1, 1, 1, 1};
+  bit lane_corrupt[4];
+  bit block_active;
+  bit ignore_next_block_nak;
+
+  // Directed requests: kind, VC and a tag (or -1 for the next free one)
+  typedef struct {
+    logic [1:0] kind;
+    bit vc;
+    int length;
+    int tag;
+  } directed_request_t;
+
+  directed_request_t directed_requests[$];
+  int completion_delay_tag[256];
+  int cut_position_hits[6];
+  longint delivered_flits[2];
+  bit check_freed_against_delivered;
+  int vc_packet_limit[2] = '{-1, -1};
+  int vc_packets_accepted[2];
+
+  int block_tx_position;
+  longint partner_last_ack_cycle;
+  bit ecrc_bad_every;
+  longint vc_flits_accepted[2];
+  logic [15:0] partner_advertised_freed[2];
+  bit credit_fill_mode;
+  longint vc_first_sends[2];
+
+  // Transaction-layer knobs
+  bit traffic_enable;
+  int traffic_pattern;
+  bit traffic_vc_enable[2] = '{1, 1};
+  int rsp_ready_pattern;
+  bit stall_ready;
+  int request_limit = -1;
+  int requests_accepted;
+  int tag_order;
+
+endpackage
