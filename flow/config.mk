@@ -1,0 +1,70 @@
+# Ascella-LL flow settings for ORFS on ASAP7
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ascella_ll
+export DESIGN_NICKNAME = ascella_ll
+
+ASCELLA_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export ASCELLA_FLOW := $(ASCELLA_ROOT)/flow
+
+# Design files
+# Take the RTL list from design.json unless a caller names the files.
+VERILOG_FILES ?= $(addprefix $(ASCELLA_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ASCELLA_ROOT)/design.json'))['files']))"))
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE       ?= $(ASCELLA_ROOT)/constraints/func.sdc
+export ASCELLA_SDC     = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The fakeregfile ships no layout, so the merge must accept an empty cell.
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# Corners
+# Synthesis maps at the slow corner; placement and later stages repair both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT gives the flops and clock buffers; SLVT is left to the resizer.
+export ASAP7_USE_VT    = LVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS      = -noabc
+export ADDER_MAP_FILE  =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+# The outline comes from flow/outline.tcl (flow/outline.mk once frozen).
+-include $(ASCELLA_OUTLINE)
+export PLACE_SITE      = asap7sc7p5t
+export FOOTPRINT_TCL   = $(ASCELLA_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ASCELLA_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ASCELLA_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL     = $(ASCELLA_FLOW)/tapcell.tcl
+export PDN_TCL         = $(ASCELLA_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY   = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ASCELLA_FLOW)/scan_stitch.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+# Timing repair after the tree runs in POST_CTS_TCL, once the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL    = $(ASCELLA_FLOW)/post_cts.tcl
+
+# Routing
+# M8 and M9 carry only the supply straps.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(ASCELLA_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS ?= 1
