@@ -1,0 +1,29 @@
+# Ascella-LL build
+
+SHELL       := /bin/bash
+CONFIG      := signoff/ascella_ll.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci bench-check early check-floorplan signoff views model clean-signoff
+
+help:
+	@echo "make ci          checks run on every landing (about 20 minutes)"
+	@echo "make synth|floorplan|place|cts|route|final   flow stages"
+	@echo "make signoff     full rebuild to GDS and every sign-off check"
+	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make model       Murphi protocol models (outside CI)"
+
+-include flow.mk
+-include model/model.mk
+
+# Checks on every landing
+ci: bench-check place early check-floorplan
+
+bench-check:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+early:
+	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(SIGNOFF_OUT)/early
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(FLOW_PLACED_DEF)

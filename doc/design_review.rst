@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in
+:doc:`plan`, and the bench run, assertion, model or flow run that covers it.
+Bench runs are named by their ``+test`` argument. The status column gives
+the result of the latest run recorded in ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - OP-1
+     - A skip set falls while a 5-flit packet is in flight and the transmit
+       path cannot wait, so payloads are lost or the header leaves before
+       its CRCs are complete.
+     - high
+     - Staging, transmit mux and stripe register share one stall raised by
+       the lane transmitter before each skip set and by replay control.
+       ``req_ready`` falls a cycle ahead with a one-flit skid register.
+     - ``workload``, ``lane_plus``, ``lane_minus`` (scoreboard on every flit)
+     - open
+   * - OP-2
+     - The scanner reads a reallocated tag's old, expired entry and reissues
+       or times out the new request.
+     - high
+     - The valid bit is set when the entry write lands. The scanner samples
+       valid and generation at its read and drops the result unless both
+       still match and no entry write landed since.
+     - ``pipeline.m``, ``retry``
+     - open
+   * - OP-3
+     - A VC short of credit stops the other VC at the request port.
+     - medium
+     - Staging per VC, and an arbiter that picks only packets whose VC has
+       credit and replay space. Only a full staging of the offered VC holds
+       ``req_ready`` low.
+     - ``credit``
+     - open
+   * - OP-4
+     - A NAK during a 5-flit packet makes replay reads meet that packet's
+       writes on the single-port replay RAM.
+     - high
+     - The packet in progress is cut after its current flit and no new flit
+       is written until the replay ends.
+     - ``errors`` (NAK in every position of a 5-flit packet)
+     - open
+   * - OP-5
+     - The throughput figures count idle flits, so a block that stalls
+       still reads 100%.
+     - high
+     - The figures count only packet and control flits. The workload offers
+       a request every cycle, holds ``rsp_ready`` high and the partner always
+       has completions.
+     - ``workload``, and a stalled request port seen to lower the figure
+     - open
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - LE-1
+     - A NAK in mid-packet waits for the packet to finish and misses the
+       10-cycle bound.
+     - high
+     - The packet in progress is cut once the NAK is registered.
+     - ``errors`` (bound asserted for every position)
+     - open
+   * - LE-2
+     - A NAK rewinds only the failing VC while the receiver discarded both.
+     - high
+     - A NAK rewinds both VCs to the numbers it carries.
+     - ``link.m``, ``errors``
+     - open
+   * - LE-3
+     - Credits returned on discard leak after a lane loss or double after
+       repeated errors.
+     - high
+     - A sequence number is charged once when first sent and freed when its
+       accepted flit leaves the buffer. Nothing is returned on discard.
+     - ``link.m``, ``resets`` (lane loss, then credits back to full)
+     - open
+   * - LE-4
+     - A reset of one end leaves the two ends with different sequence
+       numbers.
+     - high
+     - INIT and ACTIVE link states with an INIT flit. An INIT received while
+       active clears the link state, and tag deadlines recover requests.
+     - ``link.m``, ``init``, ``resets``
+     - open
+   * - LE-5
+     - A packet with a good LCRC and a bad ECRC is NAKed and replayed for
+       ever.
+     - high
+     - Such a packet is acknowledged, dropped before delivery and counted.
+       The tag deadline recovers the request.
+     - ``errors`` (ECRC-only error)
+     - open
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - BU-1
+     - After a quarter turn the macros' M4 supply stripes run parallel to
+       M5, so the grid crosses none of them, and the signal pins are
+       reachable only from M5.
+     - high
+     - A macro grid puts M5 straps on the stripes at their 0.768 um pitch,
+       short of the pin edge, and joins them to M6.
+     - routed trial of the floorplan (``runs/``), signoff ``grid`` and
+       ``macros``
+     - open
+   * - BU-2
+     - At the rated skew an early-lane drop and a late-lane add in one skip
+       set need one entry more than the deskew FIFO has.
+     - medium
+     - Skip words are never written into the FIFO and the release is
+       combinational from the head flags. The worst occupancy is counted in
+       the specification against ``DESKEW_DEPTH``.
+     - ``lane_plus``, ``lane_minus`` at 6 words of skew
+     - open
+   * - BU-3
+     - The band stack fits the 4.5:1 core only above about 5,800 um2 of
+       cells.
+     - medium
+     - The macro rows keep about 39 um with halos and the lane band and
+       channel take the rest. The first synthesis area sets the outline.
+     - floorplan run record, channel tracks at placement
+     - open
+   * - BU-4
+     - A skip set in the NAK-to-replay window gives 11 cycles against 10.
+     - high
+     - The transmit mux sits in the RAM output register stage: 6 cycles, 9
+       with a skip set.
+     - ``errors`` (skip set at the worst place)
+     - open
+   * - BU-5
+     - IR drop was to be checked at the typical corner, and the size bar
+       looked loosened.
+     - medium
+     - IR drop is judged at SS in the limits. The cell bar is a ceiling on
+       the synthesized count, and the placed count is reported against
+       50,000.
+     - signoff ``ir`` at SS, cell count in the README
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - SR-1
+     - A NAK cuts a VC0 packet while VC1 has unacknowledged flits. VC0 is
+       replayed first, so VC1's replay sits between the cut packet's header
+       and its remaining payload, and the replay fails its own LCRC.
+     - high
+     - The VC of the cut packet is replayed last, and the rest of the cut
+       packet follows its replayed flits directly.
+     - ``link.m``, ``errors``
+     - open
+   * - SR-2
+     - Only one end is reset. Without a rule for answering an INIT the
+       other end either never answers or restarts on every trailing INIT.
+     - high
+     - INIT carries a seen bit. An active end restarts only on an INIT with
+       seen clear, and an end in INIT goes active on an INIT with seen set
+       or on another good flit once it has seen an INIT.
+     - ``link.m``, ``init``
+     - open
+   * - SR-3
+     - The scanner reads a free tag's expired entry, the tag is allocated
+       before the compare, and both guards pass.
+     - high
+     - Valid and generation are sampled at the read and must still match at
+       the compare and again when the reissue or timeout is carried out.
+     - ``pipeline.m``, ``retry``
+     - open
+   * - SR-4
+     - After a core reset, or after the 2-bit generation wraps, a late
+       completion of an old request matches a new use of its tag.
+     - high
+     - A completion lifetime of 2,048 cycles is part of the link protocol.
+       The generation is 8 bits, and no request is accepted for 2,048
+       cycles after a core reset.
+     - ``resets``, ``retry``
+     - open
+   * - SR-5
+     - Staging of two packets per VC with a 5-cycle start delay limits
+       header-only requests to 40% of the required rate.
+     - high
+     - Staging holds 8 flits per VC, so a stream of header-only requests on
+       one VC runs at one per cycle.
+     - ``credit`` (header-only stream), ``workload``
+     - open
