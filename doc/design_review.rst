@@ -146,7 +146,7 @@ Budgets
      - Skip words are never written into the FIFO and the release is
        combinational from the head flags. The worst occupancy is counted in
        the specification against ``DESKEW_DEPTH``.
-     - ``lane_plus``, ``lane_minus`` at 6 words of skew
+     - ``lane_plus``, ``lane_minus`` at the rated skew of 2 words
      - open
    * - BU-3
      - The band stack fits the 4.5:1 core only above about 5,800 um2 of
@@ -228,4 +228,16 @@ Second review
      - Staging holds 8 flits per VC, so a stream of header-only requests on
        one VC runs at one per cycle.
      - ``credit`` (header-only stream), ``workload``
+     - open
+   * - SR-6
+     - At the rated skew of ``DESKEW_DEPTH`` minus 2, with the early lane
+       dropping a skip word and the late lane adding one in the same skip
+       set, the early lane has written ``DESKEW_DEPTH`` plus 1 words before
+       the first flit can leave, so one word is lost.
+     - high
+     - Each lane FIFO holds one entry beyond ``DESKEW_DEPTH``. The rated
+       skew stays at ``DESKEW_DEPTH`` minus 2, and the occupancy count in
+       :doc:`plan` includes the difference in elastic-buffer fill between
+       lanes, which the add and drop marks limit to two words.
+     - ``lane_plus``, ``lane_minus`` (worst case at the rated skew)
      - open

@@ -144,7 +144,7 @@ Received data must change between 0.10 ns and 0.45 ns after the rising edge
 of ``rx_clk[i]`` at the pin. ``tx_data`` changes at most 0.40 ns before the
 next ``core_clk`` edge as the PHY sees it (output delay 0.40 ns). The
 receiving lanes tolerate ``DESKEW_DEPTH`` minus 2 words of lane-to-lane
-skew (6 words) and ±300 ppm of ``rx_clk`` against ``core_clk``.
+skew (2 words) and ±300 ppm of ``rx_clk`` against ``core_clk``.
 
 Registers
 ---------
@@ -253,3 +253,14 @@ No port accepts a transfer while the logic behind it is in reset.
 transfer is taken. A lane whose ``rx_locked`` is low ignores its
 ``rx_data``. The minimum lengths and the effect of each reset alone are in
 :doc:`plan`.
+
+Test ports
+----------
+
+``test_mode`` and ``scan_en`` are static in each mode and are held low in
+functional operation. In ``shift`` mode chain *i* shifts from ``scan_in[i]``
+to ``scan_out[i]`` on the rising edge of ``scan_clk``. The tester drives
+``scan_in`` from 0 to 3.0 ns after the ``scan_clk`` edge and samples
+``scan_out`` 3.0 ns before the next edge, counted from the mean clock arrival
+at the block's scan flops. Scan outputs are low until the chains are
+stitched.

@@ -181,7 +181,7 @@ an add or drop only shows as a one-cycle gap in the lane's word stream.
 Deskew
 ~~~~~~
 
-Deskew keeps a FIFO of ``DESKEW_DEPTH`` words per lane (parameter, 8 in this
+Deskew keeps a FIFO of ``DESKEW_DEPTH`` words per lane (parameter, 4 in this
 block, 4 to 16 accepted) holding data and marker words. Skip words are never
 written into it. Lane *i* carries flit bits [32\ *i*\ +31:32\ *i*].
 
@@ -198,7 +198,7 @@ after the last marker is written, because a registered release would cost an
 entry. The worst occupancy of the early lane is the marker plus the rated
 skew plus one word from a drop in the early lane and an add in the late lane
 in one skip set, so the rated lane-to-lane skew is ``DESKEW_DEPTH`` minus 2
-words (6 ns here). A flit leaves deskew in a register (``flit_valid``,
+words (2 ns here). A flit leaves deskew in a register (``flit_valid``,
 ``flit``).
 
 Flits
@@ -670,8 +670,16 @@ on them are estimates.
 Size
 ----
 
-The architecture estimate is about 30,000 logic cells before repair and hold
-buffering. Transmit staging of 8 flits per VC and the 8-bit generations add
-to that. ``DESKEW_DEPTH`` moves the count by about 260 cells per word and is
-set from the first synthesis to come nearest 50,000 placed cells within 4 to
-16. The count and the choice are recorded in ``runs/``.
+The architecture estimate was about 30,000 logic cells before repair and
+hold buffering. ``DESKEW_DEPTH`` moves the count by about 260 cells per word
+and is set from the first synthesis to come nearest 50,000 placed cells
+within 4 to 16.
+
+The first synthesis of the whole design (run ``synth-1`` in ``runs/``) gave
+72,546 cells without the buffers that ABC adds, 12,219 of them flip-flops,
+at ``DESKEW_DEPTH`` 8. The excess over the estimate is mostly the tag table,
+whose 256 valid bits and 8-bit generations are flip-flops with three read
+ports (allocation, completion lookup and the scanner), and the
+transmit staging of 8 flits per VC. Because even the smallest depth leaves
+the count above 50,000, ``DESKEW_DEPTH`` is 4, which gives a rated
+lane-to-lane skew of 2 words.
