@@ -139,6 +139,10 @@ Requirements on the partner and the transaction layer
 * The partner's replay timer must allow 10 core cycles from a NAK leaving its
   deskew to the first replayed flit, plus its own pipeline and the lane
   delays.
+* The link round trip, from a flit leaving this block's transmit registers
+  to the partner's answer arriving at this block's receive pins, must be
+  below 256 core cycles. The block ignores received flits for 256 cycles
+  after a core reset, which covers that round trip.
 * The partner must deliver each completion no later than 2,048 cycles after
   the request left this block, or never. Later completions can be taken for
   a newer use of the same tag.

@@ -136,6 +136,13 @@ and its current generation frees the tag, and every later one is dropped.
 When a completion for a tag and its timeout meet in the same cycle, the
 completion wins and the timeout is dropped.
 
+Port drivers and loads
+----------------------
+
+Every input, clocks included, is timed as driven by a ``BUFx4_ASAP7_75t_L``
+of the neighbouring block, and every output drives 4 fF. The neighbouring
+blocks abut the long edges, so the wire to them is short.
+
 PHY ports
 ---------
 

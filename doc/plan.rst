@@ -377,6 +377,14 @@ period.
      - INIT with seen = 1
      - ignore
 
+After a core reset the receiver ignores every received flit for 256 cycles
+while it sends INIT with seen = 0. Flits that the partner sent before it saw
+this end's reset, including INIT with seen = 1 left from an earlier link-up,
+are then gone, because the link round trip (both PHYs, lanes and both
+blocks' pipelines) must be below 256 cycles. Without the quiet time such a
+stale INIT would make this end active while the partner keeps its old
+sequence numbers.
+
 Because the link keeps order, every INIT with seen = 0 of one end arrives
 before any flit that it sends once seen is set. One reset of either end
 therefore gives exactly one restart of the other and no restart of itself.
@@ -453,7 +461,11 @@ that packet's payload.
 An error moves the receiver into the error state. If it was not already
 there, one NAK is sent and ``LCRC_ERRORS`` counts it. In the error state
 every packet is discarded and control flits are still handled. A good
-REPLAY_START ends the error state. A packet is delivered on the response
+REPLAY_START ends the error state. In the error state every flit is checked
+as a control flit as well, even where the packet in progress expects
+payload, and a good REPLAY_START also ends that packet. The partner cuts its
+packet in progress when it takes a NAK, so the REPLAY_START can arrive where
+payload was due. A packet is delivered on the response
 port only after its last flit passed both checks.
 
 Acknowledging
@@ -462,8 +474,11 @@ Acknowledging
 The receiver's expected sequence numbers and freed counts are sent in ACK
 flits. The transmitter sends an ACK between packets when a NAK is pending,
 when these values changed and 16 cycles have passed since the last ACK, or
-in place of an IDLE flit when they changed at all. A NAK is an ACK flit with
-bit 123 set.
+in place of an IDLE flit when they changed at all. It also sends one between
+packets, or in place of an IDLE flit, when 256 cycles have passed since the
+last ACK, whether or not the values changed. Without this refresh a lost
+last ACK would leave the partner short of credit for good once traffic
+stops. A NAK is an ACK flit with bit 123 set.
 
 Replay
 ~~~~~~
@@ -589,7 +604,8 @@ each request's header flit at its tag.
   RAMs, so it visits each tag every 256 cycles. It samples the tag's valid
   bit and generation in the cycle of its read. At its compare stage it drops
   the result unless the tag is still valid with the same generation and no
-  entry write for that tag landed after the read.
+  entry write for that tag landed after the read. A write that lands at the
+  end of the read cycle counts as landing after the read.
 * A tag past its deadline is reissued when it is a read request with a
   retry count below ``RETRY_LIMIT``: the header is read from the header store
   in a cycle in which ``req_ready`` is low, and is sent as a new packet with
@@ -599,7 +615,8 @@ each request's header flit at its tag.
   completion with timeout status on the response port and its tag is freed.
 * Before a reissue or a timeout is carried out the tag's valid bit and
   generation are checked once more, and the action is dropped if they
-  changed.
+  changed. A completion delivered in the cycle in which the action is
+  carried out wins, and the action is dropped.
 
 A completion arrives no later than 2,048 cycles after its request left this
 block's transmitter, or never. This completion lifetime is a requirement on
