@@ -1,28 +1,33 @@
--- Ascella-LL link protocol, message model
+-- Ascella-LL link protocol
 --
--- Packets flow from end A to end B only, so A sends no ACKs and B no packets.
--- Time is abstract, so the replay timer may fire whenever flits are
--- unacknowledged and no replay runs. Staging, eligibility delay, ECRC drops
--- and lane words are left out, and a lane loss is one lost flit followed by
--- realignment. Sequence numbers count modulo 4 with 2 flits of replay space
--- and 3 flits of receive buffer per VC, freed counts modulo 4, three packets
--- per VC of 2, 1 and 2 flits (VC0) and 1, 2 and 1 flits (VC1).
+-- Left out: packets from B to A (B sends control flits only), staging, the
+-- eligibility delay, ECRC drops, lane words and all timing. A timer stands
+-- for a rule that may fire once no flit is in flight. A lane loss is one lost
+-- flit followed by realignment, and a misread flit is read as a header of
+-- one payload flit at most. Sequence numbers count modulo 4 with 2 flits of
+-- replay space and 2 flits of receive buffer per VC, and each VC sends two
+-- packets (VC0 2 then 1 flits, VC1 1 then 2 flits). A second run sends one
+-- packet per VC, the VC0 packet with 2 payload flits.
 
 const
   VC_COUNT: 2;
   SEQ_MOD: 4;
   REPLAY_SPACE: 2;
-  RX_BUFFER: 3;
+  RX_BUFFER: 2;
   COUNT_MOD: 4;
-  PACKETS: 3;
+  PACKETS: 2;
   CHANNEL: 2;
   FAULTS: 1;
   RESETS: 1;
+  FIRST_PAYLOAD: 1;
 
-  -- Rules added to the link protocol by this model; false gives the rule as
-  -- first written, which fails (see model.mk, target model-plan).
-  ACK_ON_IDLE: true;
-  REPLAY_START_ANYWHERE: true;
+  -- Rules that this model adds. Set one to false for the protocol as the
+  -- specification states it. Without REPLAY_START_IN_ERROR the link can stay
+  -- in error while every replay is cut in mid-packet, but a liveness property
+  -- here only asks that progress stay reachable, so that livelock is shown by
+  -- the reference model's link run and not here.
+  ACK_REFRESH: true;
+  REPLAY_START_IN_ERROR: true;
   QUIET_AFTER_RESET: true;
 
 type
@@ -30,6 +35,7 @@ type
   seq_t: 0..SEQ_MOD-1;
   count_t: 0..COUNT_MOD-1;
   id_t: 0..PACKETS;
+  payload_t: 0..FIRST_PAYLOAD;
   side_t: enum {SIDE_A, SIDE_B};
   link_t: enum {INIT, ACTIVE};
   kind_t: enum {IDLE, INIT_FLIT, REPLAY_START, ACK, HEADER, PAYLOAD, LOST};
@@ -70,6 +76,7 @@ var
   a_current: boolean;
   a_current_vc: vc_t;
   a_current_id: id_t;
+  a_current_left: payload_t;
   a_replay: phase_t;
   a_replay_from: array [vc_t] of seq_t;
   a_replay_pointer: seq_t;
@@ -88,6 +95,7 @@ var
   b_packet_vc: vc_t;
   b_packet_seq: seq_t;
   b_packet_id: id_t;
+  b_packet_left: payload_t;
 
   -- channels
   a_to_b: channel_t;
@@ -109,8 +117,11 @@ var
 
 -- Arithmetic
 
-function payload_flits(vc: vc_t; id: id_t): 0..1;
+function payload_flits(vc: vc_t; id: id_t): payload_t;
 begin
+  if vc = 0 & id = 0 then
+    return FIRST_PAYLOAD;
+  end;
   return (id + vc + 1) % 2;
 end;
 
@@ -268,6 +279,7 @@ begin
   if !a_current then
     undefine a_current_vc;
     undefine a_current_id;
+    undefine a_current_left;
   end;
 end;
 
@@ -343,6 +355,9 @@ begin
   if flit.bad then
     return;
   end;
+  if flit.kind != IDLE & flit.kind != INIT_FLIT & flit.kind != ACK then
+    error "A receives a flit that B never sends";
+  end;
   if a_link = INIT then
     if quiet_stage[SIDE_A] != 0 then
       return;
@@ -376,9 +391,9 @@ begin
   flit.bad := false;
   flit.vc := vc;
   flit.id := a_replay_buffer[vc][seq].id;
+  flit.seq := seq;
   if a_replay_buffer[vc][seq].header then
     flit.kind := HEADER;
-    flit.seq := seq;
   else
     flit.kind := PAYLOAD;
   end;
@@ -394,7 +409,7 @@ begin
 end;
 
 function a_can_start(vc: vc_t): boolean;
-var flits: 1..2;
+var flits: 1..FIRST_PAYLOAD+1;
 begin
   if a_next_id[vc] = PACKETS then
     return false;
@@ -421,6 +436,7 @@ begin
   undefine b_packet_vc;
   undefine b_packet_seq;
   undefine b_packet_id;
+  undefine b_packet_left;
 end;
 
 procedure b_clear();
@@ -447,7 +463,7 @@ begin
 end;
 
 procedure b_accept(vc: vc_t; id: id_t);
-var flits: 1..2;
+var flits: 1..FIRST_PAYLOAD+1;
 begin
   flits := payload_flits(vc, id) + 1;
   assert b_held[vc] + flits <= RX_BUFFER "receive buffer overrun";
@@ -496,9 +512,12 @@ begin
     b_packet_vc := flit.vc;
     b_packet_seq := flit.seq;
     b_packet_id := flit.id;
-    if payload_flits(flit.vc, flit.id) = 0 then
+    b_packet_left := payload_flits(flit.vc, flit.id);
+    if b_packet_left = 0 then
       b_last_flit();
     end;
+  else
+    b_packet_left := 1;
   end;
 end;
 
@@ -512,6 +531,8 @@ begin
     b_error := false;
   elsif flit.kind = HEADER then
     b_start_packet(flit, true);
+  elsif flit.kind = ACK then
+    error "B receives an ACK, which A never sends";
   end;
 end;
 
@@ -542,19 +563,23 @@ begin
   end;
 
   -- payload position
-  if b_in_packet & flit.kind = REPLAY_START & !flit.bad then
-    assert REPLAY_START_ANYWHERE "REPLAY_START taken as payload of a cut packet";
+  if REPLAY_START_IN_ERROR & b_error & b_in_packet & flit.kind = REPLAY_START & !flit.bad then
     b_end_packet();
   end;
   if b_in_packet then
+    b_packet_left := b_packet_left - 1;
     if b_packet_good then
       if flit.bad | flit.kind != PAYLOAD then
         b_packet_good := false;
       elsif flit.vc != b_packet_vc | flit.id != b_packet_id then
         b_packet_good := false;
+      elsif flit.seq != seq_add(b_packet_seq, payload_flits(b_packet_vc, b_packet_id) - b_packet_left) then
+        b_packet_good := false;
       end;
     end;
-    b_last_flit();
+    if b_packet_left = 0 then
+      b_last_flit();
+    end;
     return;
   end;
 
@@ -642,7 +667,10 @@ rule "A sends the rest of the packet in progress"
 ==>
 begin
   a_store(a_current_vc, a_current_id, false);
-  a_current := false;
+  a_current_left := a_current_left - 1;
+  if a_current_left = 0 then
+    a_current := false;
+  end;
   a_tidy();
 end;
 
@@ -661,6 +689,7 @@ ruleset vc: vc_t do
       a_current := true;
       a_current_vc := vc;
       a_current_id := id;
+      a_current_left := payload_flits(vc, id);
     end;
     a_tidy();
   end;
@@ -752,11 +781,16 @@ rule "B sends IDLE"
   b_link = ACTIVE & !b_nak_pending & !b_ack_due & b_to_a.count = 0
 ==>
 begin
-  if ACK_ON_IDLE then
-    b_send_ack(false);
-  else
-    send_control(b_to_a, IDLE);
-  end;
+  send_control(b_to_a, IDLE);
+end;
+
+-- The refresh stands for an ACK sent between packets once a fixed time has
+-- passed since the last ACK, whether or not its values changed.
+rule "B refreshes its ACK"
+  ACK_REFRESH & b_link = ACTIVE & !b_nak_pending & !b_ack_due & b_to_a.count = 0
+==>
+begin
+  b_send_ack(false);
 end;
 
 ruleset vc: vc_t do
