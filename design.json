@@ -43,7 +43,7 @@
   ],
   "bench": {
     "top": "ascella_ll_tb",
-    "files": ["tb/ascella_ll_tb.sv"],
+    "files": ["tb/tb_pkg.sv", "tb/partner_link.sv", "tb/transaction_model.sv", "tb/ascella_ll_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -1,7 +1,7 @@
 // Ascella-LL link layer
 
 module ascella_ll #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 4
 ) (
   // core clock and reset
   input  logic         core_clk,
@@ -130,8 +130,6 @@ module ascella_ll #(
   logic         timeout;
 
   // transmit link and replay
-  logic         request_valid;
-  logic         transmit_ready;
   logic [127:0] tx_flit;
   logic         transmit_advance;
   logic         cut_valid;
@@ -441,16 +439,13 @@ module ascella_ll #(
     .timeout            (timeout)
   );
 
-  // Hold off requests for the completion lifetime after a core reset
-  assign request_valid = req_valid & accept_enable;
-  assign req_ready = transmit_ready & accept_enable;
-
   // Send request packets
   tx_link u_tx_link (
     .core_clk             (core_clock),
     .core_reset           (core_reset),
-    .req_valid            (request_valid),
-    .req_ready            (transmit_ready),
+    .req_valid            (req_valid),
+    .req_ready            (req_ready),
+    .accept_enable        (accept_enable),
     .req_data             (req_data),
     .req_sideband         (req_sideband),
     .tx_flit              (tx_flit),

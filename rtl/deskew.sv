@@ -14,10 +14,14 @@ module deskew #(
   output logic         aligned
 );
 
-  localparam int POINTER_WIDTH = $clog2(DESKEW_DEPTH);
-  localparam int FILL_WIDTH = $clog2(DESKEW_DEPTH + 1);
-  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DESKEW_DEPTH - 1);
-  localparam logic [FILL_WIDTH-1:0] ALMOST_FULL = FILL_WIDTH'(DESKEW_DEPTH - 1);
+  // Give each lane one entry beyond DESKEW_DEPTH. At the rated skew an early
+  // lane that drops a skip word while the late lane adds one has written
+  // DESKEW_DEPTH + 1 words before the first flit can leave.
+  localparam int ENTRIES = DESKEW_DEPTH + 1;
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int FILL_WIDTH = $clog2(ENTRIES + 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ENTRIES - 1);
+  localparam logic [FILL_WIDTH-1:0] ALMOST_FULL = FILL_WIDTH'(ENTRIES - 1);
 
   logic [3:0]   push;
   logic [3:0]   accept;
@@ -36,8 +40,8 @@ module deskew #(
 
   // Per-lane FIFOs
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [31:0]              entry_word [DESKEW_DEPTH];
-    logic                     entry_marker [DESKEW_DEPTH];
+    logic [31:0]              entry_word [ENTRIES];
+    logic                     entry_marker [ENTRIES];
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [FILL_WIDTH-1:0]    fill;

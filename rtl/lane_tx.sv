@@ -58,10 +58,10 @@ module lane_tx #(
   end
 
   // Hold the stripe register across a skip set
+  // The stripe also loads during reset, so that the first data word after
+  // reset carries the mux register's INIT flit rather than zeros.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      stripe <= '0;
-    end else if (!stall) begin
+    if (core_reset || !stall) begin
       stripe <= word;
     end
   end

@@ -129,6 +129,9 @@ module rx_buffer (
   logic [127:0] out_data [OUTPUT_DEPTH];
   logic [5:0]   out_sideband [OUTPUT_DEPTH];
   logic         out_pop;
+  logic [2:0]   out_length;
+  logic [1:0]   out_tail;
+  logic         out_whole;
 
   // Banks
   sram_256x128 u_bank_vc0_even (
@@ -440,8 +443,16 @@ module rx_buffer (
     end
   end
 
+  // Hold a header at the port until its packet is in the FIFO
+  // A five-flit packet goes once the FIFO is full, which leaves its last
+  // flit four cycles to follow.
+  assign out_length = out_sideband[0][5:3];
+  assign out_tail = (out_length > 3'd3) ? 2'd3 : out_length[1:0];
+  assign out_whole = ~out_sideband[0][0] | out_valid[out_tail];
+  assign rsp_valid = out_valid[0] & out_whole;
+
   // Shift the output FIFO
-  assign out_pop = out_valid[0] & rsp_ready;
+  assign out_pop = rsp_valid & rsp_ready;
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < OUTPUT_DEPTH; index++) begin
@@ -472,7 +483,6 @@ module rx_buffer (
     end
   end
 
-  assign rsp_valid = out_valid[0];
   assign rsp_data = out_data[0];
   assign rsp_sideband = {18'd0, out_sideband[0]};
 

@@ -48,6 +48,9 @@ module rx_link (
 
   // Classification inputs
   logic        in_valid;
+  logic [7:0]  quiet_count;
+  logic        quiet_done;
+  logic        replay_cut;
   logic [3:0]  flit_type;
   logic [2:0]  length_field;
   logic        flit_vc;
@@ -159,16 +162,29 @@ module rx_link (
   logic [39:0] commit_transaction;
   logic        payload_write;
 
+  // Ignore every flit for 256 cycles after a core reset
+  // A stale INIT with seen set from the link before the reset would
+  // otherwise make this end active while the partner keeps its old numbers.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      quiet_count <= 8'd0;
+      quiet_done <= 1'b0;
+    end else if (!quiet_done) begin
+      quiet_count <= quiet_count + 8'd1;
+      quiet_done <= quiet_count == 8'd255;
+    end
+  end
+
   // Decode the flit in the deskew register
-  assign in_valid = flit_valid & aligned;
+  assign in_valid = flit_valid & aligned & quiet_done;
   assign flit_type = flit[127:124];
   assign length_field = flit[122:120];
   assign flit_vc = flit[123];
   assign flit_sequence = flit[119:111];
   assign at_boundary = (payload_left == 3'd0);
   assign is_header = in_valid & at_boundary & (flit_type == TYPE_HEADER) & (length_field <= 3'd4);
-  assign is_payload = in_valid & ~at_boundary;
-  assign is_control = in_valid & at_boundary & (flit_type[3:2] == 2'b00);
+  assign is_payload = in_valid & ~at_boundary & ~replay_cut;
+  assign is_control = (in_valid & at_boundary & (flit_type[3:2] == 2'b00)) | replay_cut;
   assign is_invalid = in_valid & at_boundary & ~is_header & ~is_control;
   assign is_last = (is_header & (length_field == 3'd0)) | (is_payload & (payload_left == 3'd1));
   assign regained = aligned & ~aligned_previous;
@@ -181,9 +197,14 @@ module rx_link (
 
   assign control_good = (control_crc_value == flit[15:0]);
 
+  // End the packet in progress on a good REPLAY_START in the error state
+  // The partner cuts its packet after the current flit when it replays, so
+  // this flit stands where a payload flit was expected.
+  assign replay_cut = in_valid & ~at_boundary & error_state & (flit_type == TYPE_REPLAY_START) & control_good;
+
   // Track payload flits of the packet in progress
   always_ff @(posedge core_clk) begin
-    if (core_reset | ~aligned) begin
+    if (core_reset | ~aligned | replay_cut) begin
       payload_left <= 3'd0;
     end else if (is_header) begin
       payload_left <= length_field;
@@ -238,7 +259,7 @@ module rx_link (
         speculative[vc] <= 9'd0;
       end else if (is_header & header_writing & (flit_vc == vc[0])) begin
         speculative[vc] <= flit_sequence + 9'(length_field) + 9'd1;
-      end else if (rollback[vc]) begin
+      end else if (rollback[vc] | (replay_cut & (packet_vc == vc[0]))) begin
         speculative[vc] <= expected[vc];
       end
     end

@@ -7,6 +7,7 @@ module tx_link (
   // request port
   input  logic         req_valid,
   output logic         req_ready,
+  input  logic         accept_enable,
   input  logic [127:0] req_data,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]  req_sideband,
@@ -71,8 +72,8 @@ module tx_link (
   localparam logic [3:0]  STAGING_SLOTS = 4'd8;
   localparam logic [2:0]  STAGED_AGE = 3'd2;
   localparam logic [2:0]  ELIGIBLE_AGE = 3'd6;
-  localparam logic [4:0]  ACK_INTERVAL = 5'd16;
-  localparam logic [10:0] STARTUP_LAST = 11'd2047;
+  localparam logic [8:0]  ACK_INTERVAL = 9'd16;
+  localparam logic [8:0]  ACK_REFRESH = 9'd256;
 
   // Build the fixed control flits
   logic [127:0] idle_body;
@@ -102,20 +103,6 @@ module tx_link (
   assign init_flit = {init_body[127:16], init_crc};
   assign init_seen_flit = {init_seen_body[127:16], init_seen_crc};
   assign replay_start_flit_value = {replay_start_body[127:16], replay_start_crc};
-
-  // Hold the port closed after reset for the completion lifetime
-  logic [10:0] startup_count;
-  logic        startup_done;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      startup_count <= '0;
-      startup_done <= 1'b0;
-    end else if (!startup_done) begin
-      startup_count <= startup_count + 11'd1;
-      startup_done <= startup_count == STARTUP_LAST;
-    end
-  end
 
   // Frame request flits by the header length
   logic       accept;
@@ -304,7 +291,7 @@ module tx_link (
     if (core_reset) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= startup_done && !(head_valid_next && skid_valid_next) && reissue_state_next == REISSUE_IDLE;
+      req_ready <= accept_enable && !(head_valid_next && skid_valid_next) && reissue_state_next == REISSUE_IDLE;
     end
   end
 
@@ -520,7 +507,7 @@ module tx_link (
   logic [15:0]  nak_crc;
   logic [127:0] ack_flit;
   logic [127:0] nak_flit;
-  logic [4:0]   ack_timer;
+  logic [8:0]   ack_timer;
   logic         chose_ack_last;
   logic         nak_pending;
 
@@ -578,10 +565,14 @@ module tx_link (
 
   assign any_start = can_start[0] || can_start[1];
   assign pick_vc = (can_start[0] && can_start[1]) ? !last_pick_vc : can_start[1];
-  assign recompute = consume || select_idle;
+  // Choose nothing while the link is not active, so that the first ACK after
+  // a restart carries the cleared numbers and not those of the old link.
+  assign recompute = link_active && (consume || select_idle);
   assign continuing = select_staging && !select_last;
   assign ack_fill = ack_changed && !chose_ack_last;
-  assign ack_due = ack_fill && ack_timer >= ACK_INTERVAL;
+  // Repeat the last ACK after 256 cycles without one, because a lost last
+  // ACK would otherwise leave the partner short of credit once traffic stops.
+  assign ack_due = (ack_fill && ack_timer >= ACK_INTERVAL) || ack_timer == ACK_REFRESH;
 
   assign choose_continue = recompute && continuing;
   assign choose_nak = recompute && !continuing && nak_pending;
@@ -674,8 +665,8 @@ module tx_link (
       if (choose_nak || choose_ack) begin
         ack_last_sent <= ack_data;
         ack_timer <= '0;
-      end else if (ack_timer != ACK_INTERVAL) begin
-        ack_timer <= ack_timer + 5'd1;
+      end else if (ack_timer != ACK_REFRESH) begin
+        ack_timer <= ack_timer + 9'd1;
       end
     end
   end
