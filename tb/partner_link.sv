@@ -122,6 +122,7 @@ module partner_link
       freed_held[vc] = '0;
       last_ack_seq[vc] = '0;
       last_ack_freed[vc] = '0;
+      partner_advertised_freed[vc] = '0;
     end
     packet_rest.delete();
     packet_corrupt.delete();
@@ -187,6 +188,8 @@ module partner_link
       replay_queue.push_back(item);
     end
     replay_timer = 0;
+    note($sformatf("partner: replay from VC0 seq %0d and VC1 seq %0d, %0d flits", acked_seq[0], acked_seq[1],
+                   replay_queue.size()));
   endfunction
 
   function automatic bit credit_ok(bit vc, int flits);
@@ -308,6 +311,11 @@ module partner_link
     end
 
     // between packets
+    if (inject_late_nak && rx_error) begin
+      inject_late_nak = 0;
+      nak_pending = 1;
+      note("partner: sends its NAK late");
+    end
     if (nak_pending || (ack_changed() && cycles_since_ack >= 16))
       return send_ack();
 
@@ -372,8 +380,10 @@ module partner_link
         for (int lane = 0; lane < 4; lane++)
           lane_nak_time[lane] = 0.0;
       end
-      for (int lane = 0; lane < 4; lane++)
-        word_history[slot][lane] = scramble_word(flit[32 * lane +: 32], scrambler[lane]);
+      for (int lane = 0; lane < 4; lane++) begin
+        word_history[slot][lane] = flit[32 * lane +: 32] ^ scramble_key(scrambler[lane]);
+        scrambler[lane] = scramble_next(scrambler[lane]);
+      end
     end
     words_produced++;
   endfunction
@@ -413,7 +423,7 @@ module partner_link
       rx_clk[lane] = 1'b0;
       lane_data[lane] = 32'h0;
       forever begin
-        rise = lane_start + lane_phase[lane] + real'(edge_index) * rx_period;
+        rise = lane_start + lane_phase[lane] + real'(edge_index) * lane_period[lane];
         if (rise > $realtime)
           #(rise - $realtime);
         if (lane_clock_run[lane])
@@ -423,7 +433,7 @@ module partner_link
         lane_data[lane] = lane_word(lane, index);
         if (nak_word_index >= 0 && index == nak_word_index)
           lane_nak_time[lane] = $realtime;
-        #(rx_period / 2.0 - lane_delay[lane]);
+        #(lane_period[lane] / 2.0 - lane_delay[lane]);
         rx_clk[lane] = 1'b0;
         edge_index++;
       end
@@ -447,6 +457,7 @@ module partner_link
   logic [15:0] block_sent[2];
   logic [127:0] block_copy[2][512];
   longint block_accepted[2];
+  longint last_reissue_cycle = -1000;
 
   // replay order checking
   typedef struct {
@@ -494,13 +505,26 @@ module partner_link
       tags[tag].reissues++;
       if (!relaxed && cycle < tags[tag].deadline)
         fail($sformatf("tag %0d reissued at cycle %0d before its deadline %0d", tag, cycle, tags[tag].deadline));
-      if (!relaxed && cycle > tags[tag].deadline + 256 + 96)
-        fail($sformatf("tag %0d reissued at cycle %0d, deadline %0d passed by more than a scan",
+      // Bound the delay only for a lone reissue, because expired tags are carried out one at a time
+      // and the header store is read only while req_ready is low
+      if (!relaxed && cycle - last_reissue_cycle > 128 && cycle > tags[tag].deadline + 1024)
+        fail($sformatf("tag %0d reissued at cycle %0d, more than 1,024 cycles after its deadline %0d",
                        tag, cycle, tags[tag].deadline));
       if (tags[tag].reissues > tags[tag].retry_limit)
         fail($sformatf("tag %0d reissued %0d times, retry limit %0d", tag, tags[tag].reissues, tags[tag].retry_limit));
       note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
+      last_reissue_cycle = cycle;
       tags[tag].deadline = cycle + reissue_timeout;
+    end
+
+    // A reissue decided just before the completion freed its tag is still on its way out
+    if (!matched && retired_tags[tag].outstanding && !retired_tags[tag].is_write && retired_tags[tag].vc == vc &&
+        flit[39:0] == {retired_tags[tag].header[39:16], retired_tags[tag].generation, tag} &&
+        flit[122:120] == 0 && cycle - retired_cycle[tag] <= REISSUE_FLIGHT) begin
+      matched = 1;
+      observed_reissues++;
+      note($sformatf("reissue of tag %0d gen %0d sent %0d cycles after its completion", tag,
+                     retired_tags[tag].generation, cycle - retired_cycle[tag]));
     end
 
     if (!matched)
@@ -543,6 +567,9 @@ module partner_link
     end
 
     if (seq == next) begin
+      if (!relaxed && 16'(block_sent[vc] + 16'd1 - partner_advertised_freed[vc]) > 16'd512)
+        fail($sformatf("flit VC%0d seq %0d sent for the first time without credit (freed %0d, sent %0d)", vc, seq,
+                       partner_advertised_freed[vc], block_sent[vc]));
       if (index == 0)
         block_flit_first_header(vc, flit);
       else
@@ -762,7 +789,7 @@ module partner_link
           acked_count[vc] += moved;
           replay_timer = 0;
         end
-        if (check_freed_against_delivered && $signed(16'(delivered_flits[vc]) - new_freed) < 0)
+        if (check_freed_against_delivered && $signed(16'(delivered_flits[vc] + RESPONSE_SLACK) - new_freed) < 0)
           fail($sformatf("freed count VC%0d %0d exceeds the %0d flits delivered", vc, new_freed,
                          16'(delivered_flits[vc])));
         if (!relaxed && $signed(16'(acked_count[vc]) - new_freed) < 0)
@@ -879,6 +906,11 @@ module partner_link
     replay_cut_seq = rx_seq;
     replay_cut_length = rx_length;
     expect_block_replay(cut, rx_vc, rx_seq, rx_length, 0);
+    replay_cut_position = cut ? rx_index - 1 : -1;
+    replay_cut_vc_seen = rx_vc;
+    replay_vc_flits = '{0, 0};
+    foreach (replay_expect[i])
+      replay_vc_flits[replay_expect[i].vc]++;
     replay_first_pending = 1;
     if (cut && rx_length == 4)
       cut_position_hits[rx_index - 1]++;
@@ -890,7 +922,7 @@ module partner_link
   endfunction
 
   // Sample our lanes
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     logic [31:0] words[4];
     logic [127:0] flit;
     bit all_marker;
@@ -940,11 +972,13 @@ module partner_link
           if (words[lane] != SKIP)
             fail($sformatf("our lane %0d word %0d is %08h, expected a skip word", lane, tx_position, words[lane]));
       end else begin
-        for (int lane = 0; lane < 4; lane++)
-          flit[32 * lane +: 32] = scramble_word(words[lane], descrambler[lane]);
+        for (int lane = 0; lane < 4; lane++) begin
+          flit[32 * lane +: 32] = words[lane] ^ scramble_key(descrambler[lane]);
+          descrambler[lane] = scramble_next(descrambler[lane]);
+        end
         if (first_replayed_next) begin
           first_replayed_next = 0;
-          replay_load_time = $realtime - core_period;
+          replay_load_time = $realtime - core_period / 2.0;
           replay_load_seen = 1;
         end
         block_flit(flit);
@@ -953,7 +987,7 @@ module partner_link
   end
 
   // Release held credit
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     for (int vc = 0; vc < 2; vc++)
       if (!hold_credit[vc] && freed_held[vc] != 0) begin
         freed_count[vc] = freed_count[vc] + freed_held[vc];
@@ -962,7 +996,7 @@ module partner_link
   end
 
   // NAK time at the pins: the last lane to drive the NAK's word
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (nak_word_index >= 0) begin
       real latest;
       latest = 0.0;

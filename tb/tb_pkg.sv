@@ -50,14 +50,23 @@ package tb_pkg;
     endcase
   endfunction
 
-  function automatic logic [31:0] scramble_word(input logic [31:0] word, inout logic [30:0] state);
+  // Key of one word, and the state 32 steps later
+  function automatic logic [31:0] scramble_key(logic [30:0] state);
+    logic [31:0] key;
+    for (int b = 0; b < 32; b++) begin
+      key[b] = state[30] ^ state[27];
+      state = {state[29:0], key[b]};
+    end
+    return key;
+  endfunction
+
+  function automatic logic [30:0] scramble_next(logic [30:0] state);
     logic key;
     for (int b = 0; b < 32; b++) begin
       key = state[30] ^ state[27];
       state = {state[29:0], key};
-      word[b] = word[b] ^ key;
     end
-    return word;
+    return state;
   endfunction
 
   function automatic logic [31:0] crc32_flit(logic [31:0] crc, logic [127:0] flit, logic [31:0] poly);
@@ -166,6 +175,7 @@ package tb_pkg;
   int failures;
   int max_failures = 40;
   string test_name;
+  int trace_tag = -1;
 
   function automatic void fail(string message);
     failures++;
@@ -203,6 +213,10 @@ package tb_pkg;
   } tag_state_t;
 
   tag_state_t tags[256];
+
+  // The last request of each tag whose completion or timeout was delivered
+  tag_state_t retired_tags[256];
+  longint retired_cycle[256];
   logic [7:0] tag_generation[256];
 
   // Completions that the partner sent for the first time, per VC
@@ -260,7 +274,13 @@ package tb_pkg;
   bit inject_partner_restart;
   int inject_trailing_inits;
 
+  // Last replay seen from our block: the cut packet (position -1 for none) and flits per VC
+  int replay_cut_position;
+  bit replay_cut_vc_seen;
+  int replay_vc_flits[2];
+
   // One-shot requests to the partner receiver
+  bit inject_late_nak;
   bit force_partner_nak;
   bit force_partner_silent_error;
   int nak_packet_position = -1;
@@ -290,7 +310,18 @@ package tb_pkg;
   bit relaxed;
 
   // PHY lane model settings
-  real rx_period = 0.9997;
+  real lane_period[4] = '{0.9997, 0.9997, 0.9997, 0.9997};
+
+  // Rated lane-to-lane skew in words (DESKEW_DEPTH minus 2)
+  localparam int RATED_SKEW = 2;
+
+  // Cycles from a reissue decision to its header on the lanes, with margin: the header store read,
+  // staging's 6-cycle delay, the transmit mux, stripe and output registers, and one skip set
+  localparam int REISSUE_FLIGHT = 24;
+
+  // Flits freed from a receive buffer but not yet taken at the response port: the 4-flit output
+  // FIFO, the RAM read, the RAM output register, the response register and one cycle of margin
+  localparam int RESPONSE_SLACK = 8;
   real lane_phase[4] = '{0.0, 0.0, 0.0, 0.0};
   int lane_skew[4] = '{0, 0, 0, 0};
   real lane_delay[4] = '{0.25, 0.25, 0.25, 0.25};

@@ -156,6 +156,10 @@ module transaction_model
     flit.sideband = sideband;
     flit.accept_cycle = cycle;
     flit.optional = 0;
+
+    // Keep a packet whole when a link restart marked its first flits as optional
+    if (!sideband[0] && expected_requests[vc].size() != 0)
+      flit.optional = expected_requests[vc][$].optional;
     expected_requests[vc].push_back(flit);
     vc_flits_accepted[vc]++;
     if (sideband[0]) begin
@@ -174,21 +178,29 @@ module transaction_model
       tags[tag].reissues = 0;
       tags[tag].retry_limit = retry_limit;
       tags[tag].seen_on_link = 0;
+      if (tag == trace_tag)
+        note($sformatf("tag %0d gen %0d accepted, %s on VC%0d", tag, tag_generation[tag],
+                       tags[tag].is_write ? "write" : "read", vc));
     end
   endfunction
 
   // Offer request flits
   int stall_phase;
+  bit request_transfer;
 
-  always @(posedge core_clk) begin
+  // Drive and sample at the falling edge, because the block's clocks pass through cells and a
+  // value changed at the rising edge could reach its flops in the same time step.
+  always @(negedge core_clk) begin
     if (!core_rst_n) begin
       if (!reset_seen)
         forget_requests();
       reset_seen = 1;
+      request_transfer = 0;
     end else
       reset_seen = 0;
 
-    if (req_valid && req_ready) begin
+    // Take the flit that crossed at the last rising edge
+    if (request_transfer) begin
       accepted(req_data, req_sideband);
       void'(packet_queue.pop_front());
     end
@@ -198,14 +210,15 @@ module transaction_model
 
     stall_phase = (stall_phase + 1) % 4;
     if (packet_queue.size() != 0 && !(stall_ready && stall_phase == 0)) begin
-      req_valid <= 1'b1;
-      req_data <= packet_queue[0].data;
-      req_sideband <= packet_queue[0].sideband;
+      req_valid = 1'b1;
+      req_data = packet_queue[0].data;
+      req_sideband = packet_queue[0].sideband;
     end else begin
-      req_valid <= 1'b0;
-      req_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
-      req_sideband <= 24'($urandom());
+      req_valid = 1'b0;
+      req_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      req_sideband = 24'($urandom());
     end
+    request_transfer = req_valid && req_ready === 1'b1;
   end
 
   // Response port
@@ -220,6 +233,8 @@ module transaction_model
   endfunction
 
   function automatic void free_tag(logic [7:0] tag);
+    retired_tags[tag] = tags[tag];
+    retired_cycle[tag] = cycle;
     tags[tag].outstanding = 0;
     free_tags.push_back(tag);
   endfunction
@@ -313,14 +328,26 @@ module transaction_model
                          head.flits[i]));
     end
     delivered_completions++;
+    if (tag == trace_tag)
+      note($sformatf("tag %0d gen %0d completion delivered", tag, generation));
     free_tag(tag);
   endfunction
 
   // Check every response flit
-  always @(posedge core_clk) begin
+  int response_gaps;
+
+  always @(negedge core_clk) begin
+    case (rsp_ready_pattern)
+      0: rsp_ready = 1'b1;
+      1: rsp_ready = 1'($urandom_range(1));
+      2: rsp_ready = 1'b0;
+      default: rsp_ready = $urandom_range(9) != 0;
+    endcase
+
+    // Judge the flit that crosses at the next rising edge
     if (!core_rst_n)
       rsp_in_packet = 0;
-    else if (rsp_valid && rsp_ready) begin
+    else if (rsp_valid === 1'b1 && rsp_ready) begin
       if (rsp_sideband[23:6] != 0)
         fail($sformatf("rsp_sideband upper bits %05h", rsp_sideband[23:6]));
       if (!rsp_in_packet) begin
@@ -356,15 +383,11 @@ module transaction_model
           completion_delivered();
         end
       end
-    end else if (rsp_in_packet && !rsp_valid)
-      fail("rsp_valid drops inside a packet");
-
-    case (rsp_ready_pattern)
-      0: rsp_ready <= 1'b1;
-      1: rsp_ready <= $urandom_range(1);
-      2: rsp_ready <= 1'b0;
-      default: rsp_ready <= $urandom_range(9) != 0;
-    endcase
+    end else if (rsp_in_packet && !rsp_valid) begin
+      if (response_gaps == 0)
+        fail("rsp_valid drops inside a packet");
+      response_gaps++;
+    end
   end
 
   // Drop what the block must drop at the end of a test
