@@ -1,43 +1,88 @@
-# Placement gate for CI
-# Run through ORFS (make run RUN_SCRIPT=flow/ci_check.tcl) with CHECK_ODB naming the placed database and CHECK_MODE the mode.
-# Each failure prints a line starting with "CI FAIL"; the caller also fails on any SDC object that matched nothing.
+# Placement checks for CI
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(CHECK_ODB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 set failures 0
 proc fail {message} {
-    upvar #0 failures failures
+    global failures
     puts "CI FAIL: $message"
     incr failures
 }
 
-# Check the mode for unconstrained endpoints
+# Apply a deliberate fault when a test case names one
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
+    puts "ci: applying fault $::env(CHECK_FAULT)"
+    source $::env(CHECK_FAULT)
+}
+
+# Read the constraints and catch names that match nothing
 set mode $::env(CHECK_MODE)
-puts "ci: reading constraints/$mode.sdc"
-read_sdc $::env(ASCELLA_ROOT)/constraints/$mode.sdc
+set sdc [file dirname $::env(ASCELLA_FLOW)]/constraints/$mode.sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    set sdc $::env(CHECK_SDC)
+}
+puts "ci: reading $sdc"
+sta::redirect_string_begin
+set read_failed [catch {read_sdc $sdc} message]
+set sdc_report [sta::redirect_string_end]
+puts $sdc_report
+if {$read_failed} {
+    fail "$mode: the SDC stops with: $message"
+}
+set unmatched 0
+foreach line [split $sdc_report "\n"] {
+    if {[regexp {not found|matched no|no .* matched|matches nothing} $line]} {
+        incr unmatched
+    }
+}
+if {$unmatched > 0} {
+    fail "$mode: $unmatched SDC names match nothing"
+} else {
+    puts "ci: every name in $mode.sdc matches"
+}
+
+# Count unconstrained endpoints
 estimate_parasitics -placement
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_report [sta::redirect_string_end]
 set unconstrained 0
-foreach end [find_timing_paths -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$end is_unconstrained]} {
-        incr unconstrained
-        if {$unconstrained <= 10} {
-            puts "  unconstrained endpoint [get_full_name [[$end path] pin]]"
+set listed 0
+foreach line [split $setup_report "\n"] {
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+        set unconstrained $count
+    } elseif {[regexp {^\s+\S+$} $line] && $unconstrained > 0} {
+        incr listed
+        if {$listed <= 10} {
+            puts "  unconstrained endpoint [string trim $line]"
         }
     }
 }
 if {$unconstrained > 0} {
     fail "$mode: $unconstrained unconstrained endpoints"
+} elseif {[string match "*unconstrained*" $setup_report]} {
+    fail "$mode: unparsed check_setup report: $setup_report"
 } else {
     puts "ci: $mode has no unconstrained endpoint"
 }
 
+if {[info exists ::env(CHECK_LAYOUT)] && !$::env(CHECK_LAYOUT)} {
+    if {$failures > 0} {
+        puts "ci: $failures checks failed in $mode"
+        exit 1
+    }
+    puts "ci: constraint checks passed in $mode"
+    exit 0
+}
+
 # Check macros
-# Every macro must be locked inside the core, off every other macro, turned a quarter and on the database grid.
+# Every macro must be fixed inside the core, off every other macro, turned a quarter and on the manufacturing grid.
 set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -59,6 +104,9 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "macro $name lies outside the core"
     }
+    if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
+        fail "macro $name is off the manufacturing grid"
+    }
     foreach other $macros {
         if {$other eq $inst} {
             continue
@@ -72,7 +120,7 @@ foreach inst $macros {
 puts "ci: checked [llength $macros] macros"
 
 # Check supplies
-# Every supply pin of every instance must be on VDD or VSS, and both nets must reach their block pins.
+# Every supply pin of every instance must be on a net of its kind, and both nets must form one grid with their block pins.
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -101,7 +149,7 @@ foreach net {VDD VSS} {
 }
 
 if {$failures > 0} {
-    puts "ci: $failures checks failed"
+    puts "ci: $failures checks failed in $mode"
     exit 1
 }
-puts "ci: placement checks passed"
+puts "ci: placement checks passed in $mode"

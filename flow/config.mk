@@ -13,7 +13,7 @@ VERILOG_FILES ?= $(addprefix $(ASCELLA_ROOT)/,$(shell python3 -c "import json; p
 export VERILOG_FILES
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE       ?= $(ASCELLA_ROOT)/constraints/func.sdc
-export ASCELLA_SDC     = $(SDC_FILE)
+export ASCELLA_SDC    := $(SDC_FILE)
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -38,21 +38,29 @@ export SYNTH_ARGS      = -noabc
 export ADDER_MAP_FILE  =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Parasitics
+export LAYER_PARASITICS_FILE = $(ASCELLA_FLOW)/parasitics.tcl
+
 # Floorplan
 # The outline comes from flow/outline.tcl (flow/outline.mk once frozen).
 -include $(ASCELLA_OUTLINE)
 export PLACE_SITE      = asap7sc7p5t
+# Drop ABC's buffers at once; placement repair buffers for distance instead.
+export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL   = $(ASCELLA_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ASCELLA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ASCELLA_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2.0 2.0
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+# Cut the rows 2 um from each macro so that no tap lands in the pin-side keep-out of flow/macros.tcl.
+export MACRO_ROWS_HALO_Y = 2.0
 export TAPCELL_TCL     = $(ASCELLA_FLOW)/tapcell.tcl
 export PDN_TCL         = $(ASCELLA_FLOW)/pdn.tcl
+export POST_PDN_TCL    = $(ASCELLA_FLOW)/pdn_cleanup.tcl
 
 # Placement
-export PLACE_DENSITY   = 0.62
+# Spread cells to 50% locally, because at 0.62 the placer saw 5.9% of its tiles overflowed and spent 10 minutes on routability passes.
+export PLACE_DENSITY   = 0.50
 export POST_GLOBAL_PLACE_TCL = $(ASCELLA_FLOW)/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
@@ -60,11 +68,12 @@ export HOLD_SLACK_MARGIN = 15
 # Clock tree
 # Timing repair after the tree runs in POST_CTS_TCL, once the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL     = $(ASCELLA_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL    = $(ASCELLA_FLOW)/post_cts.tcl
+export CTS_BUF_LIST    = BUFx12f_ASAP7_75t_L
 
 # Routing
 # M8 and M9 carry only the supply straps.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(ASCELLA_FLOW)/layer_rc.tcl
 export SKIP_REPORT_METRICS ?= 1

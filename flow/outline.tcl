@@ -15,7 +15,7 @@ set units [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # Sum cell and macro area
-# Count each plain flop at the size of its scan twin, since the floorplan swaps them.
+# Count each plain flop at the size of its scan twin, since the floorplan swaps them, and leave out ABC's buffers, which it removes.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
+    if {[string match BUF* $name]} {
+        continue
+    }
     if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $name -> edge drive flavor]} {
         set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$flavor"]
         if {$twin ne "NULL"} {
@@ -60,7 +63,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$aspect * $die_height}]
 set sites [expr {int(($total / $core_height) / $site_width + 0.5)}]
 set core_width [expr {$sites * $site_width}]
-set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_x [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
 if {$margin_x < 0.5} {
     utl::error FLW 901 "core of $core_width um leaves no margin in a die of $die_width um"
 }

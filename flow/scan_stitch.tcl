@@ -9,7 +9,7 @@ set band [expr {round(5.0 * $units)}]
 proc scan_flops {clock} {
     set found {}
     foreach cell [all_registers -cells -clock [get_clocks $clock]] {
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         if {[string match SDF* [[$inst getMaster] getName]]} {
             lappend found $inst
         }
@@ -89,7 +89,7 @@ if {$on_chain != $scan_total} {
 proc input_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
@@ -113,7 +113,7 @@ proc drive_output {port net} {
             utl::error FLW 921 "port $port has no driver to replace"
         }
         set master [[$driver getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
             set load [[$driver getInst] findITerm A]
             set current [$load getNet]
             continue

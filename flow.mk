@@ -1,0 +1,97 @@
+# Flow stages
+
+FLOW_WORK    := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ascella_ll/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/ascella_ll/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/ascella_ll/base
+export FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+FLOW_PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+# Pin every run to the same cores so that it repeats exactly.
+FLOW_THREADS ?= 8
+FLOW_CPUS    ?= 7-14
+
+# Keep DFFHQx4 out, because it has no scan twin. The platform sets this list, so it is given on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Settings that change a result join every stage hash
+export FLOW_OPTIONS := $(FLOW_DONT_USE) $(FLOW_VARIABLES)
+
+ORFS = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+       ASCELLA_OUTLINE=$(FLOW_WORK)/outline.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)" $(FLOW_VARIABLES)
+STAGE = flow/stage.sh
+
+# Stage inputs
+FLOW_RTL       := design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.mk
+FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+                  flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
+PLACE_INPUTS   := flow/scan_stitch.tcl
+CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl
+GRT_INPUTS     :=
+ROUTE_INPUTS   :=
+FINAL_INPUTS   :=
+
+.PHONY: synth floorplan place cts grt route final flow-check flow-check-cases
+
+# Hash only the settings that synthesis reads, so that a placement setting does not synthesize again
+synth:
+	@mkdir -p $(FLOW_WORK)
+	sed '/^# Floorplan/q' flow/config.mk > $(FLOW_WORK)/synth_settings.mk
+	$(STAGE) synth none $(FLOW_RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
+	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Size the outline from the netlist, then build the floorplan on it
+floorplan: synth
+	$(STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb $(FLOOR_INPUTS) -- bash -c '\
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl OUTLINE=$(FLOW_WORK)/outline.mk RUN_LOG_NAME_STEM=2_0_outline && \
+	    $(ORFS) do-floorplan'
+
+# Place, write the DEF and hold the result to the CI checks
+place: floorplan
+	$(STAGE) place floorplan $(FLOW_PLACED_DEF) $(PLACE_INPUTS) -- bash -c '\
+	    $(ORFS) do-place && \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(FLOW_PLACED_ODB) DEF_FILE=$(FLOW_PLACED_DEF) RUN_LOG_NAME_STEM=3_6_def'
+	$(MAKE) --no-print-directory flow-check
+
+# Hold the placed design to the CI checks in each mode, the layout checks once
+CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
+
+flow-check:
+	$(CHECK) CHECK_MODE=func RUN_LOG_NAME_STEM=3_7_check_func
+	$(CHECK) CHECK_MODE=shift CHECK_LAYOUT=0 RUN_LOG_NAME_STEM=3_7_check_shift
+
+# Show that each check fails on its bad input
+flow-check-cases:
+	@for case in "CHECK_SDC=$(CURDIR)/tests/cases/flow_unmatched.sdc|SDC names match nothing" \
+	             "CHECK_SDC=$(CURDIR)/tests/cases/flow_unconstrained.sdc|unconstrained endpoints" \
+	             "CHECK_FAULT=$(CURDIR)/tests/cases/flow_macro_overlap.tcl|overlaps" \
+	             "CHECK_FAULT=$(CURDIR)/tests/cases/flow_open_supply.tcl|supply pins unconnected"; do \
+	    setting=$${case%%|*}; expected=$${case#*|}; \
+	    echo "flow-check-cases: $$setting"; \
+	    if $(CHECK) CHECK_MODE=func $$setting RUN_LOG_NAME_STEM=check_case > $(FLOW_WORK)/check_case.log 2>&1; then \
+	        echo "flow-check-cases: $$setting passed, but must fail"; exit 1; \
+	    fi; \
+	    if ! grep -q "CI FAIL: .*$$expected" $(FLOW_WORK)/check_case.log; then \
+	        echo "flow-check-cases: $$setting failed without '$$expected'"; exit 1; \
+	    fi; \
+	    grep "CI FAIL" $(FLOW_WORK)/check_case.log; \
+	done; \
+	echo "flow-check-cases: every bad input failed"
+
+cts: place
+	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb $(CTS_INPUTS) -- $(ORFS) do-cts
+
+grt: cts
+	$(STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- $(ORFS) do-grt
+
+route: grt
+	$(STAGE) route grt $(FLOW_RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final route $(FLOW_RESULTS)/6_final.gds $(FINAL_INPUTS) -- \
+	    $(ORFS) do-finish do-gds
