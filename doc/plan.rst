@@ -232,6 +232,9 @@ Bits [127:124] give the flit type.
    * - other
      - invalid, treated as a corrupted flit
 
+A header whose length field is 5 to 7 is treated as a corrupted flit as
+well.
+
 Control flit fields:
 
 .. list-table::
@@ -410,8 +413,9 @@ receiver counts the flits that have left its buffer per VC (``freed``, 16
 bits), whether delivered or dropped for a bad ECRC or a duplicate tag. Every
 ACK flit carries both freed counts. A packet of *n* flits may be sent for the
 first time only while ``freed`` + 512 - ``sent`` >= *n* (modulo
-2\ :sup:`16`), and only while its flits fit in the replay buffer: ``sent`` +
-*n* - ``acked`` <= 256. A replay charges nothing. A flit discarded before
+2\ :sup:`16`), and only while its flits fit in the replay buffer: (``sent`` - ``acked``)
+modulo 512, plus *n*, is at most 256, where ``acked`` is the VC's next
+expected sequence number from the latest ACK. A replay charges nothing. A flit discarded before
 acceptance (bad LCRC, out of sequence, duplicate, or lost with a lane) never
 enters the buffer and is never counted as freed. Its replay is counted once
 it is accepted. Credit therefore neither leaks nor doubles.
@@ -606,13 +610,17 @@ each request's header flit at its tag.
   the result unless the tag is still valid with the same generation and no
   entry write for that tag landed after the read. A write that lands at the
   end of the read cycle counts as landing after the read.
-* A tag past its deadline is reissued when it is a read request with a
+* A tag is past its deadline once the cycle count reaches it. Such a tag
+  is reissued when it is a read request with a
   retry count below ``RETRY_LIMIT``: the header is read from the header store
   in a cycle in which ``req_ready`` is low, and is sent as a new packet with
   the same tag and generation. The entry is rewritten with a new deadline and
   the retry count plus one.
 * A write request past its deadline, or a read past its retry limit, gets a
   completion with timeout status on the response port and its tag is freed.
+  Transaction-header bits [39:20] of a timeout completion are zero.
+* A scanner result that finds the reissue and timeout register still busy
+  is dropped. The scanner visits the tag again 256 cycles later.
 * Before a reissue or a timeout is carried out the tag's valid bit and
   generation are checked once more, and the action is dropped if they
   changed. A completion delivered in the cycle in which the action is
@@ -672,8 +680,8 @@ Memories
    * - 1 header store
      - fakeram_256x128 (1RW)
      - request header flit by tag
-     - written in the cycle after a header is accepted, read for a reissue
-       in a cycle in which no header is written
+     - written when a header's tag is allocated, read for a reissue in a
+       cycle in which no header is written
    * - 2 tag
      - fakeregfile_128x64 (1R1W)
      - tag entry, even and odd tag

@@ -462,12 +462,11 @@ class Packet:
 
 
 class LinkEnd:
-    # Rules that the model adds to the link protocol. Set ack_refresh to None,
-    # replay_start_ends_packet to False and reset_quiet to 0 for the protocol
-    # as first written. The quiet time must exceed the link round trip.
+    # Rules that the self-test switches off to show the failure without them
+    # (ack_refresh None, replay_start_ends_packet False, reset_quiet 0)
     ack_refresh = 256
     replay_start_ends_packet = True
-    reset_quiet = 64
+    reset_quiet = 256
 
     def __init__(self, name, reissue_timeout=REISSUE_TIMEOUT, retry_limit=RETRY_LIMIT):
         self.name = name

@@ -28,7 +28,7 @@ model-link:
 model-pipeline:
 	$(RUN_MODEL) pipeline $(PIPELINE_MODEL) holds
 
-# Protocol as the specification states it, without the rules the models add
+# Protocol without the rules that the models showed to be needed
 model-plan:
 	$(RUN_MODEL) link_no_ack_refresh $(LINK_MODEL) fails RESETS=0 ACK_REFRESH=false
 	$(RUN_MODEL) link_no_quiet $(LINK_MODEL) fails FAULTS=0 QUIET_AFTER_RESET=false

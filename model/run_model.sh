@@ -36,7 +36,7 @@ done
 rumur --threads 1 --output "$out/$name.c" "$out/$name.m" || { echo "model $name: FAIL, rumur"; exit 1; }
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || { echo "model $name: FAIL, gcc"; exit 1; }
 
-# Check, pinned to one core so that runs repeat
+# Check, pinned so that runs repeat
 start=$(date +%s)
 timeout "$limit" taskset -c "$cpu" "$out/$name" > "$out/$name.log" 2>&1
 status=$?

@@ -21,11 +21,11 @@ const
   RESETS: 1;
   FIRST_PAYLOAD: 1;
 
-  -- Rules that this model adds. Set one to false for the protocol as the
-  -- specification states it. Without REPLAY_START_IN_ERROR the link can stay
-  -- in error while every replay is cut in mid-packet, but a liveness property
-  -- here only asks that progress stay reachable, so that livelock is shown by
-  -- the reference model's link run and not here.
+  -- Set one of these to false to see why the protocol needs the rule. Without
+  -- REPLAY_START_IN_ERROR the link can stay in error while every replay is
+  -- cut in mid-packet, but a liveness property here only asks that progress
+  -- stay reachable, so the reference model's link run shows that livelock
+  -- and this model does not.
   ACK_REFRESH: true;
   REPLAY_START_IN_ERROR: true;
   QUIET_AFTER_RESET: true;
