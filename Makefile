@@ -17,7 +17,10 @@ help:
 -include model/model.mk
 
 # Checks on every landing
-ci: bench-check place early check-floorplan
+# Run the bench and the flow side by side, then hold the placed design to its checks.
+ci:
+	$(MAKE) --no-print-directory -j2 bench-check place
+	$(MAKE) --no-print-directory early check-floorplan
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench

@@ -28,32 +28,99 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk[0]", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk[1]", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk[2]", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk[3]", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk[0]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false},
-    {"port": "rx_locked", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rx_locked",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ascella_ll_tb",
-    "files": ["tb/tb_pkg.sv", "tb/partner_link.sv", "tb/transaction_model.sv", "tb/ascella_ll_tb.sv"],
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/partner_link.sv",
+      "tb/transaction_model.sv",
+      "tb/ascella_ll_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lane_plus",
+      "+test=lane_minus",
+      "+test=errors",
+      "+test=retry",
+      "+test=resets +seed=3",
+      "+test=regs",
+      "+test=credit",
+      "+test=init",
+      "+test=deskew"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ascella_ll_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -67,7 +67,8 @@ set_output_delay {*}$core_outside -max 500 $transaction_outputs
 
 # AHB-Lite
 set bus_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# Time hresetn like the bus inputs, because AHB-Lite releases it synchronously to hclk.
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$bus_outside -min 0 $ahb_inputs
 set_input_delay {*}$bus_outside -max 1100 $ahb_inputs
@@ -75,7 +76,7 @@ set_output_delay {*}$bus_outside -min 0 $ahb_outputs
 set_output_delay {*}$bus_outside -max 1100 $ahb_outputs
 
 # Resets and lane locks
-set reset_ports [get_ports {core_rst_n hresetn rx_locked[*]}]
+set reset_ports [get_ports {core_rst_n rx_locked[*]}]
 # Bound the resets and locks to one core cycle, because each enters a reset synchronizer and its release is sampled there.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # Cut hold on the resets and locks, because they are asynchronous to every clock.

@@ -130,8 +130,10 @@ Resets
      - 4 ``hclk`` cycles
      - AHB-Lite registers only
 
-All resets may be asserted asynchronously. Each is released through the
-block's own reset synchronizers, so the chip needs no synchronizer of its own.
+All resets may be asserted asynchronously. ``core_rst_n`` and
+``rx_locked`` are released through the block's own reset synchronizers.
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite defines
+it, and meet the AHB input budget of 1.10 ns.
 
 Requirements on the partner and the transaction layer
 -----------------------------------------------------

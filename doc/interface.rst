@@ -267,7 +267,8 @@ Test ports
 ``test_mode`` and ``scan_en`` are static in each mode and are held low in
 functional operation. In ``shift`` mode chain *i* shifts from ``scan_in[i]``
 to ``scan_out[i]`` on the rising edge of ``scan_clk``. The tester drives
-``scan_in`` from 0 to 3.0 ns after the ``scan_clk`` edge and samples
-``scan_out`` 3.0 ns before the next edge, counted from the mean clock arrival
-at the block's scan flops. Scan outputs are low until the chains are
+``scan_in`` from 0 to 2.0 ns after the ``scan_clk`` edge and samples
+``scan_out`` 2.0 ns before the next edge, counted from the mean clock arrival
+at the flops of the chain's domain. Chains 0 to 3 are lanes 0 to 3, chain 4
+is the ``hclk`` domain and chains 5 to 15 are the ``core_clk`` domain. Scan outputs are low until the chains are
 stitched.

@@ -88,8 +88,14 @@ Resets
        handshake and changes nothing else. Core-side registers keep their
        values.
 
-Each reset is asserted asynchronously and released through a two-stage
-reset synchronizer in each domain that it clears. Flops outside the reset
+``core_rst_n`` and ``rx_locked`` are asserted asynchronously and released
+through a two-stage reset synchronizer in each domain that they clear.
+``hresetn`` is released synchronously to ``hclk`` by the system, as AHB-Lite
+defines it, so the ``hclk`` domain takes it as a synchronous reset without a
+synchronizer and times it like the other AHB inputs (1.10 ns). A master may
+then start a transfer on the first ``hclk`` edge after ``hresetn`` rises,
+and the block takes it. While ``hresetn`` is low, ``hreadyout`` is forced high
+and ``hresp`` low without waiting for a clock edge. Flops outside the reset
 synchronizers use synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. A lane's reset is asserted while ``core_rst_n`` or
 ``rx_locked[i]`` is low. The minimum lengths cover the synchronizer, the
@@ -652,6 +658,9 @@ Clock-domain crossings
      - reset synchronizer
    * - lane-down status into ``core_clk``
      - synchronizer
+   * - core reset status into ``hclk``
+     - synchronizer, so that a core register access during a core reset
+       ends with an ERROR response
    * - AHB register request and acknowledge
      - four-phase handshake through synchronizers
    * - AHB register address, write data and read data

@@ -27,7 +27,8 @@ CLOCK_MUXES = {
     "u_rx_clock_mux3.u_mux": "rx_clk3",
     "u_hclk_mux.u_mux": "hclk",
 }
-CHAINS_PER_DOMAIN = {"rx_clk0": 1, "rx_clk1": 1, "rx_clk2": 1, "rx_clk3": 1, "hclk": 1, "core_clk": 11}
+# Chain i shifts lane i for i below 4, hclk at 4 and core_clk from 5 on. shift.sdc times each chain's ports by this order.
+CHAIN_DOMAINS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"] + ["core_clk"] * 11
 
 
 class Unreadable(Exception):
@@ -483,7 +484,7 @@ def check_chains(design, masters):
     index = 0
     while f"scan_in[{index}]" in design["pins"]:
         net = next((name for name, item in design["nets"].items() if ("PIN", f"scan_in[{index}]") in item["pins"]), None)
-        flops, length, domains = [], 0, set()
+        flops, seen, length, domains = [], set(), 0, set()
         while net is not None:
             following, ports = reached(net)
             if f"scan_out[{index}]" in ports:
@@ -493,11 +494,12 @@ def check_chains(design, masters):
                 flops = None
                 break
             flop = following[0]
-            if flop in flops:
+            if flop in seen:
                 problems.append(f"chain {index} loops at {flop}")
                 flops = None
                 break
             flops.append(flop)
+            seen.add(flop)
             domains.add(domain(flop))
             length += 1
             net = net_of.get((flop, "QN")) or net_of.get((flop, "Q"))
@@ -509,7 +511,6 @@ def check_chains(design, masters):
 
     on_chains = [flop for _, flops, _ in chains if flops for flop in flops]
     all_scan = [name for name in design["components"] if is_scan_flop(name)]
-    counts = {}
     for index, flops, domains in chains:
         if flops is None:
             continue
@@ -519,10 +520,12 @@ def check_chains(design, masters):
         if not flops:
             problems.append(f"chain {index} holds no flop")
             continue
-        counts[next(iter(domains))] = counts.get(next(iter(domains)), 0) + 1
-        print(f"  chain {index}: {next(iter(domains))}, {len(flops)} flops", flush=True)
-    if counts != CHAINS_PER_DOMAIN:
-        problems.append(f"chains per domain {counts}, planned {CHAINS_PER_DOMAIN}")
+        found = next(iter(domains))
+        print(f"  chain {index}: {found}, {len(flops)} flops", flush=True)
+        if index >= len(CHAIN_DOMAINS) or found != CHAIN_DOMAINS[index]:
+            problems.append(f"chain {index} shifts {found}, planned {CHAIN_DOMAINS[index] if index < len(CHAIN_DOMAINS) else 'no chain'}")
+    if len(chains) != len(CHAIN_DOMAINS):
+        problems.append(f"{len(chains)} chains, planned {len(CHAIN_DOMAINS)}")
     if len(on_chains) != len(set(on_chains)) or set(on_chains) != set(all_scan):
         problems.append(f"{len(set(on_chains))} of {len(all_scan)} scan flops on chains")
     synchronizers = [flop for flop in on_chains if re.search(r"sync\.stage1\b", flop)]

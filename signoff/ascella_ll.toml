@@ -24,3 +24,58 @@ sdc = ["constraints/shift.sdc"]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.u_elastic_buffer.write_gray", "u_lane_rx*.u_elastic_buffer.read_gray", "u_lane_rx*.u_elastic_buffer.write_pointer[3]", "u_lane_rx*.u_elastic_buffer.read_pointer[3]"]
+to = ["u_lane_rx*.u_elastic_buffer.u_write_gray_sync.stage1", "u_lane_rx*.u_elastic_buffer.u_read_gray_sync.stage1"]
+reason = "Gray write and read pointers of each elastic buffer, two-stage synchronizer. Synthesis merges bit 3 of a Gray pointer with the equal top bit of its binary pointer, so either name can launch it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.locked"]
+to = ["u_lane_rx*.u_locked_sync.stage1"]
+reason = "lane marker-lock status into core_clk, two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_slave.core_request", "u_ahb_regs.u_core.acknowledge"]
+to = ["u_ahb_regs.u_core.u_request_sync.stage1", "u_ahb_regs.u_slave.u_acknowledge_sync.stage1"]
+reason = "four-phase register handshake between hclk and core_clk, request and acknowledge each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ahb_regs.u_slave.u_core_reset_status_sync.stage1"]
+reason = "core reset status into hclk, two-stage synchronizer, so that a core register access during a core reset ends with an ERROR response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.u_elastic_buffer.entry_data", "u_lane_rx*.u_elastic_buffer.entry_type"]
+reason = "elastic-buffer words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_slave.core_index", "u_ahb_regs.u_slave.core_write", "u_ahb_regs.u_slave.core_write_data", "u_ahb_regs.u_core.read_data"]
+reason = "register address, write data and read data, held stable during the handshake and taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_locked"]
+modes = ["func"]
+reason = "asynchronous core reset and PHY locks, asserted at once and released through a two-stage reset synchronizer in each domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Scan ports in shift, from the mean clock arrival of each chain's domain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
