@@ -29,7 +29,7 @@ FLOW_RTL       := design.json $(shell python3 -c "import json; print(' '.join(js
 SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.mk
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
-PLACE_INPUTS   := flow/scan_stitch.tcl
+PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl
 GRT_INPUTS     :=
 ROUTE_INPUTS   :=

@@ -62,6 +62,9 @@ export POST_PDN_TCL    = $(ASCELLA_FLOW)/pdn_cleanup.tcl
 # Spread cells to 50% locally, because at 0.62 the placer saw 5.9% of its tiles overflowed and spent 10 minutes on routability passes.
 export PLACE_DENSITY   = 0.50
 export POST_GLOBAL_PLACE_TCL = $(ASCELLA_FLOW)/scan_stitch.tcl
+# Skip the placement optimizer, because the row pieces beside the macros start off the global site grid and it then breaks legal placement (DPL-0033).
+export ENABLE_DPO      = 0
+export POST_DETAIL_PLACE_TCL = $(ASCELLA_FLOW)/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 

@@ -164,8 +164,8 @@ module ahb_slave (
   end
 
   // Drive the bus
-  // hreset is asserted asynchronously, so it also forces the outputs to
-  // their reset values before the first hclk edge of the reset.
+  // hreset comes straight from the hresetn pin, so it also forces the outputs
+  // to their reset values before the first hclk edge of the reset.
   assign hreadyout = ready_out | hreset;
   assign hresp = response & ~hreset;
   assign hrdata = read_data;

@@ -275,13 +275,10 @@ module ascella_ll #(
     .reset         (lane_core_reset[3])
   );
 
-  // Synchronize the bus reset
-  reset_sync u_hclk_reset_sync (
-    .clk           (bus_clock),
-    .async_reset_n (hresetn),
-    .test_mode     (test_mode),
-    .reset         (bus_reset)
-  );
+  // Take the bus reset without a synchronizer
+  // AHB-Lite releases hresetn synchronously to hclk, so it is timed as an AHB
+  // input and the transfer on the first edge after its release is taken.
+  assign bus_reset = ~hresetn & ~test_mode;
 
   // Receive lanes
   lane_rx #(.LANE(0)) u_lane_rx0 (

@@ -70,7 +70,7 @@ module rx_buffer (
   logic [1:0]   read_candidate;
   logic         read_go;
   logic         read_vc;
-  logic         last_read_vc;
+  logic         read_preferred;
   logic         drain_done [2];
 
   // Read pipeline
@@ -130,7 +130,7 @@ module rx_buffer (
   logic [5:0]   out_sideband [OUTPUT_DEPTH];
   logic         out_pop;
   logic [2:0]   out_length;
-  logic [1:0]   out_tail;
+  logic [2:0]   out_in_hand;
   logic         out_whole;
 
   // Banks
@@ -196,16 +196,12 @@ module rx_buffer (
     assign drain_done[vc] = draining[vc] & (in_flight[vc] == 2'd0) & (frame_left[vc] == 3'd0);
   end
 
+  // Prefer the VC that the output serves now, or the one it serves next
+  // Alternating the reads would feed the packet in progress at half rate and
+  // let the output FIFO run dry.
+  assign read_preferred = in_packet ? current_vc : ~last_output_vc;
   assign read_go = read_candidate[0] | read_candidate[1];
-  assign read_vc = (read_candidate[0] & read_candidate[1]) ? ~last_read_vc : read_candidate[1];
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      last_read_vc <= 1'b0;
-    end else if (read_go) begin
-      last_read_vc <= read_vc;
-    end
-  end
+  assign read_vc = (read_candidate[0] & read_candidate[1]) ? read_preferred : read_candidate[1];
 
   // Drive the bank ports from registers
   always_ff @(posedge core_clk) begin
@@ -443,13 +439,16 @@ module rx_buffer (
     end
   end
 
-  // Hold a header at the port until its packet is in the FIFO
-  // A five-flit packet goes once the FIFO is full, which leaves its last
-  // flit four cycles to follow.
+  // Hold a header at the port until the rest of its packet is in hand
+  // Flits behind the header in the FIFO and flits already returned to the
+  // queue of the packet being pushed follow at one per cycle. A flit whose
+  // bank read is still to come could slip and leave a gap in the packet.
   assign out_length = out_sideband[0][5:3];
-  assign out_tail = (out_length > 3'd3) ? 2'd3 : out_length[1:0];
-  assign out_whole = ~out_sideband[0][0] | out_valid[out_tail];
-  assign rsp_valid = out_valid[0] & out_whole;
+  assign out_in_hand = 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(out_valid[3]) + (in_packet ? queue_filled[current_vc] : 3'd0);
+  assign out_whole = ~out_sideband[0][0] | (out_in_hand >= out_length);
+
+  // Drop rsp_valid as soon as the reset is asserted, not at its first edge
+  assign rsp_valid = out_valid[0] & out_whole & ~core_reset;
 
   // Shift the output FIFO
   assign out_pop = rsp_valid & rsp_ready;

@@ -62,6 +62,12 @@ module tag_table (
   logic         free_valid;
   logic [7:0]   free_tag;
 
+  // One-hot tag selects
+  logic [255:0] alloc_select;
+  logic [255:0] landing_select;
+  logic [255:0] free_select;
+  logic [255:0] timeout_select;
+
   // Scanner
   logic [7:0]   scan_tag;
   logic         scan1_valid;
@@ -70,11 +76,12 @@ module tag_table (
   logic         scan2_valid;
   logic         scan2_dirty;
   logic [7:0]   scan2_tag;
-  logic [19:0]  scan2_entry;
+  logic [27:0]  scan2_entry;
   logic [15:0]  scan2_deadline;
   logic [1:0]   scan2_retry;
   logic         scan2_vc;
   logic         scan2_payload;
+  logic [7:0]   scan2_generation;
   logic [15:0]  overdue;
   logic         scan_ok;
   logic         expired;
@@ -89,6 +96,7 @@ module tag_table (
   logic [7:0]   slot_tag;
   logic [1:0]   slot_retry;
   logic         slot_vc;
+  logic [7:0]   slot_generation;
   logic         grant1;
   logic         slot_ok;
 
@@ -96,6 +104,19 @@ module tag_table (
   logic         store_enable;
   logic [7:0]   store_address;
   logic [127:0] store_read_data;
+
+  // Decode a tag to one select line per tag, in two 16-way halves
+  function automatic logic [255:0] decode_tag(input logic [7:0] tag);
+    logic [15:0] low;
+    logic [15:0] high;
+    for (int i = 0; i < 16; i++) begin
+      low[i] = tag[3:0] == i[3:0];
+      high[i] = tag[7:4] == i[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      decode_tag[i] = high[i / 16] & low[i % 16];
+    end
+  endfunction
 
   // Mark a change to a tag that lands at the end of this cycle
   // The scanner's own timeout is left out of the compare stage check, which
@@ -133,12 +154,13 @@ module tag_table (
 
   // Give out the next generation of a tag
   assign alloc_generation = generation[alloc_tag] + 8'd1;
+  assign alloc_select = decode_tag(alloc_tag);
 
   always_ff @(posedge core_clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (core_reset) begin
         generation[tag] <= 8'd0;
-      end else if (alloc_valid & (alloc_tag == tag[7:0])) begin
+      end else if (alloc_valid & alloc_select[tag]) begin
         generation[tag] <= alloc_generation;
       end
     end
@@ -178,10 +200,10 @@ module tag_table (
   always_ff @(posedge core_clk) begin
     if (alloc_valid) begin
       entry_write_tag <= alloc_tag;
-      entry_write_data <= {44'd0, alloc_payload, alloc_vc, 2'd0, rewrite_deadline};
+      entry_write_data <= {36'd0, alloc_generation, alloc_payload, alloc_vc, 2'd0, rewrite_deadline};
     end else if (rewrite_request) begin
       entry_write_tag <= slot_tag;
-      entry_write_data <= {44'd0, 1'b0, slot_vc, slot_retry + 2'd1, rewrite_deadline};
+      entry_write_data <= {36'd0, slot_generation, 1'b0, slot_vc, slot_retry + 2'd1, rewrite_deadline};
     end
   end
 
@@ -227,13 +249,17 @@ module tag_table (
 
   // Set and clear the valid bits
   // A landing allocation wins over a free of the same tag.
+  assign landing_select = decode_tag(entry_write_tag);
+  assign free_select = decode_tag(free_tag);
+  assign timeout_select = decode_tag(scan2_tag);
+
   always_ff @(posedge core_clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (core_reset) begin
         valid[tag] <= 1'b0;
-      end else if (entry_write_valid & entry_write_alloc & (entry_write_tag == tag[7:0])) begin
+      end else if (entry_write_valid & entry_write_alloc & landing_select[tag]) begin
         valid[tag] <= 1'b1;
-      end else if ((free_valid & (free_tag == tag[7:0])) | (start_timeout & (scan2_tag == tag[7:0]))) begin
+      end else if ((free_valid & free_select[tag]) | (start_timeout & timeout_select[tag])) begin
         valid[tag] <= 1'b0;
       end
     end
@@ -256,13 +282,14 @@ module tag_table (
     scan2_tag <= scan1_tag;
     scan2_valid <= scan1_valid;
     scan2_dirty <= scan1_dirty | changed(scan1_tag);
-    scan2_entry <= entry_read_data[scan1_tag[0]][19:0];
+    scan2_entry <= entry_read_data[scan1_tag[0]][27:0];
   end
 
   assign scan2_deadline = scan2_entry[15:0];
   assign scan2_retry = scan2_entry[17:16];
   assign scan2_vc = scan2_entry[18];
   assign scan2_payload = scan2_entry[19];
+  assign scan2_generation = scan2_entry[27:20];
 
   // Compare the deadline modulo 2^16
   assign overdue = now - scan2_deadline;
@@ -292,7 +319,7 @@ module tag_table (
   always_ff @(posedge core_clk) begin
     if (start_timeout) begin
       timeout_tag <= scan2_tag;
-      timeout_generation <= generation[scan2_tag];
+      timeout_generation <= scan2_generation;
       timeout_vc <= scan2_vc;
     end
   end
@@ -326,6 +353,7 @@ module tag_table (
       slot_tag <= scan2_tag;
       slot_retry <= scan2_retry;
       slot_vc <= scan2_vc;
+      slot_generation <= scan2_generation;
       slot_dirty <= 1'b0;
     end else begin
       slot_dirty <= slot_dirty | changed(slot_tag);

@@ -106,6 +106,7 @@ module tx_link (
 
   // Frame request flits by the header length
   logic       accept;
+  logic       ready_register;
   logic       accept_first;
   logic [2:0] accept_remaining;
   logic [2:0] accept_remaining_next;
@@ -289,11 +290,15 @@ module tx_link (
   // Drive req_ready a cycle ahead from the queue fill
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      req_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      req_ready <= accept_enable && !(head_valid_next && skid_valid_next) && reissue_state_next == REISSUE_IDLE;
+      ready_register <= accept_enable && !(head_valid_next && skid_valid_next) && reissue_state_next == REISSUE_IDLE;
     end
   end
+
+  // Close the port as soon as the reset is asserted
+  // The register alone would still take a flit at the first edge of a reset.
+  assign req_ready = ready_register & ~core_reset;
 
   // Drop the rest of a packet whose start was cleared from staging
   always_ff @(posedge core_clk) begin

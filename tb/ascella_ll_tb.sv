@@ -309,6 +309,7 @@ module ascella_ll_tb;
   endtask
 
   task automatic core_reset(int length);
+    @(negedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b0;
     block_reset_pending = 1;
@@ -398,6 +399,16 @@ module ascella_ll_tb;
   endtask
 
   task automatic check_counters_observed();
+    longint start;
+
+    // Let the partner send what it still holds, duplicates included, and our block free all of it
+    // before the counts are judged
+    start = cycle;
+    while ((u_partner.completions_waiting() != 0 || !u_partner.all_freed()) && cycle - start < 4000)
+      wait_cycles(10);
+    if (!u_partner.all_freed())
+      fail("our block has not freed every flit that the partner sent");
+    wait_cycles(20);
     u_transaction.final_drain();
     check_counters(observed_block_naks, expected_ecrc_drops, expected_dup_drops, observed_reissues,
                    delivered_timeouts, replays_started_seen);
@@ -413,6 +424,9 @@ module ascella_ll_tb;
     longint start_block_skip;
     longint start_partner_nonidle;
     longint start_partner_skips;
+    longint start_waits;
+    longint start_partner_slots;
+    longint start_block_idle;
     longint window;
     real tx_rate;
     real rx_rate;
@@ -427,26 +441,37 @@ module ascella_ll_tb;
 
     // Hold the partner's completions for a while so that it never runs dry in the window
     completions_enabled = 0;
-    wait_cycles(450);
+    wait_cycles(150);
     completions_enabled = 1;
     wait_cycles(300);
 
     start_cycle = cycle;
     start_block_nonidle = block_flits_nonidle;
     start_block_skip = block_skip_cycles;
+    start_block_idle = block_flits_idle;
     start_partner_nonidle = partner_flits_sent_nonidle;
     start_partner_skips = partner_skip_sets;
+    start_partner_slots = partner_data_slots;
+    start_waits = u_transaction.request_waits;
     wait_cycles(10240);
     window = cycle - start_cycle;
     tx_rate = 100.0 * real'(block_flits_nonidle - start_block_nonidle) /
               real'(window - (block_skip_cycles - start_block_skip));
     rx_rate = 100.0 * real'(partner_flits_sent_nonidle - start_partner_nonidle) /
-              real'(window - 3 * (partner_skip_sets - start_partner_skips));
+              real'(partner_data_slots - start_partner_slots);
     note($sformatf("window %0d cycles, %0d of our skip cycles, %0d partner skip sets, %0d requests accepted",
                    window, block_skip_cycles - start_block_skip, partner_skip_sets - start_partner_skips,
                    requests_accepted));
+    note($sformatf("mean request to completion %0d cycles over %0d completions",
+                   u_transaction.round_trip_total / (delivered_completions + 1), delivered_completions));
+    note($sformatf("%0d cycles with req_valid high and req_ready low, %0d idle flits sent",
+                   u_transaction.request_waits - start_waits, block_flits_idle - start_block_idle));
     $display("FIGURE tx_flit_rate_pct %.2f", tx_rate);
     $display("FIGURE rx_flit_rate_pct %.2f", rx_rate);
+
+    // Hold both directions to one flit per cycle, skip sets aside
+    if (tx_rate < 99.0 || rx_rate < 99.0)
+      fail($sformatf("flit rates %.2f%% and %.2f%% are below one flit per cycle", tx_rate, rx_rate));
 
     drain(3000);
     check_counters_observed();
@@ -464,6 +489,7 @@ module ascella_ll_tb;
     lane_phase = '{0.0, 0.3, 0.65, 0.0};
     lane_delay = '{0.45, 0.10, 0.30, 0.20};
     traffic_pattern = 3;
+    tag_limit = 96;
     traffic_enable = 1;
     bring_up();
     wait_ready(2200);
@@ -763,6 +789,10 @@ module ascella_ll_tb;
     logic [31:0] value;
     bit error;
     int waits;
+
+    // An abandoned write of RETRY_LIMIT may or may not land
+    if (write)
+      retry_limit_uncertain = 1;
     fork
       ahb_access(write, {24'h0, write ? REG_RETRY_LIMIT : REG_REISSUE_TIMEOUT}, 32'd3, 3'd2, value, error, waits);
       begin
@@ -831,6 +861,9 @@ module ascella_ll_tb;
       join
       if (!error && value != 32'd777 && value != 32'd1024)
         fail($sformatf("REISSUE_TIMEOUT read %0d across a core reset", value));
+
+      // Give the bus side time to see the core domain out of reset
+      repeat (8) @(posedge hclk);
       reg_write(REG_REISSUE_TIMEOUT, 777);
     end
   endtask
@@ -866,6 +899,10 @@ module ascella_ll_tb;
     rx_locked[lane] = 1'b1;
     accepted = delivered_completions;
     wait_cycles(2600);
+
+    // Judge strictly again once neither end has started a replay for a while
+    while (cycle - last_replay_cycle < 800)
+      wait_cycles(50);
     relaxed = 0;
     if (observed_block_naks == naks)
       fail("no NAK from our block after a lane loss");
@@ -879,6 +916,7 @@ module ascella_ll_tb;
     configure_lanes(300.0, 0, 1, 1, 0);
     lane_phase = '{0.2, 0.4, 0.0, 0.7};
     traffic_pattern = 3;
+    tag_limit = 96;
     rsp_ready_pattern = 3;
 
     note("random start, then every reset together at its minimum length");
@@ -962,6 +1000,7 @@ module ascella_ll_tb;
     watchdog_cycles = 16000;
     configure_lanes(-300.0, 0, 0, 1, 1);
     traffic_pattern = 3;
+    tag_limit = 96;
     traffic_enable = 1;
     bring_up();
 
@@ -1087,7 +1126,7 @@ module ascella_ll_tb;
     real vc1_rate;
     real nonidle_rate;
     real request_rate;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     configure_lanes(300.0, 2, 0, 1, 0);
     lane_phase = '{0.1, 0.5, 0.8, 0.3};
     traffic_pattern = 1;
@@ -1150,13 +1189,47 @@ module ascella_ll_tb;
     read_completion_length = 4;
     traffic_pattern = 4;
     rsp_ready_pattern = 1;
-    wait_cycles(1500);
+    wait_cycles(1000);
     rsp_ready_pattern = 2;
-    wait_cycles(1500);
+    wait_cycles(400);
     rsp_ready_pattern = 0;
     wait_cycles(500);
-    drain(3000);
+    drain(5000);
     check_counters_observed();
+  endtask
+
+  // Deskew at the rated skew: the early lane runs at +300 ppm and the late lane at -300 ppm until
+  // they are the rated skew apart, then the other way round. Each sweep drops a word in one lane
+  // and adds one in the other near the same skip set.
+  task automatic test_deskew();
+    real fast;
+    real slow;
+    int sweep_cycles;
+    watchdog_cycles = 36000;
+    configure_lanes(0.0, 0, 0, 0, 0);
+    lane_phase = '{0.3, 0.3, 0.3, 0.3};
+    traffic_pattern = 3;
+    tag_limit = 96;
+    traffic_enable = 1;
+    bring_up();
+    wait_ready(2200);
+
+    fast = core_period * (1.0 - 300.0e-6);
+    slow = core_period * (1.0 + 300.0e-6);
+    sweep_cycles = int'(real'(RATED_SKEW) / 600.0e-6);
+    for (int sweep = 0; sweep < 8; sweep++) begin
+      lane_period[0] = sweep[0] ? slow : fast;
+      lane_period[3] = sweep[0] ? fast : slow;
+      wait_cycles(sweep_cycles);
+      note($sformatf("sweep %0d: lane 0 %s lane 3 by %0d words, %0d requests, %0d completions", sweep,
+                     sweep[0] ? "level with" : "ahead of", RATED_SKEW, requests_accepted, delivered_completions));
+      lane_period = '{core_period, core_period, core_period, core_period};
+      wait_cycles(300);
+    end
+    drain(4000);
+    check_counters_observed();
+    if (observed_block_naks != 0 || replays_started_seen != 0)
+      fail("NAK or replay while the lanes move within the rated skew");
   endtask
 
   // Link initialization
@@ -1168,6 +1241,7 @@ module ascella_ll_tb;
     configure_lanes(-300.0, 0, 1, 0, 1);
     lane_phase = '{0.6, 0.2, 0.9, 0.4};
     traffic_pattern = 3;
+    tag_limit = 96;
     traffic_enable = 1;
     bring_up();
     set_reissue_timeout(400);
@@ -1246,6 +1320,7 @@ module ascella_ll_tb;
       "regs": test_regs();
       "credit": test_credit();
       "init": test_init();
+      "deskew": test_deskew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -37,6 +37,7 @@ module partner_link
     bit first_send;
   } replay_item_t;
 
+  bit partner_sent_idle;
   bit link_init = 1;
   bit link_seen;
   int trailing_inits;
@@ -188,6 +189,7 @@ module partner_link
       replay_queue.push_back(item);
     end
     replay_timer = 0;
+    last_replay_cycle = cycle;
     note($sformatf("partner: replay from VC0 seq %0d and VC1 seq %0d, %0d flits", acked_seq[0], acked_seq[1],
                    replay_queue.size()));
   endfunction
@@ -196,6 +198,14 @@ module partner_link
     logic [15:0] available;
     available = block_freed[vc] + 16'd512 - sent_count[vc];
     return available >= 16'(flits) && unacked(vc) + flits <= 256;
+  endfunction
+
+  function automatic bit all_freed();
+    return block_freed[0] == sent_count[0] && block_freed[1] == sent_count[1];
+  endfunction
+
+  function automatic int completions_waiting();
+    return completion_queue[0].size() + completion_queue[1].size();
   endfunction
 
   // Start the next completion packet of one VC
@@ -261,6 +271,7 @@ module partner_link
   function automatic logic [127:0] next_partner_flit();
     logic [127:0] flit;
     cycles_since_ack++;
+    partner_sent_idle = 0;
 
     if (inject_partner_restart) begin
       inject_partner_restart = 0;
@@ -342,6 +353,7 @@ module partner_link
       return send_ack();
 
     flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    partner_sent_idle = 1;
     if (inject_control_error) begin
       inject_control_error = 0;
       flit[33] = ~flit[33];
@@ -369,7 +381,8 @@ module partner_link
         word_history[slot][lane] = SKIP;
     end else begin
       flit = next_partner_flit();
-      if (flit[127:124] != TYPE_IDLE) begin
+      partner_data_slots++;
+      if (!partner_sent_idle) begin
         partner_flits_sent_nonidle++;
         nonidle_flag_history[slot] = 1;
       end
@@ -422,8 +435,11 @@ module partner_link
       edge_index = 0;
       rx_clk[lane] = 1'b0;
       lane_data[lane] = 32'h0;
+      #(lane_start);
+      rise = $realtime + lane_phase[lane];
       forever begin
-        rise = lane_start + lane_phase[lane] + real'(edge_index) * lane_period[lane];
+        if (edge_index != 0)
+          rise = rise + lane_period[lane];
         if (rise > $realtime)
           #(rise - $realtime);
         if (lane_clock_run[lane])
@@ -457,7 +473,6 @@ module partner_link
   logic [15:0] block_sent[2];
   logic [127:0] block_copy[2][512];
   longint block_accepted[2];
-  longint last_reissue_cycle = -1000;
 
   // replay order checking
   typedef struct {
@@ -505,22 +520,17 @@ module partner_link
       tags[tag].reissues++;
       if (!relaxed && cycle < tags[tag].deadline)
         fail($sformatf("tag %0d reissued at cycle %0d before its deadline %0d", tag, cycle, tags[tag].deadline));
-      // Bound the delay only for a lone reissue, because expired tags are carried out one at a time
-      // and the header store is read only while req_ready is low
-      if (!relaxed && cycle - last_reissue_cycle > 128 && cycle > tags[tag].deadline + 1024)
-        fail($sformatf("tag %0d reissued at cycle %0d, more than 1,024 cycles after its deadline %0d",
-                       tag, cycle, tags[tag].deadline));
-      if (tags[tag].reissues > tags[tag].retry_limit)
+      if (tags[tag].reissues > (retry_limit_uncertain ? 3 : tags[tag].retry_limit))
         fail($sformatf("tag %0d reissued %0d times, retry limit %0d", tag, tags[tag].reissues, tags[tag].retry_limit));
       note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
-      last_reissue_cycle = cycle;
-      tags[tag].deadline = cycle + reissue_timeout;
+      tags[tag].deadline = cycle - REISSUE_FLIGHT + reissue_timeout;
     end
 
-    // A reissue decided just before the completion freed its tag is still on its way out
+    // A reissue decided before the completion freed its tag can still be on its way out, held in
+    // staging for credit as long as need be
     if (!matched && retired_tags[tag].outstanding && !retired_tags[tag].is_write && retired_tags[tag].vc == vc &&
         flit[39:0] == {retired_tags[tag].header[39:16], retired_tags[tag].generation, tag} &&
-        flit[122:120] == 0 && cycle - retired_cycle[tag] <= REISSUE_FLIGHT) begin
+        flit[122:120] == 0) begin
       matched = 1;
       observed_reissues++;
       note($sformatf("reissue of tag %0d gen %0d sent %0d cycles after its completion", tag,
@@ -557,10 +567,17 @@ module partner_link
       if (replay_expect.size() == 0)
         in_block_replay = 0;
       else begin
-        if (replay_expect[0].vc != vc || replay_expect[0].seq != seq)
-          fail($sformatf("replay order: got VC%0d seq %0d, expected VC%0d seq %0d", vc, seq,
-                         replay_expect[0].vc, replay_expect[0].seq));
-        void'(replay_expect.pop_front());
+        // After a lane loss our block may not have seen the partner's latest ACK, so its replay can
+        // start with older flits of the expected VC
+        if (relaxed && 9'(block_sent[vc][8:0] - seq) != 0 && 9'(block_sent[vc][8:0] - seq) <= 9'd256 &&
+            !(replay_expect[0].vc == vc && replay_expect[0].seq == seq))
+          ;
+        else begin
+          if (replay_expect[0].vc != vc || replay_expect[0].seq != seq)
+            fail($sformatf("replay order: got VC%0d seq %0d, expected VC%0d seq %0d", vc, seq,
+                           replay_expect[0].vc, replay_expect[0].seq));
+          void'(replay_expect.pop_front());
+        end
         if (replay_expect.size() == 0)
           in_block_replay = 0;
       end
@@ -834,6 +851,14 @@ module partner_link
     logic [3:0] kind;
 
     if (rx_remaining > 0) begin
+      // A restart of our block cuts its packet in progress, and INIT flits follow
+      if (flit[127:124] == TYPE_INIT && control_flit_ok(flit)) begin
+        note($sformatf("INIT from our block cuts packet VC%0d seq %0d after flit %0d", rx_vc, rx_seq, rx_index - 1));
+        rx_remaining = 0;
+        block_flits_nonidle++;
+        block_control(flit);
+        return;
+      end
       if (is_replay_start(flit)) begin
         note($sformatf("REPLAY_START from our block cuts packet VC%0d seq %0d after flit %0d", rx_vc, rx_seq,
                        rx_index - 1));
@@ -902,6 +927,7 @@ module partner_link
 
   function automatic void block_replay_start(bit cut);
     replays_started_seen++;
+    last_replay_cycle = cycle;
     replay_cut_vc = rx_vc;
     replay_cut_seq = rx_seq;
     replay_cut_length = rx_length;

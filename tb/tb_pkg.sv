@@ -236,6 +236,7 @@ package tb_pkg;
   // Register values the bench predicts
   int reissue_timeout = 1024;
   int retry_limit = 2;
+  bit retry_limit_uncertain;
   int expected_ecrc_drops;
   int expected_dup_drops;
   int delivered_completions;
@@ -288,6 +289,7 @@ package tb_pkg;
   // Partner flit accounting for the figures
   longint partner_flits_sent_nonidle;
   longint partner_skip_sets;
+  longint partner_data_slots;
   longint block_flits_nonidle;
   longint block_flits_idle;
   longint block_skip_cycles;
@@ -304,6 +306,7 @@ package tb_pkg;
 
   // Replays seen on our lanes
   int replays_started_seen;
+  longint last_replay_cycle;
   int timer_replays_expected;
 
   // Relaxed checking across link restarts and resets
@@ -361,6 +364,7 @@ package tb_pkg;
   int rsp_ready_pattern;
   bit stall_ready;
   int request_limit = -1;
+  int tag_limit = 256;
   int requests_accepted;
   int tag_order;
 

@@ -91,7 +91,8 @@ module transaction_model
       length = directed_requests[0].length;
       void'(directed_requests.pop_front());
     end else begin
-      if (!traffic_enable || (request_limit >= 0 && requests_accepted >= request_limit))
+      if (!traffic_enable || (request_limit >= 0 && requests_accepted >= request_limit) ||
+          256 - free_tags.size() >= tag_limit)
         return;
       case (traffic_pattern)
         0: begin
@@ -187,6 +188,8 @@ module transaction_model
   // Offer request flits
   int stall_phase;
   bit request_transfer;
+  longint round_trip_total;
+  longint request_waits;
 
   // Drive and sample at the falling edge, because the block's clocks pass through cells and a
   // value changed at the rising edge could reach its flops in the same time step.
@@ -219,6 +222,8 @@ module transaction_model
       req_sideband = 24'($urandom());
     end
     request_transfer = req_valid && req_ready === 1'b1;
+    if (req_valid && req_ready !== 1'b1)
+      request_waits++;
   end
 
   // Response port
@@ -288,12 +293,14 @@ module transaction_model
                      tags[tag].is_write ? "write" : "read", rsp_vc, tags[tag].reissues));
       if (rsp_length != 0)
         fail($sformatf("timeout completion for tag %0d has length %0d", tag, rsp_length));
+      if (rsp_packet[0][39:20] != 0)
+        fail($sformatf("timeout completion for tag %0d carries %05h in bits 39:20", tag, rsp_packet[0][39:20]));
       if (rsp_vc != tags[tag].vc)
         fail($sformatf("timeout completion for tag %0d on VC%0d, request on VC%0d", tag, rsp_vc, tags[tag].vc));
       if (!relaxed && cycle < tags[tag].deadline)
         fail($sformatf("timeout completion for tag %0d at cycle %0d before its deadline %0d", tag, cycle,
                        tags[tag].deadline));
-      if (!relaxed && !tags[tag].is_write && tags[tag].reissues != tags[tag].retry_limit)
+      if (!relaxed && !retry_limit_uncertain && !tags[tag].is_write && tags[tag].reissues != tags[tag].retry_limit)
         fail($sformatf("read tag %0d timed out after %0d reissues, retry limit %0d", tag, tags[tag].reissues,
                        tags[tag].retry_limit));
       free_tag(tag);
@@ -328,6 +335,7 @@ module transaction_model
                          head.flits[i]));
     end
     delivered_completions++;
+    round_trip_total += cycle - tags[tag].accept_cycle;
     if (tag == trace_tag)
       note($sformatf("tag %0d gen %0d completion delivered", tag, generation));
     free_tag(tag);
