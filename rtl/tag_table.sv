@@ -63,7 +63,6 @@ module tag_table (
   logic [7:0]   free_tag;
 
   // One-hot tag selects
-  logic [255:0] alloc_select;
   logic [255:0] landing_select;
   logic [255:0] free_select;
   logic [255:0] timeout_select;
@@ -154,14 +153,17 @@ module tag_table (
 
   // Give out the next generation of a tag
   assign alloc_generation = generation[alloc_tag] + 8'd1;
-  assign alloc_select = decode_tag(alloc_tag);
 
+  // Store the generation when the entry write lands
+  // The flops take it one cycle after the allocation, together with the valid
+  // bit, to keep the allocation path off the enables of all 2,048 flops. A
+  // lookup in between still finds the tag invalid.
   always_ff @(posedge core_clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (core_reset) begin
         generation[tag] <= 8'd0;
-      end else if (alloc_valid & alloc_select[tag]) begin
-        generation[tag] <= alloc_generation;
+      end else if (entry_write_valid & entry_write_alloc & landing_select[tag]) begin
+        generation[tag] <= entry_write_data[27:20];
       end
     end
   end

@@ -437,14 +437,26 @@ module tx_link (
   assign transmit_advance = !tx_stall && link_active;
   assign consume = transmit_advance && !replay_valid;
 
-  // Check room, counting a flit that leaves in this cycle
+  // Register the staging room from the counts after this cycle
+  // A flit that leaves in the next cycle is not counted, which keeps the pop
+  // logic off the intake path and its fanout to the tag table. It costs a
+  // cycle only when staging was full.
   logic [3:0] staging_count [2];
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       pop[v] = consume && select_staging && select_vc == v[0];
-      staging_count[v] = write_pointer[v] - read_pointer[v];
-      staging_room[v] = staging_count[v] != STAGING_SLOTS || pop[v];
+      staging_count[v] = write_pointer[v] - read_pointer[v] + 4'(stage_write && head_vc == v[0]) - 4'(pop[v]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || link_clear) begin
+      staging_room <= '1;
+    end else begin
+      for (int v = 0; v < 2; v++) begin
+        staging_room[v] <= staging_count[v] != STAGING_SLOTS;
+      end
     end
   end
 
