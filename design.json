@@ -98,7 +98,7 @@
       "+test=lane_minus",
       "+test=errors",
       "+test=retry",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=regs",
       "+test=credit",
       "+test=init",

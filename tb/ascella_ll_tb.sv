@@ -25,37 +25,37 @@ module ascella_ll_tb;
   logic         core_rst_n = 1'b0;
   logic         hresetn = 1'b0;
   logic [3:0]   rx_locked = 4'h0;
-  logic [3:0]   rx_clk;
-  logic [31:0]  rx_data0;
-  logic [31:0]  rx_data1;
-  logic [31:0]  rx_data2;
-  logic [31:0]  rx_data3;
-  logic [31:0]  tx_data0;
-  logic [31:0]  tx_data1;
-  logic [31:0]  tx_data2;
-  logic [31:0]  tx_data3;
-  logic         req_valid;
-  logic         req_ready;
-  logic [127:0] req_data;
-  logic [23:0]  req_sideband;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [127:0] rsp_data;
-  logic [23:0]  rsp_sideband;
+  logic [3:0]   rx_clk = '0;
+  logic [31:0]  rx_data0 = '0;
+  logic [31:0]  rx_data1 = '0;
+  logic [31:0]  rx_data2 = '0;
+  logic [31:0]  rx_data3 = '0;
+  logic [31:0]  tx_data0 = '0;
+  logic [31:0]  tx_data1 = '0;
+  logic [31:0]  tx_data2 = '0;
+  logic [31:0]  tx_data3 = '0;
+  logic         req_valid = '0;
+  logic         req_ready = '0;
+  logic [127:0] req_data = '0;
+  logic [23:0]  req_sideband = '0;
+  logic         rsp_valid = '0;
+  logic         rsp_ready = '0;
+  logic [127:0] rsp_data = '0;
+  logic [23:0]  rsp_sideband = '0;
   logic         hsel = 1'b0;
   logic [31:0]  haddr = '0;
   logic [1:0]   htrans = '0;
   logic         hwrite = 1'b0;
   logic [2:0]   hsize = 3'd2;
   logic [31:0]  hwdata = '0;
-  logic         hready;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  logic         hresp;
+  logic         hready = '0;
+  logic [31:0]  hrdata = '0;
+  logic         hreadyout = '0;
+  logic         hresp = '0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
   logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [15:0]  scan_out = '0;
 
   assign hready = hreadyout;
 
@@ -128,12 +128,11 @@ module ascella_ll_tb;
   always @(negedge core_clk)
     cycle <= cycle + 1;
 
-  // ---------------------------------------------------------------------
   // Port rules around resets
 
-  int core_reset_edges;
+  int core_reset_edges = '0;
   longint core_release_cycle = -1;
-  bit quiet_pending;
+  bit quiet_pending = '0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
@@ -165,7 +164,7 @@ module ascella_ll_tb;
     end
   end
 
-  int hreset_edges;
+  int hreset_edges = '0;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -176,10 +175,9 @@ module ascella_ll_tb;
       hreset_edges = 0;
   end
 
-  // ---------------------------------------------------------------------
   // AHB-Lite master: drive after the falling edge, sample just before the rising edge
 
-  bit ahb_aborted;
+  bit ahb_aborted = '0;
 
   task automatic ahb_access(input bit write, input logic [31:0] address, input logic [31:0] write_data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error,
@@ -267,7 +265,6 @@ module ascella_ll_tb;
     retry_limit = value;
   endtask
 
-  // ---------------------------------------------------------------------
   // Common steps
 
   task automatic wait_cycles(int count);
@@ -414,7 +411,6 @@ module ascella_ll_tb;
                    delivered_timeouts, replays_started_seen);
   endtask
 
-  // ---------------------------------------------------------------------
   // Tests
 
   // Sustained traffic: throughput figures and activity for power
@@ -548,8 +544,8 @@ module ascella_ll_tb;
     wait_cycles(150);
   endtask
 
-  // Judge the NAK timings. The deskew output register is not visible at the ports, so the front end
-  // is taken from the fastest NAK without a skip set, which the plan's table puts at cycle 6.
+  // Judge the NAK timings. The deskew output register is not visible at the ports, so take the front
+  // end from the fastest NAK without a skip set and count that NAK as 6 cycles.
   task automatic judge_nak_timing();
     real fastest;
     real slowest;
@@ -910,6 +906,34 @@ module ascella_ll_tb;
       fail("no completion delivered after a lane loss");
   endtask
 
+  // Corrupt the marker of one lane once, which a locked lane rides out, then twice in a row, which
+  // drops its lock until it finds two markers again
+  task automatic marker_misses(int lane);
+    int naks;
+    longint start;
+    naks = observed_block_naks;
+    note($sformatf("one corrupted marker on lane %0d", lane));
+    marker_corrupt[lane] = 1;
+    wait_cycles(1500);
+    if (observed_block_naks != naks || marker_corrupt[lane] != 0)
+      fail($sformatf("one corrupted marker on lane %0d: %0d NAKs", lane, observed_block_naks - naks));
+
+    note($sformatf("two corrupted markers in a row on lane %0d", lane));
+    relaxed = 1;
+    marker_corrupt[lane] = 2;
+    start = cycle;
+    while (observed_block_naks == naks && cycle - start < 5000)
+      wait_cycles(10);
+    if (observed_block_naks == naks)
+      fail($sformatf("no NAK after lane %0d lost its marker lock", lane));
+    else
+      note($sformatf("NAK %0d cycles after the first corrupted marker", cycle - start));
+    wait_cycles(600);
+    while (cycle - last_replay_cycle < 800)
+      wait_cycles(50);
+    relaxed = 0;
+  endtask
+
   task automatic test_resets();
     int restarts;
     watchdog_cycles = 30000;
@@ -965,6 +989,7 @@ module ascella_ll_tb;
 
     lane_loss(1, 0);
     lane_loss(2, 1);
+    marker_misses(1);
 
     note("hresetn alone during core-register handshakes");
     reg_write(REG_REISSUE_TIMEOUT, 777);
@@ -1122,6 +1147,7 @@ module ascella_ll_tb;
     longint start_nonidle;
     longint start_skip;
     longint start_requests;
+    longint start_waits;
     longint window;
     real vc1_rate;
     real nonidle_rate;
@@ -1175,12 +1201,15 @@ module ascella_ll_tb;
     start_nonidle = block_flits_nonidle;
     start_skip = block_skip_cycles;
     start_requests = requests_accepted;
+    start_waits = u_transaction.request_waits;
     wait_cycles(2000);
     window = cycle - start_cycle - (block_skip_cycles - start_skip);
     nonidle_rate = 100.0 * real'(block_flits_nonidle - start_nonidle) / real'(window);
     request_rate = 100.0 * real'(requests_accepted - start_requests) / real'(window);
     note($sformatf("header-only reads: %.1f%% of cycles accept a request, %.1f%% carry a flit", request_rate,
                    nonidle_rate));
+    $display("FIGURE header_only_request_pct %.2f", request_rate);
+    note($sformatf("%0d cycles with req_valid high and req_ready low", u_transaction.request_waits - start_waits));
     if (nonidle_rate < 99.0 || request_rate < 90.0)
       fail("header-only requests do not reach one flit per cycle");
 
@@ -1295,13 +1324,13 @@ module ascella_ll_tb;
     drain(3000);
   endtask
 
-  // ---------------------------------------------------------------------
   // Run one test
 
   longint watchdog_cycles = 60000;
 
   initial begin
     int seed;
+    clear_tag_records();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))

@@ -17,7 +17,6 @@ module partner_link
   output logic [31:0] rx_data3
 );
 
-  // ---------------------------------------------------------------------
   // Partner transmitter
 
   typedef struct {
@@ -37,47 +36,47 @@ module partner_link
     bit first_send;
   } replay_item_t;
 
-  bit partner_sent_idle;
+  bit partner_sent_idle = '0;
   bit link_init = 1;
-  bit link_seen;
-  int trailing_inits;
+  bit link_seen = '0;
+  int trailing_inits = '0;
 
-  logic [15:0] sent_count[2];
-  logic [8:0] acked_seq[2];
-  logic [15:0] block_freed[2];
-  logic [127:0] replay_store[2][512];
+  logic [15:0] sent_count[2] = '{default: '0};
+  logic [8:0] acked_seq[2] = '{default: '0};
+  logic [15:0] block_freed[2] = '{default: '0};
+  logic [127:0] replay_store[2][512] = '{default: '{default: '0}};
 
   pending_completion_t completion_queue[2][$];
-  bit next_vc;
+  bit next_vc = '0;
 
   // packet in progress, first sends
   logic [127:0] packet_rest[$];
-  bit packet_vc;
+  bit packet_vc = '0;
   bit packet_corrupt[$];
 
   // replay
   replay_item_t replay_queue[$];
-  bit replay_requested;
-  int replay_timer;
+  bit replay_requested = '0;
+  int replay_timer = '0;
 
   // acknowledgement state
-  logic [8:0] last_ack_seq[2];
-  logic [15:0] last_ack_freed[2];
-  int cycles_since_ack;
-  bit nak_pending;
+  logic [8:0] last_ack_seq[2] = '{default: '0};
+  logic [15:0] last_ack_freed[2] = '{default: '0};
+  int cycles_since_ack = '0;
+  bit nak_pending = '0;
 
   // word history per lane
-  logic [31:0] word_history[64][4];
-  longint words_produced;
-  logic [30:0] scrambler[4];
+  logic [31:0] word_history[64][4] = '{default: '{default: '0}};
+  longint words_produced = '0;
+  logic [30:0] scrambler[4] = '{default: '0};
   longint word_counter_offset = 1000;
-  longint nonidle_flag_history[64];
+  longint nonidle_flag_history[64] = '{default: '0};
 
   // receiver values sent in our ACKs
-  logic [8:0] expected_seq[2];
-  logic [15:0] freed_count[2];
-  logic [15:0] freed_held[2];
-  bit rx_error;
+  logic [8:0] expected_seq[2] = '{default: '0};
+  logic [15:0] freed_count[2] = '{default: '0};
+  logic [15:0] freed_held[2] = '{default: '0};
+  bit rx_error = '0;
 
   function automatic logic [127:0] make_ack(bit nak);
     return control_flit(TYPE_ACK, nak, 1'b0, expected_seq[0], expected_seq[1], freed_count[0], freed_count[1]);
@@ -408,19 +407,18 @@ module partner_link
     while (words_produced <= index)
       produce_word_cycle();
     word = word_history[int'(index % 64)][lane];
-    if (lane_corrupt[lane]) begin
-      lane_corrupt[lane] = 0;
+    if (marker_corrupt[lane] > 0 && (index + word_counter_offset) % 1024 == 0) begin
+      marker_corrupt[lane]--;
       word = word ^ 32'h0001_0000;
     end
     return word;
   endfunction
 
-  // ---------------------------------------------------------------------
   // PHY lane model: per-lane rx_clk, skew in whole words, data after each edge
 
-  logic [31:0] lane_data[4];
+  logic [31:0] lane_data[4] = '{default: '0};
   real lane_start = 3.0;
-  real lane_nak_time[4];
+  real lane_nak_time[4] = '{default: 0.0};
 
   assign rx_data0 = lane_data[0];
   assign rx_data1 = lane_data[1];
@@ -456,23 +454,22 @@ module partner_link
     end
   end
 
-  // ---------------------------------------------------------------------
   // Partner receiver: our transmit lanes, aligned at the outputs
 
-  bit tx_locked;
-  int tx_position;
-  logic [30:0] descrambler[4];
+  bit tx_locked = '0;
+  int tx_position = '0;
+  logic [30:0] descrambler[4] = '{default: '0};
 
-  int rx_remaining;
-  int rx_index;
-  int rx_length;
-  bit rx_vc;
-  logic [8:0] rx_seq;
-  packet_t rx_packet;
+  int rx_remaining = '0;
+  int rx_index = '0;
+  int rx_length = '0;
+  bit rx_vc = '0;
+  logic [8:0] rx_seq = '0;
+  packet_t rx_packet = '0;
 
-  logic [15:0] block_sent[2];
-  logic [127:0] block_copy[2][512];
-  longint block_accepted[2];
+  logic [15:0] block_sent[2] = '{default: '0};
+  logic [127:0] block_copy[2][512] = '{default: '{default: '0}};
+  longint block_accepted[2] = '{default: '0};
 
   // replay order checking
   typedef struct {
@@ -480,10 +477,10 @@ module partner_link
     logic [8:0] seq;
   } slot_t;
   slot_t replay_expect[$];
-  bit in_block_replay;
-  bit replay_flexible;
-  bit replay_first_pending;
-  longint acked_count[2];
+  bit in_block_replay = '0;
+  bit replay_flexible = '0;
+  bit replay_first_pending = '0;
+  longint acked_count[2] = '{default: '0};
   longint partner_last_init_cycle = -100000;
 
   function automatic void block_flit_first_header(bit vc, logic [127:0] flit);
@@ -920,10 +917,10 @@ module partner_link
 
   // REPLAY_START from our block
 
-  bit replay_cut_vc;
-  logic [8:0] replay_cut_seq;
-  int replay_cut_length;
-  bit first_replayed_next;
+  bit replay_cut_vc = '0;
+  logic [8:0] replay_cut_seq = '0;
+  int replay_cut_length = '0;
+  bit first_replayed_next = '0;
 
   function automatic void block_replay_start(bit cut);
     replays_started_seen++;

@@ -171,8 +171,8 @@ package tb_pkg;
 
   // Shared bench state
 
-  longint cycle;
-  int failures;
+  longint cycle = '0;
+  int failures = '0;
   int max_failures = 40;
   string test_name;
   int trace_tag = -1;
@@ -216,8 +216,19 @@ package tb_pkg;
 
   // The last request of each tag whose completion or timeout was delivered
   tag_state_t retired_tags[256];
-  longint retired_cycle[256];
-  logic [7:0] tag_generation[256];
+  longint retired_cycle[256] = '{default: '0};
+  logic [7:0] tag_generation[256] = '{default: '0};
+
+  // Clear the tag records, because a random start fills every variable without an initial value
+  function automatic void clear_tag_records();
+    tag_state_t empty;
+    empty = '{outstanding: 0, is_write: 0, vc: 0, generation: '0, header: '0, accept_cycle: 0, deadline: 0,
+              timeout: 0, reissues: 0, retry_limit: 0, seen_on_link: 0};
+    foreach (tags[tag]) begin
+      tags[tag] = empty;
+      retired_tags[tag] = empty;
+    end
+  endfunction
 
   // Completions that the partner sent for the first time, per VC
   typedef struct {
@@ -236,81 +247,81 @@ package tb_pkg;
   // Register values the bench predicts
   int reissue_timeout = 1024;
   int retry_limit = 2;
-  bit retry_limit_uncertain;
-  int expected_ecrc_drops;
-  int expected_dup_drops;
-  int delivered_completions;
-  int delivered_timeouts;
-  int observed_reissues;
-  int observed_block_naks;
-  int observed_block_replays;
+  bit retry_limit_uncertain = '0;
+  int expected_ecrc_drops = '0;
+  int expected_dup_drops = '0;
+  int delivered_completions = '0;
+  int delivered_timeouts = '0;
+  int observed_reissues = '0;
+  int observed_block_naks = '0;
+  int observed_block_replays = '0;
 
   // Link state seen by the partner
-  bit partner_active;
-  bit partner_rx_locked;
-  int partner_restarts;
-  int block_restarts;
-  int block_init_periods;
-  longint block_last_init_cycle;
-  bit block_reset_pending;
+  bit partner_active = '0;
+  bit partner_rx_locked = '0;
+  int partner_restarts = '0;
+  int block_restarts = '0;
+  int block_init_periods = '0;
+  longint block_last_init_cycle = '0;
+  bit block_reset_pending = '0;
 
   // Partner knobs
-  bit hold_credit[2];
+  bit hold_credit[2] = '{default: '0};
   int read_completion_length = 4;
-  int completion_delay;
+  int completion_delay = '0;
   bit completions_enabled = 1;
-  int drop_completion_count[256];
-  int duplicate_completion[256];
-  bit ecrc_bad_completion[256];
-  bit error_status_completion[256];
-  bit duplicate_ack_policy;
+  int drop_completion_count[256] = '{default: '0};
+  int duplicate_completion[256] = '{default: '0};
+  bit ecrc_bad_completion[256] = '{default: '0};
+  bit error_status_completion[256] = '{default: '0};
+  bit duplicate_ack_policy = '0;
   bit partner_ack_in_idle = 1;
 
   // One-shot fault requests to the partner transmitter
-  bit inject_lcrc_error;
-  bit inject_ecrc_error;
-  bit inject_control_error;
-  bit inject_length_error;
-  bit inject_bad_type;
-  bit inject_partner_restart;
-  int inject_trailing_inits;
+  bit inject_lcrc_error = '0;
+  bit inject_ecrc_error = '0;
+  bit inject_control_error = '0;
+  bit inject_length_error = '0;
+  bit inject_bad_type = '0;
+  bit inject_partner_restart = '0;
+  int inject_trailing_inits = '0;
 
   // Last replay seen from our block: the cut packet (position -1 for none) and flits per VC
-  int replay_cut_position;
-  bit replay_cut_vc_seen;
-  int replay_vc_flits[2];
+  int replay_cut_position = '0;
+  bit replay_cut_vc_seen = '0;
+  int replay_vc_flits[2] = '{default: '0};
 
   // One-shot requests to the partner receiver
-  bit inject_late_nak;
-  bit force_partner_nak;
-  bit force_partner_silent_error;
+  bit inject_late_nak = '0;
+  bit force_partner_nak = '0;
+  bit force_partner_silent_error = '0;
   int nak_packet_position = -1;
 
   // Partner flit accounting for the figures
-  longint partner_flits_sent_nonidle;
-  longint partner_skip_sets;
-  longint partner_data_slots;
-  longint block_flits_nonidle;
-  longint block_flits_idle;
-  longint block_skip_cycles;
+  longint partner_flits_sent_nonidle = '0;
+  longint partner_skip_sets = '0;
+  longint partner_data_slots = '0;
+  longint block_flits_nonidle = '0;
+  longint block_flits_idle = '0;
+  longint block_skip_cycles = '0;
 
   // NAK timing
   real core_period = 1.0;
-  real last_tx_marker_time;
-  real nak_pin_time;
+  real last_tx_marker_time = 0.0;
+  real nak_pin_time = 0.0;
   longint nak_word_index = -1;
-  bit nak_timing_armed;
-  real replay_load_time;
-  bit replay_load_seen;
-  bit replay_window_skip;
+  bit nak_timing_armed = '0;
+  real replay_load_time = 0.0;
+  bit replay_load_seen = '0;
+  bit replay_window_skip = '0;
 
   // Replays seen on our lanes
-  int replays_started_seen;
-  longint last_replay_cycle;
-  int timer_replays_expected;
+  int replays_started_seen = '0;
+  longint last_replay_cycle = '0;
+  int timer_replays_expected = '0;
 
   // Relaxed checking across link restarts and resets
-  bit relaxed;
+  bit relaxed = '0;
 
   // PHY lane model settings
   real lane_period[4] = '{0.9997, 0.9997, 0.9997, 0.9997};
@@ -329,9 +340,9 @@ package tb_pkg;
   int lane_skew[4] = '{0, 0, 0, 0};
   real lane_delay[4] = '{0.25, 0.25, 0.25, 0.25};
   bit lane_clock_run[4] = '{1, 1, 1, 1};
-  bit lane_corrupt[4];
-  bit block_active;
-  bit ignore_next_block_nak;
+  int marker_corrupt[4] = '{default: '0};
+  bit block_active = '0;
+  bit ignore_next_block_nak = '0;
 
   // Directed requests: kind, VC and a tag (or -1 for the next free one)
   typedef struct {
@@ -342,30 +353,30 @@ package tb_pkg;
   } directed_request_t;
 
   directed_request_t directed_requests[$];
-  int completion_delay_tag[256];
-  int cut_position_hits[6];
-  longint delivered_flits[2];
-  bit check_freed_against_delivered;
+  int completion_delay_tag[256] = '{default: '0};
+  int cut_position_hits[6] = '{default: '0};
+  longint delivered_flits[2] = '{default: '0};
+  bit check_freed_against_delivered = '0;
   int vc_packet_limit[2] = '{-1, -1};
-  int vc_packets_accepted[2];
+  int vc_packets_accepted[2] = '{default: '0};
 
-  int block_tx_position;
-  longint partner_last_ack_cycle;
-  bit ecrc_bad_every;
-  longint vc_flits_accepted[2];
-  logic [15:0] partner_advertised_freed[2];
-  bit credit_fill_mode;
-  longint vc_first_sends[2];
+  int block_tx_position = '0;
+  longint partner_last_ack_cycle = '0;
+  bit ecrc_bad_every = '0;
+  longint vc_flits_accepted[2] = '{default: '0};
+  logic [15:0] partner_advertised_freed[2] = '{default: '0};
+  bit credit_fill_mode = '0;
+  longint vc_first_sends[2] = '{default: '0};
 
   // Transaction-layer knobs
-  bit traffic_enable;
-  int traffic_pattern;
+  bit traffic_enable = '0;
+  int traffic_pattern = '0;
   bit traffic_vc_enable[2] = '{1, 1};
-  int rsp_ready_pattern;
-  bit stall_ready;
+  int rsp_ready_pattern = '0;
+  bit stall_ready = '0;
   int request_limit = -1;
   int tag_limit = 256;
-  int requests_accepted;
-  int tag_order;
+  int requests_accepted = '0;
+  int tag_order = '0;
 
 endpackage

@@ -24,8 +24,8 @@ module transaction_model
 
   offer_t packet_queue[$];
   logic [7:0] free_tags[$];
-  int packet_number;
-  bit reset_seen;
+  int packet_number = '0;
+  bit reset_seen = '0;
 
   initial begin
     for (int tag = 0; tag < 256; tag++)
@@ -186,10 +186,10 @@ module transaction_model
   endfunction
 
   // Offer request flits
-  int stall_phase;
-  bit request_transfer;
-  longint round_trip_total;
-  longint request_waits;
+  int stall_phase = '0;
+  bit request_transfer = '0;
+  longint round_trip_total = '0;
+  longint request_waits = '0;
 
   // Drive and sample at the falling edge, because the block's clocks pass through cells and a
   // value changed at the rising edge could reach its flops in the same time step.
@@ -227,11 +227,11 @@ module transaction_model
   end
 
   // Response port
-  packet_t rsp_packet;
-  int rsp_index;
-  int rsp_length;
-  bit rsp_vc;
-  bit rsp_in_packet;
+  packet_t rsp_packet = '0;
+  int rsp_index = '0;
+  int rsp_length = '0;
+  bit rsp_vc = '0;
+  bit rsp_in_packet = '0;
 
   function automatic bit is_duplicate(completion_record_t record);
     return !tags[record.tag].outstanding || tags[record.tag].generation != record.generation;
@@ -342,7 +342,7 @@ module transaction_model
   endfunction
 
   // Check every response flit
-  int response_gaps;
+  int response_gaps = '0;
 
   always @(negedge core_clk) begin
     case (rsp_ready_pattern)
