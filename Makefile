@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 CONFIG      := signoff/ascella_ll.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci bench-check early check-floorplan signoff views model clean-signoff
+.PHONY: help ci bench-check early check-floorplan check-floorplan-cases
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -20,7 +20,7 @@ help:
 # Run the bench and the flow side by side, then hold the placed design to its checks.
 ci:
 	$(MAKE) --no-print-directory -j2 bench-check place
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-cases
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
@@ -30,3 +30,12 @@ early:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_PLACED_DEF)
+
+# Show that the floorplan check fails on its bad inputs
+check-floorplan-cases:
+	@echo "check-floorplan-cases: unparsed DEF"
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
+	@echo "check-floorplan-cases: macro turned the wrong way"
+	@sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_PLACED_DEF) > build/turned_macro.def
+	@if python3 scripts/check_floorplan.py build/turned_macro.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
+	@echo "check-floorplan-cases: every bad input failed"

@@ -30,7 +30,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.m
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl
+CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl flow/shift_hold.tcl
 GRT_INPUTS     :=
 ROUTE_INPUTS   :=
 FINAL_INPUTS   :=
@@ -61,8 +61,10 @@ place: floorplan
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
 
 flow-check:
-	$(CHECK) CHECK_MODE=func RUN_LOG_NAME_STEM=3_7_check_func
-	$(CHECK) CHECK_MODE=shift CHECK_LAYOUT=0 RUN_LOG_NAME_STEM=3_7_check_shift
+	status=0; \
+	$(CHECK) CHECK_MODE=func RUN_LOG_NAME_STEM=3_7_check_func || status=1; \
+	$(CHECK) CHECK_MODE=shift CHECK_LAYOUT=0 RUN_LOG_NAME_STEM=3_7_check_shift || status=1; \
+	exit $$status
 
 # Show that each check fails on its bad input
 flow-check-cases:
@@ -83,7 +85,10 @@ flow-check-cases:
 	echo "flow-check-cases: every bad input failed"
 
 cts: place
-	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb $(CTS_INPUTS) -- $(ORFS) do-cts
+	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb $(CTS_INPUTS) -- bash -c '\
+	    $(ORFS) do-4_1_cts && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift && \
+	    cp $(FLOW_RESULTS)/4_2_cts_shift.odb $(FLOW_RESULTS)/4_cts.odb'
 
 grt: cts
 	$(STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- $(ORFS) do-grt

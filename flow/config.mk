@@ -61,6 +61,9 @@ export POST_PDN_TCL    = $(ASCELLA_FLOW)/pdn_cleanup.tcl
 # Placement
 # Spread cells to 50% locally, because at 0.62 the placer saw 5.9% of its tiles overflowed and spent 10 minutes on routability passes.
 export PLACE_DENSITY   = 0.50
+# Leave out the routability passes, because their congestion counts scan_en, the reset nets and the unbuilt clock tree
+# at full fanout (up to 11,761 pins), which repair and the tree buffer later. They took 12 of the 15 minutes.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(ASCELLA_FLOW)/scan_stitch.tcl
 # Skip the placement optimizer, because the row pieces beside the macros start off the global site grid and it then breaks legal placement (DPL-0033).
 export ENABLE_DPO      = 0

@@ -13,7 +13,7 @@ set lane_band 13.0
 set pin_halo 2.0
 set side_halo 1.0
 
-# The turned macros' supply stripes land on M5 tracks when the origin does.
+# Put the turned macros' signal pins on M5 tracks, because V4 from M5 is the only way into them.
 set track_offset 0.012
 set track_pitch 0.048
 
@@ -80,7 +80,15 @@ proc turn {inst facing} {
 
 proc place {inst x y} {
     upvar #0 ::macro_units units ::macro_track_offset offset ::macro_track_pitch pitch
-    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    set pin_offset 0.0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set pin [$iterm getBBox]
+            set pin_offset [expr {double(([$pin xMin] + [$pin xMax]) / 2 - [[$inst getBBox] xMin]) / $units}]
+            break
+        }
+    }
+    set x [expr {$offset - $pin_offset + round(($x - $offset + $pin_offset) / $pitch) * $pitch}]
     $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $inst setPlacementStatus LOCKED
 }

@@ -69,17 +69,5 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Repair hold in scan shift too
-# The functional constraints hold scan_en low, so the shift paths (QN to SI, scan_in to the first SI) get hold repair only here.
-sta::clear_sta
-source [file dirname $::env(ASCELLA_FLOW)]/constraints/shift.sdc
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Leave the functional constraints for the later stages
-sta::clear_sta
-source $::env(ASCELLA_SDC)
-estimate_parasitics -placement
-
 detailed_placement
 check_placement -verbose

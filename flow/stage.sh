@@ -1,12 +1,8 @@
 #!/bin/bash
 # Flow stage by content stamp
-#
-# stage.sh STAGE PREVIOUS RESULT FILE... -- COMMAND...
-# Runs COMMAND unless RESULT exists and the stamp of STAGE holds the hash of the
-# previous stamp, the files' contents and FLOW_OPTIONS. Dates are never used,
-# because the checkout is laid anew each session while build/ is kept.
 set -euo pipefail
 
+# Read STAGE PREVIOUS RESULT FILE... -- COMMAND...
 stage=$1
 previous=$2
 result=$3
@@ -21,6 +17,7 @@ stamps=${FLOW_STAMPS:?FLOW_STAMPS is not set}
 mkdir -p "$stamps"
 
 # Hash the previous stamp, every input and the options
+# Contents are hashed rather than dates compared, because the checkout is laid anew each session while build/ is kept.
 if [ "$previous" != none ] && [ ! -f "$stamps/$previous" ]; then
     echo "flow: $stage needs $previous, which has no stamp" >&2
     exit 1
