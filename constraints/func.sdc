@@ -83,11 +83,17 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Scan ports
-# Bound scan_in to one core cycle, because no clock of this mode launches it and the tester holds it still.
+# Start each scan input at its chain's domain clock, so that the bound below has a launch point on the chain's first flop.
+foreach {chains clock} {{0} rx_clk0 {1} rx_clk1 {2} rx_clk2 {3} rx_clk3 {4} hclk {5 6 7 8 9 10 11 12 13 14 15} core_clk} {
+    foreach chain $chains {
+        set_input_delay 0 -clock $clock [get_ports "scan_in\[$chain\]"]
+    }
+}
+# Bound scan_in to one core cycle, because the tester holds it still in this mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Bound scan_out to one core cycle, because nothing samples it in this mode.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Cut hold on scan_in, because no clock of this mode launches it.
+# Cut hold on scan_in, because the tester holds it still in this mode.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # Cut hold on scan_out, because nothing samples it in this mode.
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -69,11 +69,17 @@ foreach {chains clock} {
 # Functional ports
 set functional_inputs [get_ports {rx_data0[*] rx_data1[*] rx_data2[*] rx_data3[*] req_valid req_data[*] req_sideband[*] rsp_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set functional_outputs [get_ports {tx_data0[*] tx_data1[*] tx_data2[*] tx_data3[*] req_ready rsp_valid rsp_data[*] rsp_sideband[*] hrdata[*] hreadyout hresp}]
+# Start the functional inputs at their own domain's clock, so that the bound below has a launch point on the plain capture flops.
+foreach lane {0 1 2 3} {
+    set_input_delay 0 -clock scan_rx_clk$lane [get_ports "rx_data$lane\[*\]"]
+}
+set_input_delay 0 -clock scan_core_clk [get_ports {req_valid req_data[*] req_sideband[*] rsp_ready}]
+set_input_delay 0 -clock scan_hclk [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 # Bound the functional inputs to one scan_clk cycle, because the tester holds them still while it shifts and no scan flop takes its data input.
 set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
 # Bound the functional outputs to one scan_clk cycle, because the tester does not strobe them while it shifts.
 set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
-# Cut hold on the functional inputs, because no clock of this mode launches them.
+# Cut hold on the functional inputs, because the tester holds them still in this mode.
 set_false_path -hold -from $functional_inputs
 # Cut hold on the functional outputs, because nothing samples them in this mode.
 set_false_path -hold -to $functional_outputs
