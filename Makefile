@@ -15,6 +15,7 @@ help:
 
 -include flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # Checks on every landing
 # Run the bench and the flow side by side, then hold the placed design to its checks.
