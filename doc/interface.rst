@@ -111,8 +111,11 @@ with payload must be a write request and a header-only request a read.
 
 ``req_ready`` is low while ``core_rst_n`` is low, for 2,048 cycles after it
 rises, while the staging of the VC of the flit in the skid register is full,
-and in the cycles that a reissue takes. Throughput is one flit per cycle for
-any mix of lengths on either VC, apart from skip sets and reissues.
+and in the cycles that a reissue takes. The link carries one flit per cycle for
+any mix of lengths on either VC, apart from skip sets. ACK flits and
+reissued requests share those link slots, so the request port itself takes
+somewhat fewer flits (94% of cycles for header-only reads on one VC in the
+``credit`` run).
 
 Two requests with the same tag are never outstanding together, because the
 transaction layer reuses a tag only after its completion or timeout has

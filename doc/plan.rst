@@ -424,7 +424,9 @@ modulo 512, plus *n*, is at most 256, where ``acked`` is the VC's next
 expected sequence number from the latest ACK. A replay charges nothing. A flit discarded before
 acceptance (bad LCRC, out of sequence, duplicate, or lost with a lane) never
 enters the buffer and is never counted as freed. Its replay is counted once
-it is accepted. Credit therefore neither leaks nor doubles.
+it is accepted. Credit therefore neither leaks nor doubles. Because a flit leaves the buffer
+when it is read from its bank, the freed count can run up to 8 flits ahead of
+the flits delivered on the response port (output FIFO and read stages).
 
 Receiving
 ~~~~~~~~~
@@ -473,7 +475,10 @@ there, one NAK is sent and ``LCRC_ERRORS`` counts it. In the error state
 every packet is discarded and control flits are still handled. A good
 REPLAY_START ends the error state. In the error state every flit is checked
 as a control flit as well, even where the packet in progress expects
-payload, and a good REPLAY_START also ends that packet. The partner cuts its
+payload, and a good REPLAY_START also ends that packet. INIT flits are not
+recognized inside a packet. When the partner restarts in the middle of a
+packet, its first INIT flits are taken as that packet's payload, the packet
+fails its LCRC and the INIT flits that follow restart the link. The partner cuts its
 packet in progress when it takes a NAK, so the REPLAY_START can arrive where
 payload was due. A packet is delivered on the response
 port only after its last flit passed both checks.
@@ -537,6 +542,13 @@ window. The specification's bound is 10.
      - lane words in the stripe registers
    * - 6
      - first replayed flit, scrambled, in the transmit output registers
+
+The deskew register cannot be seen at the ports, so the testbench measures
+from the NAK's first word on ``rx_data`` to the first replayed word on
+``tx_data`` and takes its fastest case without a skip set as the table's 6
+cycles. It reports the largest count as ``FIGURE nak_to_replay_cycles``. Pin
+to pin, with lane capture, elastic buffer and deskew, the NAK took 14 to 17
+core cycles in the bench.
 
 Lane loss
 ~~~~~~~~~
@@ -700,6 +712,75 @@ Memories
 Every RAM output is registered in the cycle after the read. The RAM views are
 typical only, so their timing arcs carry a 10% derate, and figures that rest
 on them are estimates.
+
+Floorplan
+---------
+
+The block is a rectangle of 4.5:1 with its long edges north and south, sized
+so that standard cells, taps and macros fill 53% of the core at the first
+placement. The outline follows from the synthesized netlist: 9,811 um2 of
+cells at scan size, 10,393 um2 of macros (seven 16.72 x 84.0 um and two
+8.36 x 33.6 um) and about 261 um2 of taps need a core of about 38,600 um2.
+With the margins for the pins, the die is 422.82 x 93.96 um and the core
+420.66 x 91.80 um (run ``floorplan-5``). The outline is fixed at RTL freeze.
+
+Pins are placed by interface. The PHY lanes take the south edge, lane 0 at
+the west end, each lane's ``rx_clk`` among its receive pins. The request
+port takes the west half of the north edge and the response port the east
+half, with ``core_clk`` and ``core_rst_n`` in the middle. The AHB-Lite slave
+is on the west edge and the test ports on the east edge. North and south
+pins are on M5, west and east pins on M4.
+
+The macros are placed in their own orientation, as columns across the
+width. A quarter turn would lay the 256x128 macros along the edges, but their
+pins are M4 squares on one long side that the router reaches only along M4
+from outside. Turned, no pin had an access point (review BU-1, run
+``route-trial-1``). An upright 256x128 macro is 84 um tall and fits the
+91.80 um core with a few rows above and below it. Each macro's pin side faces
+the channel that holds its logic, and M5 to M7 cross the columns. A halo of
+2 um on the pin side and 1 um elsewhere keeps cells away from the macro
+edges.
+
+The power grid has M1 and M2 rails under every row, straps on M5 to M7 and
+M8 and M9 straps over the whole block. The M9 straps are the supply pins.
+A macro grid puts M5 straps on each macro's M4 supply stripes and joins them
+to M6, stopping short of the pin side. Signals are routed on M1 to M7 only.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge and its tree spans the
+block. The RAM clock pins are taken off the tree before it is built and are
+then connected one level above the leaves, so the RAMs are clocked about
+40 ps early and their 50 ps hold is met with few buffers. Each ``rx_clk`` has
+a local tree inside its lane. ``hclk`` has its own small tree at the west
+end.
+
+The targets are measured on the routed block at SS by ``make targets``:
+
+* Skew is the latest minus the earliest clock arrival over the register
+  clock pins of one clock, with the 5% OCV derates of the constraints and no
+  credit for a shared clock path. The RAM clock pins are left out, because
+  they are clocked early on purpose. Limit 80 ps for ``core_clk`` and each
+  ``rx_clk``.
+* Insertion is the latest arrival at any register or RAM clock pin, counted
+  from the clock port. Limit 350 ps.
+* For each Gray pointer bus the delay is the bound path from the launching
+  clock pin to the D pin of the first synchronizer stage, at most 600 ps.
+  The spread is the largest difference between the bits' arrivals at their
+  first stages, each counted from its own stage's clock edge, at most
+  100 ps. Both are checked at SS and at FF.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each synchronizer.
+Sixteen chains are stitched by location after global placement. Chains 0 to
+3 hold lanes 0 to 3, chain 4 the ``hclk`` domain and chains 5 to 15 the
+``core_clk`` domain. No chain crosses a domain or ends on a synchronizer's
+first stage. In ``shift`` the RAMs are clocked by ``scan_clk`` with their
+enables and addresses taken from scan flops, so their contents are not kept
+across a shift.
 
 Size
 ----
