@@ -126,8 +126,10 @@ module lane_rx #(
           end
         end
         CONFIRM: begin
-          if (marker_slot) begin
-            lock_state <= marker_match ? LOCKED : SEARCH;
+          if (marker_slot && marker_match) begin
+            lock_state <= LOCKED;
+          end else if (marker_slot) begin
+            lock_state <= SEARCH;
           end
         end
         default: begin

@@ -425,6 +425,7 @@ module tx_link (
   // Transmit selection registers
   logic         select_staging;
   logic         select_idle;
+  logic         select_ack;
   logic         select_vc;
   logic [2:0]   select_slot;
   logic         select_first;
@@ -626,6 +627,7 @@ module tx_link (
     if (core_reset || link_clear) begin
       select_staging <= 1'b0;
       select_idle <= 1'b1;
+      select_ack <= 1'b0;
       select_vc <= 1'b0;
       select_slot <= '0;
       select_first <= 1'b0;
@@ -635,6 +637,7 @@ module tx_link (
     end else if (recompute) begin
       select_staging <= choose_continue || choose_new;
       select_idle <= choose_idle;
+      select_ack <= choose_nak || choose_ack;
       select_flit <= select_flit_next;
       if (choose_continue) begin
         select_slot <= select_slot + 3'd1;
@@ -679,10 +682,12 @@ module tx_link (
         nak_pending <= 1'b0;
       end
       chose_ack_last <= choose_nak || choose_ack;
+      // Hold the timer while a chosen ACK waits behind a replay or a skip set,
+      // so that the spacing counts from the ACK on the link.
       if (choose_nak || choose_ack) begin
         ack_last_sent <= ack_data;
         ack_timer <= '0;
-      end else if (ack_timer != ACK_REFRESH) begin
+      end else if (ack_timer != ACK_REFRESH && !(select_ack && !consume)) begin
         ack_timer <= ack_timer + 9'd1;
       end
     end
