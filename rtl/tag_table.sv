@@ -10,6 +10,7 @@ module tag_table (
 
   // allocation from tx_link
   input  logic [7:0]   alloc_tag,
+  input  logic [7:0]   alloc_next_tag,
   output logic [7:0]   alloc_generation,
   input  logic         alloc_valid,
   input  logic [127:0] alloc_header,
@@ -152,7 +153,14 @@ module tag_table (
   end
 
   // Give out the next generation of a tag
-  assign alloc_generation = generation[alloc_tag] + 8'd1;
+  // The read is taken one cycle early, for the tag that enters the intake head
+  // register, so that the 256-way read and the increment end in a register
+  // instead of running into the staging and header-store writes. The tag's
+  // generation cannot change in between, because a tag is reused only after
+  // its completion.
+  always_ff @(posedge core_clk) begin
+    alloc_generation <= generation[alloc_next_tag] + 8'd1;
+  end
 
   // Store the generation when the entry write lands
   // The flops take it one cycle after the allocation, together with the valid
