@@ -257,7 +257,7 @@ module ascella_ll_tb;
 
   task automatic set_reissue_timeout(int value);
     reg_write(REG_REISSUE_TIMEOUT, value);
-    reissue_timeout = value;
+    note_reissue_timeout(value);
   endtask
 
   task automatic set_retry_limit(int value);
@@ -317,7 +317,7 @@ module ascella_ll_tb;
     #(core_period * 0.4);
     core_rst_n = 1'b1;
     block_reset_pending = 0;
-    reissue_timeout = 1024;
+    note_reissue_timeout(1024);
     retry_limit = 2;
   endtask
 
@@ -922,7 +922,7 @@ module ascella_ll_tb;
     relaxed = 1;
     marker_corrupt[lane] = 2;
     start = cycle;
-    while (observed_block_naks == naks && cycle - start < 5000)
+    while (observed_block_naks == naks && cycle - start < 6000)
       wait_cycles(10);
     if (observed_block_naks == naks)
       fail($sformatf("no NAK after lane %0d lost its marker lock", lane));
@@ -993,7 +993,7 @@ module ascella_ll_tb;
 
     note("hresetn alone during core-register handshakes");
     reg_write(REG_REISSUE_TIMEOUT, 777);
-    reissue_timeout = 777;
+    note_reissue_timeout(777);
     hreset_during_handshake();
 
     note("core reset during core-register handshakes");

@@ -37,6 +37,7 @@ module partner_link
   } replay_item_t;
 
   bit partner_sent_idle = '0;
+  longint partner_release_cycle = -1;
   bit link_init = 1;
   bit link_seen = '0;
   int trailing_inits = '0;
@@ -381,6 +382,12 @@ module partner_link
     end else begin
       flit = next_partner_flit();
       partner_data_slots++;
+
+      // Note when the partner first sends a flit that lets our block leave INIT
+      if (flit[127:124] == TYPE_INIT && !flit[122])
+        partner_release_cycle = -1;
+      else if (partner_release_cycle < 0)
+        partner_release_cycle = cycle;
       if (!partner_sent_idle) begin
         partner_flits_sent_nonidle++;
         nonidle_flag_history[slot] = 1;
@@ -520,7 +527,7 @@ module partner_link
       if (tags[tag].reissues > (retry_limit_uncertain ? 3 : tags[tag].retry_limit))
         fail($sformatf("tag %0d reissued %0d times, retry limit %0d", tag, tags[tag].reissues, tags[tag].retry_limit));
       note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
-      tags[tag].deadline = cycle - REISSUE_FLIGHT + reissue_timeout;
+      tags[tag].deadline = cycle - REISSUE_FLIGHT + deadline_timeout();
     end
 
     // A reissue decided before the completion freed its tag can still be on its way out, held in
@@ -773,10 +780,8 @@ module partner_link
       return;
     end
 
-    if (!block_active) begin
-      block_active = 1;
-      note("our block is active");
-    end
+    if (!block_active)
+      block_becomes_active();
 
     if (link_init) begin
       if (!link_seen)
@@ -787,6 +792,14 @@ module partner_link
     end
 
     if (kind == TYPE_ACK) begin
+
+      // Our block sends an ACK only for changed values, or as a refresh after 256 cycles
+      if (!relaxed && !flit[123] && block_ack_known && flit[120:64] == last_block_ack &&
+          cycle - last_block_ack_cycle < 250)
+        fail($sformatf("ACK with unchanged values %0d cycles after the last one", cycle - last_block_ack_cycle));
+      block_ack_known = 1;
+      last_block_ack = flit[120:64];
+      last_block_ack_cycle = cycle;
       for (int vc = 0; vc < 2; vc++) begin
         logic [8:0] new_seq;
         logic [15:0] new_freed;
@@ -828,8 +841,21 @@ module partner_link
     end
   endfunction
 
+  // Our block leaves INIT only on a flit that the partner sent once it could
+  function automatic void block_becomes_active();
+    block_active = 1;
+    note("our block is active");
+    if (partner_release_cycle < 0 || cycle <= partner_release_cycle)
+      fail("our block left INIT before the partner sent an INIT with seen set or another flit");
+  endfunction
+
   // Our block restarted its link: requests in staging and replay are gone
+  bit block_ack_known = 0;
+  logic [56:0] last_block_ack = '0;
+  longint last_block_ack_cycle = 0;
+
   function automatic void flush_after_block_restart();
+    block_ack_known = 0;
     for (int vc = 0; vc < 2; vc++) begin
       foreach (expected_requests[vc][i])
         expected_requests[vc][i].optional = 1;
@@ -877,10 +903,8 @@ module partner_link
     kind = flit[127:124];
     if (kind == TYPE_HEADER) begin
       block_flits_nonidle++;
-      if (!block_active) begin
-        block_active = 1;
-        note("our block is active");
-      end
+      if (!block_active)
+        block_becomes_active();
       rx_packet = '0;
       rx_packet[0] = flit;
       rx_vc = flit[123];

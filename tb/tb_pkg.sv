@@ -177,6 +177,20 @@ package tb_pkg;
   string test_name;
   int trace_tag = -1;
 
+  // Track REISSUE_TIMEOUT. A write lands in the core domain before the bus access ends, so for a
+  // while after a change either value may have set a deadline, and the earlier deadline is used.
+  function automatic void note_reissue_timeout(int value);
+    reissue_timeout_before = reissue_timeout;
+    reissue_timeout = value;
+    reissue_timeout_cycle = cycle;
+  endfunction
+
+  function automatic int deadline_timeout();
+    if (cycle - reissue_timeout_cycle < 200 && reissue_timeout_before < reissue_timeout)
+      return reissue_timeout_before;
+    return reissue_timeout;
+  endfunction
+
   function automatic void fail(string message);
     failures++;
     if (failures <= max_failures)
@@ -246,6 +260,8 @@ package tb_pkg;
 
   // Register values the bench predicts
   int reissue_timeout = 1024;
+  int reissue_timeout_before = 1024;
+  longint reissue_timeout_cycle = 0;
   int retry_limit = 2;
   bit retry_limit_uncertain = '0;
   int expected_ecrc_drops = '0;
@@ -254,7 +270,6 @@ package tb_pkg;
   int delivered_timeouts = '0;
   int observed_reissues = '0;
   int observed_block_naks = '0;
-  int observed_block_replays = '0;
 
   // Link state seen by the partner
   bit partner_active = '0;
@@ -274,7 +289,6 @@ package tb_pkg;
   int duplicate_completion[256] = '{default: '0};
   bit ecrc_bad_completion[256] = '{default: '0};
   bit error_status_completion[256] = '{default: '0};
-  bit duplicate_ack_policy = '0;
   bit partner_ack_in_idle = 1;
 
   // One-shot fault requests to the partner transmitter
@@ -295,7 +309,6 @@ package tb_pkg;
   bit inject_late_nak = '0;
   bit force_partner_nak = '0;
   bit force_partner_silent_error = '0;
-  int nak_packet_position = -1;
 
   // Partner flit accounting for the figures
   longint partner_flits_sent_nonidle = '0;
@@ -313,12 +326,10 @@ package tb_pkg;
   bit nak_timing_armed = '0;
   real replay_load_time = 0.0;
   bit replay_load_seen = '0;
-  bit replay_window_skip = '0;
 
   // Replays seen on our lanes
   int replays_started_seen = '0;
   longint last_replay_cycle = '0;
-  int timer_replays_expected = '0;
 
   // Relaxed checking across link restarts and resets
   bit relaxed = '0;
@@ -377,6 +388,5 @@ package tb_pkg;
   int request_limit = -1;
   int tag_limit = 256;
   int requests_accepted = '0;
-  int tag_order = '0;
 
 endpackage

@@ -26,6 +26,7 @@ module transaction_model
   logic [7:0] free_tags[$];
   int packet_number = '0;
   bit reset_seen = '0;
+  bit reset_acted = '0;
 
   initial begin
     for (int tag = 0; tag < 256; tag++)
@@ -175,7 +176,7 @@ module transaction_model
       tags[tag].header = data[39:0];
       tags[tag].accept_cycle = cycle;
       tags[tag].timeout = reissue_timeout;
-      tags[tag].deadline = cycle + reissue_timeout;
+      tags[tag].deadline = cycle + deadline_timeout();
       tags[tag].reissues = 0;
       tags[tag].retry_limit = retry_limit;
       tags[tag].seen_on_link = 0;
@@ -198,6 +199,7 @@ module transaction_model
       if (!reset_seen)
         forget_requests();
       reset_seen = 1;
+      reset_acted = 1;
       request_transfer = 0;
     end else
       reset_seen = 0;
@@ -352,8 +354,8 @@ module transaction_model
       default: rsp_ready = $urandom_range(9) != 0;
     endcase
 
-    // Judge the flit that crosses at the next rising edge
-    if (!core_rst_n)
+    // Judge the flit that crosses at the next rising edge, once a core reset has set the block up
+    if (!core_rst_n || !reset_acted)
       rsp_in_packet = 0;
     else if (rsp_valid === 1'b1 && rsp_ready) begin
       if (rsp_sideband[23:6] != 0)
