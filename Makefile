@@ -36,7 +36,7 @@ check-floorplan:
 check-floorplan-cases:
 	@echo "check-floorplan-cases: unparsed DEF"
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
-	@echo "check-floorplan-cases: macro turned the wrong way"
-	@sed -f tests/cases/floorplan_turned_macro.sed $(FLOW_PLACED_DEF) > build/turned_macro.def
-	@if python3 scripts/check_floorplan.py build/turned_macro.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
+	@echo "check-floorplan-cases: receive bank mirrored"
+	@sed -f tests/cases/floorplan_mirrored_macro.sed $(FLOW_PLACED_DEF) > build/mirrored_macro.def
+	@if python3 scripts/check_floorplan.py build/mirrored_macro.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
 	@echo "check-floorplan-cases: every bad input failed"

@@ -2,8 +2,6 @@
 
 FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ascella_ll/base
-FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/ascella_ll/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/ascella_ll/base
 export FLOW_STAMPS := $(FLOW_WORK)/stamps
 
 FLOW_PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
@@ -16,7 +14,7 @@ FLOW_CPUS    ?= 7-14
 # Keep DFFHQx4 out, because it has no scan twin. The platform sets this list, so it is given on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Settings that change a result join every stage hash
+# Add the settings given on the command line to every stage hash
 export FLOW_OPTIONS := $(FLOW_DONT_USE) $(FLOW_VARIABLES)
 
 ORFS = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -31,11 +29,8 @@ FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl flow/shift_hold.tcl
-GRT_INPUTS     :=
-ROUTE_INPUTS   :=
-FINAL_INPUTS   :=
 
-.PHONY: synth floorplan place cts grt route final flow-check flow-check-cases
+.PHONY: synth floorplan placed place cts grt route final flow-check flow-check-cases flow-report
 
 # Hash only the settings that synthesis reads, so that a placement setting does not synthesize again
 synth:
@@ -50,12 +45,14 @@ floorplan: synth
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl OUTLINE=$(FLOW_WORK)/outline.mk RUN_LOG_NAME_STEM=2_0_outline && \
 	    $(ORFS) do-floorplan'
 
-# Place, write the DEF and hold the result to the CI checks
-place: floorplan
+# Place and write the DEF, then hold the result to the CI checks
+place: placed
+	$(MAKE) --no-print-directory flow-check
+
+placed: floorplan
 	$(STAGE) place floorplan $(FLOW_PLACED_DEF) $(PLACE_INPUTS) -- bash -c '\
 	    $(ORFS) do-place && \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(FLOW_PLACED_ODB) DEF_FILE=$(FLOW_PLACED_DEF) RUN_LOG_NAME_STEM=3_6_def'
-	$(MAKE) --no-print-directory flow-check
 
 # Hold the placed design to the CI checks in each mode, the layout checks once
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
@@ -84,19 +81,34 @@ flow-check-cases:
 	done; \
 	echo "flow-check-cases: every bad input failed"
 
-cts: place
+# Build the tree and repair functional timing, then repair shift hold in a session of its own
+cts: placed
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb $(CTS_INPUTS) -- bash -c '\
 	    $(ORFS) do-4_1_cts && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift && \
 	    cp $(FLOW_RESULTS)/4_2_cts_shift.odb $(FLOW_RESULTS)/4_cts.odb'
 
 grt: cts
-	$(STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- $(ORFS) do-grt
+	$(STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) do-grt
 
 route: grt
-	$(STAGE) route grt $(FLOW_RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	$(STAGE) route grt $(FLOW_RESULTS)/5_route.odb -- \
 	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
-	$(STAGE) final route $(FLOW_RESULTS)/6_final.gds $(FINAL_INPUTS) -- \
+	$(STAGE) final route $(FLOW_RESULTS)/6_final.gds -- \
 	    $(ORFS) do-finish do-gds
+
+# Report timing and draw the design at placement and after the tree
+flow-report:
+	@mkdir -p $(FLOW_WORK)/pictures
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl REPORT_ODB=$(FLOW_PLACED_ODB) \
+	    REPORT_FILE=$(FLOW_WORK)/timing_place.txt RUN_LOG_NAME_STEM=3_8_timing
+	env PICTURE_ODB=$(FLOW_PLACED_ODB) PICTURE_FILE=$(FLOW_WORK)/pictures/place.png QT_QPA_PLATFORM=offscreen \
+	    taskset -c $(FLOW_CPUS) openroad -gui -no_splash flow/picture.tcl
+	if [ -f $(FLOW_RESULTS)/4_cts.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl REPORT_ODB=$(FLOW_RESULTS)/4_cts.odb REPORT_TREE=1 \
+	        REPORT_FILE=$(FLOW_WORK)/timing_cts.txt RUN_LOG_NAME_STEM=4_8_timing && \
+	    env PICTURE_ODB=$(FLOW_RESULTS)/4_cts.odb PICTURE_FILE=$(FLOW_WORK)/pictures/cts.png QT_QPA_PLATFORM=offscreen \
+	        taskset -c $(FLOW_CPUS) openroad -gui -no_splash flow/picture.tcl; \
+	fi

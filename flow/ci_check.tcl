@@ -80,7 +80,8 @@ if {[info exists ::env(CHECK_LAYOUT)] && !$::env(CHECK_LAYOUT)} {
 }
 
 # Check macros
-# Every macro must be fixed inside the core, off every other macro, turned a quarter and on the manufacturing grid.
+# Every macro must be fixed inside the core, off every other macro, upright and on the manufacturing grid.
+# The kit's macro pins are reached only along M4 from outside, so a macro turned a quarter cannot be routed.
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
@@ -98,8 +99,8 @@ foreach inst $macros {
     if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
         fail "macro $name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
-        fail "macro $name is not turned a quarter ([$inst getOrient])"
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+        fail "macro $name is turned a quarter ([$inst getOrient])"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "macro $name lies outside the core"

@@ -31,7 +31,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
-# LVT gives the flops and clock buffers; SLVT is left to the resizer.
+# The first flavor, LVT, gives the flops and clock buffers. SLVT is open to ABC and the resizer within the 32% limit.
 export ASAP7_USE_VT    = LVT SLVT
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS      = -noabc
@@ -51,15 +51,15 @@ export FOOTPRINT_TCL   = $(ASCELLA_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ASCELLA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ASCELLA_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2.0 2.0
-export MACRO_ROWS_HALO_X = 1.0
-# Cut the rows 2 um from each macro so that no tap lands in the pin-side keep-out of flow/macros.tcl.
-export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_ROWS_HALO_X = 2.0
+# Cut the rows 2 um east and west of each macro so that no tap lands in the pin-side keep-out of flow/macros.tcl.
+export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL     = $(ASCELLA_FLOW)/tapcell.tcl
 export PDN_TCL         = $(ASCELLA_FLOW)/pdn.tcl
 export POST_PDN_TCL    = $(ASCELLA_FLOW)/pdn_cleanup.tcl
 
 # Placement
-# Spread cells to 50% locally, because at 0.62 the placer saw 5.9% of its tiles overflowed and spent 10 minutes on routability passes.
+# Spread cells to 50% locally, which leaves room beside them for the 6,000 hold and repair buffers that come after the tree.
 export PLACE_DENSITY   = 0.50
 # Leave out the routability passes, because their congestion counts scan_en, the reset nets and the unbuilt clock tree
 # at full fanout (up to 11,761 pins), which repair and the tree buffer later. They took 12 of the 15 minutes.

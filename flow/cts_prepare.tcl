@@ -8,7 +8,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+        set is_clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {clk$} [[$iterm getMTerm] getName]]}]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || !$is_clock} {
             continue
         }
         lappend ::ram_clock_pins [list $iterm [$net getName]]

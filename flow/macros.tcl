@@ -1,4 +1,4 @@
-# Macro placement in two rows
+# Macro placement in columns
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -7,17 +7,17 @@ set core_left [expr {double([$core xMin]) / $units}]
 set core_right [expr {double([$core xMax]) / $units}]
 set core_bottom [expr {double([$core yMin]) / $units}]
 set core_top [expr {double([$core yMax]) / $units}]
+set core_width [expr {$core_right - $core_left}]
 
-# Heights of the lane band below row B and of the halos
-set lane_band 13.0
+# Keep-outs around each macro
 set pin_halo 2.0
 set side_halo 1.0
 
-# Put the turned macros' signal pins on M5 tracks, because V4 from M5 is the only way into them.
-set track_offset 0.012
+# Put the pins on M4 tracks and the left edges on the site grid
 set track_pitch 0.048
+set site_width 0.054
 
-# Collect macros by master, each row in name order
+# Collect macros by master, each group in name order
 proc macros_of {master_name pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -31,14 +31,13 @@ set receive_banks [macros_of fakeram_256x128 *u_rx_buffer*]
 set replay_buffers [macros_of fakeram_256x128 *u_replay_buffer*]
 set header_store [macros_of fakeram_256x128 *u_tag_table*]
 set tag_rams [macros_of fakeregfile_128x64 *]
-set expected [expr {[llength $receive_banks] + [llength $replay_buffers] + [llength $header_store] + [llength $tag_rams]}]
 set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         incr macro_count
     }
 }
-if {[llength $receive_banks] != 4 || [llength $replay_buffers] != 2 || [llength $header_store] != 1 || [llength $tag_rams] != 2 || $expected != $macro_count} {
+if {[llength $receive_banks] != 4 || [llength $replay_buffers] != 2 || [llength $header_store] != 1 || [llength $tag_rams] != 2 || $macro_count != 9} {
     utl::error FLW 903 "expected 4 receive banks, 2 replay buffers, 1 header store and 2 tag RAMs among $macro_count macros"
 }
 
@@ -67,34 +66,27 @@ proc pin_side {inst} {
     return $best
 }
 
-# Turn a macro a quarter so that its pins face the given side.
-proc turn {inst facing} {
-    foreach orient {R90 R270 MXR90 MYR90} {
+# Stand a macro upright with its pins on the given side, and lock it at (x, y).
+# The kit's pins are M4 squares on one long edge, reached only along M4 from outside, so the macros are never turned a quarter.
+proc stand {inst facing x y} {
+    upvar #0 ::macro_units units ::macro_track_pitch pitch ::macro_site_width site
+    foreach orient {R0 MY} {
         $inst setOrient $orient
         if {[pin_side $inst] eq $facing} {
-            return
-        }
-    }
-    utl::error FLW 904 "no quarter turn puts the pins of [$inst getName] on its $facing side"
-}
-
-proc place {inst x y} {
-    upvar #0 ::macro_units units ::macro_track_offset offset ::macro_track_pitch pitch
-    set pin_offset 0.0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            set pin [$iterm getBBox]
-            set pin_offset [expr {double(([$pin xMin] + [$pin xMax]) / 2 - [[$inst getBBox] xMin]) / $units}]
             break
         }
     }
-    set x [expr {$offset - $pin_offset + round(($x - $offset + $pin_offset) / $pitch) * $pitch}]
+    if {[pin_side $inst] ne $facing} {
+        utl::error FLW 904 "no upright orientation puts the pins of [$inst getName] on its $facing side"
+    }
+    set x [expr {round($x / $site) * $site}]
+    set y [expr {round($y / $pitch) * $pitch}]
     $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $inst setPlacementStatus LOCKED
 }
 set ::macro_units $units
-set ::macro_track_offset $track_offset
 set ::macro_track_pitch $track_pitch
+set ::macro_site_width $site_width
 
 proc width_of {inst} {
     set box [$inst getBBox]
@@ -105,48 +97,56 @@ proc height_of {inst} {
     return [expr {double([$box yMax] - [$box yMin]) / $::macro_units}]
 }
 
-# Spread a row across the core with equal gaps, the ends included.
-proc place_row {insts y_of} {
-    upvar core_left left core_right right
+# Spread columns over a span of the core with equal channels between them.
+# Each column is a list of macros stacked from south to north.
+proc place_columns {columns facing span_left span_right} {
+    upvar core_bottom bottom core_top top
     set used 0.0
-    foreach inst $insts {
-        set used [expr {$used + [width_of $inst]}]
+    foreach column $columns {
+        set used [expr {$used + [width_of [lindex $column 0]]}]
     }
-    set gap [expr {($right - $left - $used) / ([llength $insts] + 1)}]
-    if {$gap < 3.0} {
-        utl::error FLW 905 "macro row needs [format %.1f $used] um of a [format %.1f [expr {$right - $left}]] um core"
+    set channel [expr {($span_right - $span_left - $used) / ([llength $columns] - 1)}]
+    if {$channel < 8.0} {
+        utl::error FLW 905 "macro columns leave [format %.1f $channel] um channels between [format %.1f $span_left] and [format %.1f $span_right] um"
     }
-    set x [expr {$left + $gap}]
-    foreach inst $insts {
-        place $inst $x [apply $y_of $inst]
-        set x [expr {$x + [width_of $inst] + $gap}]
+    set x $span_left
+    foreach column $columns {
+        set stack 0.0
+        foreach inst $column {
+            set stack [expr {$stack + [height_of $inst]}]
+        }
+        set gap [expr {($top - $bottom - $stack) / ([llength $column] + 1)}]
+        set y [expr {$bottom + $gap}]
+        foreach inst $column {
+            stand $inst $facing $x $y
+            set y [expr {$y + [height_of $inst] + $gap}]
+        }
+        set x [expr {$x + [width_of [lindex $column 0]] + $channel}]
     }
 }
 
-# Place row A, receive banks flush with the north edge, pins facing south
+# Place the transmit-side macros on the request half, pins east toward the middle
+# The header store sits farthest west, beside the AHB end, because only reissues read it.
+set transmit_columns [list $header_store [lindex $replay_buffers 0] [lindex $replay_buffers 1] $tag_rams]
+place_columns $transmit_columns east [expr {$core_left + 0.10 * $core_width}] [expr {$core_left + 0.38 * $core_width}]
+
+# Place the receive banks on the response half, pins west toward the middle
+set receive_columns {}
 foreach inst $receive_banks {
-    turn $inst south
+    lappend receive_columns [list $inst]
 }
-place_row $receive_banks [list {inst} "expr {$core_top - \[height_of \$inst\]}"]
+place_columns $receive_columns west [expr {$core_left + 0.60 * $core_width}] [expr {$core_left + 0.90 * $core_width}]
 
-# Place row B, replay buffers in the middle, header store west and tag RAMs east, pins facing north
-set row_b [concat $header_store $replay_buffers $tag_rams]
-foreach inst $row_b {
-    turn $inst north
-}
-set row_b_bottom [expr {$core_bottom + $lane_band}]
-place_row $row_b [list {inst} "expr {$row_b_bottom}"]
-
-# Keep cells off the pin side of every macro and off its ends
-foreach inst [concat $receive_banks $row_b] {
+# Keep cells off the pin side of every macro and off its other edges
+foreach inst [concat $header_store $replay_buffers $tag_rams $receive_banks] {
     set box [$inst getBBox]
     set side [pin_side $inst]
     set deep [expr {round($pin_halo * $units)}]
     set edge [expr {round($side_halo * $units)}]
-    set x_min [expr {[$box xMin] - $edge}]
-    set x_max [expr {[$box xMax] + $edge}]
-    set y_min [expr {[$box yMin] - ($side eq "south" ? $deep : $edge)}]
-    set y_max [expr {min([$box yMax] + ($side eq "north" ? $deep : $edge), [$core yMax])}]
-    set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+    set x_min [expr {[$box xMin] - ($side eq "west" ? $deep : $edge)}]
+    set x_max [expr {[$box xMax] + ($side eq "east" ? $deep : $edge)}]
+    set y_min [expr {max([$box yMin] - $edge, [$core yMin])}]
+    set y_max [expr {min([$box yMax] + $edge, [$core yMax])}]
+    odb::dbBlockage_create $block $x_min $y_min $x_max $y_max
     puts "macro [$inst getName]: [$inst getOrient] at ([format %.3f [expr {double([$box xMin]) / $units}]], [format %.3f [expr {double([$box yMin]) / $units}]]), pins $side"
 }

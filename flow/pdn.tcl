@@ -26,35 +26,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# Turned a quarter, the macros' M4 supply stripes run north to south like M5, so no core strap crosses them.
-# Put an M5 strap on every stripe and join it to the M6 straps. The first VSS stripe lies 0.048 um inside a macro turned R270 and 0.240 um inside one turned R90.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set m5 [[ord::get_db_tech] findLayer M5]
-set band [expr {round(1.0 * $units)}]
+# Upright, the macros' M4 supply stripes run east to west on a 0.768 um pitch. Cross them with M5 straps and join those to M6.
+# The straps start 1 um inside the macro, so they stay clear of the M4 pins on either long edge.
 set macro_masters {}
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        continue
-    }
-    if {[$master getName] ni $macro_masters} {
+    if {[$master isBlock] && [$master getName] ni $macro_masters} {
         lappend macro_masters [$master getName]
     }
-
-    # Keep the straps 1 um off the pin edge, because the turned signal pins can only be reached from M5. flow/pdn_cleanup.tcl removes these obstructions once pdngen has run.
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R90"} {
-        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
-    } else {
-        odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
-    }
 }
-
-foreach {orient offset} {R90 0.240 R270 0.048} {
-    define_pdn_grid -name macros_$orient -macro -cells $macro_masters -orient $orient \
-        -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE -grid_over_pg_pins
-    add_pdn_stripe -grid macros_$orient -layer M5 -width 0.12 -pitch 0.768 -offset $offset -starts_with GROUND
-    add_pdn_connect -grid macros_$orient -layers {M4 M5}
-    add_pdn_connect -grid macros_$orient -layers {M5 M6}
-}
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE -grid_over_pg_pins
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -24,7 +24,7 @@ proc tree_depths {net depth} {
 }
 
 # Hang each RAM clock pin on the nearest buffer one level above the leaves
-# The RAMs then clock about one buffer delay (some 40 ps) before the flops, which covers their 50 ps hold with few buffers.
+# The RAMs then clock one buffer level before the flops, which covers their 50 ps hold with few buffers.
 set hung 0
 foreach entry $::ram_clock_pins {
     lassign $entry iterm net_name

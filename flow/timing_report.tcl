@@ -68,4 +68,18 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
 }
+
+# Add skew and insertion once the tree exists
+if {$::clock_tree_built} {
+    foreach command {{report_clock_skew -setup -corner slow} {report_clock_latency -corner slow}} {
+        sta::redirect_string_begin
+        set failed [catch {{*}$command} message]
+        set text [sta::redirect_string_end]
+        if {$failed} {
+            say "[lindex $command 0] failed: $message"
+        } else {
+            say $text
+        }
+    }
+}
 close $report

@@ -279,46 +279,41 @@ def check_utilization(design, masters):
            f"(target {UTILIZATION}%, -{UTILIZATION_BELOW} to +{UTILIZATION_ABOVE} points)")
 
 
-def macro_rows(design, masters):
+def macro_groups(design, masters):
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"].startswith("BLOCK")}
     unplaced = [name for name, component in macros.items() if component["place"] is None]
     if unplaced:
         raise Unreadable(f"macro {unplaced[0]} is not placed")
-    row_a = sorted((name for name in macros if name.startswith("u_rx_buffer.")), key=lambda name: macros[name]["place"][0])
-    row_b = sorted((name for name in macros if name not in row_a), key=lambda name: macros[name]["place"][0])
-    return macros, row_a, row_b
+    receive = sorted((name for name in macros if name.startswith("u_rx_buffer.")), key=lambda name: macros[name]["place"][0])
+    transmit = sorted((name for name in macros if name not in receive), key=lambda name: macros[name]["place"][0])
+    return macros, receive, transmit
 
 
 def check_macros(design, masters):
-    macros, row_a, row_b = macro_rows(design, masters)
+    macros, receive, transmit = macro_groups(design, masters)
     core = core_box(design)
-    report("macro count", len(row_a) == 4 and len(row_b) == 5, f"{len(row_a)} in row A, {len(row_b)} in row B (4 and 5 planned)")
+    middle = (core[0] + core[2]) / 2
+    report("macro count", len(receive) == 4 and len(transmit) == 5,
+           f"{len(receive)} receive banks, {len(transmit)} transmit-side macros (4 and 5 planned)")
 
-    # Check orientation and pin sides
-    for row, facing in ((row_a, "south"), (row_b, "north")):
-        for name in row:
+    # Check orientation, pin sides and halves
+    for group, facing, half in ((transmit, "east", "west"), (receive, "west", "east")):
+        for name in group:
             component = macros[name]
             orient = component["place"][2]
-            turned = component["master"] != "fakeram_256x128" or orient in QUARTER_TURNS
+            box = placed_box(component, masters)
+            centre = (box[0] + box[2]) / 2
+            in_half = centre < middle if half == "west" else centre > middle
             side = pin_side(component, masters)
-            report(f"macro {name}", turned and side == facing,
-                   f"{component['master']} {orient}, pins face {side} (planned {facing}"
-                   + (", turned a quarter)" if component["master"] == "fakeram_256x128" else ")"))
-
-    # Check the rows' bands
-    if row_a:
-        tops = {round(placed_box(macros[name], masters)[3], 3) for name in row_a}
-        report("row A", tops == {round(core[3], 3)}, f"top edges at {sorted(tops)} um, core top at {core[3]:.3f} um")
-    if row_b:
-        bottoms = {round(placed_box(macros[name], masters)[1], 3) for name in row_b}
-        middle = [name for name in row_b[1:-1] if name.startswith("u_replay_buffer")]
-        report("row B", len(bottoms) == 1 and min(bottoms) > core[1] and len(middle) == 2,
-               f"bottom edges at {sorted(bottoms)} um, {len(middle)} of 2 replay buffers away from the row ends")
+            upright = orient not in QUARTER_TURNS
+            report(f"macro {name}", upright and side == facing and in_half and inside(box, core),
+                   f"{component['master']} {orient}, pins face {side} (planned {facing}, upright), "
+                   f"centre at {centre:.1f} um in the {'west' if centre < middle else 'east'} half (planned {half})")
 
 
 def check_halos(design, masters):
-    macros, row_a, row_b = macro_rows(design, masters)
+    macros, receive, transmit = macro_groups(design, masters)
     core = core_box(design)
     zones = []
     for name, component in macros.items():
