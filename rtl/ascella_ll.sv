@@ -111,7 +111,6 @@ module ascella_ll #(
 
   // tag table
   logic [7:0]   alloc_tag;
-  logic [7:0]   alloc_next_tag;
   logic [7:0]   alloc_generation;
   logic         alloc_valid;
   logic [127:0] alloc_header;
@@ -414,7 +413,6 @@ module ascella_ll #(
     .reissue_timeout    (reissue_timeout),
     .retry_limit        (retry_limit),
     .alloc_tag          (alloc_tag),
-    .alloc_next_tag     (alloc_next_tag),
     .alloc_generation   (alloc_generation),
     .alloc_valid        (alloc_valid),
     .alloc_header       (alloc_header),
@@ -458,7 +456,6 @@ module ascella_ll #(
     .freed0               (freed0),
     .freed1               (freed1),
     .alloc_tag            (alloc_tag),
-    .alloc_next_tag       (alloc_next_tag),
     .alloc_generation     (alloc_generation),
     .alloc_valid          (alloc_valid),
     .alloc_header         (alloc_header),

@@ -10,7 +10,6 @@ module tag_table (
 
   // allocation from tx_link
   input  logic [7:0]   alloc_tag,
-  input  logic [7:0]   alloc_next_tag,
   output logic [7:0]   alloc_generation,
   input  logic         alloc_valid,
   input  logic [127:0] alloc_header,
@@ -44,7 +43,7 @@ module tag_table (
 
   // Tag state in flops
   logic [255:0] valid;
-  logic [7:0]   generation [256];
+  logic [7:0]   issue_generation [256];
   logic [15:0]  now;
   logic [10:0]  start_count;
 
@@ -153,25 +152,20 @@ module tag_table (
   end
 
   // Give out the next generation of a tag
-  // The read is taken one cycle early, for the tag that enters the intake head
-  // register, so that the 256-way read and the increment end in a register
-  // instead of running into the staging and header-store writes. The tag's
-  // generation cannot change in between, because a tag is reused only after
-  // its completion.
-  always_ff @(posedge core_clk) begin
-    alloc_generation <= generation[alloc_next_tag] + 8'd1;
-  end
+  // Each tag keeps the generation that its next request will carry, one above
+  // its current one, so the allocation path has no adder after the 256-way read.
+  assign alloc_generation = issue_generation[alloc_tag];
 
-  // Store the generation when the entry write lands
+  // Advance the generation when the entry write lands
   // The flops take it one cycle after the allocation, together with the valid
   // bit, to keep the allocation path off the enables of all 2,048 flops. A
   // lookup in between still finds the tag invalid.
   always_ff @(posedge core_clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (core_reset) begin
-        generation[tag] <= 8'd0;
+        issue_generation[tag] <= 8'd1;
       end else if (entry_write_valid & entry_write_alloc & landing_select[tag]) begin
-        generation[tag] <= entry_write_data[27:20];
+        issue_generation[tag] <= entry_write_data[27:20] + 8'd1;
       end
     end
   end
@@ -241,7 +235,7 @@ module tag_table (
   // Look up a completion
   // The tag is freed one cycle after the compare, so a second lookup of the
   // same tag in that cycle must not match.
-  assign lookup_hit = lookup_valid & valid[lookup_tag] & (generation[lookup_tag] == lookup_generation) & ~(free_valid & (free_tag == lookup_tag));
+  assign lookup_hit = lookup_valid & valid[lookup_tag] & (issue_generation[lookup_tag] == lookup_generation + 8'd1) & ~(free_valid & (free_tag == lookup_tag));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -29,7 +29,6 @@ module tx_link (
 
   // tag table
   output logic [7:0]   alloc_tag,
-  output logic [7:0]   alloc_next_tag,
   input  logic [7:0]   alloc_generation,
   output logic         alloc_valid,
   output logic [127:0] alloc_header,
@@ -349,17 +348,6 @@ module tx_link (
   end
 
   assign alloc_tag = head_data[7:0];
-
-  // Name the tag that the head register holds in the next cycle
-  always_comb begin
-    if (head_from_skid) begin
-      alloc_next_tag = skid_data[7:0];
-    end else if (head_from_entry) begin
-      alloc_next_tag = entry_data[7:0];
-    end else begin
-      alloc_next_tag = head_data[7:0];
-    end
-  end
   assign alloc_valid = stage_write && head_first && !head_reissue;
   assign alloc_header = {head_data[127:120], 80'd0, head_data[39:16], alloc_generation, head_data[7:0]};
   assign alloc_vc = head_vc;
