@@ -79,3 +79,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# hresetn is released on hclk as AHB-Lite defines it, so it has the bus inputs' budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.10]
