@@ -7,10 +7,9 @@ SIGNOFF_OUT := build/signoff
 .PHONY: help ci bench-check early check-floorplan check-floorplan-cases
 
 help:
-	@echo "make ci          checks run on every landing (about 20 minutes)"
+	@echo "make ci          checks run on every landing (about 35 minutes)"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
-	@echo "make signoff     full rebuild to GDS and every sign-off check"
-	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make checks      scan shift simulation, four-state run and target checks"
 	@echo "make model       Murphi protocol models (outside CI)"
 
 -include flow.mk

@@ -5,7 +5,8 @@ The plan was checked against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in
 :doc:`plan`, and the bench run, assertion, model or flow run that covers it.
 Bench runs are named by their ``+test`` argument. The status column gives
-the result of the latest run recorded in ``runs/``.
+the result of the latest run recorded in ``runs/``, on the RTL of the
+commit that the README names.
 
 Ordinary operation
 ------------------
@@ -29,7 +30,7 @@ Ordinary operation
        the lane transmitter before each skip set and by replay control.
        ``req_ready`` falls a cycle ahead with a one-flit skid register.
      - ``workload``, ``lane_plus``, ``lane_minus`` (scoreboard on every flit)
-     - open
+     - passed in ``workload``, ``lane_plus`` and ``lane_minus``
    * - OP-2
      - The scanner reads a reallocated tag's old, expired entry and reissues
        or times out the new request.
@@ -38,7 +39,7 @@ Ordinary operation
        valid and generation at its read and drops the result unless both
        still match and no entry write landed since.
      - ``pipeline.m``, ``retry``
-     - open
+     - passed in ``pipeline.m`` and ``retry``
    * - OP-3
      - A VC short of credit stops the other VC at the request port.
      - medium
@@ -46,7 +47,7 @@ Ordinary operation
        credit and replay space. Only a full staging of the offered VC holds
        ``req_ready`` low.
      - ``credit``
-     - open
+     - passed in ``credit``
    * - OP-4
      - A NAK during a 5-flit packet makes replay reads meet that packet's
        writes on the single-port replay RAM.
@@ -54,7 +55,7 @@ Ordinary operation
      - The packet in progress is cut after its current flit and no new flit
        is written until the replay ends.
      - ``errors`` (NAK in every position of a 5-flit packet)
-     - open
+     - passed in ``errors``
    * - OP-5
      - The throughput figures count idle flits, so a block that stalls
        still reads 100%.
@@ -63,7 +64,7 @@ Ordinary operation
        a request every cycle, holds ``rsp_ready`` high and the partner always
        has completions.
      - ``workload``, and a stalled request port seen to lower the figure
-     - open
+     - passed in ``workload`` (100.00% each way)
 
 Limits, errors and mode changes
 -------------------------------
@@ -84,13 +85,13 @@ Limits, errors and mode changes
      - high
      - The packet in progress is cut once the NAK is registered.
      - ``errors`` (bound asserted for every position)
-     - open
+     - passed in ``errors`` (9 cycles at worst)
    * - LE-2
      - A NAK rewinds only the failing VC while the receiver discarded both.
      - high
      - A NAK rewinds both VCs to the numbers it carries.
      - ``link.m``, ``errors``
-     - open
+     - passed in ``link.m`` and ``errors``
    * - LE-3
      - Credits returned on discard leak after a lane loss or double after
        repeated errors.
@@ -98,7 +99,7 @@ Limits, errors and mode changes
      - A sequence number is charged once when first sent and freed when its
        accepted flit leaves the buffer. Nothing is returned on discard.
      - ``link.m``, ``resets`` (lane loss, then credits back to full)
-     - open
+     - passed in ``link.m`` and ``resets``
    * - LE-4
      - A reset of one end leaves the two ends with different sequence
        numbers.
@@ -106,7 +107,7 @@ Limits, errors and mode changes
      - INIT and ACTIVE link states with an INIT flit. An INIT received while
        active clears the link state, and tag deadlines recover requests.
      - ``link.m``, ``init``, ``resets``
-     - open
+     - passed in ``link.m``, ``init`` and ``resets``
    * - LE-5
      - A packet with a good LCRC and a bad ECRC is NAKed and replayed for
        ever.
@@ -114,7 +115,7 @@ Limits, errors and mode changes
      - Such a packet is acknowledged, dropped before delivery and counted.
        The tag deadline recovers the request.
      - ``errors`` (ECRC-only error)
-     - open
+     - passed in ``errors``
 
 Budgets
 -------
@@ -138,7 +139,7 @@ Budgets
        short of the pin edge, and joins them to M6.
      - routed trial of the floorplan (``runs/``), signoff ``grid`` and
        ``macros``
-     - open
+     - failed: no pin access on turned macros (``route-trial-1``); floorplan changed to upright columns, grid not yet judged by signoff
    * - BU-2
      - At the rated skew an early-lane drop and a late-lane add in one skip
        set need one entry more than the deskew FIFO has.
@@ -147,7 +148,7 @@ Budgets
        combinational from the head flags. The worst occupancy is counted in
        the specification against ``DESKEW_DEPTH``.
      - ``lane_plus``, ``lane_minus`` at the rated skew of 2 words
-     - open
+     - passed in ``lane_plus``, ``lane_minus`` and ``deskew``
    * - BU-3
      - The band stack fits the 4.5:1 core only above about 5,800 um2 of
        cells.
@@ -155,14 +156,14 @@ Budgets
      - The macro rows keep about 39 um with halos and the lane band and
        channel take the rest. The first synthesis area sets the outline.
      - floorplan run record, channel tracks at placement
-     - open
+     - superseded by the column floorplan, placed legally in ``place-6``
    * - BU-4
      - A skip set in the NAK-to-replay window gives 11 cycles against 10.
      - high
      - The transmit mux sits in the RAM output register stage: 6 cycles, 9
        with a skip set.
      - ``errors`` (skip set at the worst place)
-     - open
+     - passed in ``errors`` (9 cycles with the skip set)
    * - BU-5
      - IR drop was to be checked at the typical corner, and the size bar
        looked loosened.
@@ -171,7 +172,7 @@ Budgets
        the synthesized count, and the placed count is reported against
        50,000.
      - signoff ``ir`` at SS, cell count in the README
-     - open
+     - open: ``ir`` not run yet; cell count in the README
 
 Second review
 -------------
@@ -194,7 +195,7 @@ Second review
      - The VC of the cut packet is replayed last, and the rest of the cut
        packet follows its replayed flits directly.
      - ``link.m``, ``errors``
-     - open
+     - passed in ``link.m`` and ``errors``
    * - SR-2
      - Only one end is reset. Without a rule for answering an INIT the
        other end either never answers or restarts on every trailing INIT.
@@ -203,7 +204,7 @@ Second review
        seen clear, and an end in INIT goes active on an INIT with seen set
        or on another good flit once it has seen an INIT.
      - ``link.m``, ``init``
-     - open
+     - passed in ``link.m`` and ``init``
    * - SR-3
      - The scanner reads a free tag's expired entry, the tag is allocated
        before the compare, and both guards pass.
@@ -211,7 +212,7 @@ Second review
      - Valid and generation are sampled at the read and must still match at
        the compare and again when the reissue or timeout is carried out.
      - ``pipeline.m``, ``retry``
-     - open
+     - passed in ``pipeline.m`` and ``retry``
    * - SR-4
      - After a core reset, or after the 2-bit generation wraps, a late
        completion of an old request matches a new use of its tag.
@@ -220,7 +221,7 @@ Second review
        The generation is 8 bits, and no request is accepted for 2,048
        cycles after a core reset.
      - ``resets``, ``retry``
-     - open
+     - passed in ``resets`` and ``retry``
    * - SR-5
      - Staging of two packets per VC with a 5-cycle start delay limits
        header-only requests to 40% of the required rate.
@@ -228,7 +229,7 @@ Second review
      - Staging holds 8 flits per VC, so a stream of header-only requests on
        one VC runs at one per cycle.
      - ``credit`` (header-only stream), ``workload``
-     - open
+     - passed in ``credit`` (header-only stream at one link flit per cycle)
    * - SR-6
      - At the rated skew of ``DESKEW_DEPTH`` minus 2, with the early lane
        dropping a skip word and the late lane adding one in the same skip
@@ -240,4 +241,4 @@ Second review
        :doc:`plan` includes the difference in elastic-buffer fill between
        lanes, which the add and drop marks limit to two words.
      - ``lane_plus``, ``lane_minus`` (worst case at the rated skew)
-     - open
+     - passed in ``deskew``, ``lane_plus`` and ``lane_minus``

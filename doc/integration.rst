@@ -11,7 +11,8 @@ what the block expects of the chip around it. The ports are in
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout into ``build/views``.
+Integration receives the views below. They are built from the routed block,
+which does not exist yet, so none of them has been delivered.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. The
+records beside this file give the cause and the fix. Flow runs use 8 threads
+(6 where stated) on ORFS in ``build/flow``. Timing is at the slow corner with
+the 5% derates and the SDC's uncertainty; "ideal" means before the clock
+tree, with placement parasitics and no setup repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - synth-1
+     - ``b125bde``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 72,546 (no ABC buffers)
+     - ``synth-1.rst``
+   * - place-1
+     - ``b125bde``
+     - global placement, stitch failed
+     -
+     -
+     -
+     - 944 (placement estimate)
+     -
+     -
+     - ``place-1.rst``
+   * - place-3
+     - ``4f4d2b6``
+     - detailed placement
+     - -159.6 ideal
+     - -111,157
+     - -8.1
+     -
+     -
+     -
+     - ``place-1.rst``
+   * - place-5
+     - ``5f8ded2``
+     - detailed placement
+     - -250.5 ideal
+     - -23,418
+     - -4.0
+     -
+     -
+     - 71,560 + 4,034 taps
+     - ``place-1.rst``
+   * - cts-5
+     - ``5f8ded2``
+     - clock tree, repair
+     - -18.1
+     - -221
+     - +15.0
+     -
+     -
+     - 71,560 + 6,714 hold buffers
+     - ``cts-5.rst``
+   * - route-trial-1
+     - ``5f8ded2``
+     - pin access (stopped)
+     -
+     -
+     -
+     -
+     - DRT-0073 on every turned macro
+     -
+     - ``route-trial-1.rst``
+   * - place-6
+     - ``425a11a``
+     - detailed placement, CI checks
+     - -10.0 ideal
+     - -211.5
+     - -16.0 ideal
+     -
+     -
+     - 71,594 + 6,941 taps
+     - ``place-6.rst``
+
+The pictures in ``pictures/`` are written by ``make flow-report``
+(``flow/picture.tcl``) and reduced with ImageMagick
+(``convert -resize 1400x -colors 64``).
