@@ -187,8 +187,9 @@ an add or drop only shows as a one-cycle gap in the lane's word stream.
 Deskew
 ~~~~~~
 
-Deskew keeps a FIFO of ``DESKEW_DEPTH`` words per lane (parameter, 4 in this
-block, 4 to 16 accepted) holding data and marker words. Skip words are never
+Deskew keeps a FIFO of ``DESKEW_DEPTH`` plus 1 words per lane
+(``DESKEW_DEPTH`` is a parameter, 4 in this block, 4 to 16 accepted) holding
+data and marker words. Skip words are never
 written into it. Lane *i* carries flit bits [32\ *i*\ +31:32\ *i*].
 
 * While not aligned, each lane whose head is not a marker discards its head.
@@ -201,10 +202,18 @@ written into it. Lane *i* carries flit bits [32\ *i*\ +31:32\ *i*].
 
 The release is decided combinationally from the four head flags in the cycle
 after the last marker is written, because a registered release would cost an
-entry. The worst occupancy of the early lane is the marker plus the rated
-skew plus one word from a drop in the early lane and an add in the late lane
-in one skip set, so the rated lane-to-lane skew is ``DESKEW_DEPTH`` minus 2
-words (2 ns here). A flit leaves deskew in a register (``flit_valid``,
+entry.
+
+The FIFO size follows from the worst case at a skew of *S* words. The early
+lane writes its marker at the end of cycle *m* and the late lane at *m* + *S*.
+When the early lane drops a skip word and the late lane adds one in the same
+skip set, the early lane writes its first data word at the end of *m* + 2 and
+the late lane at the end of *m* + *S* + 4. The first flit leaves in cycle
+*m* + *S* + 5, by which time the early lane holds *S* + 3 data words. At the
+rated skew of ``DESKEW_DEPTH`` minus 2 words (2 ns here) that is
+``DESKEW_DEPTH`` plus 1 words. The elastic buffers of the lanes differ by at
+most one word in steady state, because each lane's buffer alternates between
+a drop and an add, and that swing is the one counted here. A flit leaves deskew in a register (``flit_valid``,
 ``flit``).
 
 Flits
