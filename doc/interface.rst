@@ -86,8 +86,8 @@ Request port
 
 A flit is transferred in each cycle in which ``req_valid`` and ``req_ready``
 are both high. The transaction layer sends each packet's flits in order,
-header first, and may leave gaps between them. ``req_ready`` is a register
-output.
+header first, and may leave gaps between them. ``req_ready`` comes from a
+register and is forced low as soon as ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +126,9 @@ Response port
 -------------
 
 A flit is transferred in each cycle in which ``rsp_valid`` and ``rsp_ready``
-are both high. Packets are delivered whole and back to back in each VC's
-order. The VCs alternate at packet boundaries. ``rsp_sideband`` has the
+are both high. A packet's header is offered only once the whole packet is in
+the block's output buffer, so a packet never has a gap, and packets follow
+each other in each VC's order. The VCs alternate at packet boundaries. ``rsp_sideband`` has the
 layout of ``req_sideband``, with the completion's VC and length. A header
 flit is delivered with bits [127:40] zero and the transaction header in
 [39:0]. A timeout completion made by the block has kind 2, status 1, the
