@@ -17,7 +17,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Add the settings given on the command line to every stage hash
 export FLOW_OPTIONS := $(FLOW_DONT_USE) $(FLOW_VARIABLES)
 
-ORFS = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run ORFS's own steps one at a time, because CI calls the stages under make -j2 and its steps depend on each other by file.
+ORFS = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
        ASCELLA_OUTLINE=$(FLOW_WORK)/outline.mk "DONT_USE_CELLS=$(FLOW_DONT_USE)" $(FLOW_VARIABLES)
 STAGE = flow/stage.sh
