@@ -90,6 +90,16 @@ tree, with placement parasitics and no setup repair.
      -
      - 71,594 + 6,941 taps
      - ``place-6.rst``
+   * - cts-6
+     - ``425a11a``
+     - clock tree, repair
+     - +0.5
+     - 0
+     - +15.0
+     -
+     -
+     - 71,594 + 5,462 hold buffers
+     - ``cts-6.rst``
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick
