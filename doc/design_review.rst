@@ -139,7 +139,7 @@ Budgets
        short of the pin edge, and joins them to M6.
      - routed trial of the floorplan (``runs/``), signoff ``grid`` and
        ``macros``
-     - failed: no pin access on turned macros (``route-trial-1``); floorplan changed to upright columns, grid not yet judged by signoff
+     - failed on turned macros (``route-trial-1``). The floorplan was changed to upright columns, which passed pin access. Routing and signoff ``grid`` are not run yet.
    * - BU-2
      - At the rated skew an early-lane drop and a late-lane add in one skip
        set need one entry more than the deskew FIFO has.
