@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: help ci bench-check early check-floorplan check-floorplan-cases
 
 help:
-	@echo "make ci          checks run on every landing (about 35 minutes)"
+	@echo "make ci          checks run on every landing (about 27 minutes)"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
 	@echo "make checks      scan shift simulation, four-state run and target checks"
 	@echo "make model       Murphi protocol models (outside CI)"
