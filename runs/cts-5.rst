@@ -7,7 +7,7 @@ level above the leaves afterwards (``flow/post_cts.tcl``). The constraints were
 then read again with ``::clock_tree_built`` set, so that the port budgets
 count from the built tree, and setup and hold were repaired in ``func``.
 Hold in ``shift`` was repaired in a session of its own, because reading the
-``func`` constraints again after ``shift`` stops in the port-budget helper
+``func`` constraints again after ``shift`` stops in the port-budget procedure
 ("hsel already has an input delay with a reference pin").
 
 The core tree has 10,552 sinks, 447 leaf buffers and 6 to 7 levels. Each
