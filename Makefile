@@ -9,10 +9,12 @@ SIGNOFF_OUT := build/signoff
 help:
 	@echo "make ci          checks run on every landing (about 27 minutes)"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
+	@echo "make views       hand-off views for SoC integration"
 	@echo "make checks      scan shift simulation, four-state run and target checks"
 	@echo "make model       Murphi protocol models (outside CI)"
 
 -include flow.mk
+-include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
 

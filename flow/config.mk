@@ -20,8 +20,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-# The fakeregfile ships no layout, so the merge must accept an empty cell.
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The RAM views ship no layout, so the merge must accept empty cells. The flow reads this as one pattern.
+export GDS_ALLOW_EMPTY = (fakeram|fakeregfile).*
 
 # Corners
 # Synthesis maps at the slow corner; placement and later stages repair both.
