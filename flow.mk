@@ -29,7 +29,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.m
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-CTS_INPUTS     := flow/cts_prepare.tcl flow/post_cts.tcl flow/shift_hold.tcl
+CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 .PHONY: synth floorplan placed place cts grt route final flow-check flow-check-cases flow-report
 

@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "cts prepare: [llength $::ram_clock_pins] RAM clock pins taken off their nets"
+
+# Build the core_clk tree, and give the tree builder the other clock nets
+source $::env(ASCELLA_FLOW)/core_clock_tree.tcl

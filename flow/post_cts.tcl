@@ -65,6 +65,7 @@ puts "post cts: $hung RAM clock pins hung on the register tree"
 # Read the constraints again so that port budgets count from the built tree.
 set ::clock_tree_built 1
 source $::env(ASCELLA_SDC)
+source $::env(ASCELLA_FLOW)/scan_enable.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
