@@ -11,8 +11,9 @@ what the block expects of the chip around it. The ports are in
 Hand-off views
 --------------
 
-Integration receives the views below. They are built from the routed block,
-which does not exist yet, so none of them has been delivered.
+Run ``make views`` to build the views below under ``build/views/`` from the
+final database. The target ends with a check that the abstract and both
+timing models have the database's die size and block terminals.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +23,28 @@ which does not exist yet, so none of them has been delivered.
      - Notes
    * - Layout
      - ``ascella_ll.gds``
-     - full block with fill, SRAM macros as abstracts of the platform
+     - the flow's final GDS, with the SRAM cells empty because the platform
+       ships no layout for them
    * - Abstract
      - ``ascella_ll.lef``
-     - pins and obstructions on M1 to M7, supply pins on M9
+     - signal pins on M4 and M5, supply pins on M9, every used layer up to M9
+       obstructed
    * - Timing model
-     - ``ascella_ll_{slow,typical,fast}.lib``
-     - one per corner, each written in a session with that corner alone
+     - ``ascella_ll_{slow,fast}.lib``
+     - functional mode, each written with its corner alone and without port
+       driving cells
    * - Netlist
      - ``ascella_ll.v``
-     - final netlist with scan chains stitched
+     - final netlist with scan chains stitched, without tap, filler or decap
+       cells
    * - Parasitics
      - ``ascella_ll_{slow,fast}.spef``
-     - extracted from the routed block
+     - extracted from the routed block. ASAP7 has one set of extraction
+       rules, so the two files are equal
    * - Constraints
      - ``ascella_ll_func.sdc``, ``ascella_ll_shift.sdc``
-     - block SDC with the port budgets below
+     - written after the tree. Port budgets name a register clock pin
+       (``-reference_pin``), so read them with ``ascella_ll.v``
 
 The SRAM views of the platform are typical only. Timing that rests on them is
 an estimate and carries a 10% derate on their arcs.

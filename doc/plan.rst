@@ -758,12 +758,24 @@ to M6, stopping short of the pin side. Signals are routed on M1 to M7 only.
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the north edge and its tree spans the
-block. The RAM clock pins are taken off the tree before it is built and are
-then connected one level above the leaves, so the RAMs are clocked about
-40 ps early and their 50 ps hold is met with few buffers. Each ``rx_clk`` has
-a local tree inside its lane. ``hclk`` has its own small tree at the west
-end.
+``core_clk`` enters at the middle of the north edge and runs to the clock
+mux at the middle of the block. From there the project's own tree spans the
+block: a root buffer on the spine, three binary spine levels placed
+symmetrically east and west to eight sector taps, and in each sector a middle
+level and a leaf level. The leaves are found by recursive bisection of the
+sector's registers into groups of at most 24, and the middle buffers by
+bisection of the leaves into groups of at most 8. Every register is six
+buffers below the mux. The tree is built in SLVT, because the same six
+levels in LVT give about 365 ps of insertion across the 420 um block
+(``runs/cts-7.rst``). This adds about 500 SLVT cells.
+
+The RAM clock pins are taken off the tree before it is built and are
+then connected to the nearest middle buffer, one level above the leaves, so
+each RAM is clocked one leaf stage ahead of the registers around it and its
+50 ps hold is met with few buffers.
+Each ``rx_clk`` has a local tree inside its lane and ``hclk`` has its own
+small tree at the west end. The flow's tree builder makes these from LVT
+buffers.
 
 The targets are measured on the routed block at SS by ``make targets``:
 
