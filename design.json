@@ -102,7 +102,8 @@
       "+test=regs",
       "+test=credit",
       "+test=init",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -276,3 +276,8 @@ to ``scan_out[i]`` on the rising edge of ``scan_clk``. The tester drives
 at the flops of the chain's domain. Chains 0 to 3 are lanes 0 to 3, chain 4
 is the ``hclk`` domain and chains 5 to 15 are the ``core_clk`` domain. Scan outputs are low until the chains are
 stitched.
+
+With ``test_mode`` high every domain is clocked by ``scan_clk``, and
+``core_clk``, ``rx_clk`` and ``hclk`` are ignored. While ``scan_clk`` is
+stopped the block holds its state and its outputs do not change, whatever
+the other clocks do.

@@ -11,9 +11,16 @@ module ascella_ll_tb;
   logic scan_clk = 1'b0;
   real hclk_period = 2.5;
 
+  // The shift test stops core_clk low, so that the bench pauses with the block
+  bit core_clock_stopped = '0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk || !core_clock_stopped)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -701,6 +708,18 @@ module ascella_ll_tb;
         fail($sformatf("no NAK landed at packet position %0d", position));
     judge_nak_timing();
 
+    // With one VC idle the replay's first VC can be the empty one
+    note("NAKs with traffic on VC1 only, then on VC0 only");
+    traffic_vc_enable = '{0, 1};
+    wait_cycles(200);
+    for (int i = 0; i < 3; i++)
+      measure_nak(-1);
+    traffic_vc_enable = '{1, 0};
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++)
+      measure_nak(-1);
+    traffic_vc_enable = '{1, 1};
+
     note("late NAK cuts a VC0 packet after its first payload flit while VC1 waits for replay");
     cut_vc0_after_payload();
 
@@ -907,22 +926,23 @@ module ascella_ll_tb;
   endtask
 
   // Corrupt the marker of one lane once, which a locked lane rides out, then twice in a row, which
-  // drops its lock until it finds two markers again
+  // drops its lock. The marker that would confirm the next one found is corrupted as well, so the
+  // search starts over and the lane locks on the two markers after that.
   task automatic marker_misses(int lane);
     int naks;
     longint start;
     naks = observed_block_naks;
     note($sformatf("one corrupted marker on lane %0d", lane));
-    marker_corrupt[lane] = 1;
+    marker_corrupt[lane] = 8'b0000_0001;
     wait_cycles(1500);
     if (observed_block_naks != naks || marker_corrupt[lane] != 0)
       fail($sformatf("one corrupted marker on lane %0d: %0d NAKs", lane, observed_block_naks - naks));
 
-    note($sformatf("two corrupted markers in a row on lane %0d", lane));
+    note($sformatf("two corrupted markers in a row on lane %0d, then a corrupted confirming marker", lane));
     relaxed = 1;
-    marker_corrupt[lane] = 2;
+    marker_corrupt[lane] = 8'b0000_1011;
     start = cycle;
-    while (observed_block_naks == naks && cycle - start < 6000)
+    while (observed_block_naks == naks && cycle - start < 8000)
       wait_cycles(10);
     if (observed_block_naks == naks)
       fail($sformatf("no NAK after lane %0d lost its marker lock", lane));
@@ -1266,7 +1286,7 @@ module ascella_ll_tb;
     int block_before;
     int partner_before;
     int periods;
-    watchdog_cycles = 22000;
+    watchdog_cycles = 25000;
     configure_lanes(-300.0, 0, 1, 0, 1);
     lane_phase = '{0.6, 0.2, 0.9, 0.4};
     traffic_pattern = 3;
@@ -1315,6 +1335,23 @@ module ascella_ll_tb;
     wait_ready(2200);
     wait_cycles(400);
 
+    note("partner hears our block late: our block waits in INIT with seen set");
+    block_before = block_restarts;
+    relaxed = 1;
+    partner_deaf = 1;
+    inject_partner_restart = 1;
+    wait_cycles(600);
+    inject_control_error = 1;
+    wait_cycles(1500);
+    if (block_last_init_cycle < cycle - 10)
+      fail("our block stopped sending INIT while the partner had not seen it");
+    partner_deaf = 0;
+    wait_link(1000, "the partner heard our block");
+    wait_cycles(300);
+    relaxed = 0;
+    if (block_restarts != block_before + 1)
+      fail($sformatf("late partner: our block restarted %0d times", block_restarts - block_before));
+
     note("no endless restart");
     periods = block_init_periods;
     partner_before = partner_restarts;
@@ -1322,6 +1359,64 @@ module ascella_ll_tb;
     if (block_init_periods != periods || partner_restarts != partner_before)
       fail("the link restarts again without a cause");
     drain(3000);
+  endtask
+
+  // Shift mode with scan_clk stopped. Every domain then runs on scan_clk, so the block must hold its
+  // state while rx_clk and hclk run on, and carry on when test_mode falls. The partner holds its lane
+  // words and the bench pauses with core_clk.
+  task automatic shift_pause(int length_ns);
+    logic [127:0] tx_frozen;
+    logic [3:0] control_frozen;
+    @(negedge core_clk);
+    core_clock_stopped = 1;
+    phy_hold = 1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    tx_frozen = {tx_data3, tx_data2, tx_data1, tx_data0};
+    control_frozen = {req_ready, rsp_valid, hreadyout, hresp};
+    note($sformatf("shift mode for %0d ns, scan_clk stopped, rx_clk and hclk running", length_ns));
+
+    // Watch the outputs while the other clocks run
+    repeat (length_ns * 4) begin
+      #0.25;
+      if ({tx_data3, tx_data2, tx_data1, tx_data0} != tx_frozen ||
+          {req_ready, rsp_valid, hreadyout, hresp} != control_frozen) begin
+        fail("an output changed in shift mode with scan_clk stopped");
+        break;
+      end
+    end
+
+    // Leave shift mode with every lane clock and hclk low, so that no domain sees an extra edge
+    lane_clock_run = '{0, 0, 0, 0};
+    #1.5;
+    @(negedge hclk);
+    #0.1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    phy_hold = 0;
+    lane_clock_run = '{1, 1, 1, 1};
+    core_clock_stopped = 0;
+  endtask
+
+  task automatic test_shift();
+    watchdog_cycles = 9000;
+    configure_lanes(300.0, 0, 1, 0, 1);
+    lane_phase = '{0.7, 0.1, 0.45, 0.25};
+    traffic_pattern = 3;
+    tag_limit = 96;
+    traffic_enable = 1;
+    bring_up();
+    wait_ready(2200);
+    wait_cycles(400);
+    for (int pause = 0; pause < 3; pause++) begin
+      shift_pause(150 + 100 * pause);
+      wait_cycles(500);
+      note($sformatf("%0d requests accepted, %0d completions delivered", requests_accepted, delivered_completions));
+    end
+    drain(3000);
+    check_counters_observed();
+    if (observed_block_naks != 0 || replays_started_seen != 0)
+      fail("NAK or replay across shift mode");
   endtask
 
   // Run one test
@@ -1350,6 +1445,7 @@ module ascella_ll_tb;
       "credit": test_credit();
       "init": test_init();
       "deskew": test_deskew();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -1358,6 +1454,8 @@ module ascella_ll_tb;
   task automatic finish_test();
     if (u_transaction.response_gaps > 1)
       fail($sformatf("rsp_valid dropped inside a packet %0d times", u_transaction.response_gaps));
+    note($sformatf("shortest spacing of an unchanged ACK after the last ACK: %0d cycles", u_partner.refresh_spacing_min));
+    note($sformatf("longest time from a partner flit to its ACK: %0d cycles", u_partner.ack_latency_max));
     $display("test %s ends at cycle %0d with %0d failures", test_name, cycle, failures);
     $display("FIGURE cycles %0d", cycle);
     if (failures != 0)

@@ -46,6 +46,9 @@ module partner_link
   logic [8:0] acked_seq[2] = '{default: '0};
   logic [15:0] block_freed[2] = '{default: '0};
   logic [127:0] replay_store[2][512] = '{default: '{default: '0}};
+  longint first_send_cycle[2][512] = '{default: '{default: '0}};
+  longint ack_latency_max = '0;
+  longint block_replay_cycle = '0;
 
   pending_completion_t completion_queue[2][$];
   bit next_vc = '0;
@@ -92,10 +95,13 @@ module partner_link
     logic [127:0] flit;
     flit = make_ack(nak_pending);
     nak_pending = 0;
+
+    // Only an ACK that moves a sequence number restarts our block's replay timer
+    if (expected_seq[0] != last_ack_seq[0] || expected_seq[1] != last_ack_seq[1])
+      partner_last_ack_cycle = cycle;
     last_ack_seq = expected_seq;
     last_ack_freed = freed_count;
     partner_advertised_freed = freed_count;
-    partner_last_ack_cycle = cycle;
     cycles_since_ack = 0;
     if (inject_control_error) begin
       inject_control_error = 0;
@@ -147,6 +153,7 @@ module partner_link
   // Record a flit sent for the first time
   function automatic void record_first_send(bit vc, logic [127:0] flit);
     replay_store[vc][sent_count[vc][8:0]] = flit;
+    first_send_cycle[vc][sent_count[vc][8:0]] = cycle;
     sent_count[vc] = sent_count[vc] + 1;
   endfunction
 
@@ -280,8 +287,16 @@ module partner_link
       enter_init(0);
     end
 
-    if (link_init)
-      return control_flit(TYPE_INIT, 0, link_seen, 0, 0, 0, 0);
+    if (link_init) begin
+      flit = control_flit(TYPE_INIT, 0, link_seen, 0, 0, 0, 0);
+      if (inject_control_error) begin
+        inject_control_error = 0;
+        flit[122] = 1'b1;
+        flit[15:0] = ~flit[15:0];
+        note("partner: INIT sent with seen set and a bad control CRC");
+      end
+      return flit;
+    end
 
     if (trailing_inits > 0) begin
       trailing_inits--;
@@ -327,7 +342,7 @@ module partner_link
       nak_pending = 1;
       note("partner: sends its NAK late");
     end
-    if (nak_pending || (ack_changed() && cycles_since_ack >= 16))
+    if (nak_pending || (ack_changed() && cycles_since_ack >= 16) || cycles_since_ack >= 256)
       return send_ack();
 
     if (inject_bad_type) begin
@@ -383,10 +398,10 @@ module partner_link
       flit = next_partner_flit();
       partner_data_slots++;
 
-      // Note when the partner first sends a flit that lets our block leave INIT
+      // Note when the partner first sends a good flit that lets our block leave INIT
       if (flit[127:124] == TYPE_INIT && !flit[122])
         partner_release_cycle = -1;
-      else if (partner_release_cycle < 0)
+      else if (partner_release_cycle < 0 && (flit[127:124] == TYPE_HEADER || control_flit_ok(flit)))
         partner_release_cycle = cycle;
       if (!partner_sent_idle) begin
         partner_flits_sent_nonidle++;
@@ -414,9 +429,10 @@ module partner_link
     while (words_produced <= index)
       produce_word_cycle();
     word = word_history[int'(index % 64)][lane];
-    if (marker_corrupt[lane] > 0 && (index + word_counter_offset) % 1024 == 0) begin
-      marker_corrupt[lane]--;
-      word = word ^ 32'h0001_0000;
+    if (marker_corrupt[lane] != 0 && (index + word_counter_offset) % 1024 == 0) begin
+      if (marker_corrupt[lane][0])
+        word = word ^ 32'h0001_0000;
+      marker_corrupt[lane] = marker_corrupt[lane] >> 1;
     end
     return word;
   endfunction
@@ -435,28 +451,39 @@ module partner_link
   for (genvar lane = 0; lane < 4; lane++) begin : phy_lane
     initial begin
       longint edge_index;
+      longint held_edges;
       longint index;
       real rise;
       edge_index = 0;
+      held_edges = 0;
       rx_clk[lane] = 1'b0;
       lane_data[lane] = 32'h0;
       #(lane_start);
       rise = $realtime + lane_phase[lane];
       forever begin
-        if (edge_index != 0)
+        bit held;
+        if (edge_index != 0 || held_edges != 0)
           rise = rise + lane_period[lane];
         if (rise > $realtime)
           #(rise - $realtime);
         if (lane_clock_run[lane])
           rx_clk[lane] = 1'b1;
+
+        // A held edge keeps the word on the pins and does not move the stream on
+        held = phy_hold;
         #(lane_delay[lane]);
-        index = edge_index - longint'(lane_skew[lane]);
-        lane_data[lane] = lane_word(lane, index);
-        if (nak_word_index >= 0 && index == nak_word_index)
-          lane_nak_time[lane] = $realtime;
+        if (!held) begin
+          index = edge_index - longint'(lane_skew[lane]);
+          lane_data[lane] = lane_word(lane, index);
+          if (nak_word_index >= 0 && index == nak_word_index)
+            lane_nak_time[lane] = $realtime;
+        end
         #(lane_period[lane] / 2.0 - lane_delay[lane]);
         rx_clk[lane] = 1'b0;
-        edge_index++;
+        if (held)
+          held_edges++;
+        else
+          edge_index++;
       end
     end
   end
@@ -564,6 +591,10 @@ module partner_link
     bit was_in_replay;
     next = block_sent[vc][8:0];
     was_in_replay = in_block_replay;
+
+    // Our ACKs wait while our block replays
+    if (in_block_replay)
+      block_replay_cycle = cycle;
     if (in_block_replay) begin
       if (replay_first_pending && replay_flexible && replay_expect.size() != 0 && replay_expect[0].vc != vc)
         expect_block_replay(1, replay_cut_vc, replay_cut_seq, replay_cut_length, 1);
@@ -764,7 +795,7 @@ module partner_link
           flush_after_block_restart();
       end
       block_last_init_cycle = cycle;
-      if (link_init) begin
+      if (link_init && !partner_deaf) begin
         link_seen = 1;
         if (flit[122]) begin
           link_init = 0;
@@ -794,9 +825,12 @@ module partner_link
     if (kind == TYPE_ACK) begin
 
       // Our block sends an ACK only for changed values, or as a refresh after 256 cycles
-      if (!relaxed && !flit[123] && block_ack_known && flit[120:64] == last_block_ack &&
-          cycle - last_block_ack_cycle < 250)
-        fail($sformatf("ACK with unchanged values %0d cycles after the last one", cycle - last_block_ack_cycle));
+      if (!flit[123] && block_ack_known && flit[120:64] == last_block_ack) begin
+        if (refresh_spacing_min < 0 || cycle - last_block_ack_cycle < refresh_spacing_min)
+          refresh_spacing_min = cycle - last_block_ack_cycle;
+        if (cycle - last_block_ack_cycle < 250)
+          fail($sformatf("ACK with unchanged values %0d cycles after the last one", cycle - last_block_ack_cycle));
+      end
       block_ack_known = 1;
       last_block_ack = flit[120:64];
       last_block_ack_cycle = cycle;
@@ -812,6 +846,7 @@ module partner_link
           fail($sformatf("ACK VC%0d seq %0d beyond the flits sent (acked %0d, next %0d)", vc, new_seq,
                          acked_seq[vc], sent_count[vc][8:0]));
         else if (moved != 0) begin
+          check_ack_latency(vc, new_seq - 9'd1);
           acked_seq[vc] = new_seq;
           acked_count[vc] += moved;
           replay_timer = 0;
@@ -841,6 +876,21 @@ module partner_link
     end
   endfunction
 
+  // Our block sends changed values in place of an IDLE at once, and between packets 16 cycles after its
+  // last ACK, so a flit that no replay delayed is acknowledged well before the 256-cycle refresh
+  localparam int ACK_LATENCY_LIMIT = 120;
+
+  function automatic void check_ack_latency(bit vc, logic [8:0] seq);
+    longint latency;
+    latency = cycle - first_send_cycle[vc][seq];
+    if (relaxed || last_replay_cycle >= first_send_cycle[vc][seq] || block_replay_cycle >= first_send_cycle[vc][seq])
+      return;
+    if (latency > ack_latency_max)
+      ack_latency_max = latency;
+    if (latency > ACK_LATENCY_LIMIT)
+      fail($sformatf("flit VC%0d seq %0d acknowledged %0d cycles after it was sent", vc, seq, latency));
+  endfunction
+
   // Our block leaves INIT only on a flit that the partner sent once it could
   function automatic void block_becomes_active();
     block_active = 1;
@@ -851,6 +901,7 @@ module partner_link
 
   // Our block restarted its link: requests in staging and replay are gone
   bit block_ack_known = 0;
+  longint refresh_spacing_min = -1;
   logic [56:0] last_block_ack = '0;
   longint last_block_ack_cycle = 0;
 

@@ -300,6 +300,9 @@ package tb_pkg;
   bit inject_partner_restart = '0;
   int inject_trailing_inits = '0;
 
+  // The partner's receiver does not take our INIT flits, as when its own lanes lock late
+  bit partner_deaf = '0;
+
   // Last replay seen from our block: the cut packet (position -1 for none) and flits per VC
   int replay_cut_position = '0;
   bit replay_cut_vc_seen = '0;
@@ -351,7 +354,12 @@ package tb_pkg;
   int lane_skew[4] = '{0, 0, 0, 0};
   real lane_delay[4] = '{0.25, 0.25, 0.25, 0.25};
   bit lane_clock_run[4] = '{1, 1, 1, 1};
-  int marker_corrupt[4] = '{default: '0};
+
+  // Hold every lane's word while the block is frozen in shift mode
+  bit phy_hold = '0;
+
+  // Markers to corrupt per lane, one bit per coming marker, lowest bit first
+  logic [7:0] marker_corrupt[4] = '{default: '0};
   bit block_active = '0;
   bit ignore_next_block_nak = '0;
 

@@ -269,6 +269,13 @@ module transaction_model
     return 1;
   endfunction
 
+  function automatic bit same_payload(completion_record_t record);
+    for (int i = 1; i <= rsp_length && i <= record.length; i++)
+      if (record.flits[i] != rsp_packet[i])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void completion_delivered();
     logic [7:0] tag;
     logic [7:0] generation;
@@ -312,7 +319,11 @@ module transaction_model
     while (sent_completions[rsp_vc].size() != 0) begin
       completion_record_t head;
       head = sent_completions[rsp_vc][0];
-      if (head.tag == tag && head.generation == generation && !head.ecrc_bad)
+
+      // A completion lost with a link restart can share its tag and generation with the answer to the
+      // reissue that replaced it, so only its own payload picks it
+      if (head.tag == tag && head.generation == generation && !head.ecrc_bad &&
+          !(head.optional && !same_payload(head)))
         break;
       if (!drop_head(rsp_vc, 0)) begin
         fail($sformatf("completion tag %0d VC%0d delivered ahead of tag %0d seq %0d: lost or reordered", tag,
