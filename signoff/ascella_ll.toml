@@ -2,6 +2,15 @@
 include = "signoff/ascella_ll.limits.toml"
 design = "design.json"
 
+# Flow results; a run from another work folder sets -D work=build/NAME
+[vars]
+work = "build/flow"
+
+[files]
+synth = "$work/results/asap7/ascella_ll/base/1_2_yosys.v"
+odb = "$work/results/asap7/ascella_ll/base/6_final.odb"
+gds = "$work/results/asap7/ascella_ll/base/6_final.gds"
+
 # Memories
 [[macro]]
 name = "fakeram_256x128"
@@ -85,3 +94,20 @@ output_ns = [0.0, 2.0]
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.10]
+
+# Bench checks on planted faults
+[[fault]]
+patch = "tests/cases/bench_shift_lane_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ack_refresh_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_init_bad_flit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ack_only_refresh.patch"
+fails = "bench"
