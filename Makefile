@@ -4,11 +4,12 @@ SHELL       := /bin/bash
 CONFIG      := signoff/ascella_ll.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci bench-check early check-floorplan check-floorplan-cases
+.PHONY: help ci bench-check early check-floorplan check-floorplan-cases signoff
 
 help:
-	@echo "make ci          checks run on every landing (about 27 minutes)"
+	@echo "make ci          checks run on every landing (about 20 minutes)"
 	@echo "make synth|floorplan|place|cts|route|final   flow stages"
+	@echo "make signoff     rebuild to GDS, then sign-off in both modes and the project's own checks"
 	@echo "make views       hand-off views for SoC integration"
 	@echo "make checks      scan shift simulation, four-state run and target checks"
 	@echo "make model       Murphi protocol models (outside CI)"
@@ -19,13 +20,16 @@ help:
 -include scripts/checks.mk
 
 # Checks on every landing
-# Run the bench and the flow side by side, then hold the placed design to its checks.
+# Run the bench and the flow side by side, then hold the placed design to its checks. CI places without timing-driven
+# weights, which the checks do not look at and which take 5 of the 8 minutes of global placement.
+CI_FLOW := FLOW_VARIABLES=GPL_TIMING_DRIVEN=0
+
 ci:
-	$(MAKE) --no-print-directory -j2 bench-check place
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-cases
+	$(MAKE) --no-print-directory -j2 bench-check place $(CI_FLOW)
+	$(MAKE) --no-print-directory -j3 early check-floorplan check-floorplan-cases $(CI_FLOW)
 
 bench-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(SIGNOFF_OUT)/early
@@ -41,3 +45,12 @@ check-floorplan-cases:
 	@sed -f tests/cases/floorplan_mirrored_macro.sed $(FLOW_PLACED_DEF) > build/mirrored_macro.def
 	@if python3 scripts/check_floorplan.py build/mirrored_macro.def; then echo "check-floorplan-cases: passed, but must fail"; exit 1; fi
 	@echo "check-floorplan-cases: every bad input failed"
+
+# Sign-off of the routed block
+# Run the command and every own check even when one fails, and fail at the end if any did.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    TARGETS_BENCH_LOG=$(SIGNOFF_OUT)/full/bench/run.test=errors.log || status=1; \
+	exit $$status

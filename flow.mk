@@ -59,10 +59,11 @@ placed: floorplan
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
 
 flow-check:
-	status=0; \
-	$(CHECK) CHECK_MODE=func RUN_LOG_NAME_STEM=3_7_check_func || status=1; \
-	$(CHECK) CHECK_MODE=shift CHECK_LAYOUT=0 RUN_LOG_NAME_STEM=3_7_check_shift || status=1; \
-	exit $$status
+	$(CHECK) CHECK_MODE=func RUN_LOG_NAME_STEM=3_7_check_func > $(FLOW_WORK)/check_func.log 2>&1 & func=$$!; \
+	$(CHECK) CHECK_MODE=shift CHECK_LAYOUT=0 RUN_LOG_NAME_STEM=3_7_check_shift > $(FLOW_WORK)/check_shift.log 2>&1; shift=$$?; \
+	wait $$func; func=$$?; \
+	cat $(FLOW_WORK)/check_func.log $(FLOW_WORK)/check_shift.log; \
+	test $$func -eq 0 -a $$shift -eq 0
 
 # Show that each check fails on its bad input
 flow-check-cases:

@@ -242,3 +242,27 @@ Second review
        lanes, which the add and drop marks limit to two words.
      - ``lane_plus``, ``lane_minus`` (worst case at the rated skew)
      - passed in ``deskew``, ``lane_plus`` and ``lane_minus``
+
+Changes after review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - CH-1
+     - The plan clocks the registers from LVT clock buffers. Built that way,
+       by the flow's tree builder or by the project's own six-level tree,
+       ``core_clk`` insertion is 364 to 369 ps at SS against 350 ps.
+     - high
+     - The ``core_clk`` tree is the project's own, six levels deep, in SLVT
+       buffers (about 500 cells). The lane and bus trees stay in LVT.
+     - ``make targets`` (insertion, skew, SLVT share)
+     - insertion 298.1 ps and SLVT 5.3% on ``cts-7``, by placement
+       parasitics

@@ -100,6 +100,36 @@ tree, with placement parasitics and no setup repair.
      -
      - 71,594 + 5,462 hold buffers
      - ``cts-6.rst``
+   * - route-6
+     - ``425a11a``
+     - global route of cts-6 with ``scan_en`` buffered, repair; detailed route stopped in iteration 1
+     - +0.4
+     - 0
+     - +15.0
+     - 0
+     - 5,932 at 90% of iteration 1
+     - cts-6 + 488 ``scan_en`` buffers + 1,152 hold buffers
+     - ``route-6.rst``
+   * - cts-7
+     - ``425a11a``
+     - own ``core_clk`` tree, repair
+     - +1.4
+     - 0
+     - +15.0
+     -
+     -
+     - 71,594 + 2,923 hold buffers + 487 ``scan_en`` buffers
+     - ``cts-7.rst``
+   * - grt-7
+     - ``425a11a``
+     - global route of cts-7, repair
+     - +0.2
+     - 0
+     - +15.0
+     - 0
+     -
+     - cts-7 + 599 hold buffers
+     - ``grt-7.rst``
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick

@@ -4,6 +4,7 @@ CHECKS_OUT  := build/checks
 CHECKS_CPUS ?= 5,6
 CHECKS_RUN  := taskset -c $(CHECKS_CPUS) python3
 CHECKS_ODB  ?= build/flow/results/asap7/ascella_ll/base/3_place.odb
+TARGETS_BENCH_LOG ?= build/signoff/bench/bench/run.test=errors.log
 
 .PHONY: checks xprop scan-shift targets checks-cases
 
@@ -19,7 +20,7 @@ scan-shift:
 
 # Measure the targets on the latest flow database
 targets:
-	$(CHECKS_RUN) scripts/check_targets.py --out $(CHECKS_OUT)/targets
+	$(CHECKS_RUN) scripts/check_targets.py --bench-log $(TARGETS_BENCH_LOG) --out $(CHECKS_OUT)/targets
 
 $(CHECKS_OUT)/scan/netlist.v:
 	$(MAKE) --no-print-directory scan-shift
