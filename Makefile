@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 CONFIG      := signoff/ascella_ll.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci bench-check early check-floorplan check-floorplan-cases signoff
+.PHONY: help ci bench-check early floorplan-checks check-floorplan check-floorplan-cases signoff
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -26,7 +26,12 @@ CI_FLOW := FLOW_VARIABLES=GPL_TIMING_DRIVEN=0
 
 ci:
 	$(MAKE) --no-print-directory -j2 bench-check place $(CI_FLOW)
-	$(MAKE) --no-print-directory -j3 early check-floorplan check-floorplan-cases $(CI_FLOW)
+	$(MAKE) --no-print-directory -j2 early floorplan-checks $(CI_FLOW)
+
+# Run the floorplan check before its bad inputs, so that their expected failures come after its verdict
+floorplan-checks:
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-cases
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
