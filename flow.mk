@@ -40,10 +40,11 @@ synth:
 	$(STAGE) synth none $(FLOW_RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
 	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-# Size the outline from the netlist, then build the floorplan on it
+# Take the frozen outline, or size one from the netlist when there is none, then build the floorplan on it
 floorplan: synth
-	$(STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb $(FLOOR_INPUTS) -- bash -c '\
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl OUTLINE=$(FLOW_WORK)/outline.mk RUN_LOG_NAME_STEM=2_0_outline && \
+	$(STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb $(FLOOR_INPUTS) $(wildcard flow/outline.mk) -- bash -c '\
+	    if [ -f flow/outline.mk ]; then cp flow/outline.mk $(FLOW_WORK)/outline.mk; \
+	    else $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl OUTLINE=$(FLOW_WORK)/outline.mk RUN_LOG_NAME_STEM=2_0_outline; fi && \
 	    $(ORFS) do-floorplan'
 
 # Place and write the DEF, then hold the result to the CI checks

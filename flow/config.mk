@@ -42,7 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export LAYER_PARASITICS_FILE = $(ASCELLA_FLOW)/parasitics.tcl
 
 # Floorplan
-# The outline comes from flow/outline.tcl (flow/outline.mk once frozen).
+# The outline is frozen in flow/outline.mk, which flow/outline.tcl wrote.
 -include $(ASCELLA_OUTLINE)
 export PLACE_SITE      = asap7sc7p5t
 # Drop ABC's buffers at once; placement repair buffers for distance instead.
