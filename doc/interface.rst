@@ -105,6 +105,10 @@ register and is forced low as soon as ``core_rst_n`` falls.
    * - [23:6]
      - zero
 
+The block finds packet boundaries by counting flits from the header's
+payload length, so it does not read the start and end bits or bits [23:6].
+The transaction layer must still drive them as the table gives.
+
 The header flit's bits [39:0] are the transaction header of :doc:`plan`.
 Bits [127:40] and the generation [15:8] are replaced by the block. A request
 with payload must be a write request and a header-only request a read.
@@ -164,7 +168,9 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers
 (``hsize`` = 2) are supported. Any other size, an unmapped address, or an
 access to a core register while the ``core_clk`` domain is in reset gets a
 two-cycle ERROR response. ``haddr[31:8]`` are not decoded, so the map repeats
-every 256 bytes. Registers in the ``hclk`` domain answer with no wait state.
+every 256 bytes. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high, so SEQ and NONSEQ are handled alike and
+``htrans[0]`` is not read. Registers in the ``hclk`` domain answer with no wait state.
 Core registers answer after a handshake of a few cycles of each clock,
 during which ``hreadyout`` is low.
 

@@ -195,7 +195,7 @@ def judge_nak(log):
 def main():
     parser = argparse.ArgumentParser(description="Measure the Ascella-LL targets that signoff does not.")
     parser.add_argument("--odb", help="database to time (default: latest flow stage)")
-    parser.add_argument("--def", dest="def_file", default=str(RESULTS / "3_place.def"))
+    parser.add_argument("--def", dest="def_file", help="placed DEF (default: 3_place.def beside the database)")
     parser.add_argument("--bench-log", default=str(ROOT / "build/signoff/bench/bench/run.test=errors.log"))
     parser.add_argument("--only", default=",".join(GROUPS))
     parser.add_argument("--out", default="build/checks/targets")
@@ -239,7 +239,14 @@ def main():
     if "slvt" in groups:
         judge_slvt(timing["SS"])
     if "floorplan" in groups:
-        judge_floorplan(Path(arguments.def_file), arguments.timeout)
+        # Take the placed DEF of the same run as the database, so that a run in another work folder is judged whole.
+        if arguments.def_file:
+            def_file = Path(arguments.def_file)
+        elif arguments.odb:
+            def_file = Path(arguments.odb).absolute().parent / "3_place.def"
+        else:
+            def_file = RESULTS / "3_place.def"
+        judge_floorplan(def_file, arguments.timeout)
     if "nak" in groups:
         judge_nak(Path(arguments.bench_log))
 

@@ -75,6 +75,27 @@ from = ["core_rst_n", "rx_locked"]
 modes = ["func"]
 reason = "asynchronous core reset and PHY locks, asserted at once and released through a two-stage reset synchronizer in each domain"
 
+# Ports that the specification leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "haddr[31:8] are not decoded, so the register map repeats every 256 bytes (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1], so SEQ and NONSEQ are handled alike (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["req_sideband[0]", "req_sideband[1]", "req_sideband[6]", "req_sideband[7]", "req_sideband[8]", "req_sideband[9]", "req_sideband[10]", "req_sideband[11]", "req_sideband[12]", "req_sideband[13]", "req_sideband[14]", "req_sideband[15]", "req_sideband[16]", "req_sideband[17]", "req_sideband[18]", "req_sideband[19]", "req_sideband[20]", "req_sideband[21]", "req_sideband[22]", "req_sideband[23]"]
+reason = "packet boundaries come from the header's payload length, so the start and end bits and the zero bits [23:6] are not read (interface, Request port)"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_sideband[6]", "rsp_sideband[7]", "rsp_sideband[8]", "rsp_sideband[9]", "rsp_sideband[10]", "rsp_sideband[11]", "rsp_sideband[12]", "rsp_sideband[13]", "rsp_sideband[14]", "rsp_sideband[15]", "rsp_sideband[16]", "rsp_sideband[17]", "rsp_sideband[18]", "rsp_sideband[19]", "rsp_sideband[20]", "rsp_sideband[21]", "rsp_sideband[22]", "rsp_sideband[23]"]
+reason = "rsp_sideband[23:6] are zero in the sideband layout (interface, Request port and Response port)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
