@@ -528,8 +528,9 @@ as each new flit leaves the transmit mux and is never written during a
 replay, so its single port never sees a read and a write together.
 
 The NAK that leaves deskew in cycle 0 produces the first replayed flit in the
-transmit output registers in cycle 6, or 9 when a skip set falls in the
-window. The specification's bound is 10.
+transmit output registers in cycle 6. A skip set that starts 1 or 2 cycles
+after the NAK leaves deskew makes it 7 or 8 cycles, and one that starts 3 to
+6 cycles after makes it 9, the worst case. The specification's bound is 10.
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +555,14 @@ window. The specification's bound is 10.
 
 The deskew register cannot be seen at the ports, so the testbench measures
 from the NAK's first word on ``rx_data`` to the first replayed word on
-``tx_data`` and takes its fastest case without a skip set as the table's 6
-cycles. It reports the largest count as ``FIGURE nak_to_replay_cycles``. Pin
-to pin, with lane capture, elastic buffer and deskew, the NAK took 14 to 17
-core cycles in the bench.
+``tx_data``. The front end (lane capture, elastic buffers and deskew) changes
+by one cycle from one skip period of the partner to the next, so each NAK is
+judged against the fastest NAK without a skip set in the same partner skip
+period, which is taken as the table's 6 cycles. The bench reports the
+largest count as ``FIGURE nak_to_replay_cycles``. Pin to pin the NAK took
+13.95 to 17.95 core cycles in the bench. The bench's partner may hold a NAK
+back for some cycles, as a partner with a deeper receive pipeline would, to
+place the cut at every packet position.
 
 Lane loss
 ~~~~~~~~~

@@ -132,3 +132,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_ack_only_refresh.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_nak_late_after_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_nak_hold_ignored.patch"
+fails = "bench"

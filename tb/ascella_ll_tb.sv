@@ -511,69 +511,258 @@ module ascella_ll_tb;
   endtask
 
   // NAK timing, from the NAK's last lane word at the rx_data pins to the first replayed flit in
-  // the transmit output registers
+  // the transmit output registers. Each NAK also keeps the partner skip period its word was sent
+  // in and the time from it to our next marker in cycles (-1 for none within 150 cycles).
   real nak_latency[$];
   bit nak_latency_skip[$];
+  real nak_marker_gap[$];
+  longint nak_period[$];
+  real nak_lead_shortest = 1.0e9;
+  int nak_aim_correction = '0;
+  int nak_position_shift = '0;
 
-  task automatic measure_nak(int offset);
+  function automatic int cycles_to_marker();
+    return (1024 - block_tx_position) % 1024;
+  endfunction
+
+  // The elastic buffers add or drop a skip word at the partner's skip sets, so the front end can
+  // change by a cycle from one partner skip period to the next. Take the front end of each period
+  // from its fastest NAK without our skip set in the window.
+  function automatic real period_reference(longint period);
+    real fastest;
+    fastest = 1.0e9;
+    foreach (nak_latency[i])
+      if (nak_period[i] == period && !nak_latency_skip[i] && nak_latency[i] < fastest)
+        fastest = nak_latency[i];
+    return fastest;
+  endfunction
+
+  // Cycles from the NAK leaving deskew to the first replayed flit, -1 without a reference
+  function automatic int nak_cycles(int index);
+    real reference;
+    reference = period_reference(nak_period[index]);
+    if (reference > 1.0e8)
+      return -1;
+    return int'($ceil(nak_latency[index] - reference + 6.0 - 0.01));
+  endfunction
+
+  // Place of our marker at the tx_data pins, in whole cycles after the NAK left deskew
+  localparam int NO_PLACE = -100;
+
+  function automatic int skip_place(int index);
+    real reference;
+    reference = period_reference(nak_period[index]);
+    if (reference > 1.0e8 || nak_marker_gap[index] < 0.0)
+      return NO_PLACE;
+    return int'($floor(nak_marker_gap[index] - (reference - 6.0) + 0.01));
+  endfunction
+
+  function automatic bit place_judged(int place);
+    foreach (nak_latency[i])
+      if (skip_place(i) == place)
+        return 1;
+    return 0;
+  endfunction
+
+  // Have the partner NAK our next packet, hold the NAK as asked, and time the replay
+  task automatic measure_nak(int delay, longint release_cycle);
     longint start;
     real latency;
-
-    // Aim the NAK so that our skip set falls at a chosen place, or take it where it lands
-    start = cycle;
-    while (offset >= 0 && block_tx_position != (1024 - offset) % 1024) begin
-      @(negedge core_clk);
-      if (cycle - start > 1100) begin
-        fail("our lanes lost their word count");
-        return;
-      end
-    end
+    real lead;
+    real gap;
+    int position;
+    string place;
     nak_word_index = -1;
     replay_load_seen = 0;
     nak_timing_armed = 1;
+    partner_nak_delay = delay;
+    partner_nak_release_cycle = release_cycle;
     force_partner_nak = 1;
 
     start = cycle;
-    while (!replay_load_seen) begin
+    while (!replay_load_seen && cycle - start <= 400)
       @(negedge core_clk);
-      if (cycle - start > 400) begin
-        fail("no replayed flit after a NAK");
-        nak_timing_armed = 0;
-        return;
-      end
-    end
     nak_timing_armed = 0;
+    partner_nak_delay = 0;
+    partner_nak_release_cycle = 0;
+    if (!replay_load_seen) begin
+      fail("no replayed flit after a NAK");
+      return;
+    end
     latency = (replay_load_time - nak_pin_time) / core_period;
+    lead = (nak_pin_time - partner_nak_release_time) / core_period;
+    if (lead < nak_lead_shortest)
+      nak_lead_shortest = lead;
+    position = replay_cut_class;
+    if (position >= 0)
+      nak_position_shift = (position - int'(partner_nak_hold % 5) + 5) % 5;
+
+    // Let the replay finish, then see how long after the NAK our next marker came
+    wait_cycles(150);
+    gap = -1.0;
+    if (last_tx_marker_time > nak_pin_time)
+      gap = (last_tx_marker_time - nak_pin_time) / core_period;
     nak_latency.push_back(latency);
     nak_latency_skip.push_back(last_tx_marker_time > nak_pin_time && last_tx_marker_time < replay_load_time);
-    note($sformatf("NAK at the pins to first replayed flit loaded: %.2f cycles%s", latency,
-                   nak_latency_skip[$] ? ", skip set in the window" : ""));
-    wait_cycles(150);
+    nak_marker_gap.push_back(gap);
+    nak_period.push_back((nak_word_index + u_partner.word_counter_offset) / 1024);
+    place = position < 0 ? "no 5-flit packet" : position == 4 ? "a whole packet" : $sformatf("flit %0d", position);
+    note($sformatf("NAK held %0d cycles in partner skip period %0d, pins to first replayed flit %.2f cycles, %s%s",
+                   partner_nak_hold, nak_period[$], latency, {"cut after ", place},
+                   gap >= 0.0 ? $sformatf(", our marker %.2f cycles after the NAK", gap) : ""));
   endtask
 
-  // Judge the NAK timings. The deskew output register is not visible at the ports, so take the front
-  // end from the fastest NAK without a skip set and count that NAK as 6 cycles.
-  task automatic judge_nak_timing();
-    real fastest;
-    real slowest;
-    real front_end;
-    int worst;
-    fastest = 1.0e9;
-    slowest = 0.0;
-    foreach (nak_latency[i]) begin
-      if (!nak_latency_skip[i] && nak_latency[i] < fastest)
-        fastest = nak_latency[i];
-      if (nak_latency[i] > slowest)
-        slowest = nak_latency[i];
+  // Steer the partner's hold towards a cut position not yet seen
+  task automatic position_nak();
+    int position;
+    position = -1;
+    for (int place = 0; place < 5; place++)
+      if (position < 0 && cut_position_hits[place] == 0)
+        position = place;
+    measure_nak(position < 0 ? $urandom_range(0, 4) : (position - nak_position_shift + 5) % 5, 0);
+  endtask
+
+  task automatic wait_marker_distance(int cycles);
+    longint start;
+    start = cycle;
+    while (cycles_to_marker() != cycles && cycle - start <= 1100)
+      @(negedge core_clk);
+    if (cycles_to_marker() != cycles)
+      fail("our lanes lost their word count");
+  endtask
+
+  // Aim a NAK so that our marker reaches the pins a given number of cycles after the NAK leaves
+  // deskew, with a NAK without a skip set before and after it. The partner skip period of the aimed
+  // NAK holds at least one of them, and the one before gives the front end to aim with. The partner
+  // finds its error within 40 cycles, then holds the NAK until the aimed cycle.
+  task automatic aim_nak(int place);
+    int lead;
+    int front_end;
+    int distance;
+    lead = int'($ceil(nak_lead_shortest)) + nak_aim_correction;
+    wait_marker_distance(place + 10 + lead + 40 + 260);
+    position_nak();
+    front_end = int'($floor(nak_latency[$] - 6.0 + 0.5));
+    if (nak_latency_skip[$] || front_end < 0 || front_end > 10)
+      front_end = int'($floor(period_reference(nak_period[$]) - 6.0 + 0.5));
+    distance = place + front_end;
+    wait_marker_distance(distance + lead + 40);
+    measure_nak(0, cycle + 40);
+
+    // Correct the aim only from a NAK that left on time
+    if (nak_marker_gap[$] >= 0.0 && int'($floor(nak_marker_gap[$])) != distance && partner_nak_hold > 0 &&
+        (nak_pin_time - partner_nak_release_time) / core_period < nak_lead_shortest + 0.5) begin
+      nak_aim_correction += distance - int'($floor(nak_marker_gap[$]));
+      note($sformatf("NAK aimed %0d cycles ahead of our marker came %.2f ahead, aim corrected", distance,
+                     nak_marker_gap[$]));
     end
-    if (fastest > 1.0e8) begin
+    wait_cycles(20);
+    position_nak();
+  endtask
+
+  // Places of our skip set that can stall the path, from the NAK leaving deskew to the first replayed
+  // flit in the output registers, with 2 cycles of margin before and 1 after
+  localparam int SKIP_PLACE_LOW = -2;
+  localparam int SKIP_PLACE_HIGH = 7;
+
+  // Sweep NAKs until a replay has cut after each flit of a 5-flit packet and our skip set has been at
+  // every place in the window, or until the cycle budget runs out
+  localparam int NAK_SWEEP_CYCLES = 20000;
+
+  task automatic sweep_naks();
+    longint start;
+    int skip;
+    int position;
+    string missing;
+    start = cycle;
+
+    // Take one NAK at each partner hold first, to find the front end and how the cut moves
+    for (int delay = 0; delay < 5; delay++) begin
+      wait_cycles($urandom_range(20, 60));
+      measure_nak(delay, 0);
+    end
+
+    forever begin
+      skip = NO_PLACE;
+      for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++)
+        if (skip == NO_PLACE && !place_judged(place))
+          skip = place;
+      position = -1;
+      for (int place = 0; place < 5; place++)
+        if (position < 0 && cut_position_hits[place] == 0)
+          position = place;
+      if (skip == NO_PLACE && position < 0)
+        break;
+
+      if (cycle - start > NAK_SWEEP_CYCLES) begin
+        missing = "";
+        for (int place = 0; place < 5; place++)
+          if (cut_position_hits[place] == 0)
+            missing = {missing, place == 4 ? ", cut after a whole packet" : $sformatf(", cut after flit %0d", place)};
+        for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++)
+          if (!place_judged(place))
+            missing = {missing, $sformatf(", our marker %0d cycles after the NAK leaves deskew", place)};
+        fail($sformatf("NAK sweep ran out of its %0d cycles, missing: %s", NAK_SWEEP_CYCLES,
+                       missing.substr(2, missing.len() - 1)));
+        return;
+      end
+
+      if (skip != NO_PLACE && nak_lead_shortest < 1.0e8)
+        aim_nak(skip);
+      else begin
+        wait_cycles($urandom_range(20, 60));
+        position_nak();
+      end
+    end
+
+    note($sformatf("NAK sweep done in %0d cycles, cut after header %0d, payload 1 %0d, 2 %0d, 3 %0d, packet %0d",
+                   cycle - start, cut_position_hits[0], cut_position_hits[1], cut_position_hits[2],
+                   cut_position_hits[3], cut_position_hits[4]));
+  endtask
+
+  // Judge the NAK timings. The deskew output register is not visible at the ports, so each NAK is
+  // counted from its own period's reference, taken as the table's 6 cycles.
+  task automatic judge_nak_timing();
+    int worst;
+    int count;
+    int judged;
+    real front_low;
+    real front_high;
+    real reference;
+    worst = -1;
+    judged = 0;
+    front_low = 1.0e9;
+    front_high = 0.0;
+    foreach (nak_latency[i]) begin
+      count = nak_cycles(i);
+      if (count < 0) begin
+        if (nak_latency_skip[i])
+          note($sformatf("NAK %0d with our skip set in the window not judged, no reference in its period", i));
+        continue;
+      end
+      judged++;
+      reference = period_reference(nak_period[i]) - 6.0;
+      if (reference < front_low)
+        front_low = reference;
+      if (reference > front_high)
+        front_high = reference;
+      if (count > worst)
+        worst = count;
+    end
+    if (judged == 0) begin
       fail("no NAK was timed without a skip set");
       return;
     end
-    front_end = fastest - 6.0;
-    worst = int'($ceil(slowest - front_end - 0.01));
-    note($sformatf("NAK timing: %0d NAKs, pin to pin %.2f to %.2f cycles, front end %.2f cycles",
-                   nak_latency.size(), fastest, slowest, front_end));
+    for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++) begin
+      count = -1;
+      foreach (nak_latency[i])
+        if (skip_place(i) == place && nak_cycles(i) > count)
+          count = nak_cycles(i);
+      note($sformatf("our marker %0d cycles after the NAK leaves deskew: %0d cycles to the first replayed flit",
+                     place, count));
+    end
+    note($sformatf("NAK timing: %0d of %0d NAKs judged, front end %.2f to %.2f cycles", judged, nak_latency.size(),
+                   front_low, front_high));
     $display("FIGURE nak_to_replay_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("NAK to first replayed flit takes %0d cycles, bound 10", worst));
@@ -619,7 +808,7 @@ module ascella_ll_tb;
     longint start;
     real low;
     real high;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
 
     // Run the lanes at the core frequency, so that the front end keeps one latency for the NAK timing
     configure_lanes(0.0, 0, 0, 0, 0);
@@ -686,26 +875,7 @@ module ascella_ll_tb;
     wait_cycles(200);
 
     note("NAK sweep across packet positions and skip sets");
-    for (int offset = 4; offset <= 20; offset += 2) begin
-      measure_nak(offset);
-      for (int i = 0; i < 3; i++) begin
-        wait_cycles($urandom_range(20, 60));
-        measure_nak(-1);
-      end
-    end
-    for (int i = 0; i < 12; i++) begin
-      if (cut_position_hits[0] != 0 && cut_position_hits[1] != 0 && cut_position_hits[2] != 0 &&
-          cut_position_hits[3] != 0 && cut_position_hits[5] != 0)
-        break;
-      wait_cycles($urandom_range(20, 60));
-      measure_nak(-1);
-    end
-    note($sformatf("cut after header %0d, after payload 1 %0d, 2 %0d, 3 %0d, at a packet boundary %0d",
-                   cut_position_hits[0], cut_position_hits[1], cut_position_hits[2], cut_position_hits[3],
-                   cut_position_hits[5]));
-    for (int position = 0; position < 6; position++)
-      if (position != 4 && cut_position_hits[position] == 0)
-        fail($sformatf("no NAK landed at packet position %0d", position));
+    sweep_naks();
     judge_nak_timing();
 
     // With one VC idle the replay's first VC can be the empty one
@@ -713,11 +883,11 @@ module ascella_ll_tb;
     traffic_vc_enable = '{0, 1};
     wait_cycles(200);
     for (int i = 0; i < 3; i++)
-      measure_nak(-1);
+      measure_nak(0, 0);
     traffic_vc_enable = '{1, 0};
     wait_cycles(200);
     for (int i = 0; i < 4; i++)
-      measure_nak(-1);
+      measure_nak(0, 0);
     traffic_vc_enable = '{1, 1};
 
     note("late NAK cuts a VC0 packet after its first payload flit while VC1 waits for replay");

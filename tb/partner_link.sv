@@ -68,6 +68,8 @@ module partner_link
   logic [15:0] last_ack_freed[2] = '{default: '0};
   int cycles_since_ack = '0;
   bit nak_pending = '0;
+  bit nak_held = '0;
+  longint nak_release_cycle = '0;
 
   // word history per lane
   logic [31:0] word_history[64][4] = '{default: '{default: '0}};
@@ -137,6 +139,7 @@ module partner_link
     replay_requested = 0;
     replay_timer = 0;
     nak_pending = 0;
+    nak_held = 0;
     rx_error = 0;
     for (int vc = 0; vc < 2; vc++)
       foreach (sent_completions[vc][i])
@@ -337,6 +340,10 @@ module partner_link
     end
 
     // between packets
+    if (nak_held && cycle >= nak_release_cycle) begin
+      nak_held = 0;
+      nak_pending = 1;
+    end
     if (inject_late_nak && rx_error) begin
       inject_late_nak = 0;
       nak_pending = 1;
@@ -749,7 +756,14 @@ module partner_link
       note($sformatf("partner: treats our packet VC%0d seq %0d as bad, %s", rx_vc, rx_seq,
                      force_partner_nak ? "NAK" : "no NAK"));
       rx_error = 1;
-      nak_pending = force_partner_nak;
+      if (force_partner_nak) begin
+        nak_release_cycle = cycle + partner_nak_delay;
+        if (partner_nak_release_cycle > nak_release_cycle)
+          nak_release_cycle = partner_nak_release_cycle;
+        partner_nak_release_time = $realtime + real'(nak_release_cycle - cycle) * core_period;
+        partner_nak_hold = nak_release_cycle - cycle;
+        nak_held = 1;
+      end
       force_partner_nak = 0;
       force_partner_silent_error = 0;
       return;
@@ -1010,10 +1024,13 @@ module partner_link
     foreach (replay_expect[i])
       replay_vc_flits[replay_expect[i].vc]++;
     replay_first_pending = 1;
+    replay_cut_class = -1;
     if (cut && rx_length == 4)
-      cut_position_hits[rx_index - 1]++;
+      replay_cut_class = rx_index - 1;
     else if (!cut)
-      cut_position_hits[5]++;
+      replay_cut_class = 4;
+    if (replay_cut_class >= 0)
+      cut_position_hits[replay_cut_class]++;
     note($sformatf("REPLAY_START from our block, %0d flits to replay", replay_expect.size()));
     if (nak_timing_armed && !replay_load_seen && replay_expect.size() != 0)
       first_replayed_next = 1;

@@ -313,6 +313,13 @@ package tb_pkg;
   bit force_partner_nak = '0;
   bit force_partner_silent_error = '0;
 
+  // The partner's NAK leaves partner_nak_delay cycles after the error, or at partner_nak_release_cycle if
+  // that is later, as from a partner with a deeper receive pipeline
+  int partner_nak_delay = '0;
+  longint partner_nak_release_cycle = '0;
+  real partner_nak_release_time = 0.0;
+  longint partner_nak_hold = '0;
+
   // Partner flit accounting for the figures
   longint partner_flits_sent_nonidle = '0;
   longint partner_skip_sets = '0;
@@ -373,7 +380,10 @@ package tb_pkg;
 
   directed_request_t directed_requests[$];
   int completion_delay_tag[256] = '{default: '0};
-  int cut_position_hits[6] = '{default: '0};
+
+  // Replays counted by the last flit of a 5-flit packet sent before the cut (4 for the whole packet)
+  int cut_position_hits[5] = '{default: '0};
+  int replay_cut_class = '0;
   longint delivered_flits[2] = '{default: '0};
   bit check_freed_against_delivered = '0;
   int vc_packet_limit[2] = '{-1, -1};
