@@ -29,9 +29,10 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.m
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
+ECO_INPUTS     := flow/eco_shift.tcl flow/eco.tcl
 CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
-.PHONY: synth floorplan placed place cts grt route final flow-check flow-check-cases flow-report
+.PHONY: synth floorplan placed place cts grt route eco final flow-check flow-check-cases flow-report
 
 # Hash only the settings that synthesis reads, so that a placement setting does not synthesize again
 synth:
@@ -94,13 +95,20 @@ cts: placed
 grt: cts
 	$(STAGE) grt cts $(FLOW_RESULTS)/5_1_grt.odb -- $(ORFS) do-grt
 
+# Route in detail and keep the router's result for the ECO
 route: grt
-	$(STAGE) route grt $(FLOW_RESULTS)/5_route.odb -- \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route grt $(FLOW_RESULTS)/5_2_route_drt.odb -- bash -c '\
+	    $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-final: route
-	$(STAGE) final route $(FLOW_RESULTS)/6_final.gds -- \
-	    $(ORFS) do-finish do-gds
+# Fix the last timing and electrical misses on the routed block, shift hold first in a session of its own
+eco: route
+	$(STAGE) eco route $(FLOW_RESULTS)/5_2_route.odb $(ECO_INPUTS) -- bash -c '\
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco'
+
+final: eco
+	$(STAGE) final eco $(FLOW_RESULTS)/6_final.gds -- \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Report timing and draw the design at placement and after the tree
 flow-report:

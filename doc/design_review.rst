@@ -139,7 +139,10 @@ Budgets
        short of the pin edge, and joins them to M6.
      - routed trial of the floorplan (``runs/``), signoff ``grid`` and
        ``macros``
-     - failed on turned macros (``route-trial-1``). The floorplan was changed to upright columns, which passed pin access. Routing and signoff ``grid`` are not run yet.
+     - failed on turned macros (``route-trial-1``). The floorplan was
+       changed to upright columns. On ``route-7`` every macro pin is routed
+       and signoff ``macros`` (11 of 11), ``grid`` (7 of 7) and ``routing``
+       pass.
    * - BU-2
      - At the rated skew an early-lane drop and a late-lane add in one skip
        set need one entry more than the deskew FIFO has.
@@ -172,7 +175,8 @@ Budgets
        the synthesized count, and the placed count is reported against
        50,000.
      - signoff ``ir`` at SS, cell count in the README
-     - open: ``ir`` not run yet; cell count in the README
+     - passed: signoff ``ir`` at SS on ``route-7`` gives 1.88% on VDD and
+       1.91% on VSS; cell count in the README
 
 Second review
 -------------
@@ -264,5 +268,5 @@ Changes after review
      - The ``core_clk`` tree is the project's own, six levels deep, in SLVT
        buffers (about 500 cells). The lane and bus trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - insertion 298.1 ps and SLVT 5.3% on ``cts-7``, by placement
-       parasitics
+     - passed on ``route-7`` with extracted parasitics: insertion
+       170.1 ps, skew 57.1 ps, SLVT 5.4%
