@@ -130,6 +130,26 @@ tree, with placement parasitics and no setup repair.
      -
      - cts-7 + 599 hold buffers
      - ``grt-7.rst``
+   * - route-7
+     - ``425a11a``
+     - detailed route, fill, GDS; own target checks
+     - -6.3 (signoff, SS)
+     - -29.6 (11 endpoints)
+     - -8.5 (signoff, shift FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,262 cells in the final netlist
+     - ``route-7.rst``
+   * - signoff-7
+     - ``425a11a``
+     - full ``signoff run`` on route-7, both modes, SS, TT, FF
+     - -6.3
+     - -29.6
+     - -8.5
+     - 0
+     - 0
+     - 76,262
+     - ``signoff-7.rst``
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick
