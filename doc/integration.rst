@@ -53,9 +53,9 @@ Placement and pins
 ------------------
 
 The outline is a rectangle with a 4.5:1 aspect ratio, long edges north and
-south, and is fixed at RTL freeze. The current run gives a die of
-422.82 x 93.96 um (``runs/place-6.rst``), which can still change until then. Do not rotate or mirror the block about
-the north-south axis, because the lane order on the south edge must match
+south, and was fixed at RTL freeze: the die is 422.82 x 93.96 um
+(``flow/outline.mk``, ``runs/rtl-freeze.rst``). Do not rotate or mirror the
+block about the north-south axis, because the lane order on the south edge must match
 the PHY.
 
 .. list-table::
