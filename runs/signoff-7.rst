@@ -64,3 +64,54 @@ The slack, slew and port-buffer misses are repaired by the ECO stage
 (``eco-7``). The rtl miss needs synthesis to keep flop names (Yosys
 ``splitnets`` and ``rename -wire`` ahead of ``dfflibmap``), which changes
 the netlist after RTL freeze and was not run.
+
+Worst slack by mode and corner (signoff ``slack``, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst hold path
+   * - func
+     - SS
+     - -6.3 (``_134047_/QN`` to ``u_tx_link.crc_flit[12]``)
+     - +15.5
+     - not extracted for this record
+   * - func
+     - TT
+     - +116.2
+     - +10.8
+     - ``req_data[127]`` to ``u_tx_link.skid_data[127]``
+   * - func
+     - FF
+     - +150.5
+     - -6.7
+     - ``req_data[0]`` to ``u_tx_link.skid_data[0]``
+   * - shift
+     - SS
+     - +500.1
+     - -2.0
+     - ``scan_in[14]`` to ``u_lane_tx3.tx_data[14]``
+   * - shift
+     - TT
+     - +649.0
+     - -3.2
+     - ``scan_in[14]`` to ``u_lane_tx3.tx_data[14]``
+   * - shift
+     - FF
+     - +731.5
+     - -8.5
+     - ``scan_in[14]`` to ``u_lane_tx3.tx_data[14]``
+
+The first path of the ``func`` SS setup report, in the lane 1 read Gray
+pointer group, shows the bound Gray bus with 428.5 ps to spare::
+
+    Startpoint: u_lane_rx1.u_elastic_buffer.read_pointer[3]$_SDFFE_PP0P_
+    Endpoint: u_lane_rx1.u_elastic_buffer.u_read_gray_sync.stage1[3]$_SDFF_PP0_
+                                           0.4285   slack (MET)
+
+Congestion at global routing (grt-7) was 21.55% of the derated resources
+with no overflow on any layer; M2 and M3 carried the most (37% and 36%).
