@@ -156,7 +156,9 @@ The pictures in ``pictures/`` are written by ``make flow-report``
 (``convert -resize 1400x -colors 64``).
 
 A clean CI run (``.ci/run`` with an empty ``HOME``, in a fresh clone of
-commit ``22fb086``) passed every step in 26 min 39 s: lock not applicable
+commit ``e1ebea0``, on ten cores) passed every step in 20 min 55 s, with
+coverage added and placement without timing-driven weights. Before that, a
+clean run of commit ``22fb086`` passed every step in 26 min 39 s: lock not applicable
 outside the project folder, design 14 of 14, bench 19 of 19, mutants, the
 flow's own check in both modes, ``signoff run --early`` (placement,
 constrained 19 of 19, exceptions, sdc 26 of 26), ``check_floorplan.py`` and
