@@ -150,6 +150,16 @@ tree, with placement parasitics and no setup repair.
      - 0
      - 76,262
      - ``signoff-7.rst``
+   * - eco-7
+     - ``425a11a``
+     - ECO on route-7: 25 cells; detailed route in progress
+     -
+     -
+     -
+     -
+     - 96 at 50% of iteration 1
+     - route-7 + 25
+     - ``eco-7.rst``
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick

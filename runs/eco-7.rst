@@ -1,0 +1,50 @@
+eco-7: timing and electrical ECO on route-7
+===========================================
+
+The ECO stage (``make eco``) was run on the router's database of route-7
+(``5_2_route_drt.odb``) with 5 threads, to repair the misses of
+signoff-7.
+
+The shift session extracted the routed wires and listed the scan inputs
+within 10 ps of a hold miss. It found the two first flops of chain 14 that
+sign-off reported, and two more::
+
+    eco shift: u_lane_tx3.tx_data[14]$_SDFF_PP0_/SI hold slack 7.146589 ps at slow
+    eco shift: u_lane_tx3.tx_data[26]$_SDFF_PP0_/SI hold slack 2.497808 ps at fast
+    eco shift: u_tx_link.staging[1][1006]$_DFFE_PP_/SI hold slack 8.497480 ps at fast
+    eco shift: u_tx_link.staging[0][128]$_DFFE_PP_/SI hold slack 9.751005 ps at fast
+
+Sign-off read ``tx_data[26]`` at -6.5 ps where this session reads +2.5 ps,
+so paths from the scan ports read about 9 ps shorter in sign-off; the
+10 ps margin is set from that.
+
+The functional session read the same wires at both corners and started at
+the sign-off figures (setup -6.29 ps). It then made 25 changes, each
+legalized with every other cell locked::
+
+    eco: buffered scan_in[2]
+    eco: buffered scan_out[14]
+    eco: buffered scan_out[15]
+    eco: buffered scan_out[2]
+    eco: buffered scan_out[3]
+    [INFO RSZ-0038] Inserted 2 buffers in 3 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    eco: 25 cells added or resized
+
+Two points are weak. ``repair_design`` found 3 slew violations where
+sign-off counted 28 to 49 pins over the limit, so the slew check of the
+session and of sign-off differ and the slew misses may remain. Setup
+repair found nothing after the slew repair although the session had read
+-6.29 ps before it, with ``EST-0027`` warnings that the new nets had no
+parasitics.
+
+Detailed routing of the changed nets then ran in the full design. Its first
+iteration ended with 136 violations and the second was under way when this
+record was written::
+
+    [INFO DRT-0199]   Number of violations = 136.
+    Completing 50% with 96 violations.
+
+Not run yet: the rest of detailed routing, fill, GDS, and sign-off on the
+result. Until then route-7 stays the block's result.
