@@ -152,12 +152,12 @@ tree, with placement parasitics and no setup repair.
      - ``signoff-7.rst``
    * - eco-7
      - ``425a11a``
-     - ECO on route-7: 25 cells; detailed route in progress
-     -
-     -
-     -
-     -
-     - 96 at 50% of iteration 1
+     - ECO on route-7 (25 cells), detailed route, fill, GDS, sign-off
+     - met (signoff, every mode and corner)
+     - 0
+     - met
+     - 0
+     - 0 (router)
      - route-7 + 25
      - ``eco-7.rst``
 

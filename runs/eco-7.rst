@@ -39,12 +39,43 @@ repair found nothing after the slew repair although the session had read
 -6.29 ps before it, with ``EST-0027`` warnings that the new nets had no
 parasitics.
 
-Detailed routing of the changed nets then ran in the full design. Its first
-iteration ended with 136 violations and the second was under way when this
-record was written::
+Detailed routing of the changed nets then ran in the full design and
+ended without a violation after three iterations (136, 53 at 80% of the
+second, 0). Fill, the final report and GDS followed.
 
-    [INFO DRT-0199]   Number of violations = 136.
-    Completing 50% with 96 violations.
+``signoff run -D work=build/route2eco_a --record`` on the result, first
+part (the rest of the run, with ``rtl``, ``gatesim``, ``drc`` and ``ir``,
+was still running when this record was written)::
 
-Not run yet: the rest of detailed routing, fill, GDS, and sign-off on the
-result. Until then route-7 stays the block's result.
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 280 s
+    OPEN  electrical   11 of 13 items passed, 449 s
+            fail slew/func/FF: 19 pins over; worst clone16171/A 0.335 ns (at most 0.32), clone16179/A 0.3343 ns (at most 0.32)
+    FAIL  slack        39 of 40 items passed, 465 s
+            fail pending/*: nothing fails under the pending row ascella_ll:slack:*: remove the row
+    PASS  lvs          7 of 7 items passed, 624 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-7
+     - eco-7
+   * - setup, hold, both modes, SS, TT and FF
+     - setup -6.3 ps, hold -6.7 ps (func FF), -8.5 ps (shift FF)
+     - met everywhere
+   * - slew over 320 ps
+     - 28 to 49 pins at every corner
+     - 19 pins at FF only, worst 335 ps
+   * - scan ports without a buffer
+     - 5
+     - 0
+   * - structure
+     - 45 unread inputs and 18 constant outputs unlisted
+     - pass with ``[[allow]]``
+
+The slew misses at FF are on the inputs of two cloned gates and their
+neighbours, which the session's ``repair_design`` did not see. ``make
+targets`` on the result meets all 25 targets with the same clock figures as
+route-7, and the scan shift simulation passes on its netlist. The pending
+row for slack is removed.
