@@ -153,13 +153,16 @@ tree, with placement parasitics and no setup repair.
    * - eco-7
      - ``425a11a``
      - ECO on route-7 (25 cells), detailed route, fill, GDS, sign-off
-     - met (signoff, every mode and corner)
+     - +16.1 (signoff, worst of every mode and corner)
      - 0
-     - met
+     - +1.6
      - 0
      - 0 (router)
      - route-7 + 25
      - ``eco-7.rst``
+
+``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
+by ``signoff run --record``; later runs are held to it within 2%.
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick
