@@ -2,7 +2,7 @@
 # routing layers, static IR drop, macro power for IR, size ceiling and throughput.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 100000                 # size ceiling; the first synthesis gave about 73,000 cells
 
 [limits]
 ir_drop_pct = 2                # static drop per rail
@@ -81,3 +81,9 @@ min = 100
 [[goal]]
 figure = "bench_rx_flit_rate_pct"
 min = 100
+
+# Outline frozen with the RTL: 422.82 x 93.96 um, 4.5:1 at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 39720
+max = 39736
