@@ -37,6 +37,8 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS      = -noabc
 export ADDER_MAP_FILE  =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Map the RTL arrays to registers ahead of synthesis, so that every register keeps its RTL name for the RTL proof.
+export SYNTH_CANONICALIZE_TCL = $(ASCELLA_FLOW)/synth_names.tcl
 
 # Parasitics
 export LAYER_PARASITICS_FILE = $(ASCELLA_FLOW)/parasitics.tcl
@@ -70,6 +72,10 @@ export ENABLE_DPO      = 0
 export POST_DETAIL_PLACE_TCL = $(ASCELLA_FLOW)/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+# Repair slew to 20% and capacitance to 10% inside the Liberty limits at placement and global route.
+# Routed and extracted wires load the drivers more than the global-route estimate, and route-7 reached 364 ps at FF against 320.
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 10
 
 # Clock tree
 # Timing repair after the tree runs in POST_CTS_TCL, once the SDC is read again.
