@@ -55,7 +55,7 @@ check-floorplan-cases:
 # Run the command and every own check even when one fails, and fail at the end if any did.
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    TARGETS_BENCH_LOG=$(SIGNOFF_OUT)/full/bench/run.test=errors.log || status=1; \
 	exit $$status

@@ -25,11 +25,11 @@ STAGE = flow/stage.sh
 
 # Stage inputs
 FLOW_RTL       := design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc $(FLOW_WORK)/synth_settings.mk
+SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc flow/synth_names.tcl $(FLOW_WORK)/synth_settings.mk
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-ECO_INPUTS     := flow/eco_shift.tcl flow/eco.tcl
+ECO_INPUTS     := flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl
 CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 .PHONY: synth floorplan placed place cts grt route eco final flow-check flow-check-cases flow-report
@@ -101,10 +101,18 @@ route: grt
 	    $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
 # Fix the last timing and electrical misses on the routed block, shift hold first in a session of its own
+# Both sessions read the parasitics that sign-off extracts from the routed database, and its slack and slew come first in the log.
+ECO_SIGNOFF     := $(CURDIR)/build/signoff/eco_input
+ECO_HOLD_MARGIN ?= 3
+ECO_ORFS = $(ORFS) ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
 eco: route
 	$(STAGE) eco route $(FLOW_RESULTS)/5_2_route.odb $(ECO_INPUTS) -- bash -c '\
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco'
+	    taskset -c $(FLOW_CPUS) signoff run $(CONFIG) --only parasitics,slack,electrical -D work=$(FLOW_WORK) \
+	        -D database=5_2_route_drt --out $(ECO_SIGNOFF) > $(FLOW_WORK)/eco_input.log 2>&1; \
+	    tail -n 3 $(FLOW_WORK)/eco_input.log; \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco'
 
 final: eco
 	$(STAGE) final eco $(FLOW_RESULTS)/6_final.gds -- \

@@ -9,11 +9,19 @@ set ::clock_tree_built 1
 source $::env(ASCELLA_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Read the wires that the shift session extracted, at both corners
-read_spef -corner slow $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_2_eco.spef
-report_worst_slack -max
-report_worst_slack -min
+source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
+
+# Note slack and slew before the ECO
+proc eco_figures {when} {
+    foreach corner {slow fast} {
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+        puts "eco $when: $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    }
+    puts "eco $when: slew and capacitance violators"
+    report_check_types -max_slew -max_capacitance -violators
+}
+eco_figures before
 
 # Note each cell's master, to find what the ECO adds or resizes
 set before [dict create]
@@ -23,31 +31,6 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-# Buffer every scan port that meets logic directly
-proc is_buffer {iterm} {
-    return [string match BUF* [[[$iterm getInst] getMaster] getName]]
-}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![is_buffer $iterm]} {
-            set logic 1
-        }
-    }
-    if {$logic} {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -location [list $x $y] \
-            -buffer_name eco_port_[regsub -all {[^a-z0-9]} [$bterm getName] _]
-        puts "eco: buffered [$bterm getName]"
-    }
-}
 
 # Delay the scan inputs that the shift session found short
 set file [open $::env(RESULTS_DIR)/5_2_eco_shift_ends.txt]
@@ -59,10 +42,13 @@ foreach pin_name $pin_names {
     puts "eco: delayed $pin_name"
 }
 
-# Repair slew, then setup and hold with the extracted wires
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Repair slew, then setup and hold on sign-off's wires
+# The small margins cover only the new wires of the ECO's own cells, which this session estimates from global routes.
+set margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $margin -verbose
+eco_figures after
 
 # Legalize the new and resized cells around the locked rest
 set changed_cells {}
@@ -82,7 +68,23 @@ foreach inst $locked_cells {
 }
 check_placement -verbose
 global_connect
+
+# List every change for the run record
+set changes [open $::env(REPORTS_DIR)/5_2_eco_changes.txt w]
+foreach inst $changed_cells {
+    set name [$inst getName]
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+    puts $changes "$name $was [[$inst getMaster] getName]"
+}
+close $changes
 puts "eco: [llength $changed_cells] cells added or resized"
+
+# Keep the routed database as it is when nothing changed
+if {[llength $changed_cells] == 0} {
+    global_route -end_incremental
+    write_db $::env(RESULTS_DIR)/5_2_route.odb
+    return
+}
 
 # Drop the wires of every net on a changed cell
 foreach inst $changed_cells {

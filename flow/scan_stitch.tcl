@@ -157,3 +157,41 @@ foreach chain $chains {
     incr index
 }
 close $report
+
+# Buffer every scan port
+# buffer_ports ran before the chains existed, when these ports were unread or tied, and skipped them.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc port_place {term core} {
+    set box [$term getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    return [list $x $y]
+}
+set buffered 0
+for {set chain 0} {$chain < $index} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set term [$block findBTerm $port]
+        set outer [$term getNet]
+        set name [regsub -all {[][]} $port _]
+        set buffer [odb::dbInst_create $block $buffer_master "${name}buffer"]
+        set inner [odb::dbNet_create $block "${name}buffered"]
+        if {[$term getIoType] eq "INPUT"} {
+            foreach iterm [$outer getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $term disconnect
+            $term connect $inner
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        }
+        $buffer setLocation {*}[port_place $term $core]
+        $buffer setPlacementStatus PLACED
+        incr buffered
+    }
+}
+puts "scan ports: $buffered port buffers inserted"

@@ -3,12 +3,14 @@ include = "signoff/ascella_ll.limits.toml"
 design = "design.json"
 
 # Flow results; a run from another work folder sets -D work=build/NAME
+# The ECO stage times the routed database before the ECO with -D database=5_2_route_drt.
 [vars]
 work = "build/flow"
+database = "6_final"
 
 [files]
 synth = "$work/results/asap7/ascella_ll/base/1_2_yosys.v"
-odb = "$work/results/asap7/ascella_ll/base/6_final.odb"
+odb = "$work/results/asap7/ascella_ll/base/$database.odb"
 gds = "$work/results/asap7/ascella_ll/base/6_final.gds"
 
 # Memories
