@@ -811,16 +811,76 @@ across a shift.
 Size
 ----
 
-The architecture estimate was about 30,000 logic cells before repair and
-hold buffering. ``DESKEW_DEPTH`` moves the count by about 260 cells per word
-and is set from the first synthesis to come nearest 50,000 placed cells
-within 4 to 16.
+The block is planned at about 76,000 cells in the final netlist, plus about
+6,900 tap and end cells. The requirement's figure of about 50,000 placed
+cells is an estimate, and the first synthesis showed that the function
+needs more.
 
-The first synthesis of the whole design (run ``synth-1`` in ``runs/``) gave
-72,546 cells without the buffers that ABC adds, 12,219 of them flip-flops,
-at ``DESKEW_DEPTH`` 8. The excess over the estimate is mostly the tag table,
-whose 256 valid bits and 8-bit generations are flip-flops with three read
-ports (allocation, completion lookup and the scanner), and the
-transmit staging of 8 flits per VC. Because even the smallest depth leaves
-the count above 50,000, ``DESKEW_DEPTH`` is 4, which gives a rated
-lane-to-lane skew of 2 words.
+``DESKEW_DEPTH`` moves the count by about 260 cells per word and is set
+from the first synthesis to come nearest 50,000 placed cells within 4 to 16.
+Every depth gives more than 50,000, so ``DESKEW_DEPTH`` is 4, the smallest,
+which gives a rated lane-to-lane skew of 2 words. Nothing is padded or cut
+to reach a size.
+
+The units below are counted on the frozen RTL, each synthesized on its own
+to LVT cells at SS with its hierarchy kept (run ``synth-1`` in ``runs/``).
+Flat synthesis merges and simplifies across the unit boundaries and adds
+the adders' structure, so its count is higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Macros
+   * - Transmit link (``tx_link``), with the CRC generators and the staging of 8 flits per VC
+     - 21,369
+     - 3,156
+     -
+   * - Request-tag table (``tag_table``), 256 valid bits and 8-bit generations with three read ports
+     - 14,485
+     - 2,607
+     - 3
+   * - Receive buffer (``rx_buffer``)
+     - 9,004
+     - 1,898
+     - 4
+   * - Receive link (``rx_link``)
+     - 5,885
+     - 720
+     -
+   * - Deskew (``deskew``)
+     - 3,152
+     - 846
+     -
+   * - Lane receive front ends (``lane_rx``, 4)
+     - 7,185
+     - 1,820
+     -
+   * - Lane transmit (``lane_tx``, 4)
+     - 1,699
+     - 428
+     -
+   * - AHB-Lite registers (``ahb_regs``)
+     - 1,314
+     - 263
+     -
+   * - Replay control and buffers (``replay_ctrl``, ``replay_buffer``, 2)
+     - 631
+     - 94
+     - 2
+   * - Reset synchronizers, clock muxes and top level
+     - 62
+     - 18
+     -
+   * - Total
+     - 64,786
+     - 11,850
+     - 9
+
+The back end adds to that count. From the flat netlist of 70,074 cells
+without ABC's buffers, placement gives about 71,600 logic cells with the
+port and repair buffers. The clock trees, the ``scan_en`` buffer tree and
+the hold buffers after the tree bring the final netlist to about 76,000
+(run ``route-7``: 76,262).

@@ -42,3 +42,24 @@ to 16. Every depth gives more than 50,000, so the depth is 4, the smallest,
 and the rated lane-to-lane skew is 2 words. Each lane's FIFO holds 5 words
 (review SR-6). The placed count stays above the estimate. It is reported in
 the README against the estimate and the limit file's ceiling of 100,000.
+
+Unit counts on the frozen RTL
+-----------------------------
+
+The unit-by-unit table of ``doc/plan.rst`` was counted later on the frozen
+RTL (``DESKEW_DEPTH`` 4) with Yosys alone, each instance kept as its own
+module and mapped to the LVT cells at SS::
+
+    read_liberty -lib <LVT SS Liberty files> fakeram_256x128.lib fakeregfile_128x64.lib
+    read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top ascella_ll <design.json files>
+    hierarchy -check -top ascella_ll
+    synth -run :fine -noabc
+    opt -fast -full; memory_map; opt -full; techmap; opt -fast
+    dfflibmap -liberty <SEQ LVT SS> -dont_use *DFFHQx4* -dont_use SDF* -dont_use ICG*
+    abc -liberty <LVT SS Liberty files> -dont_use *x1p* -dont_use *xp*
+    stat
+
+The units add up to 64,786 cells and 11,850 flip-flops with the nine
+macros. The flat synthesis of the flow gives 70,074 cells without ABC's
+buffers at the same depth (synth-2 above), because it maps adders and
+comparators in its own way and merges logic across the units.
