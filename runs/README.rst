@@ -160,6 +160,26 @@ tree, with placement parasitics and no setup repair.
      - 0 (router)
      - route-7 + 25
      - ``eco-7.rst``
+   * - slew-7
+     - ``425a11a``
+     - analysis of eco-7's FF slew misses and unbuffered scan ports
+     -
+     -
+     -
+     -
+     -
+     - eco-7
+     - ``slew-7.rst``
+   * - rtl-8
+     - ``425a11a``
+     - synthesis with the arrays mapped first, ``signoff --only rtl``
+     -
+     -
+     -
+     -
+     -
+     - 11,805 flip-flops, 2 unnamed
+     - ``rtl-8.rst``
 
 ``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
 by ``signoff run --record``; later runs are held to it within 2%.
