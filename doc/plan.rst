@@ -555,14 +555,23 @@ after the NAK leaves deskew makes it 7 or 8 cycles, and one that starts 3 to
 
 The deskew register cannot be seen at the ports, so the testbench measures
 from the NAK's first word on ``rx_data`` to the first replayed word on
-``tx_data``. The front end (lane capture, elastic buffers and deskew) changes
-by one cycle from one skip period of the partner to the next, so each NAK is
-judged against the fastest NAK without a skip set in the same partner skip
-period, which is taken as the table's 6 cycles. The bench reports the
-largest count as ``FIGURE nak_to_replay_cycles``. Pin to pin the NAK took
-13.95 to 17.95 core cycles in the bench. The bench's partner may hold a NAK
-back for some cycles, as a partner with a deeper receive pipeline would, to
-place the cut at every packet position.
+``tx_data`` and takes the front end (lane capture, elastic buffers and
+deskew) apart from that count. Between two skip sets of the partner, every
+flit leaves deskew at a fixed offset from its word index in the partner's
+stream, and the offset changes by at most one cycle from one partner skip
+period to the next. In one skip period at each rate the offset is taken
+from the replay timer, whose first replayed flit is in the output registers
+518 cycles after the ACK that last moved a sequence number left deskew. In
+the others it is taken from the NAKs with no skip set of the block near
+them. Every NAK must then take exactly the table's count: 6 cycles, 7 or 8
+with the block's skip set 1 or 2 cycles after the NAK, and 9 with it 3 to 6
+cycles after. The sweep runs at 0, +300 and -300 ppm, and the bench
+reports the largest count as ``FIGURE nak_to_replay_cycles``. Pin to pin
+the NAK took 13.95 to 17.95 core cycles in the bench. The bench's partner
+may hold a NAK back for some cycles, as a partner with a deeper receive
+pipeline would, to place the cut at every packet position. A delay that
+every received control flit shares, or that timer and NAK replays share,
+still looks like front-end delay at the ports.
 
 Lane loss
 ~~~~~~~~~

@@ -142,3 +142,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_nak_hold_ignored.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ack_refresh_two_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ack_refresh_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_core_clock_func_in_test.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_nak_replay_late.patch"
+fails = "bench"

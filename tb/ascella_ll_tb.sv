@@ -11,16 +11,9 @@ module ascella_ll_tb;
   logic scan_clk = 1'b0;
   real hclk_period = 2.5;
 
-  // The shift test stops core_clk low, so that the bench pauses with the block
-  bit core_clock_stopped = '0;
-
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever begin
-      #(core_period / 2.0);
-      if (core_clk || !core_clock_stopped)
-        core_clk = ~core_clk;
-    end
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -66,6 +59,12 @@ module ascella_ll_tb;
 
   assign hready = hreadyout;
 
+  // The bench runs on the clock of the core domain, which is scan_clk in test mode, so that the
+  // partner and the transaction layer pause and step with the block while core_clk runs on
+  logic bench_clk;
+
+  assign bench_clk = test_mode ? scan_clk : core_clk;
+
   ascella_ll dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -107,7 +106,7 @@ module ascella_ll_tb;
   );
 
   partner_link u_partner (
-    .core_clk (core_clk),
+    .core_clk (bench_clk),
     .tx_data0 (tx_data0),
     .tx_data1 (tx_data1),
     .tx_data2 (tx_data2),
@@ -120,7 +119,7 @@ module ascella_ll_tb;
   );
 
   transaction_model u_transaction (
-    .core_clk     (core_clk),
+    .core_clk     (bench_clk),
     .core_rst_n   (core_rst_n),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
@@ -132,7 +131,7 @@ module ascella_ll_tb;
     .rsp_sideband (rsp_sideband)
   );
 
-  always @(negedge core_clk)
+  always @(negedge bench_clk)
     cycle <= cycle + 1;
 
   // Port rules around resets
@@ -141,7 +140,7 @@ module ascella_ll_tb;
   longint core_release_cycle = -1;
   bit quiet_pending = '0;
 
-  always @(negedge core_clk) begin
+  always @(negedge bench_clk) begin
     if (!core_rst_n) begin
       core_reset_edges++;
       quiet_pending = 0;
@@ -275,14 +274,14 @@ module ascella_ll_tb;
   // Common steps
 
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge core_clk);
+    repeat (count) @(negedge bench_clk);
   endtask
 
   task automatic wait_link(int limit, string what);
     longint start;
     start = cycle;
     while (!(partner_active && block_active && partner_rx_locked)) begin
-      @(negedge core_clk);
+      @(negedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("link not active %0d cycles after %s", limit, what));
         return;
@@ -295,7 +294,7 @@ module ascella_ll_tb;
     longint start;
     start = cycle;
     while (req_ready !== 1'b1) begin
-      @(negedge core_clk);
+      @(negedge bench_clk);
       if (cycle - start > limit) begin
         fail("req_ready does not rise");
         return;
@@ -313,7 +312,7 @@ module ascella_ll_tb;
   endtask
 
   task automatic core_reset(int length);
-    @(negedge core_clk);
+    @(negedge bench_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b0;
     block_reset_pending = 1;
@@ -349,7 +348,7 @@ module ascella_ll_tb;
     traffic_enable = 0;
     start = cycle;
     while (u_transaction.outstanding_tags() != 0 || directed_requests.size() != 0) begin
-      @(negedge core_clk);
+      @(negedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("%0d tags still outstanding %0d cycles after traffic stopped",
                        u_transaction.outstanding_tags(), limit));
@@ -378,14 +377,14 @@ module ascella_ll_tb;
     longint start;
     start = cycle;
     while (directed_requests.size() != 0 || !tags[tag].outstanding) begin
-      @(negedge core_clk);
+      @(negedge bench_clk);
       if (cycle - start > 200) begin
         fail($sformatf("request with tag %0d not accepted", tag));
         return;
       end
     end
     while (tags[tag].outstanding) begin
-      @(negedge core_clk);
+      @(negedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("tag %0d not resolved within %0d cycles", tag, limit));
         return;
@@ -510,56 +509,98 @@ module ascella_ll_tb;
       fail($sformatf("only %0d completions delivered", delivered_completions));
   endtask
 
-  // NAK timing, from the NAK's last lane word at the rx_data pins to the first replayed flit in
-  // the transmit output registers. Each NAK also keeps the partner skip period its word was sent
-  // in and the time from it to our next marker in cycles (-1 for none within 150 cycles).
-  real nak_latency[$];
-  bit nak_latency_skip[$];
-  real nak_marker_gap[$];
+  // NAK timing. Each NAK keeps its word index in the partner's stream, the cycle of its first
+  // replayed flit at our pins and the cycle of our marker nearest to it (NO_MARKER for none within
+  // 200 cycles).
   longint nak_period[$];
-  real nak_lead_shortest = 1.0e9;
-  int nak_aim_correction = '0;
+  longint nak_word[$];
+  longint nak_out[$];
+  longint nak_marker[$];
   int nak_position_shift = '0;
+
+  localparam longint NO_MARKER = -1000000;
 
   function automatic int cycles_to_marker();
     return (1024 - block_tx_position) % 1024;
   endfunction
 
-  // The elastic buffers add or drop a skip word at the partner's skip sets, so the front end can
-  // change by a cycle from one partner skip period to the next. Take the front end of each period
-  // from its fastest NAK without our skip set in the window.
-  function automatic real period_reference(longint period);
-    real fastest;
-    fastest = 1.0e9;
-    foreach (nak_latency[i])
-      if (nak_period[i] == period && !nak_latency_skip[i] && nak_latency[i] < fastest)
-        fastest = nak_latency[i];
-    return fastest;
+  function automatic longint partner_position();
+    return (u_partner.words_produced + u_partner.word_counter_offset) % 1024;
   endfunction
 
-  // Cycles from the NAK leaving deskew to the first replayed flit, -1 without a reference
-  function automatic int nak_cycles(int index);
-    real reference;
-    reference = period_reference(nak_period[index]);
-    if (reference > 1.0e8)
-      return -1;
-    return int'($ceil(nak_latency[index] - reference + 6.0 - 0.01));
+  function automatic longint partner_period(longint word);
+    return (word + u_partner.word_counter_offset) / 1024;
   endfunction
 
-  // Place of our marker at the tx_data pins, in whole cycles after the NAK left deskew
+  // The deskew output register cannot be seen at the ports, so a NAK is placed by its word index.
+  // Between two partner skip sets every lane reads one word per cycle and deskew releases one flit
+  // per cycle, so in one partner skip period each flit leaves deskew a fixed offset of cycles after
+  // its word index. The offset moves at the skip sets, where the elastic buffers add or drop a word.
+  //
+  // The replay timer gives the offset of a period without the NAK path. It replays 512 cycles after
+  // the update in cycle 2 of the last ACK that moved a sequence number, in the way a NAK does in its
+  // cycle 2, so that ACK's first replayed flit reaches the output registers 518 cycles after the ACK
+  // left deskew. A period without that takes its offset from its NAKs with our skip set well away,
+  // as the table's 6 cycles.
+  localparam int NAK_TO_REPLAY = 6;
+  localparam int TIMER_TO_REPLAY = 518;
   localparam int NO_PLACE = -100;
 
-  function automatic int skip_place(int index);
-    real reference;
-    reference = period_reference(nak_period[index]);
-    if (reference > 1.0e8 || nak_marker_gap[index] < 0.0)
-      return NO_PLACE;
-    return int'($floor(nak_marker_gap[index] - (reference - 6.0) + 0.01));
+  longint timed_offset[longint];
+
+  // Our marker reached the pins well away from the replay of this NAK
+  function automatic bit nak_clear(int index);
+    return nak_marker[index] < nak_out[index] - 24 || nak_marker[index] > nak_out[index];
   endfunction
 
+  function automatic bit period_offset(longint period, output longint offset);
+    bit found;
+    found = 0;
+    offset = 0;
+    if (timed_offset.exists(period)) begin
+      offset = timed_offset[period];
+      return 1;
+    end
+    foreach (nak_word[i])
+      if (nak_period[i] == period && nak_clear(i) &&
+          (!found || nak_out[i] - nak_word[i] - NAK_TO_REPLAY < offset)) begin
+        offset = nak_out[i] - nak_word[i] - NAK_TO_REPLAY;
+        found = 1;
+      end
+    return found;
+  endfunction
+
+  // Cycles from the NAK leaving deskew to its first replayed flit in the output registers, and
+  // from the NAK leaving deskew to our marker entering them, NO_PLACE for a marker well away
+  function automatic bit nak_timing(int index, output int count, output int place);
+    longint offset;
+    count = -1;
+    place = NO_PLACE;
+    if (!period_offset(nak_period[index], offset))
+      return 0;
+    count = int'(nak_out[index] - nak_word[index] - offset);
+    if (nak_marker[index] > nak_out[index] - 30 && nak_marker[index] < nak_out[index] + 30)
+      place = int'(nak_marker[index] - nak_word[index] - offset);
+    return 1;
+  endfunction
+
+  // Cycles that the table gives for our skip set at a place
+  function automatic int table_cycles(int place);
+    if (place >= 1 && place <= 2)
+      return NAK_TO_REPLAY + place;
+    if (place >= 3 && place <= 6)
+      return 9;
+    return NAK_TO_REPLAY;
+  endfunction
+
+  // NAKs from this index on belong to the lane rate being swept
+  int sweep_first = '0;
+
   function automatic bit place_judged(int place);
-    foreach (nak_latency[i])
-      if (skip_place(i) == place)
+    int count;
+    int found;
+    for (int i = sweep_first; i < nak_word.size(); i++)
+      if (nak_timing(i, count, found) && found == place)
         return 1;
     return 0;
   endfunction
@@ -569,9 +610,9 @@ module ascella_ll_tb;
     longint start;
     real latency;
     real lead;
-    real gap;
     int position;
     string place;
+    string source;
     nak_word_index = -1;
     replay_load_seen = 0;
     nak_timing_armed = 1;
@@ -581,7 +622,7 @@ module ascella_ll_tb;
 
     start = cycle;
     while (!replay_load_seen && cycle - start <= 400)
-      @(negedge core_clk);
+      @(negedge bench_clk);
     nak_timing_armed = 0;
     partner_nak_delay = 0;
     partner_nak_release_cycle = 0;
@@ -591,25 +632,80 @@ module ascella_ll_tb;
     end
     latency = (replay_load_time - nak_pin_time) / core_period;
     lead = (nak_pin_time - partner_nak_release_time) / core_period;
-    if (lead < nak_lead_shortest)
-      nak_lead_shortest = lead;
     position = replay_cut_class;
     if (position >= 0)
       nak_position_shift = (position - int'(partner_nak_hold % 5) + 5) % 5;
 
-    // Let the replay finish, then see how long after the NAK our next marker came
+    // Let the replay finish, then see where our nearest marker came
     wait_cycles(150);
-    gap = -1.0;
-    if (last_tx_marker_time > nak_pin_time)
-      gap = (last_tx_marker_time - nak_pin_time) / core_period;
-    nak_latency.push_back(latency);
-    nak_latency_skip.push_back(last_tx_marker_time > nak_pin_time && last_tx_marker_time < replay_load_time);
-    nak_marker_gap.push_back(gap);
-    nak_period.push_back((nak_word_index + u_partner.word_counter_offset) / 1024);
+    nak_period.push_back(partner_period(nak_word_index));
+    nak_word.push_back(nak_word_index);
+    nak_out.push_back(replay_load_cycle);
+    nak_marker.push_back(last_tx_marker_cycle > replay_load_cycle - 200 ? last_tx_marker_cycle : NO_MARKER);
     place = position < 0 ? "no 5-flit packet" : position == 4 ? "a whole packet" : $sformatf("flit %0d", position);
-    note($sformatf("NAK held %0d cycles in partner skip period %0d, pins to first replayed flit %.2f cycles, %s%s",
-                   partner_nak_hold, nak_period[$], latency, {"cut after ", place},
-                   gap >= 0.0 ? $sformatf(", our marker %.2f cycles after the NAK", gap) : ""));
+    source = $sformatf("NAK held %0d cycles, at the pins %.2f cycles after its release", partner_nak_hold, lead);
+    if (nak_marker[$] != NO_MARKER)
+      place = $sformatf("%s, our marker %0d cycles after it", place, nak_marker[$] - replay_load_cycle);
+    note($sformatf("%s, word %0d in partner skip period %0d, pins to first replayed flit %.2f cycles, cut after %s",
+                   source, nak_word_index, nak_period[$], latency, place));
+  endtask
+
+  // Time one partner skip period by a NAK and by our replay timer. The NAK is sent early in the
+  // period with our marker well away, then the partner stops acknowledging, so that its last ACK
+  // that moved a number is in the same period. A period in which our skip set could stall the
+  // timer's replay is passed over.
+  task automatic time_period();
+    longint period;
+    longint start;
+    longint ack_word;
+    int replays;
+    int firsts;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      start = cycle;
+      while (!(partner_position() >= 20 + 60 * attempt && partner_position() < 320 + 60 * attempt &&
+               cycles_to_marker() > 100 && cycles_to_marker() < 900) && cycle - start < 2200)
+        @(negedge bench_clk);
+      period = partner_period(u_partner.words_produced);
+      measure_nak(0, 0);
+      if (nak_period.size() == 0 || nak_period[$] != period || !nak_clear(nak_period.size() - 1)) begin
+        note("NAK left its partner skip period or met our skip set, timing again");
+        continue;
+      end
+
+      replays = replays_started_seen;
+      firsts = replay_first_count;
+      force_partner_silent_error = 1;
+      start = cycle;
+      while (replays_started_seen == replays && cycle - start < 1000)
+        @(negedge bench_clk);
+      if (replays_started_seen == replays) begin
+        fail("our replay timer never replayed");
+        return;
+      end
+      note($sformatf("our replay timer replays %0d cycles after the partner's last ACK",
+                     cycle - partner_last_ack_cycle));
+      if (cycle - partner_last_ack_cycle < 512 || cycle - partner_last_ack_cycle > 512 + 64)
+        fail($sformatf("replay timer fired %0d cycles after the last ACK, expected 512 plus the path",
+                       cycle - partner_last_ack_cycle));
+      ack_word = partner_last_ack_word;
+      while (replay_first_count == firsts && cycle - start < 1100)
+        @(negedge bench_clk);
+      wait_cycles(300);
+      if (replay_first_count == firsts) begin
+        fail("no replayed flit after our replay timer");
+        return;
+      end
+      if (partner_period(ack_word) != period || !partner_last_ack_open ||
+          (last_tx_marker_cycle <= replay_first_cycle && last_tx_marker_cycle >= replay_first_cycle - 24)) begin
+        note("last ACK outside the period, nothing to replay, or our skip set near the timer's replay, timing again");
+        continue;
+      end
+      timed_offset[period] = replay_first_cycle - ack_word - TIMER_TO_REPLAY;
+      note($sformatf("partner skip period %0d timed by our replay timer: the NAK took %0d cycles from deskew",
+                     period, nak_out[$] - nak_word[$] - timed_offset[period]));
+      return;
+    end
+    fail("no partner skip period could be timed by our replay timer");
   endtask
 
   // Steer the partner's hold towards a cut position not yet seen
@@ -626,36 +722,32 @@ module ascella_ll_tb;
     longint start;
     start = cycle;
     while (cycles_to_marker() != cycles && cycle - start <= 1100)
-      @(negedge core_clk);
+      @(negedge bench_clk);
     if (cycles_to_marker() != cycles)
       fail("our lanes lost their word count");
   endtask
 
-  // Aim a NAK so that our marker reaches the pins a given number of cycles after the NAK leaves
-  // deskew, with a NAK without a skip set before and after it. The partner skip period of the aimed
-  // NAK holds at least one of them, and the one before gives the front end to aim with. The partner
-  // finds its error within 40 cycles, then holds the NAK until the aimed cycle.
+  // Aim a NAK so that our marker enters the output registers a given number of cycles after the
+  // NAK leaves deskew. A NAK in the same partner skip period with our skip set well away gives the
+  // period's offset, and the partner holds the aimed NAK until the word that puts it in place.
   task automatic aim_nak(int place);
-    int lead;
-    int front_end;
-    int distance;
-    lead = int'($ceil(nak_lead_shortest)) + nak_aim_correction;
-    wait_marker_distance(place + 10 + lead + 40 + 260);
+    longint marker;
+    longint offset;
+    longint target;
+    wait_marker_distance(place + 400);
     position_nak();
-    front_end = int'($floor(nak_latency[$] - 6.0 + 0.5));
-    if (nak_latency_skip[$] || front_end < 0 || front_end > 10)
-      front_end = int'($floor(period_reference(nak_period[$]) - 6.0 + 0.5));
-    distance = place + front_end;
-    wait_marker_distance(distance + lead + 40);
-    measure_nak(0, cycle + 40);
-
-    // Correct the aim only from a NAK that left on time
-    if (nak_marker_gap[$] >= 0.0 && int'($floor(nak_marker_gap[$])) != distance && partner_nak_hold > 0 &&
-        (nak_pin_time - partner_nak_release_time) / core_period < nak_lead_shortest + 0.5) begin
-      nak_aim_correction += distance - int'($floor(nak_marker_gap[$]));
-      note($sformatf("NAK aimed %0d cycles ahead of our marker came %.2f ahead, aim corrected", distance,
-                     nak_marker_gap[$]));
+    if (!nak_clear(nak_word.size() - 1))
+      return;
+    offset = nak_out[$] - nak_word[$] - NAK_TO_REPLAY;
+    marker = last_tx_marker_cycle;
+    while (marker < cycle)
+      marker += 1024;
+    target = marker - offset - place;
+    if (partner_period(target) != nak_period[$] || target < u_partner.words_produced + 40) begin
+      note($sformatf("word %0d for our marker %0d cycles after the NAK leaves deskew is out of reach", target, place));
+      return;
     end
+    measure_nak(0, target + u_partner.production_lag);
     wait_cycles(20);
     position_nak();
   endtask
@@ -665,11 +757,9 @@ module ascella_ll_tb;
   localparam int SKIP_PLACE_LOW = -2;
   localparam int SKIP_PLACE_HIGH = 7;
 
-  // Sweep NAKs until a replay has cut after each flit of a 5-flit packet and our skip set has been at
-  // every place in the window, or until the cycle budget runs out
-  localparam int NAK_SWEEP_CYCLES = 20000;
-
-  task automatic sweep_naks();
+  // Sweep NAKs until our skip set has been at every place in the window and, where asked, a replay
+  // has cut after each flit of a 5-flit packet, or until the cycle budget runs out
+  task automatic sweep_naks(bit all_cuts, int budget);
     longint start;
     int skip;
     int position;
@@ -677,7 +767,7 @@ module ascella_ll_tb;
     start = cycle;
 
     // Take one NAK at each partner hold first, to find the front end and how the cut moves
-    for (int delay = 0; delay < 5; delay++) begin
+    for (int delay = 0; delay < (all_cuts ? 5 : 2); delay++) begin
       wait_cycles($urandom_range(20, 60));
       measure_nak(delay, 0);
     end
@@ -689,25 +779,25 @@ module ascella_ll_tb;
           skip = place;
       position = -1;
       for (int place = 0; place < 5; place++)
-        if (position < 0 && cut_position_hits[place] == 0)
+        if (all_cuts && position < 0 && cut_position_hits[place] == 0)
           position = place;
       if (skip == NO_PLACE && position < 0)
         break;
 
-      if (cycle - start > NAK_SWEEP_CYCLES) begin
+      if (cycle - start > budget) begin
         missing = "";
         for (int place = 0; place < 5; place++)
-          if (cut_position_hits[place] == 0)
+          if (all_cuts && cut_position_hits[place] == 0)
             missing = {missing, place == 4 ? ", cut after a whole packet" : $sformatf(", cut after flit %0d", place)};
         for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++)
           if (!place_judged(place))
             missing = {missing, $sformatf(", our marker %0d cycles after the NAK leaves deskew", place)};
-        fail($sformatf("NAK sweep ran out of its %0d cycles, missing: %s", NAK_SWEEP_CYCLES,
+        fail($sformatf("NAK sweep ran out of its %0d cycles, missing: %s", budget,
                        missing.substr(2, missing.len() - 1)));
         return;
       end
 
-      if (skip != NO_PLACE && nak_lead_shortest < 1.0e8)
+      if (skip != NO_PLACE)
         aim_nak(skip);
       else begin
         wait_cycles($urandom_range(20, 60));
@@ -720,53 +810,54 @@ module ascella_ll_tb;
                    cut_position_hits[3], cut_position_hits[4]));
   endtask
 
-  // Judge the NAK timings. The deskew output register is not visible at the ports, so each NAK is
-  // counted from its own period's reference, taken as the table's 6 cycles.
-  task automatic judge_nak_timing();
-    int worst;
+  // Hold every NAK from the first given one on to the table, and return the largest count
+  function automatic int judge_nak_timing(int first, string rate);
     int count;
+    int place;
+    int worst;
     int judged;
-    real front_low;
-    real front_high;
-    real reference;
+    int timed;
+    int place_worst[int];
     worst = -1;
     judged = 0;
-    front_low = 1.0e9;
-    front_high = 0.0;
-    foreach (nak_latency[i]) begin
-      count = nak_cycles(i);
-      if (count < 0) begin
-        if (nak_latency_skip[i])
-          note($sformatf("NAK %0d with our skip set in the window not judged, no reference in its period", i));
+    timed = 0;
+    for (int i = first; i < nak_word.size(); i++) begin
+      if (!nak_timing(i, count, place)) begin
+        note($sformatf("NAK in partner skip period %0d not judged, no offset for its period", nak_period[i]));
         continue;
       end
       judged++;
-      reference = period_reference(nak_period[i]) - 6.0;
-      if (reference < front_low)
-        front_low = reference;
-      if (reference > front_high)
-        front_high = reference;
+      if (timed_offset.exists(nak_period[i]))
+        timed++;
       if (count > worst)
         worst = count;
+      if (!place_worst.exists(place) || count > place_worst[place])
+        place_worst[place] = count;
+      if (count != table_cycles(place)) begin
+        string source;
+        string skip;
+        source = "its NAKs";
+        if (timed_offset.exists(nak_period[i]))
+          source = "the replay timer";
+        skip = "our skip set well away";
+        if (place != NO_PLACE)
+          skip = $sformatf("our marker %0d cycles after", place);
+        source = $sformatf("NAK in partner skip period %0d, timed by %s,", nak_period[i], source);
+        fail($sformatf("%s takes %0d cycles from deskew to the first replayed flit with %s, table %0d", source, count,
+                       skip, table_cycles(place)));
+      end
     end
-    if (judged == 0) begin
-      fail("no NAK was timed without a skip set");
-      return;
-    end
-    for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++) begin
-      count = -1;
-      foreach (nak_latency[i])
-        if (skip_place(i) == place && nak_cycles(i) > count)
-          count = nak_cycles(i);
-      note($sformatf("our marker %0d cycles after the NAK leaves deskew: %0d cycles to the first replayed flit",
-                     place, count));
-    end
-    note($sformatf("NAK timing: %0d of %0d NAKs judged, front end %.2f to %.2f cycles", judged, nak_latency.size(),
-                   front_low, front_high));
-    $display("FIGURE nak_to_replay_cycles %0d", worst);
-    if (worst > 10)
-      fail($sformatf("NAK to first replayed flit takes %0d cycles, bound 10", worst));
-  endtask
+    for (int place = SKIP_PLACE_LOW; place <= SKIP_PLACE_HIGH; place++)
+      note($sformatf("%s: our marker %0d cycles after the NAK leaves deskew: %0d cycles to the first replayed flit",
+                     rate, place, place_worst.exists(place) ? place_worst[place] : -1));
+    note($sformatf("%s: %0d of %0d NAKs judged, %0d against the replay timer", rate, judged,
+                   nak_word.size() - first, timed));
+    if (judged == 0)
+      fail($sformatf("%s: no NAK was judged", rate));
+    if (timed == 0)
+      fail($sformatf("%s: no NAK was judged against the replay timer", rate));
+    return worst;
+  endfunction
 
   // Hold the partner's NAK back while our block keeps sending, so that many flits of both VCs wait
   // for replay, until a replay cuts a VC0 packet after its first payload flit
@@ -805,12 +896,13 @@ module ascella_ll_tb;
   task automatic test_errors();
     int naks;
     int replays;
-    longint start;
-    real low;
-    real high;
-    watchdog_cycles = 36000;
+    int first;
+    int worst;
+    int rate_worst;
+    real ppm[3] = '{0.0, 300.0, -300.0};
+    watchdog_cycles = 70000;
 
-    // Run the lanes at the core frequency, so that the front end keeps one latency for the NAK timing
+    // Start at the core frequency, then repeat the NAK timing at both lane rate limits
     configure_lanes(0.0, 0, 0, 0, 0);
     lane_phase = '{0.0, 0.1, 0.2, 0.3};
     traffic_pattern = 1;
@@ -857,41 +949,52 @@ module ascella_ll_tb;
     wait_cycles(1000);
     expect_naks(naks, 1, "lost NAK");
 
-    note("lost NAK from the partner, our replay timer");
-    replays = replays_started_seen;
-    force_partner_silent_error = 1;
-    start = cycle;
-    while (replays_started_seen == replays && cycle - start < 1000)
-      @(negedge core_clk);
-    if (replays_started_seen == replays)
-      fail("our replay timer never replayed");
-    else begin
-      note($sformatf("our replay timer replays %0d cycles after the partner's last ACK",
-                     cycle - partner_last_ack_cycle));
-      if (cycle - partner_last_ack_cycle < 512 || cycle - partner_last_ack_cycle > 512 + 64)
-        fail($sformatf("replay timer fired %0d cycles after the last ACK, expected 512 plus the path",
-                       cycle - partner_last_ack_cycle));
+    worst = -1;
+    foreach (ppm[rate]) begin
+      string label;
+      label = $sformatf("%.0f ppm", ppm[rate]);
+      if (rate != 0) begin
+        configure_lanes(ppm[rate], 0, 0, 0, 0);
+        wait_cycles(300);
+      end
+      first = nak_word.size();
+      sweep_first = first;
+
+      note($sformatf("%s: lost NAK from the partner, our replay timer against a NAK", label));
+      time_period();
+
+      if (rate == 0) begin
+        note($sformatf("%s: NAK sweep across skip sets and packet positions", label));
+        sweep_naks(1, 20000);
+      end else begin
+        note($sformatf("%s: NAK sweep across skip sets", label));
+        sweep_naks(0, 16000);
+      end
+
+      // With one VC idle the replay's first VC can be the empty one
+      if (rate == 0) begin
+        note("NAKs with traffic on VC1 only, then on VC0 only");
+        traffic_vc_enable = '{0, 1};
+        wait_cycles(200);
+        for (int i = 0; i < 3; i++)
+          measure_nak(0, 0);
+        traffic_vc_enable = '{1, 0};
+        wait_cycles(200);
+        for (int i = 0; i < 4; i++)
+          measure_nak(0, 0);
+        traffic_vc_enable = '{1, 1};
+
+        note("late NAK cuts a VC0 packet after its first payload flit while VC1 waits for replay");
+        cut_vc0_after_payload();
+      end
+
+      rate_worst = judge_nak_timing(first, label);
+      if (rate_worst > worst)
+        worst = rate_worst;
     end
-    wait_cycles(200);
-
-    note("NAK sweep across packet positions and skip sets");
-    sweep_naks();
-    judge_nak_timing();
-
-    // With one VC idle the replay's first VC can be the empty one
-    note("NAKs with traffic on VC1 only, then on VC0 only");
-    traffic_vc_enable = '{0, 1};
-    wait_cycles(200);
-    for (int i = 0; i < 3; i++)
-      measure_nak(0, 0);
-    traffic_vc_enable = '{1, 0};
-    wait_cycles(200);
-    for (int i = 0; i < 4; i++)
-      measure_nak(0, 0);
-    traffic_vc_enable = '{1, 1};
-
-    note("late NAK cuts a VC0 packet after its first payload flit while VC1 waits for replay");
-    cut_vc0_after_payload();
+    $display("FIGURE nak_to_replay_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("NAK to first replayed flit takes %0d cycles, bound 10", worst));
 
     drain(3000);
     check_counters_observed();
@@ -1040,7 +1143,7 @@ module ascella_ll_tb;
       fork
         ahb_access(0, {24'h0, REG_REISSUE_TIMEOUT}, 32'd0, 3'd2, value, error, waits);
         begin
-          repeat (edges + 1) @(negedge core_clk);
+          repeat (edges + 1) @(negedge bench_clk);
           core_reset(16);
         end
       join
@@ -1531,20 +1634,19 @@ module ascella_ll_tb;
     drain(3000);
   endtask
 
-  // Shift mode with scan_clk stopped. Every domain then runs on scan_clk, so the block must hold its
-  // state while rx_clk and hclk run on, and carry on when test_mode falls. The partner holds its lane
-  // words and the bench pauses with core_clk.
+  // Test mode with scan_clk stopped and core_clk, rx_clk and hclk running. Every domain then takes
+  // scan_clk alone, so the block must hold its state and its outputs, and carry on when test_mode
+  // falls. The partner holds its lane words, and the bench pauses with scan_clk.
   task automatic shift_pause(int length_ns);
     logic [127:0] tx_frozen;
     logic [3:0] control_frozen;
-    @(negedge core_clk);
-    core_clock_stopped = 1;
+    @(negedge bench_clk);
     phy_hold = 1;
     test_mode = 1'b1;
     scan_en = 1'b1;
     tx_frozen = {tx_data3, tx_data2, tx_data1, tx_data0};
     control_frozen = {req_ready, rsp_valid, hreadyout, hresp};
-    note($sformatf("shift mode for %0d ns, scan_clk stopped, rx_clk and hclk running", length_ns));
+    note($sformatf("shift mode for %0d ns, scan_clk stopped, core_clk, rx_clk and hclk running", length_ns));
 
     // Watch the outputs while the other clocks run
     repeat (length_ns * 4) begin
@@ -1556,16 +1658,17 @@ module ascella_ll_tb;
       end
     end
 
-    // Leave shift mode with every lane clock and hclk low, so that no domain sees an extra edge
+    // Leave shift mode with every clock low, so that no domain sees an extra edge
     lane_clock_run = '{0, 0, 0, 0};
     #1.5;
     @(negedge hclk);
+    if (core_clk)
+      @(negedge core_clk);
     #0.1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     phy_hold = 0;
     lane_clock_run = '{1, 1, 1, 1};
-    core_clock_stopped = 0;
   endtask
 
   task automatic test_shift();
@@ -1624,7 +1727,8 @@ module ascella_ll_tb;
   task automatic finish_test();
     if (u_transaction.response_gaps > 1)
       fail($sformatf("rsp_valid dropped inside a packet %0d times", u_transaction.response_gaps));
-    note($sformatf("shortest spacing of an unchanged ACK after the last ACK: %0d cycles", u_partner.refresh_spacing_min));
+    note($sformatf("unchanged ACKs %0d to %0d cycles after the last ACK, %0d flit slots judged for a late refresh",
+                   u_partner.refresh_spacing_min, u_partner.refresh_spacing_max, u_partner.refresh_slots_judged));
     note($sformatf("longest time from a partner flit to its ACK: %0d cycles", u_partner.ack_latency_max));
     $display("test %s ends at cycle %0d with %0d failures", test_name, cycle, failures);
     $display("FIGURE cycles %0d", cycle);
@@ -1636,7 +1740,7 @@ module ascella_ll_tb;
   endtask
 
   // Watchdog
-  always @(negedge core_clk)
+  always @(negedge bench_clk)
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
       finish_test();

@@ -74,6 +74,7 @@ module partner_link
   // word history per lane
   logic [31:0] word_history[64][4] = '{default: '{default: '0}};
   longint words_produced = '0;
+  longint production_lag = '0;
   logic [30:0] scrambler[4] = '{default: '0};
   longint word_counter_offset = 1000;
   longint nonidle_flag_history[64] = '{default: '0};
@@ -99,8 +100,11 @@ module partner_link
     nak_pending = 0;
 
     // Only an ACK that moves a sequence number restarts our block's replay timer
-    if (expected_seq[0] != last_ack_seq[0] || expected_seq[1] != last_ack_seq[1])
+    if (expected_seq[0] != last_ack_seq[0] || expected_seq[1] != last_ack_seq[1]) begin
       partner_last_ack_cycle = cycle;
+      partner_last_ack_word = words_produced;
+      partner_last_ack_open = block_sent[0][8:0] != expected_seq[0] || block_sent[1][8:0] != expected_seq[1];
+    end
     last_ack_seq = expected_seq;
     last_ack_freed = freed_count;
     partner_advertised_freed = freed_count;
@@ -360,7 +364,8 @@ module partner_link
       return flit;
     end
 
-    if (completions_enabled) begin
+    // Start no packet just before a held NAK is due, so that it leaves on its word
+    if (completions_enabled && !(nak_held && cycle + 6 >= nak_release_cycle)) begin
       for (int attempt = 0; attempt < 2; attempt++) begin
         bit vc;
         vc = next_vc ^ attempt[0];
@@ -391,6 +396,7 @@ module partner_link
     int slot;
     slot = int'(words_produced % 64);
     position = (words_produced + word_counter_offset) % 1024;
+    production_lag = cycle - words_produced;
     nonidle_flag_history[slot] = 0;
     if (position == 0) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -561,7 +567,10 @@ module partner_link
       if (tags[tag].reissues > (retry_limit_uncertain ? 3 : tags[tag].retry_limit))
         fail($sformatf("tag %0d reissued %0d times, retry limit %0d", tag, tags[tag].reissues, tags[tag].retry_limit));
       note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
-      tags[tag].deadline = cycle - REISSUE_FLIGHT + deadline_timeout();
+
+      // A reissue seen while the link recovers may have waited in staging for credit, so the cycle
+      // of its decision, and with it the next deadline, is not known
+      tags[tag].deadline = relaxed ? 0 : cycle - REISSUE_FLIGHT + deadline_timeout();
     end
 
     // A reissue decided before the completion freed its tag can still be on its way out, held in
@@ -838,12 +847,15 @@ module partner_link
 
     if (kind == TYPE_ACK) begin
 
-      // Our block sends an ACK only for changed values, or as a refresh after 256 cycles
+      // Our block sends an ACK only for changed values, or as a refresh
       if (!flit[123] && block_ack_known && flit[120:64] == last_block_ack) begin
         if (refresh_spacing_min < 0 || cycle - last_block_ack_cycle < refresh_spacing_min)
           refresh_spacing_min = cycle - last_block_ack_cycle;
-        if (cycle - last_block_ack_cycle < 250)
-          fail($sformatf("ACK with unchanged values %0d cycles after the last one", cycle - last_block_ack_cycle));
+        if (cycle - last_block_ack_cycle > refresh_spacing_max)
+          refresh_spacing_max = cycle - last_block_ack_cycle;
+        if (cycle - last_block_ack_cycle < REFRESH_EARLIEST)
+          fail($sformatf("ACK with unchanged values %0d cycles after the last one, refresh due after %0d",
+                         cycle - last_block_ack_cycle, REFRESH_EARLIEST));
       end
       block_ack_known = 1;
       last_block_ack = flit[120:64];
@@ -888,6 +900,31 @@ module partner_link
         note("partner: leaves the error state on REPLAY_START");
       rx_error = 0;
     end
+  endfunction
+
+  // Refresh window of our ACKs. The refresh is sent between packets once 256 cycles have passed since the
+  // last ACK, which allows an ACK 256 or 257 cycles after the last one, as the last ACK's own cycle is
+  // counted or not. An IDLE or a new header in its place from 257 cycles on is late. The two flits just
+  // after our skip set were chosen before it and stalled behind it, so they are not judged.
+  localparam int REFRESH_EARLIEST = 256;
+  localparam int REFRESH_LATEST = 257;
+
+  longint block_replay_start_cycle = -1;
+  longint refresh_spacing_max = '0;
+  longint refresh_slots_judged = '0;
+
+  function automatic void check_refresh_due(logic [3:0] kind);
+    if (!block_ack_known || !block_active || relaxed || block_replay_start_cycle >= last_block_ack_cycle)
+      return;
+    if (cycle - last_block_ack_cycle < REFRESH_LATEST || cycle - last_tx_marker_cycle inside {3, 4})
+      return;
+    refresh_slots_judged++;
+    if (kind == TYPE_IDLE)
+      fail($sformatf("IDLE between packets %0d cycles after our last ACK, refresh due from %0d",
+                     cycle - last_block_ack_cycle, REFRESH_LATEST));
+    else if (kind == TYPE_HEADER)
+      fail($sformatf("new header %0d cycles after our last ACK, refresh due from %0d",
+                     cycle - last_block_ack_cycle, REFRESH_LATEST));
   endfunction
 
   // Our block sends changed values in place of an IDLE at once, and between packets 16 cycles after its
@@ -966,6 +1003,7 @@ module partner_link
     end
 
     kind = flit[127:124];
+    check_refresh_due(kind);
     if (kind == TYPE_HEADER) begin
       block_flits_nonidle++;
       if (!block_active)
@@ -1010,10 +1048,12 @@ module partner_link
   logic [8:0] replay_cut_seq = '0;
   int replay_cut_length = '0;
   bit first_replayed_next = '0;
+  bit replay_first_next = '0;
 
   function automatic void block_replay_start(bit cut);
     replays_started_seen++;
     last_replay_cycle = cycle;
+    block_replay_start_cycle = cycle;
     replay_cut_vc = rx_vc;
     replay_cut_seq = rx_seq;
     replay_cut_length = rx_length;
@@ -1034,6 +1074,7 @@ module partner_link
     note($sformatf("REPLAY_START from our block, %0d flits to replay", replay_expect.size()));
     if (nak_timing_armed && !replay_load_seen && replay_expect.size() != 0)
       first_replayed_next = 1;
+    replay_first_next = replay_expect.size() != 0;
   endfunction
 
   // Sample our lanes
@@ -1062,6 +1103,7 @@ module partner_link
         tx_locked = 1;
         partner_rx_locked = 1;
         tx_position = 0;
+        last_tx_marker_cycle = cycle;
         for (int lane = 0; lane < 4; lane++)
           descrambler[lane] = lane_seed(lane);
         note("partner: our lanes marker-locked");
@@ -1073,7 +1115,7 @@ module partner_link
       block_tx_position = tx_position;
       if (tx_position == 0) begin
         block_skip_cycles++;
-        last_tx_marker_time = $realtime;
+        last_tx_marker_cycle = cycle;
         if (!all_marker) begin
           fail($sformatf("our lanes lack the marker at word 0: %08h %08h %08h %08h", words[0], words[1],
                          words[2], words[3]));
@@ -1094,7 +1136,13 @@ module partner_link
         if (first_replayed_next) begin
           first_replayed_next = 0;
           replay_load_time = $realtime - core_period / 2.0;
+          replay_load_cycle = cycle;
           replay_load_seen = 1;
+        end
+        if (replay_first_next) begin
+          replay_first_next = 0;
+          replay_first_cycle = cycle;
+          replay_first_count++;
         end
         block_flit(flit);
       end

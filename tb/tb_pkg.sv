@@ -330,12 +330,20 @@ package tb_pkg;
 
   // NAK timing
   real core_period = 1.0;
-  real last_tx_marker_time = 0.0;
+  longint last_tx_marker_cycle = -100000;
   real nak_pin_time = 0.0;
   longint nak_word_index = -1;
   bit nak_timing_armed = '0;
   real replay_load_time = 0.0;
   bit replay_load_seen = '0;
+  longint replay_load_cycle = '0;
+
+  // First replayed flit of the last replay from our block, and the partner's last ACK that moved a
+  // sequence number, by its word index and whether our block then still had flits unacknowledged
+  longint replay_first_cycle = '0;
+  int replay_first_count = '0;
+  longint partner_last_ack_word = -1;
+  bit partner_last_ack_open = '0;
 
   // Replays seen on our lanes
   int replays_started_seen = '0;
