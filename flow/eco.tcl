@@ -14,8 +14,8 @@ source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
 # Note slack and slew before the ECO
 proc eco_figures {when} {
     foreach corner {slow fast} {
-        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
-        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
         puts "eco $when: $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
     }
     puts "eco $when: slew and capacitance violators"
@@ -32,10 +32,17 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Delay the scan inputs that the shift session found short
-set file [open $::env(RESULTS_DIR)/5_2_eco_shift_ends.txt]
-set pin_names [split [string trim [read $file]] \n]
-close $file
+# Delay the scan inputs that the shift sessions found short
+set pin_names {}
+foreach corner {slow fast} {
+    set file [open $::env(RESULTS_DIR)/5_2_eco_shift_ends_$corner.txt]
+    foreach pin_name [split [string trim [read $file]] \n] {
+        if {$pin_name ne "" && $pin_name ni $pin_names} {
+            lappend pin_names $pin_name
+        }
+    }
+    close $file
+}
 foreach pin_name $pin_names {
     set pin [get_pins [string map {[ \[ ] \]} $pin_name]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_shift_hold
@@ -43,11 +50,10 @@ foreach pin_name $pin_names {
 }
 
 # Repair slew, then setup and hold on sign-off's wires
-# The small margins cover only the new wires of the ECO's own cells, which this session estimates from global routes.
-set margin $::env(ECO_HOLD_MARGIN)
+# The small setup margin covers only the new wires of the ECO's own cells, which this session estimates from global routes.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_figures after
 
 # Legalize the new and resized cells around the locked rest
@@ -79,24 +85,52 @@ foreach inst $changed_cells {
 close $changes
 puts "eco: [llength $changed_cells] cells added or resized"
 
-# Keep the routed database as it is when nothing changed
-if {[llength $changed_cells] == 0} {
+# Keep the routed wires when every change is a threshold-voltage swap
+# The flavors of one cell share their layout apart from the implant, so a swap needs no new routing.
+proc base_name {master} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
+set rerouted {}
+foreach inst $changed_cells {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [base_name [dict get $before $name]] ne [base_name [[$inst getMaster] getName]]} {
+        lappend rerouted $inst
+    }
+}
+puts "eco: [llength $rerouted] cells need new wires"
+if {[llength $rerouted] == 0} {
     global_route -end_incremental
     write_db $::env(RESULTS_DIR)/5_2_route.odb
     return
 }
 
 # Drop the wires of every net on a changed cell
-foreach inst $changed_cells {
+proc drop_wire {net} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach inst $rerouted {
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        drop_wire [$iterm getNet]
     }
 }
 global_route -end_incremental
 
 # Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin of an untouched net that it finds without access (DRT-1231). Drop that net's wires
+# too and route again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error $message
+    }
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
+    drop_wire $net
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb

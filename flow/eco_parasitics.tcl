@@ -2,8 +2,8 @@
 
 # Read the wires that sign-off extracted from the routed database, at its slow and fast corners.
 # The ECO then sees sign-off's own slack and slew, because the flow's extraction leaves out the via resistance.
-foreach {corner file} {slow SS.spef fast FF.spef} {
-    set spef $::env(ECO_PARASITICS)/$file
+foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_PARASITICS)/[dict get {slow SS.spef fast FF.spef} $corner]
     if {![file exists $spef]} {
         utl::error FLW 930 "no sign-off parasitics at $spef"
     }
