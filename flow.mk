@@ -100,7 +100,7 @@ route: grt
 	$(STAGE) route grt $(FLOW_RESULTS)/5_2_route_drt.odb -- bash -c '\
 	    $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb'
 
-# Fix the last timing and electrical misses on the routed block, shift hold first in a session for each corner
+# Fix the last timing and electrical misses on the routed block, shift hold from sign-off's shift reports
 # Both sessions read the parasitics that sign-off extracts from the routed database, and its slack and slew come first in the log.
 ECO_SIGNOFF     := $(CURDIR)/build/signoff/eco_input
 ECO_HOLD_MARGIN ?= 0
@@ -111,8 +111,7 @@ eco: route
 	    taskset -c $(FLOW_CPUS) signoff run $(CONFIG) --only parasitics,slack,electrical -D work=$(FLOW_WORK) \
 	        -D database=5_2_route_drt --out $(ECO_SIGNOFF) > $(FLOW_WORK)/eco_input.log 2>&1; \
 	    tail -n 3 $(FLOW_WORK)/eco_input.log; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_2_eco_shift_slow && \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_2_eco_shift_fast && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco'
 
 final: eco

@@ -1,31 +1,34 @@
-# Shift hold ends on the routed block
+# Shift hold ends from sign-off's reports
 
-source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(LAYER_PARASITICS_FILE)
-
-# Read the shift constraints with the tree built
-# Run in a session of its own for each corner, as sign-off does. With both corners loaded, scan_clk behind its
-# clock muxes took the slow latency at the fast corner too, and the session read hold misses that sign-off did not.
-set ::clock_tree_built 1
-source [file dirname $::env(ASCELLA_FLOW)]/constraints/shift.sdc
-source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
-report_worst_slack -min
-
-# List the scan inputs with less than the ECO's hold margin
-set margin $::env(ECO_HOLD_MARGIN)
+# Take the scan inputs that miss hold in sign-off's own shift timing of the routed database.
+# A session of the flow read a 4.9 ps miss at tx_data[28]/SI where sign-off, one corner at a time, reads +7.3 ps.
+set reports [file dirname $::env(ECO_PARASITICS)]/timing/shift
 set ends {}
-foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] eq "SI" && [get_full_name $pin] ni $ends} {
-            lappend ends [get_full_name $pin]
-            puts "eco shift: [get_full_name $pin] hold slack [get_property $path slack] ps at $corner"
+foreach corner {SS TT FF} {
+    set file [open $reports/$corner/hold.rpt]
+    set text [read $file]
+    close $file
+    set paths [regexp -all {Startpoint:} $text]
+    if {$paths == 0} {
+        utl::error FLW 931 "no paths in $reports/$corner/hold.rpt"
+    }
+    foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+        if {![regexp {slack \(VIOLATED\)} $path]} {
+            continue
+        }
+        if {![regexp {(\S+/SI) \(} $path -> pin]} {
+            continue
+        }
+        if {$pin ni $ends} {
+            lappend ends $pin
+            puts "eco shift: $pin misses hold at $corner"
         }
     }
+    puts "eco shift: $paths worst paths read at $corner"
 }
-set file [open $::env(RESULTS_DIR)/5_2_eco_shift_ends_$::env(CORNERS).txt w]
-puts $file [join $ends \n]
-close $file
+foreach corner {slow fast} {
+    set file [open $::env(RESULTS_DIR)/5_2_eco_shift_ends_$corner.txt w]
+    puts $file [join $ends \n]
+    close $file
+}
 puts "eco shift: [llength $ends] scan inputs to delay"
