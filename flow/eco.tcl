@@ -98,13 +98,10 @@ foreach inst $changed_cells {
     }
 }
 puts "eco: [llength $rerouted] cells need new wires"
-if {[llength $rerouted] == 0} {
-    global_route -end_incremental
-    write_db $::env(RESULTS_DIR)/5_2_route.odb
-    return
-}
 
-# Drop the wires of every net on a changed cell
+# Drop the wires of every net on a changed cell, and route them again
+# The router can stop on a pin of an untouched net that it finds without access (DRT-1231). That net's wires are
+# then dropped too and the nets routed again, at most three times.
 proc drop_wire {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -116,21 +113,19 @@ foreach inst $rerouted {
     }
 }
 global_route -end_incremental
-
-# Route the changed nets
-# The router can stop on a pin of an untouched net that it finds without access (DRT-1231). Drop that net's wires
-# too and route again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        break
+if {[llength $rerouted] > 0} {
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            break
+        }
+        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error $message
+        }
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
+        drop_wire $net
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error $message
-    }
-    set separator [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-    puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
-    drop_wire $net
 }
 write_db $::env(RESULTS_DIR)/5_2_route.odb
