@@ -112,8 +112,20 @@ foreach inst $rerouted {
         drop_wire [$iterm getNet]
     }
 }
-global_route -end_incremental
-if {[llength $rerouted] > 0} {
+
+# Leave the incremental global route open after swaps alone, because ending it drops the detailed wires of every net
+# that the resizer touched, and the swapped cells' nets then stay open.
+if {[llength $rerouted] == 0} {
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+                utl::error FLW 932 "net [$net getName] of swapped cell [$inst getName] has lost its wires"
+            }
+        }
+    }
+} else {
+    global_route -end_incremental
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
             break
