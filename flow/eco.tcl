@@ -113,18 +113,17 @@ foreach inst $rerouted {
     }
 }
 
-# Leave the incremental global route open after swaps alone, because ending it drops the detailed wires of every net
-# that the resizer touched, and the swapped cells' nets then stay open.
+# Hand swaps alone to a session of their own, which makes them on the router's database
+# Any repair here leaves the detailed wires of the nets that it touched open, swaps included, and a swap needs none.
+set swaps_file $::env(RESULTS_DIR)/5_2_eco_swaps.txt
 if {[llength $rerouted] == 0} {
+    set swaps [open $swaps_file w]
     foreach inst $changed_cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-                utl::error FLW 932 "net [$net getName] of swapped cell [$inst getName] has lost its wires"
-            }
-        }
+        puts $swaps "[$inst getName] [[$inst getMaster] getName]"
     }
+    close $swaps
 } else {
+    file delete $swaps_file
     global_route -end_incremental
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
@@ -139,5 +138,5 @@ if {[llength $rerouted] == 0} {
         puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
         drop_wire $net
     }
+    write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
-write_db $::env(RESULTS_DIR)/5_2_route.odb
