@@ -96,5 +96,14 @@ needed before its result was clean:
      - With swaps alone the ECO leaves the incremental global route open
        and fails if a swapped cell's net has lost its wires.
 
-The run on ``5471f8b`` takes up at the ECO stage, with the routed database
-of the first run unchanged.
+   * - 5 (``5471f8b``)
+     - The new check stopped the ECO: ``[ERROR FLW-0932] net net11567 of
+       swapped cell place11566 has lost its wires``. The repair session
+       itself leaves the touched nets without wires.
+     - The repair session only lists its swaps, and ``flow/eco_swap.tcl``
+       makes them with ``swapMaster`` on ``5_2_route_drt.odb``, which keeps
+       every wire (tried on this run's database: 2 swaps, wires kept).
+
+The run on ``2abfc49`` takes up at the ECO stage, with the routed database
+of the first run unchanged. Its sign-off had not finished at the landing
+of this record.
