@@ -4,16 +4,19 @@ Integration notes
 Ascella-LL is hardened flat as ``ascella_ll`` and placed twice in the
 controller, once per fabric port. Each copy sits in a strip between the SerDes
 PHY to the south and the transaction layer to the north, so its pins are on
-the long edges facing those blocks. This page lists what you receive and
-what the block expects of the chip around it. The ports are in
-:doc:`interface` and the protocols in :doc:`plan`.
+the long edges facing those blocks. The ports are in :doc:`interface` and the
+protocols in :doc:`plan`.
+
+Figures on this page come from run eco-7, the routed database that passed
+sign-off apart from the FF slew limit (``runs/eco-7.rst``). They will be
+replaced by those of the signed-off run.
 
 Hand-off views
 --------------
 
 Run ``make views`` to build the views below under ``build/views/`` from the
-final database. The target ends with a check that the abstract and both
-timing models have the database's die size and block terminals.
+final database. Name another database with ``VIEWS_ODB``. The target ends
+with the acceptance check described at the end of this page.
 
 .. list-table::
    :header-rows: 1
@@ -23,61 +26,126 @@ timing models have the database's die size and block terminals.
      - Notes
    * - Layout
      - ``ascella_ll.gds``
-     - the flow's final GDS, with the SRAM cells empty because the platform
-       ships no layout for them
+     - a copy of the GDS that sign-off checked, with the SRAM cells empty
+       because the platform ships no layout for them
    * - Abstract
      - ``ascella_ll.lef``
-     - signal pins on M4 and M5, supply pins on M9, every used layer up to M9
-       obstructed
-   * - Timing model
-     - ``ascella_ll_{slow,fast}.lib``
-     - functional mode, each written with its corner alone and without port
-       driving cells
+     - written from the database by ``flow/views.tcl``
+   * - Timing models
+     - ``ascella_ll_{func,shift}_{slow,typical,fast}.lib`` and
+       ``..._early.lib``
+     - one pair for each mode and corner, see `Timing models`_
    * - Netlist
      - ``ascella_ll.v``
      - final netlist with scan chains stitched, without tap, filler or decap
        cells
    * - Parasitics
-     - ``ascella_ll_{slow,fast}.spef``
-     - extracted from the routed block. ASAP7 has one set of extraction
-       rules, so the two files are equal
+     - ``ascella_ll_{slow,typical,fast}.spef``
+     - the flow's extraction of the routed block, equal to sign-off's own
+       apart from its date line. ASAP7 has one set of extraction rules, so
+       the three files are equal
    * - Constraints
      - ``ascella_ll_func.sdc``, ``ascella_ll_shift.sdc``
-     - written after the tree. Port budgets name a register clock pin
-       (``-reference_pin``), so read them with ``ascella_ll.v``
+     - the block's constraints written resolved after the tree. Port budgets
+       name a register clock pin (``-reference_pin``), so read them with
+       ``ascella_ll.v``. The reasons for the exceptions are given in
+       `Timing exceptions`_
 
-The SRAM views of the platform are typical only. Timing that rests on them is
-an estimate and carries a 10% derate on their arcs.
+Outline and pins
+----------------
 
-Placement and pins
-------------------
-
-The outline is a rectangle with a 4.5:1 aspect ratio, long edges north and
-south, and was fixed at RTL freeze: the die is 422.82 x 93.96 um
-(``flow/outline.mk``, ``runs/rtl-freeze.rst``). Do not rotate or mirror the
-block about the north-south axis, because the lane order on the south edge must match
-the PHY.
+The outline is a rectangle of 422.82 x 93.96 um with the long edges north
+and south. It was fixed at RTL freeze (``flow/outline.mk``,
+``runs/rtl-freeze.rst``). Every signal pin is a shape at the outline,
+0.024 um wide and 0.24 um deep, on M5 on the long edges and on M4 on the
+short ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins, in order
+     - Place (um, from the south-west corner)
    * - South
-     - lanes 0 to 3 from west to east, each with ``rx_clk[i]``,
-       ``rx_locked[i]``, ``rx_data{i}`` and ``tx_data{i}`` together
+     - M5
+     - lane 0 to lane 3 from west to east, each as ``tx_data{i}``,
+       ``rx_data{i}``, with ``rx_clk[i]`` and ``rx_locked[i]`` inside the
+       span of ``rx_data{i}`` (264 pins)
+     - x 11.2 to 411.6
    * - North
-     - ``core_clk`` and ``core_rst_n`` in the middle, request port to the
-       west of them, response port to the east
+     - M5
+     - ``req_valid``, ``req_ready``, ``req_sideband``, ``req_data``, then
+       ``core_clk`` and ``core_rst_n`` in the middle, then ``rsp_valid``,
+       ``rsp_ready``, ``rsp_sideband``, ``rsp_data`` (310 pins)
+     - x 21.8 to 401.1, ``core_clk`` at 210.4
    * - West
-     - AHB-Lite slave, ``hclk`` and ``hresetn``
+     - M4
+     - AHB-Lite slave from south to north, ``hclk`` at y 45.0 (108 pins)
+     - y 5.1 to 88.9
    * - East
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]`` from south to north (35 pins)
+     - y 10.5 to 83.5
 
-Signal pins are on M5 on the north and south edges and on M4 on the west
-and east edges. Keep chip signals over the block on M7 and below only where
-the abstract leaves tracks free, and keep M8 and M9 above the block for its
-supply straps.
+The abstract obstructs M1 to M7 over the whole outline, because the block
+routes its signals on them. On M8 it obstructs only the block's own ten
+supply straps, and on M9 the straps are the pins. No other layer carries an
+obstruction. You can therefore reach the supply pins on M9 and route in the
+gaps between the straps on M8 and M9. Note that the block was extracted with
+nothing above its M7 wiring, so keep chip wires over the block sparse.
+
+Orientation
+-----------
+
+Place the block at R0 or MY only, which is what ``SYMMETRY Y`` in the
+abstract allows. Both keep the PHY pins on the south edge and the
+transaction-layer pins on the north edge. MX and R180 would turn the lanes
+away from the PHY, and the quarter turns do not fit the strip.
+
+MY mirrors the block east to west. The lanes then run from lane 3 in the west
+to lane 0 in the east, the AHB-Lite pins face east and the test pins face
+west. Use MY only for a port whose PHY has its lanes mirrored as well. The
+acceptance check places port 0 at R0 and port 1 at MY beside it, with their
+test edges facing each other across a 20 um channel.
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Each is brought
+out as 21 straps on M9, 1.6 um wide, running from y 1.071 to 92.889 um on a
+20 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Strap x at R0 (um)
+     - Strap x at MY (um)
+   * - ``VSS``
+     - 4.064 + 20 k to 5.664 + 20 k
+     - 417.156 - 20 k to 418.756 - 20 k
+   * - ``VDD``
+     - 6.064 + 20 k to 7.664 + 20 k
+     - 415.156 - 20 k to 416.756 - 20 k
+
+with k = 0 to 20. Connect every strap to the chip's supply, from the pad
+layer above or by M9 straps of the chip laid on them. The block's M8 straps
+are internal and stop short of the outline.
+
+The specification's static IR-drop limit is 2% per rail, and the drops of
+the chip's grid and of the block's grid add. Sign-off of eco-7, with ideal
+supplies at the 21 straps of each rail at SS (0.63 V), found 1.88% (11.8 mV)
+on ``VDD`` and 1.91% (12.0 mV) on ``VSS``, at a block power of 98.7 mW. The
+block therefore uses nearly all of the budget. The chip must hold its own
+static drop to every strap below 0.12% (0.76 mV) on ``VDD`` and 0.09%
+(0.57 mV) on ``VSS``. At about 157 mA per rail that is a resistance of about
+3.6 mOhm from the bumps to the straps of ``VSS``, which calls for bumps
+directly above the straps. If the chip cannot hold that, the block's share
+must be reduced by a denser grid in the block. The RAM power in this figure
+is the specification's estimate (4 mW per 256x128 and 2 mW per 128x64
+macro).
 
 Clocks
 ------
@@ -85,39 +153,206 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock pin
      - Period
-     - Budget at the pins
+     - Insertion at SS, earliest / mean / latest (ps)
+     - Insertion at FF, earliest / mean / latest (ps)
    * - ``core_clk``
      - 1.000 ns
-     - request, response and ``tx_data`` ports count from the mean arrival
-       at the block's registers, which the timing model gives as the clock
-       pin's latency
-   * - ``rx_clk[i]``
+     - 230.3 / 255.7 / 307.9
+     - 156.8 / 179.1 / 231.9
+   * - ``rx_clk[0]``
      - 0.9997 ns
-     - ``rx_data{i}`` changes 0.10 to 0.45 ns after the rising edge of
-       ``rx_clk[i]`` at the pin
+     - 121.8 / 136.9 / 149.1
+     - 71.9 / 89.2 / 102.3
+   * - ``rx_clk[1]``
+     - 0.9997 ns
+     - 110.9 / 120.1 / 125.6
+     - 68.3 / 72.9 / 76.6
+   * - ``rx_clk[2]``
+     - 0.9997 ns
+     - 120.8 / 138.1 / 149.0
+     - 70.7 / 90.0 / 101.8
+   * - ``rx_clk[3]``
+     - 0.9997 ns
+     - 109.2 / 112.2 / 114.5
+     - 64.1 / 66.5 / 68.5
    * - ``hclk``
      - 2.500 ns
-     - AHB-Lite inputs and outputs 1.10 ns
-   * - ``scan_clk``
+     - 81.5 / 84.9 / 88.1
+     - 47.9 / 50.4 / 53.1
+   * - ``scan_clk`` (``shift``)
      - 10.0 ns
-     - shift mode only
+     - 143.7 / 479.8 / 572.2
+     - 82.0 / 303.0 / 373.6
+
+Insertion is the rising clock edge's delay from the pin to the clock pins of
+the block's registers, without OCV derates, with the extracted parasitics of
+eco-7 and an ideal edge at the pin (``build/views/work/clocks_*.txt``). RAM
+clock pins and clock gates are left out. Balance the chip's tree to the mean,
+which is also the point from which the port budgets below count. In ``shift``
+``scan_clk`` reaches each domain through its clock mux, so the spread covers
+all six domains.
 
 Route each ``rx_clk[i]`` with its lane's data from the PHY, because the
-window is stated at the block's pins and the block's own tree is inside
-that budget. ``core_clk`` enters in the middle of the north edge. The chip's
-tree must balance it against the transaction layer's registers using the
-insertion delay that the timing model gives.
+receive window is stated at the block's pins and the block's own tree is
+inside that budget. ``core_clk`` enters in the middle of the north edge.
 
-Supply
-------
+Port budgets
+------------
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, brought out as
-M9 straps across the whole block. Connect every M9 strap to the chip grid.
-The specification's static IR-drop limit of 2% per rail applies to the block's
-own grid, measured from its M9 straps. The chip grid's drop to those straps
-adds to it, so the chip's own share must be budgeted separately.
+The budgets are the specification's and stand in ``constraints/func.sdc``
+and ``constraints/shift.sdc``. Except for ``rx_data``, a budget counts from
+the mean clock arrival at the block's registers, that is from the clock edge
+at the pin plus the mean insertion above. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Budget
+   * - ``func``
+     - ``rx_data{i}``
+     - ``rx_clk[i]`` at the pin
+     - changes 100 to 450 ps after the edge
+   * - ``func``
+     - ``tx_data{i}``
+     - ``core_clk``
+     - output delay 0 (hold) and 400 ps (setup)
+   * - ``func``
+     - ``req_*``, ``rsp_*``
+     - ``core_clk``
+     - 0 and 500 ps, in and out
+   * - ``func``
+     - AHB-Lite inputs and outputs, ``hresetn``
+     - ``hclk``
+     - 0 and 1,100 ps, in and out
+   * - ``func``
+     - ``core_rst_n``, ``rx_locked[3:0]``
+     - none
+     - asynchronous, at most 1 ns from the pin to the first synchronizer
+       stage
+   * - ``func``
+     - ``scan_in``, ``scan_out``
+     - the chain's domain
+     - held still, bounded to 1 ns
+   * - ``shift``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``scan_clk``, from the mean arrival in chain *i*'s domain
+     - 0 and 2,000 ps, in and out
+   * - ``shift``
+     - functional inputs and outputs
+     - none
+     - held still by the tester, bounded to 10 ns
+   * - ``shift``
+     - ``core_rst_n``, ``hresetn``, ``rx_locked[3:0]``
+     - none
+     - bounded to 1 ns
+
+Timing models
+-------------
+
+Each mode has a model at SS (``slow``), TT (``typical``) and FF (``fast``),
+because sign-off times both modes at all three corners. Each model comes as
+a pair: read ``ascella_ll_MODE_CORNER.lib`` as the corner's max library and
+``ascella_ll_MODE_CORNER_early.lib`` as its min library, for example::
+
+    read_liberty -corner slow -max build/views/ascella_ll_func_slow.lib
+    read_liberty -corner slow -min build/views/ascella_ll_func_slow_early.lib
+
+The two differ only in their clock-to-output and input-to-output tables,
+which carry the latest and the earliest path of the block. A single table
+from ``write_timing_model`` carries the latest path only, and then read up to
+280 ps more hold slack at ``rsp_valid`` than flat timing.
+
+The models carry the block's own 5% OCV derates and the 10% derate of the
+RAM arcs, because ``flow/views_corner.tcl`` writes them from delays scaled by
+those derates. Set the derate of the block instances to 1.0 in the chip's
+timing, for example
+``set_timing_derate -cell_delay -early 1.0 [get_cells u_port*]`` and the
+same with ``-late``, so that the chip's own derates are not applied to them
+a second time. Each model was written in a session of its own, with no
+driving cell on the ports, so that neither the slow delays nor a driver's
+delay enter another corner's arcs.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups in every model, and every signal
+pin is related to them. The area is that of the outline.
+
+The ``shift`` models are a separate pair. In ``shift`` the block's SDC names
+``scan_clk`` again at the output of each domain's clock mux, and a model can
+only carry a clock that enters at a port. They are written from
+``flow/views_shift_model.sdc``, in which ``scan_clk`` itself reaches every
+register through the muxes, with the same derates and exceptions on the
+ports as ``constraints/shift.sdc``. Load the ``shift`` pair when you time the
+chip in scan shift, and time ``scan_in`` and ``scan_out`` against
+``scan_clk``. Only ``scan_out`` has early tables in the ``shift`` pair. The
+functional outputs keep the single table, because their hold is cut in
+``shift``, and ``scan_out`` keeps it in ``func`` for the same reason.
+
+Ports that only a bound without clock latency times (``core_rst_n``,
+``rx_locked``, and in ``func`` the scan ports, in ``shift`` every functional
+port) appear in the models as ordinary arcs that count the block's clock
+latency. Do not take their slack from the models. Time them against the
+bounds in `Port budgets`_.
+
+Timing exceptions
+-----------------
+
+The resolved SDC files keep no comments. Each exception has the following
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - both
+     - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - each mode holds them static: 0 and 0 in ``func``, 1 and 1 in
+       ``shift``
+   * - both
+     - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
+       from ``core_rst_n`` and ``rx_locked`` (and ``hresetn`` in ``shift``)
+     - asynchronous inputs into reset synchronizers, whose release is
+       sampled there. In ``shift`` test_mode holds the synchronizers
+       released
+   * - ``func``
+     - the same pair from ``scan_in`` and to ``scan_out``
+     - the tester holds ``scan_in`` still and samples nothing in this mode
+   * - ``func``
+     - ``set_max_delay 600 -ignore_clock_latency`` from ``rx_clk{i}`` and
+       ``core_clk`` to the first stage of each Gray pointer synchronizer
+     - the specification's 600 ps launch-to-first-stage bound, which keeps
+       the bits of a pointer within one cycle of each other
+   * - ``func``
+     - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between each ``rx_clk{i}`` and ``core_clk``,
+       and between ``hclk`` and ``core_clk``
+     - asynchronous crossings. The words behind a synchronized pointer or
+       handshake are read two cycles after they are written, so one core
+       cycle bounds them
+   * - ``shift``
+     - ``create_generated_clock`` on the output of each of the six clock
+       muxes
+     - names ``scan_clk`` in each domain, so that the crossings between
+       domains keep their own bounds
+   * - ``shift``
+     - ``set_max_delay 10000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` on every functional input and output
+     - the tester holds the inputs still while it shifts and does not strobe
+       the outputs
+   * - ``shift``
+     - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between the domains
+     - only the plain first stages of the synchronizers capture across a
+       domain boundary in ``shift``, and no chain crosses one
+
+The RAM derates (``set_timing_derate`` on ``fakeram_256x128`` and
+``fakeregfile_128x64``) are there because the RAM views are typical only.
 
 Resets
 ------
@@ -142,7 +377,9 @@ Resets
 All resets may be asserted asynchronously. ``core_rst_n`` and
 ``rx_locked`` are released through the block's own reset synchronizers.
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite defines
-it, and meet the AHB input budget of 1.10 ns.
+it, and meet the AHB input budget of 1.10 ns. While ``hresetn`` is low,
+``hreadyout`` is high and ``hresp`` low without a clock edge, so the models
+have an arc from ``hresetn`` to each of them.
 
 Requirements on the partner and the transaction layer
 -----------------------------------------------------
@@ -166,4 +403,98 @@ Scan
 In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every flop shifts on
 ``scan_clk``. There are sixteen chains: one per lane domain, one for
 ``hclk`` and eleven for ``core_clk``. Chain ``i`` runs from ``scan_in[i]``
-to ``scan_out[i]``. Hold ``test_mode`` low in functional operation.
+to ``scan_out[i]``. Hold ``test_mode`` and ``scan_en`` low in functional
+operation.
+
+Estimates
+---------
+
+The SRAM views of the platform are typical only, so every figure that
+depends on a RAM arc is an estimate: the block's internal slack, the 10% RAM
+derate inside the models, any model arc whose path starts or ends at a RAM
+pin, and the block's power and IR drop, whose RAM share is the
+specification's estimate.
+
+Acceptance check
+----------------
+
+``make views-check`` reads only the views and the kit, each part in an
+OpenROAD session of its own (``flow/views_accept.tcl``), and
+``scripts/views_check.py`` judges the results. It prints a PASS or FAIL line
+for each item and exits non-zero on any failure. A missing view, a session
+that stops before its end or a line it cannot parse is a failure. It checks
+that:
+
+* the abstract has the frozen outline, ``CLASS BLOCK``, every pin on the
+  outline, ``VDD`` and ``VSS`` as power and ground pins free of
+  obstructions, and obstructions on routing layers only;
+* the GDS has the same extent, the same pin shapes on each layer and a
+  label inside each pin, and every shape it draws on a routing layer lies
+  under an obstruction or a pin of the abstract;
+* every model and the netlist have exactly the abstract's signal pins with
+  the same directions, and the models have ``VDD`` and ``VSS`` as
+  ``pg_pin``;
+* two copies placed in a strip at R0 and MY lie in the strip without
+  overlap, with the PHY pins south, the transaction-layer pins north and the
+  lanes in the expected order;
+* with the block SDC, every port of each model is timed, constant, a clock,
+  or reaches nothing in the flat netlist either (the unread and tied ports,
+  as ``signoff/ascella_ll.toml`` lists them);
+* the port slacks of each model at SS and FF are within 8 ps of flat timing
+  of the netlist with its SPEF, in both modes.
+
+For the comparison both sides count every budget from the clock edge at the
+block's pin, since a model cannot name the reference register. The slacks
+compared are therefore not the sign-off slacks, and the two sides agree only
+if the model carries the block's latency and paths correctly. Ports bounded
+only without clock latency are left out, as explained in `Timing models`_.
+
+The bound of 8 ps is the specification's hold uncertainty. The chip applies
+at least that much to every check at the block's ports, so a model error
+below it is covered. It is well under the errors that this check found in
+the earlier forms of the models: up to 36 ps more setup slack at SS without
+the block's OCV, and 280 ps more hold slack with a single clock-to-output
+table.
+
+Results on eco-7, model minus flat, so that a positive figure is a model
+that reads more slack than flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, largest (most optimistic)
+     - Hold, largest
+     - Result
+   * - ``func`` SS
+     - -5.94 ps at ``rsp_ready`` (+4.73)
+     - +5.84 ps at ``rsp_ready``
+     - pass
+   * - ``func`` FF
+     - -3.74 ps at ``req_sideband[5]`` (+1.88)
+     - +4.37 ps at ``rsp_ready``
+     - pass
+   * - ``shift`` SS
+     - -13.06 ps at ``scan_in[10]`` (+3.95)
+     - +10.97 ps at ``scan_in[10]``
+     - fail
+   * - ``shift`` FF
+     - -7.03 ps at ``scan_in[10]`` (+1.72)
+     - +8.23 ps at ``scan_in[10]``
+     - fail
+
+The models straight from ``write_timing_model``, compared on eco-7 in an
+earlier form of the check that also left the derates off the chip side, read
+up to +35.9 ps of setup at SS in ``func`` (``rsp_valid``). With derated
+delays but a single output table they read +280 ps of hold at ``rsp_valid``.
+
+The remaining differences come from the input edge. A model arc is a single
+number taken with an ideal edge at the block's pin, while flat timing drives
+the pin with a ``BUFx4`` whose slew grows along the block's own input wire.
+The scan inputs on the east edge run far into the block (``scan_in[10]``
+arrives at its first buffer with a 208 ps slew at SS), so the ``shift``
+models miss the bound there. This stays as a known miss of the views. The
+TT models are checked for their pins and constraints but not compared with
+flat timing, and ``make views-cases`` shows the check failing on a grown
+outline, a dropped pin and a model whose arcs are off
+(``tests/cases/views_*.sed``).

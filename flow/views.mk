@@ -6,52 +6,96 @@ VIEWS_GDS     ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_SPEF    ?= $(VIEWS_ODB:.odb=.spef)
 VIEWS_CPUS    ?= 0-2
 VIEWS_THREADS ?= 3
-# Set to 1 only for a trial on an unrouted database, whose SPEF then holds placement estimates.
-VIEWS_ESTIMATE ?= 0
+VIEWS_USE     ?= $(VIEWS_OUT)
 
-VIEWS_FILES := $(addprefix $(VIEWS_OUT)/ascella_ll,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
-VIEWS_DATABASE := $(VIEWS_OUT)/work/database.txt
-VIEWS_CHECK    = python3 scripts/views_check.py --views $(VIEWS_OUT) --database $(VIEWS_DATABASE)
+# Sign-off times both modes at these three corners.
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODELS  := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/ascella_ll_$(mode)_$(corner).lib))
+VIEWS_FILES   := $(addprefix $(VIEWS_OUT)/ascella_ll,.gds .lef .v _func.sdc _shift.sdc $(VIEWS_CORNERS:%=_%.spef)) \
+                 $(VIEWS_MODELS) $(VIEWS_MODELS:.lib=_early.lib)
 
+# The platform names no typical corner for the flow, so its cell list is given here. Make expands it inside ORFS.
 VIEWS_ORFS = env TMPDIR=/tmp taskset -c $(VIEWS_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_OUT)/work NUM_CORES=$(VIEWS_THREADS) \
-       ASCELLA_OUTLINE=$(FLOW_WORK)/outline.mk VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_OUT) \
-       VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_FLOW_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) run
+       ASCELLA_OUTLINE=$(FLOW_WORK)/outline.mk VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_USE) VIEWS_ROOT=$(CURDIR) \
+       'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 
-.PHONY: views views-check views-cases
+.PHONY: views views-check views-summary views-cases
 
 # Build the final database first unless another one is named
+# ASAP7 has one set of extraction rules, so every corner gets the same SPEF, which equals sign-off's own extraction.
 views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(VIEWS_ODB)),final)
 	@mkdir -p $(VIEWS_OUT)/work
-	rm -f $(VIEWS_FILES) $(VIEWS_DATABASE)
+	rm -f $(VIEWS_FILES) $(VIEWS_OUT)/work/clocks_*.txt
 	cp $(VIEWS_GDS) $(VIEWS_OUT)/ascella_ll.gds
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF) $(VIEWS_OUT)/ascella_ll_$$corner.spef; done
 	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract
-	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl CORNERS=slow \
-	    VIEWS_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl CORNERS=fast \
-	    VIEWS_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_fast
-	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
-	    VIEWS_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_func
-	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
-	    VIEWS_SDC=$(CURDIR)/constraints/shift.sdc RUN_LOG_NAME_STEM=views_shift
-	$(VIEWS_CHECK)
+	$(MAKE) --no-print-directory -j3 -Otarget $(VIEWS_MODELS) views-sdc-func views-sdc-shift
+	$(MAKE) --no-print-directory views-check
+
+# Write each model in a session of its own
+$(VIEWS_OUT)/ascella_ll_func_%.lib:
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl CORNERS=$* VIEWS_MODE=func \
+	    VIEWS_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_func_$*
+
+$(VIEWS_OUT)/ascella_ll_shift_%.lib:
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl CORNERS=$* VIEWS_MODE=shift \
+	    VIEWS_SDC=$(CURDIR)/flow/views_shift_model.sdc RUN_LOG_NAME_STEM=views_shift_$*
+
+views-sdc-%:
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl CORNERS="$(VIEWS_CORNERS)" \
+	    VIEWS_SDC=$(CURDIR)/constraints/$*.sdc RUN_LOG_NAME_STEM=views_sdc_$*
+
+# Accept the views as an integrator would, from the views and the kit alone
+# Each session writes a table that ends in an end line. A session that stops early leaves the line out, and the
+# summary then fails, so the sessions' own exit codes are not needed here.
+VIEWS_CHECK_DIR ?= $(VIEWS_OUT)/check
+VIEWS_BOUND_PS  ?= 8
+VIEWS_STEPS     := strip-all-all $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),model-$(mode)-$(corner)) \
+                   $(foreach corner,slow fast,flat-$(mode)-$(corner)))
+VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+VIEWS_SUMMARY    = $(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_USE) --check $(VIEWS_CHECK_DIR) \
+                   --kit $(FLOW_HOME)/platforms/asap7 --outline flow/outline.mk --bound $(VIEWS_BOUND_PS)
 
 views-check:
-	$(VIEWS_CHECK)
+	rm -rf $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	-$(MAKE) --no-print-directory -k -j3 -Otarget $(VIEWS_STEPS:%=views-step-%)
+	$(VIEWS_SUMMARY)
 
-# Show that the check fails on a moved outline and on a lost pin
+views-summary:
+	$(VIEWS_SUMMARY)
+
+views-step-%:
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_accept.tcl VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    VIEWS_STEP=$(word 1,$(subst -, ,$*)) VIEWS_MODE=$(word 2,$(subst -, ,$*)) VIEWS_CORNER=$(word 3,$(subst -, ,$*)) \
+	    RUN_LOG_NAME_STEM=views_check_$*
+
+# Show that the check fails on a moved outline, a lost pin and a model whose arcs are off
+# Each case gets a copy of the views with one file changed, and the check's tables with the model session redone.
+VIEWS_CASES := views_outline_grown:ascella_ll.lef:"against the frozen outline" \
+               views_pin_dropped:ascella_ll.lef:"the abstract lacks: rsp_valid" \
+               views_model_shifted:ascella_ll_func_slow.lib:"func slow setup: largest model-to-flat difference"
+
 views-cases:
-	@mkdir -p $(VIEWS_OUT)/cases
-	@for case in "views_outline_grown|differs from the die" "views_pin_dropped|lacks 1 block terminals: rsp_valid"; do \
-	    name=$${case%%|*}; expected=$${case#*|}; \
+	@for case in $(VIEWS_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; expected=$${rest#*:}; \
+	    dir=$(VIEWS_OUT)/cases/$$name; \
 	    echo "views-cases: $$name"; \
-	    sed -f tests/cases/$$name.sed $(VIEWS_OUT)/ascella_ll.lef > $(VIEWS_OUT)/cases/$$name.lef; \
-	    if $(VIEWS_CHECK) --lef $(VIEWS_OUT)/cases/$$name.lef > $(VIEWS_OUT)/cases/$$name.log 2>&1; then \
+	    rm -rf $$dir && mkdir -p $$dir/check && cp $(VIEWS_CHECK_DIR)/*.txt $$dir/check/ || exit 1; \
+	    for view in $(notdir $(VIEWS_FILES)); do ln -s $(VIEWS_OUT)/$$view $$dir/$$view; done; \
+	    rm $$dir/$$file && sed -f tests/cases/$$name.sed $(VIEWS_OUT)/$$file > $$dir/$$file || exit 1; \
+	    if cmp -s $$dir/$$file $(VIEWS_OUT)/$$file; then echo "views-cases: $$name changed nothing"; exit 1; fi; \
+	    case $$file in *.lib) \
+	        $(MAKE) --no-print-directory views-step-model-func-slow VIEWS_USE=$$dir VIEWS_CHECK_DIR=$$dir/check \
+	            > $$dir/model.log 2>&1;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory views-summary VIEWS_USE=$$dir VIEWS_CHECK_DIR=$$dir/check > $$dir/check.log 2>&1; then \
 	        echo "views-cases: $$name passed, but must fail"; exit 1; \
 	    fi; \
-	    if ! grep -q "VIEWS FAIL: .*$$expected" $(VIEWS_OUT)/cases/$$name.log; then \
-	        echo "views-cases: $$name failed without '$$expected'"; cat $(VIEWS_OUT)/cases/$$name.log; exit 1; \
+	    if ! grep -q "^FAIL .*$$expected" $$dir/check.log; then \
+	        echo "views-cases: $$name failed without '$$expected'"; grep "^FAIL" $$dir/check.log; exit 1; \
 	    fi; \
-	    grep "VIEWS FAIL" $(VIEWS_OUT)/cases/$$name.log; \
+	    grep "^FAIL .*$$expected" $$dir/check.log; \
 	done; \
 	echo "views-cases: every bad input failed"

@@ -26,7 +26,7 @@ set file [open $sdc r]
 set text [read $file]
 close $file
 set file [open $sdc w]
-puts $file "# Written by flow/views_sdc.tcl from constraints/$mode.sdc after the clock tree was built."
-puts $file "# The reason for each exception stands beside it in constraints/$mode.sdc."
+puts $file "# Ascella-LL $mode mode, written by flow/views_sdc.tcl from constraints/$mode.sdc after the clock tree was built."
+puts $file "# Times in ps, loads in fF. The integration notes give the reason for each exception (Timing exceptions)."
 puts -nonewline $file $text
 close $file
