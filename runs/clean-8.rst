@@ -105,5 +105,31 @@ needed before its result was clean:
        every wire (tried on this run's database: 2 swaps, wires kept).
 
 The run on ``2abfc49`` takes up at the ECO stage, with the routed database
-of the first run unchanged. Its sign-off had not finished at the landing
-of this record.
+of the first run unchanged. The swap session applied both swaps with their
+wires kept, and fill, the final report and GDS followed.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run --record`` on the result, every check, in both modes at SS,
+TT and FF::
+
+    PASS  lock, placement, size, structure, design, equiv, parasitics, corners, grid, crossings, lvs,
+          coverage, bench (20 of 20), macros, exceptions, constrained, sdc, power, routing, drc, ir, mutants
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  clocks       38 of 40 items passed
+            fail slew/func/TT: 96.704 ps (at most 60), u_tx_link.replay_write_data[69]$_SDFFE_PP0P_/CLK; 19 of 11823 pins over
+            fail slew/shift/TT: 96.704 ps (at most 60), u_tx_link.replay_write_data[69]$_SDFFE_PP0P_/CLK; 19 of 11823 pins over
+    FAIL  gatesim      12 of 22 items passed
+            fail final/test=workload: fails from seed2, seed3: BENCH FAIL cycle 0: req_ready high during core reset
+
+Every run on the synthesized netlist passes, and the final netlist passes
+``resets`` and every run from the other start states. The failures are at
+cycle 0 of the first core reset from two random start states, where the
+final netlist shows ``req_ready`` high. The RTL drives ``req_ready`` as
+``ready_register & ~core_reset``, and eco-7's final netlist passed the
+same check with the earlier bench. The cause was not found in this session.
+The clock slew miss is at TT only, 19 clock pins of the transmit link's
+replay write data, where SS and FF pass. Both stand in ``signoff/pending``
+with their figures.
