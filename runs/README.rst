@@ -180,6 +180,16 @@ tree, with placement parasitics and no setup repair.
      -
      - 11,805 flip-flops, 2 unnamed
      - ``rtl-8.rst``
+   * - clean-8
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout: routed, ECO (2 VT swaps), fill, GDS, full sign-off
+     - -8.1 before the ECO, met after it (signoff, every mode and corner)
+     - -151.5 before the ECO (26 endpoints)
+     - met (+2.5 at FF before the ECO)
+     - 0
+     - 0 (router); drc pass
+     - 76,431 at global route
+     - ``clean-8.rst``
 
 ``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
 by ``signoff run --record``; later runs are held to it within 2%.
