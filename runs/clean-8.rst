@@ -123,13 +123,24 @@ TT and FF::
             fail slew/shift/TT: 96.704 ps (at most 60), u_tx_link.replay_write_data[69]$_SDFFE_PP0P_/CLK; 19 of 11823 pins over
     FAIL  gatesim      12 of 22 items passed
             fail final/test=workload: fails from seed2, seed3: BENCH FAIL cycle 0: req_ready high during core reset
+    FAIL  rtl          4 of 6 items passed, 3068 s
+            fail registers: 1 of 12279 registers' next states differ from the RTL: u_tx_link.ready_register
+            note: 2 registers of the final netlist have no partner: _133667_, _133668_
+            note: every difference comes through those registers
+    PASS  goals        4 of 4 items passed
+    PASS  faults       10 of 10 items passed
+    SIGNOFF FAIL ascella_ll (not signed off): 26 passed; failed: gatesim, rtl, clocks; not applicable: frozen, antenna, rebuilt, levels, record
 
 Every run on the synthesized netlist passes, and the final netlist passes
 ``resets`` and every run from the other start states. The failures are at
 cycle 0 of the first core reset from two random start states, where the
 final netlist shows ``req_ready`` high. The RTL drives ``req_ready`` as
 ``ready_register & ~core_reset``, and eco-7's final netlist passed the
-same check with the earlier bench. The cause was not found in this session.
+same check with the earlier bench. The ``rtl`` failure points at the same register: on the final netlist
+``ready_register`` differs from the RTL only through two flops that
+synthesis left unnamed (``_133667_``, ``_133668_``), while the proof on the
+synthesized netlist of rtl-8 passed. The cause was not found in this
+session. ``runs/signoff.csv`` holds this run's figures.
 The clock slew miss is at TT only, 19 clock pins of the transmit link's
 replay write data, where SS and FF pass. Both stand in ``signoff/pending``
 with their figures.
