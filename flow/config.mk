@@ -34,7 +34,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The first flavor, LVT, gives the flops and clock buffers. SLVT is open to ABC and the resizer within the 32% limit.
 export ASAP7_USE_VT    = LVT SLVT
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS      = -noabc
+# -nofsm: keep each state register in its RTL encoding. With FSM extraction, clean-8 re-encoded tx_link.reissue_state
+# one-hot and left two unnamed flops holding its binary code, so the RTL proof could not pair ready_register.
+export SYNTH_ARGS      = -noabc -nofsm
 export ADDER_MAP_FILE  =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Map the RTL arrays to registers ahead of synthesis, so that every register keeps its RTL name for the RTL proof.

@@ -7,6 +7,9 @@
 
 set block [ord::get_db_block]
 set core_tree_leaf_size 24
+# A leaf's registers span at most this half-perimeter (um). Without it, clean-8 clustered two register groups 25 um
+# apart on one leaf (clkbuf_core_leaf_122), and its far clock pins saw 91 to 97 ps of slew at TT against 60.
+set core_tree_leaf_span 20
 set core_tree_middle_size 8
 set core_tree_sectors 8
 # Build the tree in SLVT, because six LVT levels across the 420 um block give about 365 ps of insertion against 350.
@@ -54,6 +57,23 @@ proc bisect {points limit {groups 0}} {
     set cut [expr {int(round([llength $sorted] * $first_groups / double($groups)))}]
     return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $first_groups] \
                    [bisect [lrange $sorted $cut end] $limit [expr {$groups - $first_groups}]]]
+}
+
+# Halve each cluster whose registers span more than span (half-perimeter, database units) until none does
+proc split_wide {clusters span} {
+    set result {}
+    foreach cluster $clusters {
+        set xs [lmap point $cluster {lindex $point 0}]
+        set ys [lmap point $cluster {lindex $point 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent > $span && [llength $cluster] > 1} {
+            set result [concat $result [split_wide [bisect $cluster [llength $cluster] 2] $span]]
+        } else {
+            lappend result $cluster
+        }
+    }
+    return $result
 }
 
 proc centroid {points} {
@@ -136,7 +156,8 @@ for {set sector 0} {$sector < $core_tree_sectors} {incr sector} {
         continue
     }
     set tap_net [lindex $level_nets $sector]
-    set clusters [bisect $points $core_tree_leaf_size]
+    set clusters [split_wide [bisect $points $core_tree_leaf_size] \
+                      [expr {int($core_tree_leaf_span * [$block getDbUnitsPerMicron])}]]
     set leaf_points {}
     foreach cluster $clusters {
         lappend leaf_points [concat [centroid $cluster] [list $cluster]]

@@ -158,3 +158,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_nak_replay_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_core_clock_scan_lost.patch"
+fails = "bench"

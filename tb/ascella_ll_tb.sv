@@ -22,8 +22,19 @@ module ascella_ll_tb;
   end
 
   // Ports
-  logic         core_rst_n = 1'b0;
-  logic         hresetn = 1'b0;
+  // Both resets start released and are asserted 0.1 ns after time zero, before
+  // any clock edge, so that every flop with an asynchronous set or reset sees
+  // the assertion as an edge. Asserted at time zero instead, the gate
+  // simulation's power-on step can read a set input before the bench's first
+  // values have reached it, and from a random start the final netlist's reset
+  // synchroniser then kept its random state until the first core_clk edge.
+  logic         core_rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
   logic [3:0]   rx_locked = 4'h0;
   logic [3:0]   rx_clk = '0;
   logic [31:0]  rx_data0 = '0;
@@ -328,6 +339,7 @@ module ascella_ll_tb;
   endtask
 
   task automatic bring_up();
+    if ($realtime < 0.1) #(0.1 - $realtime);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_locked = 4'h0;
@@ -1634,31 +1646,75 @@ module ascella_ll_tb;
     drain(3000);
   endtask
 
-  // Test mode with scan_clk stopped and core_clk, rx_clk and hclk running. Every domain then takes
-  // scan_clk alone, so the block must hold its state and its outputs, and carry on when test_mode
-  // falls. The partner holds its lane words, and the bench pauses with scan_clk.
-  task automatic shift_pause(int length_ns);
-    logic [127:0] tx_frozen;
-    logic [3:0] control_frozen;
+  // Test mode with core_clk, rx_clk and hclk running. Every domain must then take scan_clk alone:
+  // with scan_clk stopped the block holds its state, and each scan_clk pulse moves it on by exactly
+  // one cycle, after which the link carries on as if the pulses were core cycles. The pulses are
+  // given with scan_en low, so that every flop takes its functional input in the RTL and in the
+  // stitched netlist alike. The partner holds its lane words, or steps them with scan_clk.
+  localparam real SCAN_PERIOD = 10.0;
+
+  function automatic logic [131:0] watched_outputs();
+    return {tx_data3, tx_data2, tx_data1, tx_data0, req_ready, rsp_valid, hreadyout, hresp};
+  endfunction
+
+  task automatic shift_pause(int length_ns, int pulses);
+    logic [131:0] frozen;
+    real last_rise;
+    bit pulsing;
     @(negedge bench_clk);
     phy_hold = 1;
     test_mode = 1'b1;
     scan_en = 1'b1;
-    tx_frozen = {tx_data3, tx_data2, tx_data1, tx_data0};
-    control_frozen = {req_ready, rsp_valid, hreadyout, hresp};
+    frozen = watched_outputs();
     note($sformatf("shift mode for %0d ns, scan_clk stopped, core_clk, rx_clk and hclk running", length_ns));
 
     // Watch the outputs while the other clocks run
     repeat (length_ns * 4) begin
       #0.25;
-      if ({tx_data3, tx_data2, tx_data1, tx_data0} != tx_frozen ||
-          {req_ready, rsp_valid, hreadyout, hresp} != control_frozen) begin
+      if (watched_outputs() != frozen) begin
         fail("an output changed in shift mode with scan_clk stopped");
         break;
       end
     end
 
-    // Leave shift mode with every clock low, so that no domain sees an extra edge
+    // Pulse scan_clk, and let the outputs move only just after its rising edges
+    if (pulses > 0) begin
+      note($sformatf("%0d scan_clk pulses with scan_en low", pulses));
+      scan_en = 1'b0;
+      phy_scan_step = 1;
+      pulsing = 1;
+      last_rise = $realtime;
+      frozen = watched_outputs();
+      fork
+        begin
+          repeat (pulses) begin
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b1;
+            last_rise = $realtime;
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b0;
+          end
+          pulsing = 0;
+        end
+        begin
+          while (pulsing) begin
+            #0.25;
+            if (watched_outputs() != frozen) begin
+              if ($realtime - last_rise > 0.3) begin
+                fail($sformatf("an output changed %.2f ns after a scan_clk edge in test mode", $realtime - last_rise));
+                break;
+              end
+              frozen = watched_outputs();
+            end
+          end
+        end
+      join
+      phy_scan_step = 0;
+      scan_en = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+    end
+
+    // Leave test mode with every clock low, so that no domain sees an extra edge
     lane_clock_run = '{0, 0, 0, 0};
     #1.5;
     @(negedge hclk);
@@ -1672,6 +1728,7 @@ module ascella_ll_tb;
   endtask
 
   task automatic test_shift();
+    int pulses[3] = '{64, 1100, 7};
     watchdog_cycles = 9000;
     configure_lanes(300.0, 0, 1, 0, 1);
     lane_phase = '{0.7, 0.1, 0.45, 0.25};
@@ -1682,14 +1739,14 @@ module ascella_ll_tb;
     wait_ready(2200);
     wait_cycles(400);
     for (int pause = 0; pause < 3; pause++) begin
-      shift_pause(150 + 100 * pause);
+      shift_pause(150 + 100 * pause, pulses[pause]);
       wait_cycles(500);
       note($sformatf("%0d requests accepted, %0d completions delivered", requests_accepted, delivered_completions));
     end
     drain(3000);
     check_counters_observed();
     if (observed_block_naks != 0 || replays_started_seen != 0)
-      fail("NAK or replay across shift mode");
+      fail("NAK or replay across test mode");
   endtask
 
   // Run one test

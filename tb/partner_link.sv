@@ -453,6 +453,7 @@ module partner_link
   // PHY lane model: per-lane rx_clk, skew in whole words, data after each edge
 
   logic [31:0] lane_data[4] = '{default: '0};
+  longint lane_edge_index[4] = '{default: '0};
   real lane_start = 3.0;
   real lane_nak_time[4] = '{default: 0.0};
 
@@ -463,20 +464,19 @@ module partner_link
 
   for (genvar lane = 0; lane < 4; lane++) begin : phy_lane
     initial begin
-      longint edge_index;
-      longint held_edges;
       longint index;
       real rise;
-      edge_index = 0;
-      held_edges = 0;
+      bit first;
+      first = 1;
       rx_clk[lane] = 1'b0;
       lane_data[lane] = 32'h0;
       #(lane_start);
       rise = $realtime + lane_phase[lane];
       forever begin
         bit held;
-        if (edge_index != 0 || held_edges != 0)
+        if (!first)
           rise = rise + lane_period[lane];
+        first = 0;
         if (rise > $realtime)
           #(rise - $realtime);
         if (lane_clock_run[lane])
@@ -486,19 +486,25 @@ module partner_link
         held = phy_hold;
         #(lane_delay[lane]);
         if (!held) begin
-          index = edge_index - longint'(lane_skew[lane]);
+          index = lane_edge_index[lane] - longint'(lane_skew[lane]);
           lane_data[lane] = lane_word(lane, index);
           if (nak_word_index >= 0 && index == nak_word_index)
             lane_nak_time[lane] = $realtime;
         end
         #(lane_period[lane] / 2.0 - lane_delay[lane]);
         rx_clk[lane] = 1'b0;
-        if (held)
-          held_edges++;
-        else
-          edge_index++;
+        if (!held)
+          lane_edge_index[lane]++;
       end
     end
+
+    // In test mode scan_clk clocks the lanes too, so the next word follows each of its edges
+    always @(posedge core_clk)
+      if (phy_scan_step) begin
+        #(lane_delay[lane]);
+        lane_data[lane] = lane_word(lane, lane_edge_index[lane] - longint'(lane_skew[lane]));
+        lane_edge_index[lane]++;
+      end
   end
 
   // Partner receiver: our transmit lanes, aligned at the outputs

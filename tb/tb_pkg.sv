@@ -370,8 +370,10 @@ package tb_pkg;
   real lane_delay[4] = '{0.25, 0.25, 0.25, 0.25};
   bit lane_clock_run[4] = '{1, 1, 1, 1};
 
-  // Hold every lane's word while the block is frozen in shift mode
+  // Hold every lane's word while the block is frozen in shift mode, and step it once per scan_clk
+  // edge while scan_clk clocks every domain
   bit phy_hold = '0;
+  bit phy_scan_step = '0;
 
   // Markers to corrupt per lane, one bit per coming marker, lowest bit first
   logic [7:0] marker_corrupt[4] = '{default: '0};
