@@ -190,6 +190,16 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,431 at global route
      - ``clean-8.rst``
+   * - gatesim-9
+     - ``425a11a``
+     - bench with both resets asserted 0.1 ns after time zero, ``signoff --only gatesim`` on clean-8's netlists
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 gate runs pass
+     - ``gatesim-9.rst``
 
 ``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
 by ``signoff run --record``; later runs are held to it within 2%.
