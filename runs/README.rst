@@ -200,6 +200,16 @@ tree, with placement parasitics and no setup repair.
      -
      - 22 of 22 gate runs pass
      - ``gatesim-9.rst``
+   * - rtl-9
+     - ``425a11a``
+     - synthesis with ``-nofsm``, ``signoff --only rtl`` on clean-9's synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 73,129 cells, 0 unnamed flops
+     - ``rtl-9.rst``
 
 ``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
 by ``signoff run --record``; later runs are held to it within 2%.
