@@ -6,7 +6,7 @@ CHECKS_RUN  := taskset -c $(CHECKS_CPUS) python3
 CHECKS_ODB  ?= build/flow/results/asap7/ascella_ll/base/3_place.odb
 TARGETS_BENCH_LOG ?= build/signoff/bench/bench/run.test=errors.log
 
-.PHONY: checks xprop scan-shift targets checks-cases
+.PHONY: checks xprop scan-shift targets checks-cases paths
 
 checks: xprop scan-shift targets
 
@@ -21,6 +21,14 @@ scan-shift:
 # Measure the targets on the latest flow database
 targets:
 	$(CHECKS_RUN) scripts/check_targets.py --bench-log $(TARGETS_BENCH_LOG) --out $(CHECKS_OUT)/targets
+
+# List the worst sign-off paths by mode and corner
+PATHS_TIMING ?= $(SIGNOFF_OUT)/full/timing
+PATHS_TITLE  ?= Worst sign-off paths
+PATHS_OUT    ?= $(CHECKS_OUT)/worst_paths.txt
+paths:
+	@mkdir -p $(dir $(PATHS_OUT))
+	python3 scripts/worst_paths.py $(PATHS_TIMING) --title "$(PATHS_TITLE)" --out $(PATHS_OUT)
 
 $(CHECKS_OUT)/scan/netlist.v:
 	$(MAKE) --no-print-directory scan-shift
@@ -47,4 +55,7 @@ checks-cases: $(CHECKS_OUT)/scan/netlist.v
 	$(CHECKS_RUN) scripts/check_targets.py --only gray --odb $(CHECKS_OUT)/cases/gray_detour.odb --out $(CHECKS_OUT)/cases/targets \
 	    | tee $(CHECKS_OUT)/cases/targets_gray.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q "FAIL lane 3 read Gray pointer at SS" $(CHECKS_OUT)/cases/targets_gray.log
+	python3 scripts/worst_paths.py tests/cases --title "no reports" --out $(CHECKS_OUT)/cases/worst_paths.txt \
+	    2>&1 | tee $(CHECKS_OUT)/cases/worst_paths.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q "setup.rpt is missing" $(CHECKS_OUT)/cases/worst_paths.log
 	@echo "checks-cases: every check failed on its bad input"
