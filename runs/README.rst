@@ -210,6 +210,16 @@ tree, with placement parasitics and no setup repair.
      -
      - 73,129 cells, 0 unnamed flops
      - ``rtl-9.rst``
+   * - clocks-9
+     - ``425a11a``
+     - ``core_clk`` leaves of at most 20 um span; TT clock slew on clean-9's routed database
+     -
+     -
+     -
+     -
+     -
+     - 535 leaves, worst clock slew 32.4 ps at TT
+     - ``clocks-9.rst``
 
 ``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
 by ``signoff run --record``; later runs are held to it within 2%.
