@@ -7,9 +7,10 @@ PHY to the south and the transaction layer to the north, so its pins are on
 the long edges facing those blocks. The ports are in :doc:`interface` and the
 protocols in :doc:`plan`.
 
-Figures on this page come from run eco-7, the routed database that passed
-sign-off apart from the FF slew limit (``runs/eco-7.rst``). They will be
-replaced by those of the signed-off run.
+The outline, pins, straps and budgets on this page are fixed. Every figure
+that depends on the routed database stands in `Figures of the current
+database`_ at the end of the page and is replaced there when the block is
+built again.
 
 Hand-off views
 --------------
@@ -48,8 +49,9 @@ with the acceptance check described at the end of this page.
      - ``ascella_ll_func.sdc``, ``ascella_ll_shift.sdc``
      - the block's constraints written resolved after the tree. Port budgets
        name a register clock pin (``-reference_pin``), so read them with
-       ``ascella_ll.v``. The reasons for the exceptions are given in
-       `Timing exceptions`_
+       ``ascella_ll.v``. The header of each file lists its exceptions with
+       the reasons that ``constraints/`` gives, see also `Timing
+       exceptions`_
 
 Outline and pins
 ----------------
@@ -135,17 +137,15 @@ layer above or by M9 straps of the chip laid on them. The block's M8 straps
 are internal and stop short of the outline.
 
 The specification's static IR-drop limit is 2% per rail, and the drops of
-the chip's grid and of the block's grid add. Sign-off of eco-7, with ideal
-supplies at the 21 straps of each rail at SS (0.63 V), found 1.88% (11.8 mV)
-on ``VDD`` and 1.91% (12.0 mV) on ``VSS``, at a block power of 98.7 mW. The
-block therefore uses nearly all of the budget. The chip must hold its own
-static drop to every strap below 0.12% (0.76 mV) on ``VDD`` and 0.09%
-(0.57 mV) on ``VSS``. At about 157 mA per rail that is a resistance of about
-3.6 mOhm from the bumps to the straps of ``VSS``, which calls for bumps
-directly above the straps. If the chip cannot hold that, the block's share
-must be reduced by a denser grid in the block. The RAM power in this figure
-is the specification's estimate (4 mW per 256x128 and 2 mW per 128x64
-macro).
+the chip's grid and of the block's grid add. Sign-off finds the block's own
+drop with ideal supplies at the 21 straps of each rail at SS (0.63 V). The
+chip gets the rest of the 2% as its share, which `Figures of the current
+database`_ gives for each rail with the resistance from the bumps to the
+straps that it allows. The block uses nearly all of the budget, which calls
+for bumps directly above the straps. If the chip cannot hold its share, the
+block's share must be reduced by a denser grid in the block. The RAM power
+in these figures is the specification's estimate (4 mW per 256x128 and
+2 mW per 128x64 macro).
 
 Clocks
 ------
@@ -155,44 +155,30 @@ Clocks
 
    * - Clock pin
      - Period
-     - Insertion at SS, earliest / mean / latest (ps)
-     - Insertion at FF, earliest / mean / latest (ps)
+     - Mode
    * - ``core_clk``
      - 1.000 ns
-     - 230.3 / 255.7 / 307.9
-     - 156.8 / 179.1 / 231.9
-   * - ``rx_clk[0]``
+     - ``func``
+   * - ``rx_clk[3:0]``
      - 0.9997 ns
-     - 121.8 / 136.9 / 149.1
-     - 71.9 / 89.2 / 102.3
-   * - ``rx_clk[1]``
-     - 0.9997 ns
-     - 110.9 / 120.1 / 125.6
-     - 68.3 / 72.9 / 76.6
-   * - ``rx_clk[2]``
-     - 0.9997 ns
-     - 120.8 / 138.1 / 149.0
-     - 70.7 / 90.0 / 101.8
-   * - ``rx_clk[3]``
-     - 0.9997 ns
-     - 109.2 / 112.2 / 114.5
-     - 64.1 / 66.5 / 68.5
+     - ``func``
    * - ``hclk``
      - 2.500 ns
-     - 81.5 / 84.9 / 88.1
-     - 47.9 / 50.4 / 53.1
-   * - ``scan_clk`` (``shift``)
+     - ``func``
+   * - ``scan_clk``
      - 10.0 ns
-     - 143.7 / 479.8 / 572.2
-     - 82.0 / 303.0 / 373.6
+     - ``shift``
 
-Insertion is the rising clock edge's delay from the pin to the clock pins of
-the block's registers, without OCV derates, with the extracted parasitics of
-eco-7 and an ideal edge at the pin (``build/views/work/clocks_*.txt``). RAM
-clock pins and clock gates are left out. Balance the chip's tree to the mean,
-which is also the point from which the port budgets below count. In ``shift``
-``scan_clk`` reaches each domain through its clock mux, so the spread covers
-all six domains.
+The insertion delay of each clock is listed in `Figures of the current
+database`_. It is the rising edge's delay from the pin to the clock pins of
+the block's registers, without OCV derates, with the extracted parasitics
+and with the ``BUFx4_ASAP7_75t_L`` of the port budgets driving the pin
+(``build/views/work/clocks_*.txt``). It therefore includes that driver's
+delay into the pin's own wire, as flat timing counts it. RAM
+clock pins and clock gates are left out. Balance the chip's tree to the
+mean, which is also the point from which the port budgets below count. In
+``shift`` ``scan_clk`` reaches each domain through its clock mux, so the
+spread covers all six domains.
 
 Route each ``rx_clk[i]`` with its lane's data from the PHY, because the
 receive window is stated at the block's pins and the block's own tree is
@@ -265,8 +251,8 @@ a pair: read ``ascella_ll_MODE_CORNER.lib`` as the corner's max library and
 
 The two differ only in their clock-to-output and input-to-output tables,
 which carry the latest and the earliest path of the block. A single table
-from ``write_timing_model`` carries the latest path only, and then read up to
-280 ps more hold slack at ``rsp_valid`` than flat timing.
+from ``write_timing_model`` carries the latest path only, which would time
+hold against the block's slowest path.
 
 The models carry the block's own 5% OCV derates and the 10% derate of the
 RAM arcs, because ``flow/views_corner.tcl`` writes them from delays scaled by
@@ -274,9 +260,23 @@ those derates. Set the derate of the block instances to 1.0 in the chip's
 timing, for example
 ``set_timing_derate -cell_delay -early 1.0 [get_cells u_port*]`` and the
 same with ``-late``, so that the chip's own derates are not applied to them
-a second time. Each model was written in a session of its own, with no
-driving cell on the ports, so that neither the slow delays nor a driver's
-delay enter another corner's arcs.
+a second time. Each model was written in a session with its own corner
+alone loaded, so that no other corner's delays enter its arcs.
+
+Every arc from an input pin is written with the ``BUFx4_ASAP7_75t_L`` of the
+port budgets driving the pin, as flat timing has it, and then set back by
+that driver's own delay into the pin capacitance of the model, derated 5% as
+the block's constraints derate it. This holds for the clock pins too. When
+your timing drives a model pin with a ``BUFx4`` and derates that driver by
+5%, it adds exactly that delay back, so the chip sees flat timing. The setback is largest at the pins with a long wire inside the
+block, which `Figures of the current database`_ lists.
+``scripts/views_liberty.py`` prints it for each model.
+
+The arcs hold the delay of a ``BUFx4`` into the block's wire, so the model is
+exact for that driver only. A driver of another strength is timed into the
+lumped pin capacitance, and its delay into the resistive wire behind the pin
+differs from that. Keep the chip's drivers of the listed pins near a
+``BUFx4``, or time those ports flat.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups in every model, and every signal
 pin is related to them. The area is that of the outline.
@@ -301,8 +301,9 @@ bounds in `Port budgets`_.
 Timing exceptions
 -----------------
 
-The resolved SDC files keep no comments. Each exception has the following
-reason.
+``write_sdc`` drops the comments of ``constraints/``, so
+``flow/views_sdc.tcl`` lists every exception of the source with its reason
+at the head of each resolved file. The table below sums them up.
 
 .. list-table::
    :header-rows: 1
@@ -437,64 +438,185 @@ that:
 * two copies placed in a strip at R0 and MY lie in the strip without
   overlap, with the PHY pins south, the transaction-layer pins north and the
   lanes in the expected order;
-* with the block SDC, every port of each model is timed, constant, a clock,
-  or reaches nothing in the flat netlist either (the unread and tied ports,
-  as ``signoff/ascella_ll.toml`` lists them);
-* the port slacks of each model at SS and FF are within 8 ps of flat timing
+* with the block SDC, every port of the flat netlist is timed, constant, a
+  clock, or reaches nothing (the unread and tied ports), and every port of
+  each model has the status that it has in flat timing;
+* the port slacks of each model at SS and FF are within 2 ps of flat timing
   of the netlist with its SPEF, in both modes.
 
 For the comparison both sides count every budget from the clock edge at the
 block's pin, since a model cannot name the reference register. The slacks
 compared are therefore not the sign-off slacks, and the two sides agree only
-if the model carries the block's latency and paths correctly. Ports bounded
-only without clock latency are left out, as explained in `Timing models`_.
+if the model carries the block's latency and paths correctly. Both sides
+drive every input with the ``BUFx4`` of the budgets. Ports bounded only
+without clock latency are left out, as explained in `Timing models`_. The TT
+models are checked for their pins and constraints but not compared with flat
+timing.
 
-The bound of 8 ps is the specification's hold uncertainty. The chip applies
-at least that much to every check at the block's ports, so a model error
-below it is covered. It is well under the errors that this check found in
-the earlier forms of the models: up to 36 ps more setup slack at SS without
-the block's OCV, and 280 ps more hold slack with a single clock-to-output
-table.
-
-Results on eco-7, model minus flat, so that a positive figure is a model
-that reads more slack than flat timing:
+The bound is 2 ps. The models are built to give flat timing exactly. On
+clean-8 the largest difference left is 0.83 ps, on the pessimistic side,
+and its source was not traced further, so the bound is set at a little over
+twice that. It is well below the errors that the check found in earlier
+forms of the models, which it must catch:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
-     - Setup, largest (most optimistic)
-     - Hold, largest
-     - Result
-   * - ``func`` SS
-     - -5.94 ps at ``rsp_ready`` (+4.73)
-     - +5.84 ps at ``rsp_ready``
-     - pass
-   * - ``func`` FF
-     - -3.74 ps at ``req_sideband[5]`` (+1.88)
-     - +4.37 ps at ``rsp_ready``
-     - pass
-   * - ``shift`` SS
-     - -13.06 ps at ``scan_in[10]`` (+3.95)
-     - +10.97 ps at ``scan_in[10]``
-     - fail
-   * - ``shift`` FF
-     - -7.03 ps at ``scan_in[10]`` (+1.72)
-     - +8.23 ps at ``scan_in[10]``
-     - fail
+   * - Form of the models
+     - Largest error, model minus flat
+   * - straight from ``write_timing_model``, without the block's OCV
+     - +35.9 ps of setup at SS in ``func`` (``rsp_valid``, eco-7)
+   * - derated, with a single clock-to-output table
+     - +280 ps of hold at ``rsp_valid`` (eco-7)
+   * - derated, with an ideal edge at each pin instead of the ``BUFx4``
+     - -13.06 ps of setup and +10.97 ps of hold at ``scan_in[10]`` in
+       ``shift`` at SS (eco-7), +7.52 ps of hold at ``rsp_ready`` in
+       ``func`` at SS (clean-8)
 
-The models straight from ``write_timing_model``, compared on eco-7 in an
-earlier form of the check that also left the derates off the chip side, read
-up to +35.9 ps of setup at SS in ``func`` (``rsp_valid``). With derated
-delays but a single output table they read +280 ps of hold at ``rsp_valid``.
+The last form counted a long port wire twice. At ``scan_in[10]`` of eco-7
+the chip's driver saw the wire as a lumped pin capacitance of 28.15 fF
+(41.32 ps rising at SS), and the model's arc held the wire's delay from an
+ideal edge again (52.41 ps to the first buffer, falling). Flat timing has
+the driver into the wire once (80.26 ps rising, with a 207.67 ps slew at the
+first buffer). The ``shift`` models missed the bound at ``scan_in[10]`` for
+that reason, and ``scan_in[9]``, whose port wire is short (4.17 fF),
+agreed within 2.5 ps.
 
-The remaining differences come from the input edge. A model arc is a single
-number taken with an ideal edge at the block's pin, while flat timing drives
-the pin with a ``BUFx4`` whose slew grows along the block's own input wire.
-The scan inputs on the east edge run far into the block (``scan_in[10]``
-arrives at its first buffer with a 208 ps slew at SS), so the ``shift``
-models miss the bound there. This stays as a known miss of the views. The
-TT models are checked for their pins and constraints but not compared with
-flat timing, and ``make views-cases`` shows the check failing on a grown
-outline, a dropped pin and a model whose arcs are off
+``make views-cases`` shows the check failing on a grown outline, a dropped
+pin, an obstruction on a via layer, a supply pin turned into a signal pin, a
+model whose arcs are off and a model pin without arcs
 (``tests/cases/views_*.sed``).
+
+Figures of the current database
+-------------------------------
+
+The figures below come from clean-8 (commit 4d6db4e flow, 2abfc49 ECO),
+read with ``make views VIEWS_ODB=...`` from its final database. They will be
+replaced by those of a later clean run.
+
+Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 234.7 / 258.2 / 312.5
+     - 180.1 / 200.9 / 254.7
+     - 151.4 / 171.2 / 226.0
+   * - ``rx_clk[0]``
+     - 140.9 / 151.9 / 169.0
+     - 102.7 / 112.9 / 127.6
+     - 81.5 / 91.1 / 104.5
+   * - ``rx_clk[1]``
+     - 121.5 / 130.0 / 137.8
+     - 88.6 / 95.6 / 102.3
+     - 69.8 / 76.1 / 82.5
+   * - ``rx_clk[2]``
+     - 132.2 / 154.0 / 174.0
+     - 96.9 / 116.8 / 136.7
+     - 77.1 / 96.1 / 116.4
+   * - ``rx_clk[3]``
+     - 114.6 / 117.8 / 120.3
+     - 84.3 / 86.5 / 88.9
+     - 66.8 / 68.9 / 71.2
+   * - ``hclk``
+     - 84.7 / 87.0 / 89.2
+     - 61.9 / 63.7 / 65.6
+     - 49.1 / 50.7 / 52.4
+   * - ``scan_clk`` (``shift``)
+     - 147.5 / 429.5 / 567.5
+     - 107.7 / 319.0 / 410.7
+     - 84.0 / 260.5 / 326.1
+
+Static IR drop at SS (0.63 V), from sign-off of clean-8 with ideal supplies
+at the 21 straps of each rail and a block power of 98.87 mW, about 157 mA
+per rail (see `Supply`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Chip's share of 2% (12.6 mV)
+     - Resistance from the bumps to the straps at 157 mA
+   * - ``VDD``
+     - 1.873% (11.8 mV)
+     - 0.127% (0.80 mV)
+     - 5.1 mOhm
+   * - ``VSS``
+     - 1.906% (12.0 mV)
+     - 0.094% (0.59 mV)
+     - 3.8 mOhm
+
+Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
+the budgets into each, by which their arcs are set back before the 5%
+derate (see `Timing models`_). Every other pin is below 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance at SS (fF)
+     - ``BUFx4`` delay into it at SS, rise / fall (ps)
+   * - ``scan_en``
+     - 33.4
+     - 46.1 / 38.6
+   * - ``rsp_ready``
+     - 19.7
+     - 28.3 / 24.6
+   * - ``test_mode``
+     - 18.0
+     - 26.1 / 22.9
+   * - ``req_valid``
+     - 13.2
+     - 19.9 / 17.7
+   * - ``rx_clk[0]``
+     - 10.6
+     - 16.4 / 14.8
+
+Acceptance check of the views, model minus flat, so that a positive figure
+is a model that reads more slack than flat timing. The first column is the
+same check on models written with an ideal edge at each pin, the form
+before the driver setback. Every item of the check passes with the current
+form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner and check
+     - Ideal edge at the pin (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back (largest, most optimistic)
+   * - ``func`` SS setup
+     - -7.57 ps at ``rsp_ready`` (+4.21)
+     - +0.01 ps at ``tx_data3[1]`` (+0.01)
+   * - ``func`` SS hold
+     - +7.52 ps at ``rsp_ready`` (+7.52)
+     - -0.17 ps at ``req_sideband[2]`` (+0.00)
+   * - ``func`` FF setup
+     - -5.00 ps at ``rsp_ready`` (+2.09)
+     - +0.01 ps at ``rx_data3[31]`` (+0.01)
+   * - ``func`` FF hold
+     - +4.65 ps at ``rsp_ready`` (+4.65)
+     - -0.04 ps at ``req_data[124]`` (+0.00)
+   * - ``shift`` SS setup
+     - +3.53 ps at ``scan_out[3]`` (+3.53)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
+   * - ``shift`` SS hold
+     - -2.85 ps at ``scan_out[0]`` (+0.47)
+     - -0.22 ps at ``scan_in[8]`` (+0.00)
+   * - ``shift`` FF setup
+     - +1.69 ps at ``scan_out[3]`` (+1.69)
+     - +0.01 ps at ``scan_in[2]`` (+0.01)
+   * - ``shift`` FF hold
+     - -1.36 ps at ``scan_out[0]`` (+0.24)
+     - -0.83 ps at ``scan_in[2]`` (+0.00)
+
+In clean-8 each scan input drives a buffer beside its pin, so ``scan_in[10]``
+has 0.75 fF at SS and no longer stands out. The setback form was also run
+on eco-7 for ``shift`` at SS, where ``scan_in[10]`` came out at 8253.25 ps
+of setup slack and -410.99 ps of hold slack in both the model and flat
+timing.

@@ -6,6 +6,7 @@ VIEWS_GDS     ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_SPEF    ?= $(VIEWS_ODB:.odb=.spef)
 VIEWS_CPUS    ?= 0-2
 VIEWS_THREADS ?= 3
+VIEWS_JOBS    ?= 2
 VIEWS_USE     ?= $(VIEWS_OUT)
 
 # Sign-off times both modes at these three corners.
@@ -17,7 +18,7 @@ VIEWS_FILES   := $(addprefix $(VIEWS_OUT)/ascella_ll,.gds .lef .v _func.sdc _shi
 # The platform names no typical corner for the flow, so its cell list is given here. Make expands it inside ORFS.
 VIEWS_ORFS = env TMPDIR=/tmp taskset -c $(VIEWS_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_OUT)/work NUM_CORES=$(VIEWS_THREADS) \
-       ASCELLA_OUTLINE=$(FLOW_WORK)/outline.mk VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_USE) VIEWS_ROOT=$(CURDIR) \
+       ASCELLA_OUTLINE=$(CURDIR)/flow/outline.mk VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_USE) VIEWS_ROOT=$(CURDIR) \
        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 
 .PHONY: views views-check views-summary views-cases
@@ -30,7 +31,7 @@ views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(VIEWS_ODB)),final)
 	cp $(VIEWS_GDS) $(VIEWS_OUT)/ascella_ll.gds
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF) $(VIEWS_OUT)/ascella_ll_$$corner.spef; done
 	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract
-	$(MAKE) --no-print-directory -j3 -Otarget $(VIEWS_MODELS) views-sdc-func views-sdc-shift
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) -Otarget $(VIEWS_MODELS) views-sdc-func views-sdc-shift
 	$(MAKE) --no-print-directory views-check
 
 # Write each model in a session of its own
@@ -50,17 +51,17 @@ views-sdc-%:
 # Each session writes a table that ends in an end line. A session that stops early leaves the line out, and the
 # summary then fails, so the sessions' own exit codes are not needed here.
 VIEWS_CHECK_DIR ?= $(VIEWS_OUT)/check
-VIEWS_BOUND_PS  ?= 8
+VIEWS_BOUND_PS  ?= 2
 VIEWS_STEPS     := strip-all-all $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),model-$(mode)-$(corner)) \
                    $(foreach corner,slow fast,flat-$(mode)-$(corner)))
 VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
-VIEWS_SUMMARY    = $(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_USE) --check $(VIEWS_CHECK_DIR) \
+VIEWS_SUMMARY    = taskset -c $(VIEWS_CPUS) $(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_USE) --check $(VIEWS_CHECK_DIR) \
                    --kit $(FLOW_HOME)/platforms/asap7 --outline flow/outline.mk --bound $(VIEWS_BOUND_PS)
 
 views-check:
 	rm -rf $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	-$(MAKE) --no-print-directory -k -j3 -Otarget $(VIEWS_STEPS:%=views-step-%)
+	-$(MAKE) --no-print-directory -k -j$(VIEWS_JOBS) -Otarget $(VIEWS_STEPS:%=views-step-%)
 	$(VIEWS_SUMMARY)
 
 views-summary:
@@ -71,11 +72,15 @@ views-step-%:
 	    VIEWS_STEP=$(word 1,$(subst -, ,$*)) VIEWS_MODE=$(word 2,$(subst -, ,$*)) VIEWS_CORNER=$(word 3,$(subst -, ,$*)) \
 	    RUN_LOG_NAME_STEM=views_check_$*
 
-# Show that the check fails on a moved outline, a lost pin and a model whose arcs are off
+# Show that the check fails on a moved outline, a lost pin, a foreign obstruction, a supply as a signal pin, a model
+# whose arcs are off and a model port left without arcs
 # Each case gets a copy of the views with one file changed, and the check's tables with the model session redone.
 VIEWS_CASES := views_outline_grown:ascella_ll.lef:"against the frozen outline" \
                views_pin_dropped:ascella_ll.lef:"the abstract lacks: rsp_valid" \
-               views_model_shifted:ascella_ll_func_slow.lib:"func slow setup: largest model-to-flat difference"
+               views_obstruction_layer:ascella_ll.lef:"obstructions on layers that are no routing layers: V1" \
+               views_supply_signal:ascella_ll_func_slow.lib:"supply signal pins VDD" \
+               views_model_shifted:ascella_ll_func_slow.lib:"func slow setup: largest model-to-flat difference" \
+               views_arcs_dropped:ascella_ll_func_slow.lib:"ports whose status differs from flat timing rsp_ready"
 
 views-cases:
 	@for case in $(VIEWS_CASES); do \

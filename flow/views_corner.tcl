@@ -12,11 +12,18 @@ set work $::env(VIEWS_DIR)/work
 read_spef $::env(VIEWS_DIR)/ascella_ll_$corner.spef
 
 # Read the constraints as they stand after the tree
-# Drop the port drivers, because write_timing_model counts a driving cell into every arc of its port. Note the
-# derates and port loads, which write_timing_model sets aside.
-rename set_driving_cell ""
+# Keep the port drivers, so that every arc starts with the driver's delay into the port wire as flat timing has it.
+# views_liberty.py then takes out the delay that the chip adds again, the same driver's into the lumped pin
+# capacitance. Note the derates and port loads, which write_timing_model sets aside.
+rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {
-    puts "views: left out the driving cell of [llength [lindex $args end]] ports"
+    if {[llength $args] != 5 || [lindex $args 0] ne "-lib_cell" || [lindex $args 2] ne "-pin"} {
+        error "views: set_driving_cell takes -lib_cell CELL -pin PIN PORTS here: $args"
+    }
+    foreach port [lindex $args end] {
+        dict set ::views_drivers [get_full_name $port] [list [lindex $args 1] [lindex $args 3]]
+    }
+    views_set_driving_cell {*}$args
 }
 rename set_timing_derate views_set_timing_derate
 proc set_timing_derate {args} {
@@ -32,6 +39,7 @@ proc set_load {args} {
 }
 set ::views_derates {}
 set ::views_loads {}
+set ::views_drivers {}
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 
@@ -79,7 +87,8 @@ close $record
 puts "views: [dict size $arrivals] outputs launched by registers, [dict size $delays] paths from inputs to outputs"
 
 # Measure the insertion delay at each clock pin without derates
-# The spread runs from the earliest to the latest register of the clock, RAMs and clock gates left out.
+# The spread runs from the earliest to the latest register of the clock, RAMs and clock gates left out. The pin is
+# driven by the port driver of the constraints, as the port budgets are.
 unset_timing_derate
 set record [open $work/clocks_${mode}_$corner.txt w]
 foreach clock [all_clocks] {
@@ -104,6 +113,7 @@ close $record
 # write_timing_model sets the SDC's derates aside, so a model written straight away has no OCV inside the block and
 # read up to 36 ps more slack than flat timing at SS. Scale the extracted delays by the same derates instead.
 set derate_arguments {}
+set global_derates {-early 1.0 -late 1.0}
 foreach derate $::views_derates {
     set factors [dict create]
     foreach {flag value} [lrange $derate [lsearch -regexp $derate {^-(early|late)$}] end] {
@@ -113,6 +123,7 @@ foreach derate $::views_derates {
     }
     if {[lindex $derate end] in {-early -late} || [string is double -strict [lindex $derate end]]} {
         lappend derate_arguments {*}$factors
+        set global_derates [dict merge $global_derates $factors]
     } else {
         foreach cell [lindex $derate end] {
             dict for {flag value} $factors {
@@ -138,5 +149,15 @@ set block [ord::get_db_block]
 set model $::env(VIEWS_DIR)/ascella_ll_${mode}_$corner.lib
 puts "views: writing $model"
 write_timing_model -library_name ascella_ll_${mode}_$corner -cell_name ascella_ll $model
+
+# Take the port drivers' delay into the pin capacitance out of the arcs
+# The chip times its own driver into the model pin, and derates it as the block's constraints do here.
+set record [open $work/drivers_${mode}_$corner.txt w]
+dict for {port driver} $::views_drivers {
+    puts $record "$port [join $driver { }]"
+}
+close $record
 set area [expr {double([[$block getDieArea] dx]) * [[$block getDieArea] dy] / [$block getDbUnitsPerMicron] ** 2}]
-puts [exec python3 $::env(VIEWS_ROOT)/scripts/views_liberty.py $model --area $area --outputs $work/outputs_${mode}_$corner.txt]
+puts [exec python3 $::env(VIEWS_ROOT)/scripts/views_liberty.py $model --area $area --outputs $work/outputs_${mode}_$corner.txt \
+    --drivers $work/drivers_${mode}_$corner.txt --early [dict get $global_derates -early] --late [dict get $global_derates -late] \
+    --liberty {*}$::env([string toupper $corner]_LIB_FILES)]

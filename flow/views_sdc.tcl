@@ -21,12 +21,44 @@ set sdc $::env(VIEWS_DIR)/ascella_ll_$mode.sdc
 puts "views: writing $sdc"
 write_sdc -no_timestamp $sdc
 
-# Name the source, since write_sdc drops the comments that give each exception its reason
+# Collect each exception of the source with the sentences above it
+# write_sdc drops the comments that give each exception its reason, so they are carried into the header. Bare
+# labels above a group are no reason and are passed over.
+set file [open $::env(VIEWS_SDC) r]
+set reasons {}
+set comment {}
+foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {[string index $line 0] eq "#"} {
+        set sentence [string trim [string range $line 1 end]]
+        if {[string index $sentence end] eq "."} {
+            lappend comment $sentence
+        }
+        continue
+    }
+    if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|create_generated_clock|set_clock_groups|set_disable_timing)\M} $line]} {
+        if {![llength $comment]} {
+            error "views: [file tail $::env(VIEWS_SDC)] gives no reason for: $line"
+        }
+        lappend reasons $line [join $comment " "]
+    }
+    set comment {}
+}
+close $file
+
+# Name the source and the reasons
 set file [open $sdc r]
 set text [read $file]
 close $file
 set file [open $sdc w]
 puts $file "# Ascella-LL $mode mode, written by flow/views_sdc.tcl from constraints/$mode.sdc after the clock tree was built."
-puts $file "# Times in ps, loads in fF. The integration notes give the reason for each exception (Timing exceptions)."
+puts $file "# Times in ps, loads in fF."
+puts $file "#"
+puts $file "# Exceptions as constraints/$mode.sdc writes them, each with its reason:"
+foreach {command reason} $reasons {
+    puts $file "#   $command"
+    puts $file "#       $reason"
+}
 puts -nonewline $file $text
 close $file
+puts "views: [expr {[llength $reasons] / 2}] exceptions with their reasons in the header"

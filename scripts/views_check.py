@@ -12,6 +12,7 @@ CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
 COMPARED = ["slow", "fast"]
 SUPPLIES = {"VDD": ("POWER", "primary_power"), "VSS": ("GROUND", "primary_ground")}
+STATUSES = {"timed", "none", "clock", "constant"}
 
 failures = []
 
@@ -341,9 +342,11 @@ def check_tables(check, bound, signal, views):
         counts = {}
         for entry in table["ports"].values():
             counts[entry[1]] = counts.get(entry[1], 0) + 1
-        loose = sorted(port for port, entry in table["ports"].items() if entry[1] == "unconstrained")
-        verdict(not loose, f"{name}: {', '.join(f'{count} {status}' for status, count in sorted(counts.items()))}"
-                           + (f"; unconstrained: {' '.join(loose[:8])}" if loose else ""))
+        # A port that no constraint reaches is "none" here and fails below, in flat timing unless it reaches
+        # nothing and in a model unless flat timing has it untimed too.
+        unknown = sorted(port for port, entry in table["ports"].items() if entry[1] not in STATUSES)
+        verdict(not unknown, f"{name}: {', '.join(f'{count} {status}' for status, count in sorted(counts.items()))}"
+                             + (f"; unknown status at {' '.join(unknown[:8])}" if unknown else ""))
         compare_pins(f"{name} ports", {port: entry[0] for port, entry in table["ports"].items()}, signal)
         if flat is None:
             verdict(False, f"{name}: no flat timing of {mode} to hold it to")
