@@ -5,8 +5,11 @@ The plan was checked against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in
 :doc:`plan`, and the bench run, assertion, model or flow run that covers it.
 Bench runs are named by their ``+test`` argument. The status column gives
-the result of the latest run recorded in ``runs/``, on the RTL of the
-commit that the README names.
+the result in the clean rebuild clean-9 (``runs/clean-9.rst``, commit
+``fe24f41``), whose sign-off ran every bench run on the RTL (``bench``) and
+on the synthesized and final netlists from four start states each
+(``gatesim``). The Murphi models ``link.m`` and ``pipeline.m`` were run with
+``make model`` on commit ``15ddfe8`` and hold.
 
 Ordinary operation
 ------------------
@@ -30,7 +33,7 @@ Ordinary operation
        the lane transmitter before each skip set and by replay control.
        ``req_ready`` falls a cycle ahead with a one-flit skid register.
      - ``workload``, ``lane_plus``, ``lane_minus`` (scoreboard on every flit)
-     - passed in ``workload``, ``lane_plus`` and ``lane_minus``
+     - passed in clean-9: ``workload``, ``lane_plus`` and ``lane_minus``
    * - OP-2
      - The scanner reads a reallocated tag's old, expired entry and reissues
        or times out the new request.
@@ -39,7 +42,7 @@ Ordinary operation
        valid and generation at its read and drops the result unless both
        still match and no entry write landed since.
      - ``pipeline.m``, ``retry``
-     - passed in ``pipeline.m`` and ``retry``
+     - passed in clean-9: ``pipeline.m`` and ``retry``
    * - OP-3
      - A VC short of credit stops the other VC at the request port.
      - medium
@@ -47,7 +50,7 @@ Ordinary operation
        credit and replay space. Only a full staging of the offered VC holds
        ``req_ready`` low.
      - ``credit``
-     - passed in ``credit``
+     - passed in clean-9: ``credit``
    * - OP-4
      - A NAK during a 5-flit packet makes replay reads meet that packet's
        writes on the single-port replay RAM.
@@ -55,7 +58,7 @@ Ordinary operation
      - The packet in progress is cut after its current flit and no new flit
        is written until the replay ends.
      - ``errors`` (NAK in every position of a 5-flit packet)
-     - passed in ``errors``
+     - passed in clean-9: ``errors``
    * - OP-5
      - The throughput figures count idle flits, so a block that stalls
        still reads 100%.
@@ -64,7 +67,7 @@ Ordinary operation
        a request every cycle, holds ``rsp_ready`` high and the partner always
        has completions.
      - ``workload``, and a stalled request port seen to lower the figure
-     - passed in ``workload`` (100.00% each way)
+     - passed in clean-9: ``workload`` (100.00% each way)
 
 Limits, errors and mode changes
 -------------------------------
@@ -85,13 +88,13 @@ Limits, errors and mode changes
      - high
      - The packet in progress is cut once the NAK is registered.
      - ``errors`` (bound asserted for every position)
-     - passed in ``errors`` (9 cycles at worst)
+     - passed in clean-9: ``errors`` (9 cycles at worst)
    * - LE-2
      - A NAK rewinds only the failing VC while the receiver discarded both.
      - high
      - A NAK rewinds both VCs to the numbers it carries.
      - ``link.m``, ``errors``
-     - passed in ``link.m`` and ``errors``
+     - passed in clean-9: ``link.m`` and ``errors``
    * - LE-3
      - Credits returned on discard leak after a lane loss or double after
        repeated errors.
@@ -99,7 +102,7 @@ Limits, errors and mode changes
      - A sequence number is charged once when first sent and freed when its
        accepted flit leaves the buffer. Nothing is returned on discard.
      - ``link.m``, ``resets`` (lane loss, then credits back to full)
-     - passed in ``link.m`` and ``resets``
+     - passed in clean-9: ``link.m`` and ``resets``
    * - LE-4
      - A reset of one end leaves the two ends with different sequence
        numbers.
@@ -107,7 +110,7 @@ Limits, errors and mode changes
      - INIT and ACTIVE link states with an INIT flit. An INIT received while
        active clears the link state, and tag deadlines recover requests.
      - ``link.m``, ``init``, ``resets``
-     - passed in ``link.m``, ``init`` and ``resets``
+     - passed in clean-9: ``link.m``, ``init`` and ``resets``
    * - LE-5
      - A packet with a good LCRC and a bad ECRC is NAKed and replayed for
        ever.
@@ -115,7 +118,7 @@ Limits, errors and mode changes
      - Such a packet is acknowledged, dropped before delivery and counted.
        The tag deadline recovers the request.
      - ``errors`` (ECRC-only error)
-     - passed in ``errors``
+     - passed in clean-9: ``errors``
 
 Budgets
 -------
@@ -140,9 +143,9 @@ Budgets
      - routed trial of the floorplan (``runs/``), signoff ``grid`` and
        ``macros``
      - failed on turned macros (``route-trial-1``). The floorplan was
-       changed to upright columns. On ``route-7`` every macro pin is routed
+       changed to upright columns. In clean-9 every macro pin is routed
        and signoff ``macros`` (11 of 11), ``grid`` (7 of 7) and ``routing``
-       pass.
+       (6 of 6) pass.
    * - BU-2
      - At the rated skew an early-lane drop and a late-lane add in one skip
        set need one entry more than the deskew FIFO has.
@@ -151,7 +154,7 @@ Budgets
        combinational from the head flags. The worst occupancy is counted in
        the specification against ``DESKEW_DEPTH``.
      - ``lane_plus``, ``lane_minus`` at the rated skew of 2 words
-     - passed in ``lane_plus``, ``lane_minus`` and ``deskew``
+     - passed in clean-9: ``lane_plus``, ``lane_minus`` and ``deskew``
    * - BU-3
      - The band stack fits the 4.5:1 core only above about 5,800 um2 of
        cells.
@@ -160,13 +163,14 @@ Budgets
        channel take the rest. The first synthesis area sets the outline.
      - floorplan run record, channel tracks at placement
      - superseded by the column floorplan, placed legally in ``place-6``
+       and again in clean-9 (signoff ``placement``, 4 of 4)
    * - BU-4
      - A skip set in the NAK-to-replay window gives 11 cycles against 10.
      - high
      - The transmit mux sits in the RAM output register stage: 6 cycles, 9
        with a skip set.
      - ``errors`` (skip set at the worst place)
-     - passed in ``errors`` (9 cycles with the skip set)
+     - passed in clean-9: ``errors`` (9 cycles with the skip set)
    * - BU-5
      - IR drop was to be checked at the typical corner, and the size bar
        looked loosened.
@@ -175,7 +179,7 @@ Budgets
        the synthesized count, and the placed count is reported against
        50,000.
      - signoff ``ir`` at SS, cell count in the README
-     - passed: signoff ``ir`` at SS on ``route-7`` gives 1.88% on VDD and
+     - passed in clean-9: signoff ``ir`` at SS gives 1.88% on VDD and
        1.91% on VSS; cell count in the README
 
 Second review
@@ -199,7 +203,7 @@ Second review
      - The VC of the cut packet is replayed last, and the rest of the cut
        packet follows its replayed flits directly.
      - ``link.m``, ``errors``
-     - passed in ``link.m`` and ``errors``
+     - passed in clean-9: ``link.m`` and ``errors``
    * - SR-2
      - Only one end is reset. Without a rule for answering an INIT the
        other end either never answers or restarts on every trailing INIT.
@@ -208,7 +212,7 @@ Second review
        seen clear, and an end in INIT goes active on an INIT with seen set
        or on another good flit once it has seen an INIT.
      - ``link.m``, ``init``
-     - passed in ``link.m`` and ``init``
+     - passed in clean-9: ``link.m`` and ``init``
    * - SR-3
      - The scanner reads a free tag's expired entry, the tag is allocated
        before the compare, and both guards pass.
@@ -216,7 +220,7 @@ Second review
      - Valid and generation are sampled at the read and must still match at
        the compare and again when the reissue or timeout is carried out.
      - ``pipeline.m``, ``retry``
-     - passed in ``pipeline.m`` and ``retry``
+     - passed in clean-9: ``pipeline.m`` and ``retry``
    * - SR-4
      - After a core reset, or after the 2-bit generation wraps, a late
        completion of an old request matches a new use of its tag.
@@ -225,7 +229,7 @@ Second review
        The generation is 8 bits, and no request is accepted for 2,048
        cycles after a core reset.
      - ``resets``, ``retry``
-     - passed in ``resets`` and ``retry``
+     - passed in clean-9: ``resets`` and ``retry``
    * - SR-5
      - Staging of two packets per VC with a 5-cycle start delay limits
        header-only requests to 40% of the required rate.
@@ -233,7 +237,7 @@ Second review
      - Staging holds 8 flits per VC, so a stream of header-only requests on
        one VC runs at one per cycle.
      - ``credit`` (header-only stream), ``workload``
-     - passed in ``credit`` (header-only stream at one link flit per cycle)
+     - passed in clean-9: ``credit`` (header-only stream at one link flit per cycle)
    * - SR-6
      - At the rated skew of ``DESKEW_DEPTH`` minus 2, with the early lane
        dropping a skip word and the late lane adding one in the same skip
@@ -245,7 +249,7 @@ Second review
        :doc:`plan` includes the difference in elastic-buffer fill between
        lanes, which the add and drop marks limit to two words.
      - ``lane_plus``, ``lane_minus`` (worst case at the rated skew)
-     - passed in ``deskew``, ``lane_plus`` and ``lane_minus``
+     - passed in clean-9: ``deskew``, ``lane_plus`` and ``lane_minus``
 
 Changes after review
 --------------------
@@ -268,5 +272,5 @@ Changes after review
      - The ``core_clk`` tree is the project's own, six levels deep, in SLVT
        buffers (about 500 cells). The lane and bus trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - passed on ``route-7`` with extracted parasitics: insertion
-       170.1 ps, skew 57.1 ps, SLVT 5.4%
+     - passed in clean-9 with extracted parasitics at SS: insertion
+       171.4 ps, skew 58.3 ps, SLVT 7.0%

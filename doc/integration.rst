@@ -453,11 +453,13 @@ without clock latency are left out, as explained in `Timing models`_. The TT
 models are checked for their pins and constraints but not compared with flat
 timing.
 
-The bound is 2 ps. The models are built to give flat timing exactly. On
-clean-8 the largest difference left is 0.83 ps, on the pessimistic side,
-and its source was not traced further, so the bound is set at a little over
-twice that. It is well below the errors that the check found in earlier
-forms of the models, which it must catch:
+The bound is 2 ps. The models are built to give flat timing exactly. The
+bound was set on clean-8, whose largest difference left was 0.83 ps on the
+pessimistic side, at a little over twice that, because the source of that
+difference was not traced further. The differences of the current database
+are in `Figures of the current database`_. The bound is well below the
+errors that the check found in earlier forms of the models, which it must
+catch:
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +492,9 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from clean-8 (commit 4d6db4e flow, 2abfc49 ECO),
-read with ``make views VIEWS_ODB=...`` from its final database. They will be
-replaced by those of a later clean run.
+The figures below come from clean-9 (make signoff in a clean clone of
+commit fe24f41; views with make views on commit c545ebe), read from its
+final database. They will be replaced by those of a later clean run.
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -504,36 +506,36 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 234.7 / 258.2 / 312.5
-     - 180.1 / 200.9 / 254.7
-     - 151.4 / 171.2 / 226.0
+     - 213.5 / 236.7 / 291.2
+     - 166.1 / 184.3 / 239.3
+     - 139.3 / 157.1 / 213.7
    * - ``rx_clk[0]``
-     - 140.9 / 151.9 / 169.0
-     - 102.7 / 112.9 / 127.6
-     - 81.5 / 91.1 / 104.5
+     - 144.5 / 154.6 / 164.4
+     - 105.5 / 115.3 / 124.7
+     - 84.1 / 93.5 / 102.6
    * - ``rx_clk[1]``
-     - 121.5 / 130.0 / 137.8
-     - 88.6 / 95.6 / 102.3
-     - 69.8 / 76.1 / 82.5
+     - 126.4 / 136.2 / 142.8
+     - 92.0 / 99.4 / 105.1
+     - 72.6 / 78.6 / 83.8
    * - ``rx_clk[2]``
-     - 132.2 / 154.0 / 174.0
-     - 96.9 / 116.8 / 136.7
-     - 77.1 / 96.1 / 116.4
+     - 132.6 / 157.1 / 173.1
+     - 98.9 / 122.7 / 138.3
+     - 80.1 / 104.0 / 119.6
    * - ``rx_clk[3]``
-     - 114.6 / 117.8 / 120.3
-     - 84.3 / 86.5 / 88.9
-     - 66.8 / 68.9 / 71.2
+     - 112.3 / 118.0 / 122.5
+     - 82.4 / 86.7 / 90.6
+     - 65.0 / 69.2 / 72.7
    * - ``hclk``
-     - 84.7 / 87.0 / 89.2
-     - 61.9 / 63.7 / 65.6
-     - 49.1 / 50.7 / 52.4
+     - 86.2 / 88.6 / 90.9
+     - 62.7 / 64.9 / 67.1
+     - 49.6 / 51.6 / 53.7
    * - ``scan_clk`` (``shift``)
-     - 147.5 / 429.5 / 567.5
-     - 107.7 / 319.0 / 410.7
-     - 84.0 / 260.5 / 326.1
+     - 145.7 / 426.2 / 547.4
+     - 106.4 / 318.6 / 397.5
+     - 82.6 / 261.0 / 328.0
 
-Static IR drop at SS (0.63 V), from sign-off of clean-8 with ideal supplies
-at the 21 straps of each rail and a block power of 98.87 mW, about 157 mA
+Static IR drop at SS (0.63 V), from sign-off of clean-9 with ideal supplies
+at the 21 straps of each rail and a block power of 99.69 mW, about 158 mA
 per rail (see `Supply`_):
 
 .. list-table::
@@ -542,19 +544,19 @@ per rail (see `Supply`_):
    * - Rail
      - Block's drop
      - Chip's share of 2% (12.6 mV)
-     - Resistance from the bumps to the straps at 157 mA
+     - Resistance from the bumps to the straps at 158 mA
    * - ``VDD``
-     - 1.873% (11.8 mV)
-     - 0.127% (0.80 mV)
-     - 5.1 mOhm
+     - 1.879% (11.8 mV)
+     - 0.121% (0.76 mV)
+     - 4.8 mOhm
    * - ``VSS``
-     - 1.906% (12.0 mV)
-     - 0.094% (0.59 mV)
-     - 3.8 mOhm
+     - 1.910% (12.0 mV)
+     - 0.090% (0.57 mV)
+     - 3.6 mOhm
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
-derate (see `Timing models`_). Every other pin is below 10 fF.
+derate (see `Timing models`_). Every other pin is below 11.5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -563,60 +565,64 @@ derate (see `Timing models`_). Every other pin is below 10 fF.
      - Capacitance at SS (fF)
      - ``BUFx4`` delay into it at SS, rise / fall (ps)
    * - ``scan_en``
-     - 33.4
-     - 46.1 / 38.6
+     - 30.1
+     - 41.9 / 35.3
    * - ``rsp_ready``
-     - 19.7
-     - 28.3 / 24.6
+     - 23.4
+     - 33.3 / 28.7
    * - ``test_mode``
-     - 18.0
-     - 26.1 / 22.9
-   * - ``req_valid``
-     - 13.2
-     - 19.9 / 17.7
+     - 18.8
+     - 27.2 / 23.7
+   * - ``req_data[127]``
+     - 16.4
+     - 24.0 / 21.1
+   * - ``req_data[56]``
+     - 12.4
+     - 18.7 / 16.8
    * - ``rx_clk[0]``
-     - 10.6
-     - 16.4 / 14.8
+     - 11.7
+     - 17.9 / 16.1
 
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
-same check on models written with an ideal edge at each pin, the form
-before the driver setback. Every item of the check passes with the current
-form.
+same check on clean-8 with models written with an ideal edge at each pin,
+the form before the driver setback, and was not repeated on clean-9. The
+second column is the current form on clean-9, where every item of the
+check passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
-     - Ideal edge at the pin (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back (largest, most optimistic)
+     - Ideal edge at the pin, clean-8 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-9 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - +0.01 ps at ``tx_data3[1]`` (+0.01)
+     - +0.01 ps at ``hwdata[11]`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.17 ps at ``req_sideband[2]`` (+0.00)
+     - -0.11 ps at ``req_data[11]`` (+0.00)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``rx_data3[31]`` (+0.01)
+     - +0.01 ps at ``rx_data0[2]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.04 ps at ``req_data[124]`` (+0.00)
+     - -0.01 ps at ``req_data[50]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
      - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.22 ps at ``scan_in[8]`` (+0.00)
+     - -0.07 ps at ``scan_in[7]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - +0.01 ps at ``scan_in[2]`` (+0.01)
+     - -0.01 ps at ``scan_in[14]`` (+0.00)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
-     - -0.83 ps at ``scan_in[2]`` (+0.00)
+     - -0.86 ps at ``scan_in[2]`` (+0.00)
 
-In clean-8 each scan input drives a buffer beside its pin, so ``scan_in[10]``
-has 0.75 fF at SS and no longer stands out. The setback form was also run
+In clean-9 each scan input drives a buffer beside its pin, so ``scan_in[10]``
+has 0.76 fF at SS and no longer stands out. The setback form was also run
 on eco-7 for ``shift`` at SS, where ``scan_in[10]`` came out at 8253.25 ps
 of setup slack and -410.99 ps of hold slack in both the model and flat
 timing.

@@ -220,9 +220,20 @@ tree, with placement parasitics and no setup repair.
      -
      - 535 leaves, worst clock slew 32.4 ps at TT
      - ``clocks-9.rst``
+   * - clean-9
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout of ``fe24f41``: routed, ECO (2 resized, 1 buffer), fill, GDS, full sign-off
+     - met (+18.0 at SS, every mode and corner)
+     - 0, before the ECO too
+     - met (+4.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,161 in the final netlist; SIGNOFF PASS
+     - ``clean-9.rst``
 
-``signoff.csv`` holds the main figures of the eco-7 sign-off run, written
-by ``signoff run --record``; later runs are held to it within 2%.
+``signoff.csv`` holds the main figures of the clean-9 sign-off run, written
+by ``signoff run --record``. ``clean-9-paths.txt`` lists its worst paths by
+mode, corner and check (``make paths``, ``scripts/worst_paths.py``).
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick
