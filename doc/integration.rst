@@ -492,9 +492,9 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from clean-9 (make signoff in a clean clone of
-commit fe24f41; views with make views on commit c545ebe), read from its
-final database. They will be replaced by those of a later clean run.
+The figures below come from run clean-9, ``make signoff`` in a clean clone
+of commit ``fe24f41``, and from the views that ``make views`` built from its
+final database on commit ``c545ebe``. They will be replaced by those of a later clean run.
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
