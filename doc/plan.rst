@@ -499,10 +499,12 @@ The receiver's expected sequence numbers and freed counts are sent in ACK
 flits. The transmitter sends an ACK between packets when a NAK is pending,
 when these values changed and 16 cycles have passed since the last ACK, or
 in place of an IDLE flit when they changed at all. It also sends one between
-packets, or in place of an IDLE flit, when 256 cycles have passed since the
-last ACK, whether or not the values changed. Without this refresh a lost
-last ACK would leave the partner short of credit for good once traffic
-stops. A NAK is an ACK flit with bit 123 set.
+packets, or in place of an IDLE flit, whether or not the values changed, once
+256 cycles have passed since the cycle in which the last ACK left the
+transmit output registers. The refresh is therefore due exactly 257 cycles
+after the last ACK, and takes the first slot between packets or of an IDLE
+flit from then on. Without this refresh a lost last ACK would leave the
+partner short of credit for good once traffic stops. A NAK is an ACK flit with bit 123 set.
 
 Replay
 ~~~~~~

@@ -148,6 +148,10 @@ patch = "tests/cases/bench_ack_refresh_two_early.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/bench_ack_refresh_one_early.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/bench_ack_refresh_late.patch"
 fails = "bench"
 

@@ -908,11 +908,10 @@ module partner_link
     end
   endfunction
 
-  // Refresh window of our ACKs. The refresh is sent between packets once 256 cycles have passed since the
-  // last ACK, which allows an ACK 256 or 257 cycles after the last one, as the last ACK's own cycle is
-  // counted or not. An IDLE or a new header in its place from 257 cycles on is late. The two flits just
-  // after our skip set were chosen before it and stalled behind it, so they are not judged.
-  localparam int REFRESH_EARLIEST = 256;
+  // Refresh window of our ACKs. The refresh is due 257 cycles after the last ACK left, so an earlier one and
+  // an IDLE or a new header in its place from then on both fail. The two flits just after our skip set were
+  // chosen before it and stalled behind it, so they are not judged.
+  localparam int REFRESH_EARLIEST = 257;
   localparam int REFRESH_LATEST = 257;
 
   longint block_replay_start_cycle = -1;
