@@ -53,7 +53,7 @@ views-sdc-%:
 VIEWS_CHECK_DIR ?= $(VIEWS_OUT)/check
 VIEWS_BOUND_PS  ?= 2
 VIEWS_STEPS     := strip-all-all $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),model-$(mode)-$(corner)) \
-                   $(foreach corner,slow fast,flat-$(mode)-$(corner)))
+                   $(foreach corner,$(VIEWS_CORNERS),flat-$(mode)-$(corner)))
 VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 VIEWS_SUMMARY    = taskset -c $(VIEWS_CPUS) $(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_USE) --check $(VIEWS_CHECK_DIR) \
                    --kit $(FLOW_HOME)/platforms/asap7 --outline flow/outline.mk --bound $(VIEWS_BOUND_PS)

@@ -10,7 +10,7 @@ import klayout.db as kdb
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
-COMPARED = ["slow", "fast"]
+COMPARED = CORNERS
 SUPPLIES = {"VDD": ("POWER", "primary_power"), "VSS": ("GROUND", "primary_ground")}
 STATUSES = {"timed", "none", "clock", "constant"}
 
