@@ -441,17 +441,15 @@ that:
 * with the block SDC, every port of the flat netlist is timed, constant, a
   clock, or reaches nothing (the unread and tied ports), and every port of
   each model has the status that it has in flat timing;
-* the port slacks of each model at SS and FF are within 2 ps of flat timing
-  of the netlist with its SPEF, in both modes.
+* the port slacks of each model at SS, TT and FF are within 2 ps of flat
+  timing of the netlist with its SPEF, in both modes.
 
 For the comparison both sides count every budget from the clock edge at the
 block's pin, since a model cannot name the reference register. The slacks
 compared are therefore not the sign-off slacks, and the two sides agree only
 if the model carries the block's latency and paths correctly. Both sides
 drive every input with the ``BUFx4`` of the budgets. Ports bounded only
-without clock latency are left out, as explained in `Timing models`_. The TT
-models are checked for their pins and constraints but not compared with flat
-timing.
+without clock latency are left out, as explained in `Timing models`_.
 
 The bound is 2 ps. The models are built to give flat timing exactly. The
 bound was set on clean-8, whose largest difference left was 0.83 ps on the
@@ -494,7 +492,10 @@ Figures of the current database
 
 The figures below come from run clean-9, ``make signoff`` in a clean clone
 of commit ``fe24f41``, and from the views that ``make views`` built from its
-final database on commit ``c545ebe``. They will be replaced by those of a later clean run.
+final database on commit ``c545ebe``. Run clean-10 rebuilt the same
+database from commit ``9b59dbb`` and gave the same sign-off figures, and
+its views, built on commit ``30bf3d2``, gave the same differences at SS and
+FF and added the comparison at TT.
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -587,8 +588,8 @@ Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated on clean-9. The
-second column is the current form on clean-9, where every item of the
-check passes.
+second column is the current form on clean-9 and clean-10, where every
+item of the check passes. The TT rows come from clean-10 alone.
 
 .. list-table::
    :header-rows: 1
@@ -602,6 +603,12 @@ check passes.
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
      - -0.11 ps at ``req_data[11]`` (+0.00)
+   * - ``func`` TT setup
+     - not run
+     - +0.01 ps at ``rx_data2[22]`` (+0.01)
+   * - ``func`` TT hold
+     - not run
+     - -0.07 ps at ``req_sideband[3]`` (+0.01)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
      - +0.01 ps at ``rx_data0[2]`` (+0.01)
@@ -614,6 +621,12 @@ check passes.
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
      - -0.07 ps at ``scan_in[7]`` (+0.00)
+   * - ``shift`` TT setup
+     - not run
+     - -0.01 ps at ``scan_in[5]`` (+0.00)
+   * - ``shift`` TT hold
+     - not run
+     - -0.14 ps at ``scan_in[15]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
      - -0.01 ps at ``scan_in[14]`` (+0.00)

@@ -230,17 +230,30 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,161 in the final netlist; SIGNOFF PASS
      - ``clean-9.rst``
+   * - clean-10
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout of ``9b59dbb`` on a new machine, then ``signoff run --release``
+     - met (+18.0 at SS), equal to clean-9
+     - 0, before the ECO too
+     - met (+4.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,161 in the final netlist; SIGNOFF PASS, release PASS
+     - ``clean-10.rst``
 
 ``signoff.csv`` holds the main figures of the clean-9 sign-off run, written
-by ``signoff run --record``. ``clean-9-paths.txt`` lists its worst paths by
+by ``signoff run --record``. Run clean-10 wrote the same file unchanged. ``clean-9-paths.txt`` lists its worst paths by
 mode, corner and check (``make paths``, ``scripts/worst_paths.py``).
 
 The pictures in ``pictures/`` are written by ``make flow-report``
 (``flow/picture.tcl``) and reduced with ImageMagick
 (``convert -resize 1400x -colors 64``).
 
-A clean CI run (``.ci/run`` with an empty ``HOME``, in a fresh clone of
-commit ``e1ebea0``, on ten cores) passed every step in 20 min 55 s, with
+On the machine of clean-10, ``make ci`` with an empty ``HOME`` in a fresh
+clone of commit ``9b59dbb``, pinned to seven cores at four flow threads,
+passed every step in 12 min 25 s. On the earlier machine, a clean CI run
+(``.ci/run`` with an empty ``HOME``, in a fresh clone of commit
+``e1ebea0``, on ten cores) passed every step in 20 min 55 s, with
 coverage added and placement without timing-driven weights. Before that, a
 clean run of commit ``22fb086`` passed every step in 26 min 39 s: lock not applicable
 outside the project folder, design 14 of 14, bench 19 of 19, mutants, the
