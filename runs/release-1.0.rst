@@ -1,7 +1,7 @@
 release-1.0
 ===========
 
-Release 1.0 of Ascella-LL is the commit tagged ``v1.0``. Its RTL (frozen
+Release 1.0 of Ascella-LL is commit ``993ab73``, tagged ``v1.0``. Its RTL (frozen
 at ``425a11a``), constraints, flow scripts and sign-off limits are those of
 commit ``fe24f41``, from which run clean-9 rebuilt the block. Run clean-10
 rebuilt it again from a clean checkout of ``9b59dbb`` on a new machine and
