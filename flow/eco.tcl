@@ -4,12 +4,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# Read sign-off's wires before the constraints
+# The port budgets take their reference register from the clock arrivals when the SDC is read (at_mean_arrival).
+# With the SDC read ahead of the wires, they chose a register 13 ps later than sign-off's, and setup read
+# +0.7 ps where sign-off read +13.8 ps.
+source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
+
 # Read the functional constraints with the tree built
 set ::clock_tree_built 1
 source $::env(ASCELLA_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-
-source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
 
 # Note slack and slew before the ECO
 proc eco_figures {when} {
