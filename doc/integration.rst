@@ -490,12 +490,13 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-9, ``make signoff`` in a clean clone
-of commit ``fe24f41``, and from the views that ``make views`` built from its
-final database on commit ``c545ebe``. Run clean-10 rebuilt the same
-database from commit ``9b59dbb`` and gave the same sign-off figures, and
-its views, built on commit ``30bf3d2``, gave the same differences at SS and
-FF and added the comparison at TT.
+The figures below come from run clean-11, ``make signoff`` in a clean clone
+of commit ``1c40a84``, and from the views that ``make views`` built from its
+final database on the same commit. The clock insertion, IR drop and pin
+capacitance figures were first taken on clean-9, whose clock trees, power
+grid and port wires clean-11 repeats (the two differ only in two data-path
+buffers that clean-9's ECO resized). Clean-11's sign-off gave the same IR
+drop and power.
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -535,7 +536,7 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - 106.4 / 318.6 / 397.5
      - 82.6 / 261.0 / 328.0
 
-Static IR drop at SS (0.63 V), from sign-off of clean-9 with ideal supplies
+Static IR drop at SS (0.63 V), from sign-off of clean-9 and clean-11 with ideal supplies
 at the 21 straps of each rail and a block power of 99.69 mW, about 158 mA
 per rail (see `Supply`_):
 
@@ -587,22 +588,23 @@ derate (see `Timing models`_). Every other pin is below 11.5 fF.
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
-the form before the driver setback, and was not repeated on clean-9. The
-second column is the current form on clean-9 and clean-10, where every
-item of the check passes. The TT rows come from clean-10 alone.
+the form before the driver setback, and was not repeated later. The second
+column is the current form on clean-11, where every item of the check
+passes. Clean-9 and clean-10 gave the same largest differences (0.86 ps at
+worst) at partly other ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-9 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-11 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
      - +0.01 ps at ``hwdata[11]`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.11 ps at ``req_data[11]`` (+0.00)
+     - -0.11 ps at ``req_data[52]`` (+0.00)
    * - ``func`` TT setup
      - not run
      - +0.01 ps at ``rx_data2[22]`` (+0.01)
@@ -611,16 +613,16 @@ item of the check passes. The TT rows come from clean-10 alone.
      - -0.07 ps at ``req_sideband[3]`` (+0.01)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``rx_data0[2]`` (+0.01)
+     - +0.01 ps at ``req_data[46]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.01 ps at ``req_data[50]`` (+0.01)
+     - -0.01 ps at ``req_data[78]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - +0.00 ps at ``scan_out[9]`` (+0.00)
+     - +0.01 ps at ``scan_in[6]`` (+0.01)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.07 ps at ``scan_in[7]`` (+0.00)
+     - -0.07 ps at ``scan_in[5]`` (+0.00)
    * - ``shift`` TT setup
      - not run
      - -0.01 ps at ``scan_in[5]`` (+0.00)

@@ -240,14 +240,28 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,161 in the final netlist; SIGNOFF PASS, release PASS
      - ``clean-10.rst``
+   * - clean-11
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout of ``1c40a84`` (ECO reads sign-off's SPEF before the SDC): ECO (1 buffer), fill, GDS, full sign-off, then ``signoff run --release``
+     - met (+13.8 at SS, every mode and corner)
+     - 0, before the ECO too
+     - met (+4.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,161 in the final netlist; SIGNOFF PASS, release PASS
+     - ``clean-11.rst``
 
-``signoff.csv`` holds the main figures of the clean-9 sign-off run, written
-by ``signoff run --record``. Run clean-10 wrote the same file unchanged. ``clean-9-paths.txt`` lists its worst paths by
-mode, corner and check (``make paths``, ``scripts/worst_paths.py``).
+``signoff.csv`` holds the main figures of the clean-11 sign-off run, written
+by ``signoff run --record``. Runs clean-9 and clean-10 wrote the same
+figures apart from setup slack (+18.0 ps), power and wire length in the
+last digits. ``clean-11-paths.txt`` lists the worst paths of clean-11, and
+``clean-9-paths.txt`` those of clean-9 (``make paths``,
+``scripts/worst_paths.py``).
 
-The pictures in ``pictures/`` are written by ``make flow-report``
-(``flow/picture.tcl``) and reduced with ImageMagick
-(``convert -resize 1400x -colors 64``).
+The pictures in ``pictures/`` are written by ``flow/picture.tcl``, through
+``make flow-report`` for placement and the tree, and for ``routed.png`` (from
+clean-11) with ``PICTURE_ODB`` set to ``6_final.odb``. They are reduced with
+ImageMagick (``convert -resize 1400x -colors 64``).
 
 On the machine of clean-10, ``make ci`` with an empty ``HOME`` in a fresh
 clone of commit ``9b59dbb``, pinned to seven cores at four flow threads,

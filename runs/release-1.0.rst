@@ -1,41 +1,37 @@
 release-1.0
 ===========
 
-Release 1.0 of Ascella-LL is commit ``993ab73``, tagged ``v1.0``. Its RTL (frozen
-at ``425a11a``), constraints, flow scripts and sign-off limits are those of
-commit ``fe24f41``, from which run clean-9 rebuilt the block. Run clean-10
-rebuilt it again from a clean checkout of ``9b59dbb`` on a new machine and
-came out equal to clean-9 in every stage and sign-off figure. The commits
-after ``fe24f41`` change run records, documents, ``signoff/pending``
-(emptied), the view scripts, ``scripts/worst_paths.py``, and the bench,
-which now holds the ACK refresh to exactly 257 cycles with a twelfth
-planted fault.
+Release 1.0 of Ascella-LL is the commit tagged ``v1.0``. Its RTL is frozen
+at ``425a11a``, and its constraints, flow scripts and sign-off
+configuration are those of commit ``1c40a84``, from which run clean-11
+rebuilt the block in a clean checkout (``clean-11.rst``). The commits after
+``1c40a84`` change run records and documents only.
 
-The release rests on clean-10 (``clean-10.rst``). ``signoff run
---release`` ran on its final database at commit ``30bf3d2``, whose bench
-and sign-off configuration equal those of ``v1.0``:
+An earlier candidate, commit ``993ab73``, rested on clean-10, which had
+passed ``signoff run --release`` as well. Its ECO stage read the SDC before
+sign-off's wires and repaired a false setup miss, so the release moved to
+the fixed flow and its clean run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
-   * - ``signoff run --release``
+   * - ``signoff run --release`` on clean-11's final database
      - ``SIGNOFF PASS ascella_ll: 30 passed``, both modes at SS, TT and FF
        (not applicable: frozen, antenna, rebuilt, levels)
    * - ``signoff run --record`` in ``make signoff``
-     - ``SIGNOFF PASS ascella_ll: 29 passed``, ``runs/signoff.csv``
-       unchanged from clean-9
+     - ``SIGNOFF PASS ascella_ll: 29 passed``, figures in ``signoff.csv``
    * - setup and hold slack
-     - +18.0 ps (``func``, SS), +4.2 ps (FF)
+     - +13.8 ps (``func``, SS), +4.2 ps (FF)
    * - die and cells
      - 422.82 x 93.96 um, 76,161 cells in the final netlist
    * - IR drop at SS
      - 1.88% on VDD, 1.91% on VSS
    * - power, bench ``workload`` at SS
      - 99.69 mW
-   * - bench, mutants and planted faults
-     - bench 20 of 20 items, mutants 2 of 2, faults 12 of 12, gatesim 22 of 22
+   * - bench, gate simulation, mutants and planted faults
+     - bench 20 of 20 items, gatesim 22 of 22, mutants 2 of 2, faults 12 of 12
    * - own checks (``make checks``)
      - scan shift (16 chains, 11,758 flops), four-state run, 25 of 25 targets
    * - hand-off views

@@ -12,8 +12,8 @@ ascella_ll,exceptions,33
 ascella_ll,hold_slack_ns,0.004228
 ascella_ll,max_delays_ns,11.6
 ascella_ll,period_ns,1
-ascella_ll,power_mw,99.6891
-ascella_ll,setup_slack_ns,0.018049
+ascella_ll,power_mw,99.689
+ascella_ll,setup_slack_ns,0.013799
 ascella_ll,synth_cells,73129
 ascella_ll,timed_endpoints,49731
-ascella_ll,wire_length_um,582845
+ascella_ll,wire_length_um,582847
