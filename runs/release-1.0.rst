@@ -1,7 +1,7 @@
 release-1.0
 ===========
 
-Release 1.0 of Ascella-LL is the commit tagged ``v1.0``. Its RTL is frozen
+Release 1.0 of Ascella-LL is commit ``53affe8``, tagged ``v1.0``. Its RTL is frozen
 at ``425a11a``, and its constraints, flow scripts and sign-off
 configuration are those of commit ``1c40a84``, from which run clean-11
 rebuilt the block in a clean checkout (``clean-11.rst``). The commits after
