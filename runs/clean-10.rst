@@ -72,8 +72,8 @@ netlist, ``core_clk`` skew 58.3 ps and insertion 171.4 ps at SS, SLVT
 7.0%, IR drop 1.88% and 1.91%, 99.69 mW.
 
 The sign-off run inside ``make signoff`` used the bench of ``9b59dbb``,
-with 11 planted faults. The release run below used the bench of the
-release commit, in which the ACK refresh is held to exactly 257 cycles
+with 11 planted faults. The release run below used the bench of
+commit ``30bf3d2``, in which the ACK refresh is held to exactly 257 cycles
 and a twelfth fault plants a refresh one cycle early.
 
 Release run
@@ -114,3 +114,7 @@ Not run in clean-10: the Murphi models (``make model``) and CI, which runs
 on landing. A clean CI run (``make ci`` in a fresh clone of ``9b59dbb``
 with an empty ``HOME``, pinned to seven cores at four flow threads) passed
 in 12 min 25 s on this machine.
+
+Release 1.0 was first to rest on this run. It moved to clean-11
+(``clean-11.rst``) once the ECO stage was fixed to read sign-off's wires
+before the constraints.
