@@ -29,7 +29,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc flow/synth_names.tcl $(FLOW_W
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-ECO_INPUTS     := flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl
+ECO_INPUTS     := flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl
 CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 .PHONY: synth floorplan placed place cts grt route eco final flow-check flow-check-cases flow-report
@@ -103,8 +103,7 @@ route: grt
 # Fix the last timing and electrical misses on the routed block, shift hold from sign-off's shift reports
 # Both sessions read the parasitics that sign-off extracts from the routed database, and its slack and slew come first in the log.
 ECO_SIGNOFF     := $(CURDIR)/build/signoff/eco_input
-ECO_HOLD_MARGIN ?= 0
-ECO_ORFS = $(ORFS) ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_ORFS = $(ORFS) ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics
 
 eco: route
 	$(STAGE) eco route $(FLOW_RESULTS)/5_2_route.odb $(ECO_INPUTS) -- bash -c '\

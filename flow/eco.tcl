@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # With the SDC read ahead of the wires, they chose a register 13 ps later than sign-off's, and setup read
 # +0.7 ps where sign-off read +13.8 ps.
 source $::env(ASCELLA_FLOW)/eco_parasitics.tcl
+source $::env(ASCELLA_FLOW)/eco_margins.tcl
 
 # Read the functional constraints with the tree built
 set ::clock_tree_built 1
@@ -53,11 +54,10 @@ foreach pin_name $pin_names {
     puts "eco: delayed $pin_name"
 }
 
-# Repair slew, then setup and hold on sign-off's wires
-# The small setup margin covers only the new wires of the ECO's own cells, which this session estimates from global routes.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Repair slew, then setup and hold on sign-off's wires, with the margins of flow/eco_margins.tcl
+repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 eco_figures after
 
 # Legalize the new and resized cells around the locked rest
