@@ -8,8 +8,10 @@ Bench runs are named by their ``+test`` argument. The status column gives
 the result in the clean rebuild clean-9 (``runs/clean-9.rst``, commit
 ``fe24f41``), whose sign-off ran every bench run on the RTL (``bench``) and
 on the synthesized and final netlists from four start states each
-(``gatesim``). The Murphi models ``link.m`` and ``pipeline.m`` were run with
-``make model`` on commit ``15ddfe8`` and hold.
+(``gatesim``). The same bench, gate-simulation and flow checks passed again
+in clean-12 (``runs/clean-12.rst``, commit ``4e34b4a``), the block's current
+database. The Murphi models ``link.m`` and ``pipeline.m`` were run with
+``make model`` on commits ``15ddfe8`` and ``4e34b4a`` and hold.
 
 Ordinary operation
 ------------------

@@ -184,6 +184,12 @@ Route each ``rx_clk[i]`` with its lane's data from the PHY, because the
 receive window is stated at the block's pins and the block's own tree is
 inside that budget. ``core_clk`` enters in the middle of the north edge.
 
+The block's internal paths keep at least 10 ps of hold slack at every
+corner in both modes (`Figures of the current database`_). Flat timing of
+the chip, in which your tree drives the clock pins with its own slew, can
+read them a few picoseconds worse than the block timed alone, and the
+10 ps is kept for that.
+
 Port budgets
 ------------
 
@@ -490,13 +496,30 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-11, ``make signoff`` in a clean clone
-of commit ``1c40a84``, and from the views that ``make views`` built from its
+The figures below come from run clean-12, ``make signoff`` in a clean clone
+of commit ``4e34b4a``, and from the views that ``make views`` built from its
 final database on the same commit. The clock insertion, IR drop and pin
 capacitance figures were first taken on clean-9, whose clock trees, power
-grid and port wires clean-11 repeats (the two differ only in two data-path
-buffers that clean-9's ECO resized). Clean-11's sign-off gave the same IR
-drop and power.
+grid and port wires clean-12 repeats. Clean-12's views gave the same clock
+insertion tables as clean-11's, and its sign-off the same IR drop and power.
+
+Worst slack of sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - ``func``
+     - +13.8 / +16.3
+     - +120.3 / +18.9
+     - +147.4 / +10.2
+   * - ``shift``
+     - +526.8 / +25.3
+     - +668.0 / +18.4
+     - +744.6 / +10.2
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -536,7 +559,7 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - 106.4 / 318.6 / 397.5
      - 82.6 / 261.0 / 328.0
 
-Static IR drop at SS (0.63 V), from sign-off of clean-9 and clean-11 with ideal supplies
+Static IR drop at SS (0.63 V), from sign-off of clean-9 and clean-12 with ideal supplies
 at the 21 straps of each rail and a block power of 99.69 mW, about 158 mA
 per rail (see `Supply`_):
 
@@ -555,6 +578,12 @@ per rail (see `Supply`_):
      - 1.910% (12.0 mV)
      - 0.090% (0.57 mV)
      - 3.6 mOhm
+
+The worst drop of each rail is at the supply pins of the two tag-table
+register files (``u_tag_table.u_tag_even`` and ``u_tag_odd``, 11.3 to
+12.0 mV). The other RAMs see 3.4 to 4.3 mV and the standard cells at most
+6.9 mV on ``VDD`` and 7.2 mV on ``VSS`` (1.09% and 1.15%), so a denser
+grid over the two register files would widen the chip's share.
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
@@ -589,8 +618,8 @@ Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-11, where every item of the check
-passes. Clean-9 and clean-10 gave the same largest differences (0.86 ps at
+column is the current form on clean-12, where every item of the check
+passes. Clean-9 to clean-11 gave the same largest differences (0.86 ps at
 worst) at partly other ports.
 
 .. list-table::
@@ -598,40 +627,40 @@ worst) at partly other ports.
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-11 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-12 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
      - +0.01 ps at ``hwdata[11]`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.11 ps at ``req_data[52]`` (+0.00)
+     - -0.11 ps at ``req_data[62]`` (+0.00)
    * - ``func`` TT setup
      - not run
      - +0.01 ps at ``rx_data2[22]`` (+0.01)
    * - ``func`` TT hold
      - not run
-     - -0.07 ps at ``req_sideband[3]`` (+0.01)
+     - -0.07 ps at ``req_valid`` (+0.01)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``req_data[46]`` (+0.01)
+     - -0.01 ps at ``req_data[113]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.01 ps at ``req_data[78]`` (+0.01)
+     - -0.01 ps at ``req_data[116]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - +0.01 ps at ``scan_in[6]`` (+0.01)
+     - +0.01 ps at ``scan_in[9]`` (+0.01)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.07 ps at ``scan_in[5]`` (+0.00)
+     - -0.07 ps at ``scan_in[6]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - -0.01 ps at ``scan_in[5]`` (+0.00)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` TT hold
      - not run
-     - -0.14 ps at ``scan_in[15]`` (+0.00)
+     - -0.14 ps at ``scan_in[15]`` (+0.01)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - -0.01 ps at ``scan_in[14]`` (+0.00)
+     - +0.01 ps at ``scan_in[15]`` (+0.01)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
      - -0.86 ps at ``scan_in[2]`` (+0.00)

@@ -250,27 +250,31 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,161 in the final netlist; SIGNOFF PASS, release PASS
      - ``clean-11.rst``
+   * - trial-12
+     - ``425a11a``
+     - ECO stage of ``4e34b4a`` (10 ps hold margin) on a copy of clean-11's build folder, 7 threads, then ``make signoff`` from there
+     - met (+13.8 at SS)
+     - 0
+     - met (+10.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,170 in the final netlist; SIGNOFF PASS
+     - ``clean-12.rst``
+   * - clean-12
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout of ``4e34b4a`` (first attempt killed by the OOM killer in detailed routing, then run again from an empty build folder): ECO (9 hold buffers, 1 buffer), fill, GDS, full sign-off, then ``signoff run --release``
+     - met (+13.8 at SS, every mode and corner)
+     - 0, before the ECO too
+     - met (+10.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,170 in the final netlist; SIGNOFF PASS, release PASS
+     - ``clean-12.rst``
 
-``signoff.csv`` holds the main figures of the clean-11 sign-off run, written
-by ``signoff run --record``. Runs clean-9 and clean-10 wrote the same
-figures apart from setup slack (+18.0 ps), power and wire length in the
-last digits. ``clean-11-paths.txt`` lists the worst paths of clean-11, and
-``clean-9-paths.txt`` those of clean-9 (``make paths``,
-``scripts/worst_paths.py``).
-
-The pictures in ``pictures/`` are written by ``flow/picture.tcl``, through
-``make flow-report`` for placement and the tree, and for ``routed.png`` (from
-clean-11) with ``PICTURE_ODB`` set to ``6_final.odb``. They are reduced with
-ImageMagick (``convert -resize 1400x -colors 64``).
-
-On the machine of clean-10, ``make ci`` with an empty ``HOME`` in a fresh
-clone of commit ``9b59dbb``, pinned to seven cores at four flow threads,
-passed every step in 12 min 25 s. On the earlier machine, a clean CI run
-(``.ci/run`` with an empty ``HOME``, in a fresh clone of commit
-``e1ebea0``, on ten cores) passed every step in 20 min 55 s, with
-coverage added and placement without timing-driven weights. Before that, a
-clean run of commit ``22fb086`` passed every step in 26 min 39 s: lock not applicable
-outside the project folder, design 14 of 14, bench 19 of 19, mutants, the
-flow's own check in both modes, ``signoff run --early`` (placement,
-constrained 19 of 19, exceptions, sdc 26 of 26), ``check_floorplan.py`` and
-its two bad inputs.
+``signoff.csv`` holds the main figures of the clean-12 sign-off run, written
+by ``signoff run --record``. Runs clean-9 to clean-11 wrote the same
+figures apart from hold slack (+4.2 ps), setup slack (+18.0 ps in clean-9
+and clean-10), power and wire length in the last digits.
+``clean-12-paths.txt`` lists the worst paths of clean-12, and
+``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
+(``make paths``, ``scripts/worst_paths.py``).
