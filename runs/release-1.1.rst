@@ -1,7 +1,7 @@
 release-1.1
 ===========
 
-Release 1.1 of Ascella-LL is the commit tagged ``v1.1``. Its RTL is
+Release 1.1 of Ascella-LL is commit ``68eeb0f``, tagged ``v1.1``. Its RTL is
 frozen at ``425a11a``, and its constraints, flow scripts and sign-off
 configuration are those of commit ``4e34b4a``, from which run clean-12
 rebuilt the block in a clean checkout (``clean-12.rst``). The commits after
