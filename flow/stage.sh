@@ -18,6 +18,7 @@ mkdir -p "$stamps"
 
 # Hash the previous stamp, every input and the options
 # Contents are hashed rather than dates compared, because the checkout is laid anew each session while build/ is kept.
+# Inputs under build/ are named from the project's root, so that a clone in another folder finds its stamps valid.
 if [ "$previous" != none ] && [ ! -f "$stamps/$previous" ]; then
     echo "flow: $stage needs $previous, which has no stamp" >&2
     exit 1
@@ -27,7 +28,7 @@ hash=$({
         cat "$stamps/$previous"
     fi
     for file in "${files[@]}"; do
-        echo "== $file"
+        echo "== ${file#"$PWD"/}"
         cat "$file"
     done
     echo "== options ${FLOW_OPTIONS:-}"
