@@ -26,6 +26,7 @@ NUMBER = r"(-?[0-9.]+(?:e[-+]?\d+)?)"
 TARGET_LINES = {
     "database": re.compile(r"TARGET database tree_buffers (\d+) routed ([01])"),
     "parasitics": re.compile(r"TARGET parasitics (placement|extracted)"),
+    "wires": re.compile(r"TARGET wires clock_nets (\d+) without_wire (\d+)"),
     "clock": re.compile(rf"TARGET clock (\S+) flops (\d+) early_min {NUMBER} late_min {NUMBER} late_max {NUMBER}"
                         rf"(?: macros (\d+) macro_min {NUMBER} macro_max {NUMBER})?"),
     "gray": re.compile(rf"TARGET gray lane (\d) (write|read) (\S+) from (\S+) data_s {NUMBER} arrival {NUMBER} capture_s {NUMBER}"),
@@ -82,6 +83,12 @@ def run_corner(corner, odb, out, timeout):
             return None, f"unparsed line at {corner}: '{line}'"
     if not parsed["done"] or len(parsed["database"]) != 1 or len(parsed["parasitics"]) != 1 or len(parsed["cells"]) != 1:
         return None, f"openroad at {corner} left out a section of its report"
+    if parsed["database"][0][0] != "0":
+        if len(parsed["wires"]) != 1:
+            return None, f"openroad at {corner} did not report the clock wires"
+        clock_nets, bare = (int(value) for value in parsed["wires"][0])
+        if clock_nets == 0 or bare != 0:
+            return None, f"{bare} of {clock_nets} clock nets at {corner} have no wire capacitance"
     print(f"targets: {corner} done, {len(parsed['gray'])} Gray bits, {len(parsed['clock'])} clocks", flush=True)
     return parsed, None
 

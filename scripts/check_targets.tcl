@@ -37,14 +37,32 @@ set ::clock_tree_built [expr {$tree_buffers > 0}]
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 
 # Estimate or extract parasitics
+# Read the extracted parasitics back as SPEF, because extract_parasitics alone leaves the timer without wires.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef extracted_$corner.spef
+    read_spef extracted_$corner.spef
+    file delete extracted_$corner.spef
     puts "TARGET parasitics extracted"
 } else {
     estimate_parasitics -placement
     puts "TARGET parasitics placement"
 }
+
+# Report the wire load on the clock nets, which must not be zero
+set clock_nets 0
+set bare_clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+        incr clock_nets
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq "" || [$sta_net wire_capacitance [sta::cmd_scene] max] <= 0.0} {
+            incr bare_clock_nets
+        }
+    }
+}
+puts "TARGET wires clock_nets $clock_nets without_wire $bare_clock_nets"
 
 # Report clock arrival at each register and RAM clock pin
 # Late arrivals take the SDC's late derate and early ones its early derate, so their difference includes OCV without pessimism removal.

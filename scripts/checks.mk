@@ -4,6 +4,7 @@ CHECKS_OUT  := build/checks
 CHECKS_CPUS ?= 5,6
 CHECKS_RUN  := taskset -c $(CHECKS_CPUS) python3
 CHECKS_ODB  ?= build/flow/results/asap7/ascella_ll/base/3_place.odb
+TARGETS_ROUTED_ODB ?= build/flow/results/asap7/ascella_ll/base/6_final.odb
 TARGETS_BENCH_LOG ?= build/signoff/bench/bench/run.test=errors.log
 
 .PHONY: checks xprop scan-shift targets checks-cases paths
@@ -55,6 +56,11 @@ checks-cases: $(CHECKS_OUT)/scan/netlist.v
 	$(CHECKS_RUN) scripts/check_targets.py --only gray --odb $(CHECKS_OUT)/cases/gray_detour.odb --out $(CHECKS_OUT)/cases/targets \
 	    | tee $(CHECKS_OUT)/cases/targets_gray.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q "FAIL lane 3 read Gray pointer at SS" $(CHECKS_OUT)/cases/targets_gray.log
+	CASE_ODB=$(TARGETS_ROUTED_ODB) CASE_OUT=$(CHECKS_OUT)/cases/clock_unwired.odb \
+	    taskset -c $(CHECKS_CPUS) openroad -exit -no_init -threads 1 tests/cases/targets_clock_unwired.tcl
+	$(CHECKS_RUN) scripts/check_targets.py --only clocks --odb $(CHECKS_OUT)/cases/clock_unwired.odb --out $(CHECKS_OUT)/cases/targets \
+	    | tee $(CHECKS_OUT)/cases/targets_unwired.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q "1 of [0-9]* clock nets at SS have no wire capacitance" $(CHECKS_OUT)/cases/targets_unwired.log
 	python3 scripts/worst_paths.py tests/cases --title "no reports" --out $(CHECKS_OUT)/cases/worst_paths.txt \
 	    2>&1 | tee $(CHECKS_OUT)/cases/worst_paths.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q "setup.rpt is missing" $(CHECKS_OUT)/cases/worst_paths.log
