@@ -9,9 +9,11 @@ the result in the clean rebuild clean-9 (``runs/clean-9.rst``, commit
 ``fe24f41``), whose sign-off ran every bench run on the RTL (``bench``) and
 on the synthesized and final netlists from four start states each
 (``gatesim``). The same bench, gate-simulation and flow checks passed again
-in clean-12 (``runs/clean-12.rst``, commit ``4e34b4a``), the block's current
-database. The Murphi models ``link.m`` and ``pipeline.m`` were run with
-``make model`` on commits ``15ddfe8`` and ``4e34b4a`` and hold.
+in clean-13 (``runs/clean-13.rst``, commit ``99dd4c1``), the block's current
+database, except the ``core_clk`` skew target of CH-1, which ``make
+targets`` missed in every clean run once it timed the clock wires. The
+Murphi models ``link.m`` and ``pipeline.m`` were run with ``make model`` on
+commits ``15ddfe8``, ``4e34b4a`` and ``99dd4c1`` and hold.
 
 Ordinary operation
 ------------------
@@ -274,5 +276,7 @@ Changes after review
      - The ``core_clk`` tree is the project's own, six levels deep, in SLVT
        buffers (about 500 cells). The lane and bus trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - passed in clean-9 with extracted parasitics at SS: insertion
-       171.4 ps, skew 58.3 ps, SLVT 7.0%
+     - insertion passed: 312.1 ps at SS in clean-13 with extracted wires,
+       SLVT 7.1%. Skew failed: 107.0 ps against 80 ps (clean-12: 112.8 ps).
+       The 58.3 ps reported for clean-9 to clean-12 was timed without
+       wires (``runs/clean-13.rst``)

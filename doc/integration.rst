@@ -92,7 +92,7 @@ short ones.
      - y 10.5 to 83.5
 
 The abstract obstructs M1 to M7 over the whole outline, because the block
-routes its signals on them. On M8 it obstructs only the block's own ten
+routes its signals on them. On M8 it obstructs only the block's own 18
 supply straps, and on M9 the straps are the pins. No other layer carries an
 obstruction. You can therefore reach the supply pins on M9 and route in the
 gaps between the straps on M8 and M9. Note that the block was extracted with
@@ -116,8 +116,8 @@ Supply
 ------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Each is brought
-out as 21 straps on M9, 1.6 um wide, running from y 1.071 to 92.889 um on a
-20 um pitch.
+out as 42 straps on M9, 1.6 um wide, running from y 1.071 to 92.889 um on a
+10 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -126,26 +126,25 @@ out as 21 straps on M9, 1.6 um wide, running from y 1.071 to 92.889 um on a
      - Strap x at R0 (um)
      - Strap x at MY (um)
    * - ``VSS``
-     - 4.064 + 20 k to 5.664 + 20 k
-     - 417.156 - 20 k to 418.756 - 20 k
+     - 4.064 + 10 k to 5.664 + 10 k
+     - 417.156 - 10 k to 418.756 - 10 k
    * - ``VDD``
-     - 6.064 + 20 k to 7.664 + 20 k
-     - 415.156 - 20 k to 416.756 - 20 k
+     - 6.064 + 10 k to 7.664 + 10 k
+     - 415.156 - 10 k to 416.756 - 10 k
 
-with k = 0 to 20. Connect every strap to the chip's supply, from the pad
+with k = 0 to 41. Connect every strap to the chip's supply, from the pad
 layer above or by M9 straps of the chip laid on them. The block's M8 straps
 are internal and stop short of the outline.
 
 The specification's static IR-drop limit is 2% per rail, and the drops of
 the chip's grid and of the block's grid add. Sign-off finds the block's own
-drop with ideal supplies at the 21 straps of each rail at SS (0.63 V). The
+drop with ideal supplies at the 42 straps of each rail at SS (0.63 V). The
 chip gets the rest of the 2% as its share, which `Figures of the current
 database`_ gives for each rail with the resistance from the bumps to the
-straps that it allows. The block uses nearly all of the budget, which calls
-for bumps directly above the straps. If the chip cannot hold its share, the
-block's share must be reduced by a denser grid in the block. The RAM power
-in these figures is the specification's estimate (4 mW per 256x128 and
-2 mW per 128x64 macro).
+straps that it allows. The block uses about half of the budget. Each RAM's
+power in these figures is its Liberty pin power at the bench's workload
+plus the specification's estimate of 4 mW per 256x128 and 2 mW per 128x64
+macro, 6.8 to 7.5 mW in all, so the figures are estimates.
 
 Clocks
 ------
@@ -496,12 +495,11 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-12, ``make signoff`` in a clean clone
-of commit ``4e34b4a``, and from the views that ``make views`` built from its
-final database on the same commit. The clock insertion, IR drop and pin
-capacitance figures were first taken on clean-9, whose clock trees, power
-grid and port wires clean-12 repeats. Clean-12's views gave the same clock
-insertion tables as clean-11's, and its sign-off the same IR drop and power.
+The figures below come from run clean-13, ``make signoff`` in a clean clone
+of commit ``99dd4c1``, and from the views that ``make views`` built from its
+final database on the same commit. The pin capacitance figures were taken
+on clean-9, whose placement and port buffers clean-13 repeats, and were not
+measured again.
 
 Worst slack of sign-off, in ps:
 
@@ -513,13 +511,13 @@ Worst slack of sign-off, in ps:
      - TT setup / hold
      - FF setup / hold
    * - ``func``
-     - +13.8 / +16.3
-     - +120.3 / +18.9
-     - +147.4 / +10.2
+     - +9.1 / +20.4
+     - +99.1 / +16.8
+     - +144.8 / +10.2
    * - ``shift``
-     - +526.8 / +25.3
-     - +668.0 / +18.4
-     - +744.6 / +10.2
+     - +526.6 / +28.3
+     - +668.0 / +16.8
+     - +744.5 / +10.2
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -531,37 +529,44 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 213.5 / 236.7 / 291.2
-     - 166.1 / 184.3 / 239.3
-     - 139.3 / 157.1 / 213.7
+     - 226.4 / 258.9 / 297.2
+     - 178.1 / 204.8 / 242.5
+     - 152.1 / 176.8 / 215.3
    * - ``rx_clk[0]``
-     - 144.5 / 154.6 / 164.4
-     - 105.5 / 115.3 / 124.7
-     - 84.1 / 93.5 / 102.6
+     - 139.7 / 148.4 / 158.1
+     - 101.7 / 110.1 / 119.7
+     - 80.7 / 88.9 / 98.3
    * - ``rx_clk[1]``
-     - 126.4 / 136.2 / 142.8
-     - 92.0 / 99.4 / 105.1
-     - 72.6 / 78.6 / 83.8
+     - 124.1 / 134.1 / 141.1
+     - 90.6 / 98.3 / 104.3
+     - 71.6 / 77.9 / 83.3
    * - ``rx_clk[2]``
-     - 132.6 / 157.1 / 173.1
-     - 98.9 / 122.7 / 138.3
-     - 80.1 / 104.0 / 119.6
+     - 135.3 / 155.2 / 166.4
+     - 100.5 / 120.1 / 130.9
+     - 81.3 / 100.9 / 111.7
    * - ``rx_clk[3]``
-     - 112.3 / 118.0 / 122.5
-     - 82.4 / 86.7 / 90.6
-     - 65.0 / 69.2 / 72.7
+     - 111.9 / 118.0 / 121.9
+     - 82.2 / 86.8 / 90.3
+     - 64.8 / 69.3 / 72.4
    * - ``hclk``
      - 86.2 / 88.6 / 90.9
-     - 62.7 / 64.9 / 67.1
+     - 62.7 / 64.9 / 67.0
      - 49.6 / 51.6 / 53.7
    * - ``scan_clk`` (``shift``)
-     - 145.7 / 426.2 / 547.4
-     - 106.4 / 318.6 / 397.5
-     - 82.6 / 261.0 / 328.0
+     - 146.2 / 457.6 / 534.7
+     - 106.7 / 344.0 / 397.0
+     - 82.8 / 284.1 / 337.0
 
-Static IR drop at SS (0.63 V), from sign-off of clean-9 and clean-12 with ideal supplies
-at the 21 straps of each rail and a block power of 99.69 mW, about 158 mA
-per rail (see `Supply`_):
+The ``core_clk`` spread from the earliest to the latest register, 71 ps at
+SS without derates, misses the specification's skew target once the 5%
+derates are applied (107.0 ps against 80 ps, ``runs/clean-13.rst``).
+Paths inside the block meet setup and hold with it, but a chip that
+balances its own registers to the mean of this table should leave that
+spread in its budget.
+
+Static IR drop at SS (0.63 V), from sign-off of clean-13 with ideal
+supplies at the 42 straps of each rail and a block power of 99.63 mW,
+about 158 mA per rail (see `Supply`_):
 
 .. list-table::
    :header-rows: 1
@@ -571,19 +576,19 @@ per rail (see `Supply`_):
      - Chip's share of 2% (12.6 mV)
      - Resistance from the bumps to the straps at 158 mA
    * - ``VDD``
-     - 1.879% (11.8 mV)
-     - 0.121% (0.76 mV)
-     - 4.8 mOhm
+     - 1.017% (6.41 mV)
+     - 0.983% (6.19 mV)
+     - 39 mOhm
    * - ``VSS``
-     - 1.910% (12.0 mV)
-     - 0.090% (0.57 mV)
-     - 3.6 mOhm
+     - 0.975% (6.14 mV)
+     - 1.025% (6.46 mV)
+     - 41 mOhm
 
 The worst drop of each rail is at the supply pins of the two tag-table
-register files (``u_tag_table.u_tag_even`` and ``u_tag_odd``, 11.3 to
-12.0 mV). The other RAMs see 3.4 to 4.3 mV and the standard cells at most
-6.9 mV on ``VDD`` and 7.2 mV on ``VSS`` (1.09% and 1.15%), so a denser
-grid over the two register files would widen the chip's share.
+register files (``u_tag_table.u_tag_even`` and ``u_tag_odd``, 6.0 to
+6.4 mV), which draw about 7.5 mW each on a fifth of a RAM's area. The other
+RAMs see 2.3 to 2.6 mV and the standard cells at most 5.0 mV on ``VDD`` and
+5.5 mV on ``VSS`` (0.79% and 0.88%).
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
@@ -618,52 +623,51 @@ Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-12, where every item of the check
-passes. Clean-9 to clean-11 gave the same largest differences (0.86 ps at
-worst) at partly other ports.
+column is the current form on clean-13, where every item of the check
+passes. Clean-9 to clean-12 gave largest differences of 0.86 ps at worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-12 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-13 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - +0.01 ps at ``hwdata[11]`` (+0.01)
+     - -0.01 ps at ``rx_data2[1]`` (+0.00)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.11 ps at ``req_data[62]`` (+0.00)
+     - -0.11 ps at ``req_valid`` (+0.01)
    * - ``func`` TT setup
      - not run
-     - +0.01 ps at ``rx_data2[22]`` (+0.01)
+     - +0.01 ps at ``req_data[93]`` (+0.01)
    * - ``func`` TT hold
      - not run
-     - -0.07 ps at ``req_valid`` (+0.01)
+     - -0.08 ps at ``req_data[19]`` (+0.00)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - -0.01 ps at ``req_data[113]`` (+0.01)
+     - +0.01 ps at ``rx_data0[4]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.01 ps at ``req_data[116]`` (+0.01)
+     - -0.01 ps at ``req_data[83]`` (+0.00)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - +0.01 ps at ``scan_in[9]`` (+0.01)
+     - +0.01 ps at ``scan_in[11]`` (+0.01)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.07 ps at ``scan_in[6]`` (+0.00)
+     - -0.02 ps at ``scan_in[12]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - +0.00 ps at ``scan_out[9]`` (+0.00)
+     - +0.01 ps at ``scan_in[10]`` (+0.01)
    * - ``shift`` TT hold
      - not run
-     - -0.14 ps at ``scan_in[15]`` (+0.01)
+     - -0.08 ps at ``scan_in[9]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - +0.01 ps at ``scan_in[15]`` (+0.01)
+     - +0.01 ps at ``scan_in[4]`` (+0.01)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
-     - -0.86 ps at ``scan_in[2]`` (+0.00)
+     - -0.83 ps at ``scan_in[2]`` (+0.00)
 
 In clean-9 each scan input drives a buffer beside its pin, so ``scan_in[10]``
 has 0.76 fF at SS and no longer stands out. The setback form was also run

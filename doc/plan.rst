@@ -771,6 +771,15 @@ M8 and M9 straps over the whole block. The M9 straps are the supply pins.
 A macro grid puts M5 straps on each macro's M4 supply stripes and joins them
 to M6, stopping short of the pin side. Signals are routed on M1 to M7 only.
 
+The grid is sized by the two tag register files. Each draws about 7.5 mW on
+281 um2, over five times the power density of a 256x128 RAM, and its
+current rises through the single M7 strap above it. The M8 and M9 straps
+therefore pair up every 10 um, which costs no signal track, and the M5
+straps over the register files stand at 0.72 um instead of the 2.7 um used
+over the RAMs. With M8 and M9 at 20 um and the RAMs' M5 pitch, the block
+alone used 1.88% of the 2% drop budget, almost all of it at the register
+files (``runs/clean-13.rst``).
+
 Clock trees
 -----------
 

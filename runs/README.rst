@@ -270,11 +270,21 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,170 in the final netlist; SIGNOFF PASS, release PASS
      - ``clean-12.rst``
+   * - clean-13
+     - ``425a11a``
+     - ``make signoff`` from a clean checkout of ``99dd4c1`` (M8 and M9 straps every 10 um, dense M5 straps over the register files): ECO (4 hold buffers, 2 buffers, 1 scan input delayed), fill, GDS, full sign-off, then ``signoff run --release``
+     - met (+9.1 at SS, every mode and corner)
+     - 0, before the ECO too
+     - met (+10.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 75,939 in the final netlist; IR drop 1.02% / 0.97%; SIGNOFF PASS, release PASS; ``make targets`` with wires FAIL (``core_clk`` skew 107.0 ps against 80)
+     - ``clean-13.rst``
 
-``signoff.csv`` holds the main figures of the clean-12 sign-off run, written
-by ``signoff run --record``. Runs clean-9 to clean-11 wrote the same
-figures apart from hold slack (+4.2 ps), setup slack (+18.0 ps in clean-9
-and clean-10), power and wire length in the last digits.
-``clean-12-paths.txt`` lists the worst paths of clean-12, and
+``signoff.csv`` holds the main figures of the clean-13 sign-off run, written
+by ``signoff run --record``. Clean-12 wrote setup slack +13.8 ps, power
+99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
+to clean-11 the same apart from hold slack (+4.2 ps). ``clean-13-paths.txt``
+lists the worst paths of clean-13, and ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
 (``make paths``, ``scripts/worst_paths.py``).
