@@ -1,7 +1,7 @@
 release-1.2
 ===========
 
-Release 1.2 of Ascella-LL is the commit tagged ``v1.2``. Its RTL
+Release 1.2 of Ascella-LL is commit ``a7e7ecb``, tagged ``v1.2``. Its RTL
 is frozen at ``425a11a``, and its constraints, flow scripts and sign-off
 configuration are those of commit ``99dd4c1``, from which run clean-13
 rebuilt the block in a clean checkout (``clean-13.rst``). The commits after
