@@ -205,8 +205,33 @@ releases 1.0 and 1.1 were timed without wires. The ``rx_clk`` skews (30.7
 to 55.2 ps), every insertion (at most 312.1 ps) and the Gray buses (at
 most 147.4 ps and 59.2 ps of spread at SS) meet their targets.
 
-The ``core_clk`` tree gives every register six buffer levels, but the
-wires of its spine, sector and leaf nets are not balanced, and the 5%
+The arrivals at SS without derates, at the inputs of each level of the
+``core_clk`` tree, show where the spread grows (probe session on clean-13's
+final database with its extracted SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Earliest / latest arrival (ps)
+   * - sector taps (``clkbuf_core_spine3_*``)
+     - 8
+     - 154.7 / 171.9
+   * - middle (``clkbuf_core_middle_*``)
+     - 71
+     - 180.2 / 217.9
+   * - leaf (``clkbuf_core_leaf_*``)
+     - 535
+     - 206.3 / 271.3
+   * - register clock pins
+     - 10,112
+     - 226.4 / 297.2
+
+The spine adds 17 ps of spread, the sector-to-middle nets 21 ps and the
+middle-to-leaf nets 27 ps and the leaf nets 6 ps. The ``core_clk`` tree gives every register six
+buffer levels, but the wires of its spine, sector and leaf nets are not
+balanced, and the 5%
 derates add 33 ps, about a tenth of the insertion, to the spread of 74 ps.
 A tree that meets 80 ps needs its register arrivals within about 50 ps
 before derates at this insertion, or a shorter insertion. This needs a new
