@@ -29,7 +29,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc flow/synth_names.tcl $(FLOW_W
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-ECO_INPUTS     := flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl
+ECO_INPUTS     := flow/eco_clock.tcl flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl
 GRT_INPUTS     := flow/core_clock_balance.tcl flow/grt_post.tcl flow/grt_repair.tcl flow/grt_shift_hold.tcl
 CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
@@ -116,6 +116,7 @@ eco: route
 	    taskset -c $(FLOW_CPUS) signoff run $(CONFIG) --only parasitics,slack,electrical -D work=$(FLOW_WORK) \
 	        -D database=5_2_route_drt --out $(ECO_SIGNOFF) > $(FLOW_WORK)/eco_input.log 2>&1; \
 	    tail -n 3 $(FLOW_WORK)/eco_input.log; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap'

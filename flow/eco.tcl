@@ -54,6 +54,20 @@ foreach pin_name $pin_names {
     puts "eco: delayed $pin_name"
 }
 
+# Delay the early core_clk leaves that flow/eco_clock.tcl listed, with pads in front of each
+set file [open $::env(RESULTS_DIR)/5_2_eco_clock_pads.txt]
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line leaf count
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $leaf/A] -buffer_name clkbuf_core_eco_pad
+    }
+    puts "eco: $count pads in front of $leaf"
+}
+close $file
+
 # Repair slew, then setup and hold on sign-off's wires, with the margins of flow/eco_margins.tcl
 repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
