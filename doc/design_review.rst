@@ -274,9 +274,12 @@ Changes after review
        ``core_clk`` insertion is 364 to 369 ps at SS against 350 ps.
      - high
      - The ``core_clk`` tree is the project's own, six levels deep, in SLVT
-       buffers (about 500 cells). The lane and bus trees stay in LVT.
+       buffers (about 500 cells), with its wires balanced by pads after
+       global routing and in the ECO (about 400 cells). The lane and bus
+       trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - insertion passed: 312.1 ps at SS in clean-13 with extracted wires,
-       SLVT 7.1%. Skew failed: 107.0 ps against 80 ps (clean-12: 112.8 ps).
-       The 58.3 ps reported for clean-9 to clean-12 was timed without
-       wires (``runs/clean-13.rst``)
+     - passed in clean-14 with extracted wires: skew 69.4 ps, insertion
+       319.5 ps at SS, SLVT 7.6% (``runs/clean-14.rst``). Clean-13 missed
+       the skew with 107.0 ps (clean-12: 112.8 ps); the 58.3 ps reported
+       for clean-9 to clean-12 was timed without wires
+       (``runs/clean-13.rst``)

@@ -495,11 +495,11 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-13, ``make signoff`` in a clean clone
-of commit ``99dd4c1``, and from the views that ``make views`` built from its
-final database on the same commit. The pin capacitance figures were taken
-on clean-9, whose placement and port buffers clean-13 repeats, and were not
-measured again.
+The figures below come from run clean-14 (``runs/clean-14.rst``), whose
+final database ``make signoff`` built on commit ``f5647e9``, and from the
+views that ``make views`` built from it on the same commit. The pin
+capacitance figures were taken on clean-9, whose placement and port buffers
+clean-14 repeats, and were not measured again.
 
 Worst slack of sign-off, in ps:
 
@@ -511,13 +511,13 @@ Worst slack of sign-off, in ps:
      - TT setup / hold
      - FF setup / hold
    * - ``func``
-     - +9.1 / +20.4
-     - +99.1 / +16.8
-     - +144.8 / +10.2
+     - +8.9 / +19.1
+     - +98.1 / +19.9
+     - +143.7 / +10.2
    * - ``shift``
-     - +526.6 / +28.3
-     - +668.0 / +16.8
-     - +744.5 / +10.2
+     - +525.6 / +31.3
+     - +667.0 / +19.9
+     - +743.5 / +10.2
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -529,44 +529,43 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 226.4 / 258.9 / 297.2
-     - 178.1 / 204.8 / 242.5
-     - 152.1 / 176.8 / 215.3
+     - 275.4 / 287.8 / 304.3
+     - 213.4 / 226.0 / 241.9
+     - 180.5 / 193.4 / 210.4
    * - ``rx_clk[0]``
-     - 139.7 / 148.4 / 158.1
-     - 101.7 / 110.1 / 119.7
-     - 80.7 / 88.9 / 98.3
+     - 139.3 / 148.0 / 158.4
+     - 101.3 / 109.9 / 120.0
+     - 80.3 / 88.7 / 98.7
    * - ``rx_clk[1]``
-     - 124.1 / 134.1 / 141.1
-     - 90.6 / 98.3 / 104.3
-     - 71.6 / 77.9 / 83.3
+     - 124.1 / 133.8 / 140.3
+     - 90.6 / 98.0 / 103.4
+     - 71.6 / 77.6 / 82.6
    * - ``rx_clk[2]``
-     - 135.3 / 155.2 / 166.4
-     - 100.5 / 120.1 / 130.9
-     - 81.3 / 100.9 / 111.7
+     - 138.7 / 157.1 / 169.0
+     - 103.3 / 121.5 / 132.8
+     - 83.7 / 102.0 / 113.3
    * - ``rx_clk[3]``
-     - 111.9 / 118.0 / 121.9
-     - 82.2 / 86.8 / 90.3
-     - 64.8 / 69.3 / 72.4
+     - 112.0 / 117.8 / 122.1
+     - 82.4 / 86.6 / 90.4
+     - 65.0 / 69.1 / 72.5
    * - ``hclk``
-     - 86.2 / 88.6 / 90.9
+     - 86.2 / 88.5 / 90.9
      - 62.7 / 64.9 / 67.0
      - 49.6 / 51.6 / 53.7
    * - ``scan_clk`` (``shift``)
-     - 146.2 / 457.6 / 534.7
-     - 106.7 / 344.0 / 397.0
-     - 82.8 / 284.1 / 337.0
+     - 144.9 / 478.8 / 531.5
+     - 106.0 / 359.6 / 393.6
+     - 82.4 / 296.1 / 329.8
 
-The ``core_clk`` spread from the earliest to the latest register, 71 ps at
-SS without derates, misses the specification's skew target once the 5%
-derates are applied (107.0 ps against 80 ps, ``runs/clean-13.rst``).
-Paths inside the block meet setup and hold with it, but a chip that
-balances its own registers to the mean of this table should leave that
-spread in its budget.
+The ``core_clk`` spread from the earliest to the latest register is about
+29 ps at SS without derates, and 69.4 ps with the 5% derates against the
+specification's 80 ps (``runs/clean-14.rst``; clean-13 had 107.0 ps). A
+chip that balances its own registers to the mean of this table should leave
+that spread in its budget.
 
-Static IR drop at SS (0.63 V), from sign-off of clean-13 with ideal
-supplies at the 42 straps of each rail and a block power of 99.63 mW,
-about 158 mA per rail (see `Supply`_):
+Static IR drop at SS (0.63 V), from sign-off of clean-14 with ideal
+supplies at the 42 straps of each rail and a block power of 100.45 mW,
+about 159 mA per rail (see `Supply`_):
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +573,7 @@ about 158 mA per rail (see `Supply`_):
    * - Rail
      - Block's drop
      - Chip's share of 2% (12.6 mV)
-     - Resistance from the bumps to the straps at 158 mA
+     - Resistance from the bumps to the straps at 159 mA
    * - ``VDD``
      - 1.017% (6.41 mV)
      - 0.983% (6.19 mV)
@@ -584,11 +583,13 @@ about 158 mA per rail (see `Supply`_):
      - 1.025% (6.46 mV)
      - 41 mOhm
 
-The worst drop of each rail is at the supply pins of the two tag-table
-register files (``u_tag_table.u_tag_even`` and ``u_tag_odd``, 6.0 to
-6.4 mV), which draw about 7.5 mW each on a fifth of a RAM's area. The other
-RAMs see 2.3 to 2.6 mV and the standard cells at most 5.0 mV on ``VDD`` and
-5.5 mV on ``VSS`` (0.79% and 0.88%).
+The worst drop of each rail is at the supply pins of the tag-table
+register file ``u_tag_table.u_tag_even`` (6.41 mV on ``VDD``, 6.14 mV on
+``VSS`` in clean-14). In clean-13, whose drop was the same to the
+hundredth of a millivolt, both register files saw 6.0 to 6.4 mV; they draw
+about 7.5 mW each on a fifth of a RAM's area. The other RAMs saw 2.3 to
+2.6 mV and the standard cells at most 5.0 mV on ``VDD`` and 5.5 mV on
+``VSS`` (0.79% and 0.88%).
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%

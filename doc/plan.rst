@@ -794,6 +794,19 @@ buffers below the mux. The tree is built in SLVT, because the same six
 levels in LVT give about 365 ps of insertion across the 420 um block
 (``runs/cts-7.rst``). This adds about 500 SLVT cells.
 
+The tree's wires are balanced after global routing
+(``flow/core_clock_balance.tcl``). In the global-route stage's session,
+after its repair, the tree is timed on that stage's routes, which
+predict the routed arrivals within about 3 ps, and each early sector,
+middle buffer or leaf gets ``BUFx4f`` pad buffers in front of it, until
+every leaf's latest register lies within a 20 ps band below the latest
+leaf at the start. Only the pads' nets are routed again. Functional setup
+and hold and shift hold are then repaired again, each in a session of its
+own (``runs/balance-14.rst``). On the routed block the ECO stage times
+the tree again as the target check does and puts a pad in front of each
+leaf whose earliest register is more than 70 ps before the latest
+(``flow/eco_clock.tcl``).
+
 The RAM clock pins are taken off the tree before it is built and are
 then connected to the nearest middle buffer, one level above the leaves, so
 each RAM is clocked one leaf stage ahead of the registers around it and its

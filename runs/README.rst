@@ -280,11 +280,33 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 75,939 in the final netlist; IR drop 1.02% / 0.97%; SIGNOFF PASS, release PASS; ``make targets`` with wires FAIL (``core_clk`` skew 107.0 ps against 80)
      - ``clean-13.rst``
+   * - balance-14
+     - ``425a11a``
+     - probes and trials of a ``core_clk`` balance on clean-13's databases: the global-route stage's routes predict the routed arrivals within 3 ps, 405 pads bring the leaves within 18.1 ps
+     - +5.9 (global routes)
+     -
+     - +15.0 (global routes)
+     -
+     -
+     -
+     - ``balance-14.rst``
+   * - clean-14
+     - ``425a11a``
+     - ``make signoff`` in a fresh clone of ``3f840a5`` to detailed route, then of ``f5647e9`` from the ECO on (balanced ``core_clk`` tree, 403 pads): ECO (8 clock pads, 3 buffers, 1 scan input delayed), fill, GDS, full sign-off and own checks
+     - met (+8.9 at SS, every mode and corner)
+     - 0
+     - met (+10.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,733 in the final netlist; SIGNOFF PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps)
+     - ``clean-14.rst``
 
-``signoff.csv`` holds the main figures of the clean-13 sign-off run, written
-by ``signoff run --record``. Clean-12 wrote setup slack +13.8 ps, power
+``signoff.csv`` holds the main figures of the clean-14 sign-off run, written
+by ``signoff run --record``. Clean-13 wrote setup slack +9.1 ps, hold slack
++10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
+Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
-to clean-11 the same apart from hold slack (+4.2 ps). ``clean-13-paths.txt``
-lists the worst paths of clean-13, and ``clean-12-paths.txt``,
+to clean-11 the same apart from hold slack (+4.2 ps). ``clean-14-paths.txt``
+lists the worst paths of clean-14, and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
 (``make paths``, ``scripts/worst_paths.py``).

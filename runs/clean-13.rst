@@ -236,7 +236,8 @@ derates add 33 ps, about a tenth of the insertion, to the spread of 74 ps.
 A tree that meets 80 ps needs its register arrivals within about 50 ps
 before derates at this insertion, or a shorter insertion. This needs a new
 tree and a full run, and was not tried in this session. The miss stands in
-``signoff/pending`` as ``core_clk_skew``.
+``signoff/pending`` as ``core_clk_skew``. Clean-14 closed it with a balanced tree
+(``balance-14.rst``, ``clean-14.rst``).
 
 Release run and views
 ---------------------
