@@ -624,48 +624,48 @@ Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-13, where every item of the check
-passes. Clean-9 to clean-12 gave largest differences of 0.86 ps at worst.
+column is the current form on clean-14, where every item of the check
+passes. Clean-9 to clean-13 gave largest differences of 0.86 ps at worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-13 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-14 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - -0.01 ps at ``rx_data2[1]`` (+0.00)
+     - +0.01 ps at ``hresetn`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.11 ps at ``req_valid`` (+0.01)
+     - -0.11 ps at ``req_data[90]`` (+0.00)
    * - ``func`` TT setup
      - not run
-     - +0.01 ps at ``req_data[93]`` (+0.01)
+     - -0.01 ps at ``rx_data2[2]`` (+0.00)
    * - ``func`` TT hold
      - not run
-     - -0.08 ps at ``req_data[19]`` (+0.00)
+     - -0.07 ps at ``req_sideband[2]`` (+0.01)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``rx_data0[4]`` (+0.01)
+     - +0.01 ps at ``rx_data2[4]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.01 ps at ``req_data[83]`` (+0.00)
+     - +0.01 ps at ``rx_data1[6]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - +0.01 ps at ``scan_in[11]`` (+0.01)
+     - +0.01 ps at ``scan_in[5]`` (+0.01)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.02 ps at ``scan_in[12]`` (+0.00)
+     - -0.05 ps at ``scan_in[8]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - +0.01 ps at ``scan_in[10]`` (+0.01)
+     - -0.01 ps at ``scan_in[8]`` (+0.00)
    * - ``shift`` TT hold
      - not run
-     - -0.08 ps at ``scan_in[9]`` (+0.00)
+     - -0.12 ps at ``scan_in[8]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - +0.01 ps at ``scan_in[4]`` (+0.01)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
      - -0.83 ps at ``scan_in[2]`` (+0.00)

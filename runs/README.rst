@@ -298,7 +298,7 @@ tree, with placement parasitics and no setup repair.
      - met (+10.2 at FF)
      - 0
      - 0 (router); drc pass
-     - 76,733 in the final netlist; SIGNOFF PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps)
+     - 76,733 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps)
      - ``clean-14.rst``
 
 ``signoff.csv`` holds the main figures of the clean-14 sign-off run, written

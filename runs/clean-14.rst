@@ -139,3 +139,19 @@ in clean-13. They cost 76 um2 of cell area and 0.8 mW. The worst setup path is t
 
 The layout picture ``pictures/routed.png`` was drawn from this run's final
 database (``flow/picture.tcl``, reduced to 1,400 pixels wide).
+
+Release run and views
+---------------------
+
+``make views VIEWS_CPUS=0-3 VIEWS_JOBS=2`` ended in ``views: every view
+accepted``, with the largest model-to-flat difference -0.83 ps (``shift``
+FF hold at ``scan_in[2]``) against a bound of 2 ps, and ``make
+views-cases`` in ``views-cases: every bad input failed``. ``make
+checks-cases`` on this run's databases ended in ``checks-cases: every check
+failed on its bad input``. ``signoff run signoff/ascella_ll.toml --release``
+on the final database ended in::
+
+    SIGNOFF PASS ascella_ll: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its RTL proof noted 1,348 of 38,119 compare points resting on 20,000
+random cycles (1,345 in clean-13).
