@@ -72,6 +72,17 @@ views-step-%:
 	    VIEWS_STEP=$(word 1,$(subst -, ,$*)) VIEWS_MODE=$(word 2,$(subst -, ,$*)) VIEWS_CORNER=$(word 3,$(subst -, ,$*)) \
 	    RUN_LOG_NAME_STEM=views_check_$*
 
+# The input pins of highest capacitance, with the budget driver's delay into each, for doc/integration.rst
+VIEWS_KIT_LIB = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_$(1)_nldm_*.lib.gz)
+
+.PHONY: views-pins
+views-pins:
+	python3 scripts/pin_caps.py $(VIEWS_USE)/ascella_ll_func_slow.lib $(VIEWS_OUT)/work/drivers_func_slow.txt \
+	    --liberty $(call VIEWS_KIT_LIB,SS) > $(VIEWS_OUT)/pins_func_slow.txt
+	python3 scripts/pin_caps.py $(VIEWS_USE)/ascella_ll_func_fast.lib $(VIEWS_OUT)/work/drivers_func_fast.txt \
+	    --liberty $(call VIEWS_KIT_LIB,FF) > $(VIEWS_OUT)/pins_func_fast.txt
+	head -1 $(VIEWS_OUT)/pins_func_slow.txt $(VIEWS_OUT)/pins_func_fast.txt
+
 # Show that the check fails on a moved outline, a lost pin, a foreign obstruction, a supply as a signal pin, a model
 # whose arcs are off and a model port left without arcs
 # Each case gets a copy of the views with one file changed, and the check's tables with the model session redone.
@@ -103,4 +114,11 @@ views-cases:
 	    fi; \
 	    grep "^FAIL .*$$expected" $$dir/check.log; \
 	done; \
+	echo "views-cases: views_pins_undriven"; \
+	grep -v '^scan_en ' $(VIEWS_OUT)/work/drivers_func_slow.txt > $(VIEWS_OUT)/cases/drivers_undriven.txt; \
+	if python3 scripts/pin_caps.py $(VIEWS_USE)/ascella_ll_func_slow.lib $(VIEWS_OUT)/cases/drivers_undriven.txt \
+	    --liberty $(call VIEWS_KIT_LIB,SS) > $(VIEWS_OUT)/cases/pins_undriven.log 2>&1; then \
+	    echo "views-cases: views_pins_undriven passed, but must fail"; exit 1; \
+	fi; \
+	grep "input pin scan_en .* has no driver" $(VIEWS_OUT)/cases/pins_undriven.log || exit 1; \
 	echo "views-cases: every bad input failed"
