@@ -6,8 +6,8 @@
 # (POST_GLOBAL_ROUTE_TCL, flow/grt_post.tcl) and times the tree on the stage's parasitics: on clean-13 those follow
 # the routed arrivals within 3 ps (standard deviation), while a global route run before the clock tree stage's timing
 # repair differs from the final one by 8.6 ps, and by up to 63 ps on one leaf. It delays each early branch with pad
-# buffers in front of its sector tap, middle or leaf buffer,
-# top down, and routes the new nets incrementally, so that the other nets keep their routes.
+# buffers in front of its sector tap, middle or leaf buffer, top down, and routes the new nets incrementally, so that
+# the other nets keep their routes.
 
 
 set ::balance_pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
