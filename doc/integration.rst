@@ -498,8 +498,8 @@ Figures of the current database
 The figures below come from run clean-14 (``runs/clean-14.rst``), whose
 final database ``make signoff`` built on commit ``f5647e9``, and from the
 views that ``make views`` built from it on the same commit. The pin
-capacitance figures were taken on clean-9, whose placement and port buffers
-clean-14 repeats, and were not measured again.
+capacitance figures were measured on the views of clean-15, which rebuilt
+clean-14's final database byte for byte (``runs/clean-15.rst``).
 
 Worst slack of sign-off, in ps:
 
@@ -593,32 +593,42 @@ about 7.5 mW each on a fifth of a RAM's area. The other RAMs saw 2.3 to
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
-derate (see `Timing models`_). Every other pin is below 11.5 fF.
+derate (see `Timing models`_). Every other pin is below 10.8 fF at SS and
+10.9 fF at FF. ``make views-pins`` measured them on clean-15's ``func``
+models (``scripts/pin_caps.py``); clean-9's table, which this one replaces,
+had 23.4 fF at ``rsp_ready``.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Capacitance at SS (fF)
+     - Capacitance at SS / FF (fF)
      - ``BUFx4`` delay into it at SS, rise / fall (ps)
+     - ``BUFx4`` delay into it at FF, rise / fall (ps)
    * - ``scan_en``
-     - 30.1
-     - 41.9 / 35.3
+     - 30.6 / 34.5
+     - 42.5 / 35.8
+     - 22.3 / 20.8
    * - ``rsp_ready``
-     - 23.4
-     - 33.3 / 28.7
+     - 26.6 / 27.1
+     - 37.3 / 31.8
+     - 17.9 / 16.9
    * - ``test_mode``
-     - 18.8
-     - 27.2 / 23.7
+     - 18.6 / 20.0
+     - 26.9 / 23.5
+     - 13.6 / 13.1
    * - ``req_data[127]``
-     - 16.4
-     - 24.0 / 21.1
-   * - ``req_data[56]``
-     - 12.4
-     - 18.7 / 16.8
-   * - ``rx_clk[0]``
-     - 11.7
-     - 17.9 / 16.1
+     - 18.1 / 18.2
+     - 26.3 / 23.0
+     - 12.5 / 12.0
+   * - ``req_data[59]``
+     - 11.4 / 11.5
+     - 17.5 / 15.8
+     - 8.4 / 8.3
+   * - ``req_data[61]``
+     - 10.9 / 11.0
+     - 16.7 / 15.1
+     - 8.1 / 7.9
 
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the

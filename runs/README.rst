@@ -300,9 +300,19 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,733 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps)
      - ``clean-14.rst``
+   * - clean-15
+     - ``425a11a``
+     - one uninterrupted ``make signoff`` in a fresh clone of ``fbbf1fe`` with an empty build folder, 2 h 26 min: every stage to the final database, full sign-off and own checks; final database equal to clean-14's byte for byte
+     - met (+8.9 at SS, every mode and corner)
+     - 0
+     - met (+10.2 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,733 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps); 3 slew pins left to the ECO, cause found
+     - ``clean-15.rst``
 
 ``signoff.csv`` holds the main figures of the clean-14 sign-off run, written
-by ``signoff run --record``. Clean-13 wrote setup slack +9.1 ps, hold slack
+by ``signoff run --record``; clean-15 wrote the same figures. Clean-13 wrote setup slack +9.1 ps, hold slack
 +10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
 Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
