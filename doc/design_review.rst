@@ -278,8 +278,9 @@ Changes after review
        global routing and in the ECO (about 400 cells). The lane and bus
        trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - passed in clean-14 with extracted wires: skew 69.4 ps, insertion
-       319.5 ps at SS, SLVT 7.6% (``runs/clean-14.rst``). Clean-13 missed
+     - passed in clean-16 with extracted wires: skew 69.0 ps, insertion
+       319.2 ps at SS, SLVT 7.6% (``runs/clean-16.rst``; clean-14 and
+       clean-15: 69.4 ps). Clean-13 missed
        the skew with 107.0 ps (clean-12: 112.8 ps); the 58.3 ps reported
        for clean-9 to clean-12 was timed without wires
        (``runs/clean-13.rst``)

@@ -495,11 +495,10 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-14 (``runs/clean-14.rst``), whose
-final database ``make signoff`` built on commit ``f5647e9``, and from the
-views that ``make views`` built from it on the same commit. The pin
-capacitance figures were measured on the views of clean-15, which rebuilt
-clean-14's final database byte for byte (``runs/clean-15.rst``).
+The figures below come from run clean-16 (``runs/clean-16.rst``), whose
+final database one ``make signoff`` built from a clean checkout of commit
+``054525c``, and from the views that ``make views`` built from it on the
+same commit.
 
 Worst slack of sign-off, in ps:
 
@@ -511,13 +510,13 @@ Worst slack of sign-off, in ps:
      - TT setup / hold
      - FF setup / hold
    * - ``func``
-     - +8.9 / +19.1
-     - +98.1 / +19.9
-     - +143.7 / +10.2
+     - +7.9 / +19.4
+     - +96.6 / +20.1
+     - +141.6 / +10.5
    * - ``shift``
-     - +525.6 / +31.3
-     - +667.0 / +19.9
-     - +743.5 / +10.2
+     - +526.5 / +30.7
+     - +667.9 / +20.1
+     - +744.4 / +10.5
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -529,41 +528,42 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 275.4 / 287.8 / 304.3
-     - 213.4 / 226.0 / 241.9
-     - 180.5 / 193.4 / 210.4
+     - 274.6 / 287.3 / 304.0
+     - 213.5 / 225.6 / 239.8
+     - 180.6 / 193.1 / 208.1
    * - ``rx_clk[0]``
-     - 139.3 / 148.0 / 158.4
-     - 101.3 / 109.9 / 120.0
-     - 80.3 / 88.7 / 98.7
+     - 139.3 / 148.1 / 158.2
+     - 101.3 / 109.8 / 119.7
+     - 80.3 / 88.6 / 98.3
    * - ``rx_clk[1]``
-     - 124.1 / 133.8 / 140.3
-     - 90.6 / 98.0 / 103.4
-     - 71.6 / 77.6 / 82.6
+     - 124.2 / 133.9 / 140.4
+     - 90.7 / 98.0 / 103.5
+     - 71.7 / 77.6 / 82.6
    * - ``rx_clk[2]``
-     - 138.7 / 157.1 / 169.0
-     - 103.3 / 121.5 / 132.8
-     - 83.7 / 102.0 / 113.3
+     - 136.8 / 155.6 / 168.0
+     - 102.1 / 120.6 / 132.4
+     - 82.9 / 101.4 / 113.2
    * - ``rx_clk[3]``
-     - 112.0 / 117.8 / 122.1
-     - 82.4 / 86.6 / 90.4
-     - 65.0 / 69.1 / 72.5
+     - 112.2 / 117.7 / 122.1
+     - 82.3 / 86.6 / 90.4
+     - 64.9 / 69.1 / 72.5
    * - ``hclk``
-     - 86.2 / 88.5 / 90.9
-     - 62.7 / 64.9 / 67.0
-     - 49.6 / 51.6 / 53.7
+     - 86.1 / 88.5 / 90.9
+     - 62.7 / 64.8 / 67.1
+     - 49.5 / 51.6 / 53.7
    * - ``scan_clk`` (``shift``)
-     - 144.9 / 478.8 / 531.5
-     - 106.0 / 359.6 / 393.6
-     - 82.4 / 296.1 / 329.8
+     - 145.2 / 478.5 / 531.9
+     - 106.0 / 359.4 / 391.6
+     - 82.4 / 295.9 / 327.6
 
 The ``core_clk`` spread from the earliest to the latest register is about
-29 ps at SS without derates, and 69.4 ps with the 5% derates against the
-specification's 80 ps (``runs/clean-14.rst``; clean-13 had 107.0 ps). A
+31 ps at SS without derates, and 69.0 ps with the 5% derates against the
+specification's 80 ps (``runs/clean-16.rst``; clean-14 had 69.4 ps and
+clean-13 107.0 ps). A
 chip that balances its own registers to the mean of this table should leave
 that spread in its budget.
 
-Static IR drop at SS (0.63 V), from sign-off of clean-14 with ideal
+Static IR drop at SS (0.63 V), from sign-off of clean-16 with ideal
 supplies at the 42 straps of each rail and a block power of 100.45 mW,
 about 159 mA per rail (see `Supply`_):
 
@@ -585,7 +585,7 @@ about 159 mA per rail (see `Supply`_):
 
 The worst drop of each rail is at the supply pins of the tag-table
 register file ``u_tag_table.u_tag_even`` (6.41 mV on ``VDD``, 6.14 mV on
-``VSS`` in clean-14). In clean-13, whose drop was the same to the
+``VSS`` in clean-16, as in clean-14). In clean-13, whose drop was the same to the
 hundredth of a millivolt, both register files saw 6.0 to 6.4 mV; they draw
 about 7.5 mW each on a fifth of a RAM's area. The other RAMs saw 2.3 to
 2.6 mV and the standard cells at most 5.0 mV on ``VDD`` and 5.5 mV on
@@ -594,7 +594,7 @@ about 7.5 mW each on a fifth of a RAM's area. The other RAMs saw 2.3 to
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
 derate (see `Timing models`_). Every other pin is below 10.8 fF at SS and
-10.9 fF at FF. ``make views-pins`` measured them on clean-15's ``func``
+10.9 fF at FF. ``make views-pins`` measured them on clean-16's ``func``
 models (``scripts/pin_caps.py``); clean-9's table, which this one replaces,
 had 23.4 fF at ``rsp_ready``.
 
@@ -606,21 +606,21 @@ had 23.4 fF at ``rsp_ready``.
      - ``BUFx4`` delay into it at SS, rise / fall (ps)
      - ``BUFx4`` delay into it at FF, rise / fall (ps)
    * - ``scan_en``
-     - 30.6 / 34.5
-     - 42.5 / 35.8
-     - 22.3 / 20.8
+     - 30.5 / 34.3
+     - 42.3 / 35.6
+     - 22.2 / 20.7
    * - ``rsp_ready``
      - 26.6 / 27.1
-     - 37.3 / 31.8
+     - 37.4 / 31.8
      - 17.9 / 16.9
    * - ``test_mode``
      - 18.6 / 20.0
      - 26.9 / 23.5
      - 13.6 / 13.1
    * - ``req_data[127]``
-     - 18.1 / 18.2
-     - 26.3 / 23.0
-     - 12.5 / 12.0
+     - 17.9 / 18.0
+     - 26.1 / 22.8
+     - 12.4 / 11.9
    * - ``req_data[59]``
      - 11.4 / 11.5
      - 17.5 / 15.8
@@ -628,57 +628,57 @@ had 23.4 fF at ``rsp_ready``.
    * - ``req_data[61]``
      - 10.9 / 11.0
      - 16.7 / 15.1
-     - 8.1 / 7.9
+     - 8.0 / 7.9
 
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-14, where every item of the check
-passes. Clean-9 to clean-13 gave largest differences of 0.86 ps at worst.
+column is the current form on clean-16, where every item of the check
+passes. Clean-9 to clean-15 gave largest differences of 0.86 ps at worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-14 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-16 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - +0.01 ps at ``hresetn`` (+0.01)
+     - +0.01 ps at ``rx_data2[4]`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.11 ps at ``req_data[90]`` (+0.00)
+     - -0.11 ps at ``rx_data2[20]`` (+0.00)
    * - ``func`` TT setup
      - not run
-     - -0.01 ps at ``rx_data2[2]`` (+0.00)
+     - +0.01 ps at ``rx_data3[4]`` (+0.01)
    * - ``func`` TT hold
      - not run
-     - -0.07 ps at ``req_sideband[2]`` (+0.01)
+     - -0.07 ps at ``req_sideband[3]`` (+0.00)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``rx_data2[4]`` (+0.01)
+     - +0.01 ps at ``rx_data1[20]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - +0.01 ps at ``rx_data1[6]`` (+0.01)
+     - -0.01 ps at ``rx_data3[22]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - +0.01 ps at ``scan_in[5]`` (+0.01)
+     - +0.01 ps at ``scan_in[0]`` (+0.01)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.05 ps at ``scan_in[8]`` (+0.00)
+     - -0.04 ps at ``scan_in[9]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - -0.01 ps at ``scan_in[8]`` (+0.00)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` TT hold
      - not run
-     - -0.12 ps at ``scan_in[8]`` (+0.00)
+     - -0.11 ps at ``scan_in[5]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
      - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
-     - -0.83 ps at ``scan_in[2]`` (+0.00)
+     - -0.83 ps at ``scan_in[2]`` (+0.01)
 
 In clean-9 each scan input drives a buffer beside its pin, so ``scan_in[10]``
 has 0.76 fF at SS and no longer stands out. The setback form was also run

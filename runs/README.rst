@@ -310,13 +310,26 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,733 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.4 ps); 3 slew pins left to the ECO, cause found
      - ``clean-15.rst``
+   * - clean-16
+     - ``425a11a``
+     - one uninterrupted ``make signoff`` in a fresh clone of ``054525c`` (slew mended after the global-route stage's last setup repair), 2 h 15 min: router's database passes slack and electrical before the ECO; ECO (9 clock pads, 2 buffers, 1 scan input delayed), fill, GDS, full sign-off and own checks
+     - met (+7.9 at SS, every mode and corner)
+     - 0
+     - met (+10.5 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 76,736 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.0 ps); 0 slew pins before the ECO (3 in clean-15)
+     - ``clean-16.rst``
 
-``signoff.csv`` holds the main figures of the clean-14 sign-off run, written
-by ``signoff run --record``; clean-15 wrote the same figures. Clean-13 wrote setup slack +9.1 ps, hold slack
+``signoff.csv`` holds the main figures of the clean-16 sign-off run, written
+by ``signoff run --record``. Clean-14 and clean-15 wrote the same figures:
+setup slack +8.9 ps, hold slack +10.2 ps, power 100.45 mW, cell area
+10,913 um2 and wire length 580,751 um. Clean-13 wrote setup slack +9.1 ps, hold slack
 +10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
 Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
-to clean-11 the same apart from hold slack (+4.2 ps). ``clean-14-paths.txt``
-lists the worst paths of clean-14, and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
+to clean-11 the same apart from hold slack (+4.2 ps). ``clean-16-paths.txt``
+lists the worst paths of clean-16, ``clean-14-paths.txt`` those of clean-14
+(clean-15's are the same line for line), and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
 (``make paths``, ``scripts/worst_paths.py``).

@@ -95,7 +95,8 @@ In the same clone: ``make views VIEWS_CPUS=0-6 VIEWS_JOBS=2`` ended in
     SIGNOFF PASS ascella_ll: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Its RTL proof noted 1,348 of 38,119 compare points resting on 20,000
-random cycles, as in clean-14. ``make views-pins`` of commit ``90afe10``
+random cycles, as in clean-14; the proof in ``make signoff``'s own
+sign-off run of clean-15 noted 1,202, on the same netlist. ``make views-pins`` of commit ``90afe10``
 on these views gave the pin capacitance table of ``doc/integration.rst``,
 and ``make views-cases`` of that commit, with its seventh case (a model
 pin without a budget driver), ended in ``views-cases: every bad input
