@@ -29,9 +29,12 @@ SYNTH_INPUTS   := $(FLOW_RTL) constraints/func.sdc flow/synth_names.tcl $(FLOW_W
 FLOOR_INPUTS   := flow/config.mk flow/parasitics.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/pdn_cleanup.tcl flow/scan_swap.tcl
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/connect_supplies.tcl
-ECO_INPUTS     := flow/eco_clock.tcl flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl
-GRT_INPUTS     := flow/core_clock_balance.tcl flow/grt_post.tcl flow/grt_repair.tcl flow/grt_shift_hold.tcl
-CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl
+CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/post_cts.tcl flow/shift_hold.tcl \
+                  constraints/func.sdc constraints/shift.sdc
+GRT_INPUTS     := flow/core_clock_balance.tcl flow/grt_post.tcl flow/grt_repair.tcl flow/grt_shift_hold.tcl \
+                  constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS     := flow/eco_clock.tcl flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl \
+                  constraints/func.sdc constraints/shift.sdc $(CONFIG) signoff/ascella_ll.limits.toml
 
 .PHONY: synth floorplan placed place cts grt route eco final flow-check flow-check-cases flow-report
 
