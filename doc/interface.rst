@@ -138,9 +138,16 @@ flit is delivered with bits [127:40] zero and the transaction header in
 [39:0]. A timeout completion made by the block has kind 2, status 1, the
 request's tag, generation and VC, and no payload.
 
-``rsp_valid`` is low while ``core_rst_n`` is low. A completion is
-delivered only once per request: the first good completion for a valid tag
-and its current generation frees the tag, and every later one is dropped.
+``rsp_valid`` is low while ``core_rst_n`` is low. Outside a core reset, once
+``rsp_valid`` is high it holds, with ``rsp_data`` and ``rsp_sideband``,
+until a cycle in which ``rsp_ready`` is high.
+
+A completion is good when it passed the LCRC and ECRC checks, whatever its
+status, so error completions from the partner are delivered and free the
+tag. A completion is delivered only once per request: the first good
+completion for a valid tag and its current generation, in the order in
+which the output side reaches them, frees the tag, and every later one is
+dropped.
 When a completion for a tag and its timeout meet in the same cycle, the
 completion wins and the timeout is dropped.
 
@@ -218,13 +225,13 @@ during which ``hreadyout`` is low.
      - RC
      - core
      - 0
-     - [15:0] NAKs sent
+     - [15:0] error periods (NAKs requested)
    * - 0x18
      - ``ECRC_ERRORS``
      - RC
      - core
      - 0
-     - [15:0] packets dropped for a bad ECRC
+     - [15:0] packets accepted with a bad ECRC (dropped later)
    * - 0x1C
      - ``DUP_COMPLETIONS``
      - RC
@@ -250,7 +257,8 @@ during which ``hreadyout`` is low.
      - 0
      - [15:0] replays started, by NAK or by the replay timer
 
-Unused bits read as zero and ignore writes. The counters saturate at
+Unused bits read as zero and ignore writes. A write to a read-only register
+(``ID``, ``STATUS``) is ignored and answered OKAY. The counters saturate at
 ``0xFFFF``. RC means that a write of any value sets the counter to zero. When
 such a clear and an event meet in the same ``core_clk`` cycle, the clear
 wins and the event is not counted. A write to ``REISSUE_TIMEOUT`` or

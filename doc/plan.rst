@@ -66,9 +66,10 @@ Resets
      - ``core_clk`` and all four lane domains
      - 16 ``core_clk`` cycles
      - Link state returns to INIT, transmit staging, replay state, receive
-       buffers, tag table and counters are cleared. ``req_ready`` and
-       ``rsp_valid`` are low from the first ``core_clk`` edge of the reset
-       until it has ended. After the reset ``req_ready`` stays low for the
+       buffers, tag table and counters are cleared, and ``REISSUE_TIMEOUT``
+       and ``RETRY_LIMIT`` return to 1024 and 2. ``req_ready`` and
+       ``rsp_valid`` fall as soon as ``core_rst_n`` falls and stay low until
+       the reset has ended. After the reset ``req_ready`` stays low for the
        completion lifetime (2,048 cycles) so that no completion of a request
        sent before the reset can be taken for a new one. An AHB access to a
        core register during the reset ends with an ERROR response.
@@ -84,9 +85,9 @@ Resets
      - 4 ``hclk`` cycles
      - AHB registers in the ``hclk`` domain return to their reset values.
        ``hreadyout`` is high and no transfer is accepted. A core register
-       access under way is abandoned; the core side finishes its half of the
-       handshake and changes nothing else. Core-side registers keep their
-       values.
+       access under way is abandoned. The core side finishes its half of the
+       handshake, and a write under way may land or not, by how far the
+       handshake had got. Core-side registers otherwise keep their values.
 
 ``core_rst_n`` and ``rx_locked`` are asserted asynchronously and released
 through a two-stage reset synchronizer in each domain that they clear.
@@ -153,7 +154,9 @@ Marker lock
 
 A receiving lane searches for the marker value. When it finds one it counts
 1,024 words and looks for a second marker exactly there. After the second
-marker the lane is marker-locked. A locked lane recognizes markers and skip
+marker the lane is marker-locked. When the second marker is missing, the
+search resumes with the word after the missing one, so a data word equal to
+the marker value delays lock by up to 1,024 words. A locked lane recognizes markers and skip
 words by their position in its word count, never by their value, and
 descrambles words 3 to 1,023. A locked lane that finds a value other than the
 marker at position 0 counts a miss, and a marker at position 0 clears the
@@ -480,7 +483,8 @@ that packet's payload.
      - error
 
 An error moves the receiver into the error state. If it was not already
-there, one NAK is sent and ``LCRC_ERRORS`` counts it. In the error state
+there, a NAK is requested and ``LCRC_ERRORS`` counts it. Requests that meet
+before the transmit mux chooses the NAK are sent as one NAK. In the error state
 every packet is discarded and control flits are still handled. A good
 REPLAY_START ends the error state. In the error state every flit is checked
 as a control flit as well, even where the packet in progress expects
@@ -500,19 +504,24 @@ flits. The transmitter sends an ACK between packets when a NAK is pending,
 when these values changed and 16 cycles have passed since the last ACK, or
 in place of an IDLE flit when they changed at all. It also sends one between
 packets, or in place of an IDLE flit, whether or not the values changed, once
-256 cycles have passed since the cycle in which the last ACK left the
-transmit output registers. The refresh is therefore due exactly 257 cycles
-after the last ACK, and takes the first slot between packets or of an IDLE
-flit from then on. Without this refresh a lost last ACK would leave the
+256 cycles have passed since the cycle in which the last ACK entered the
+transmit mux register. At the pins the refresh is therefore due 257 cycles
+after the last ACK, or 254 cycles when a skip set held that ACK after the
+mux, and takes the first slot between packets or of an IDLE flit from then
+on. Without this refresh a lost last ACK would leave the
 partner short of credit for good once traffic stops. A NAK is an ACK flit with bit 123 set.
+An ACK or NAK carries the numbers of the cycle in which the mux chose it, so
+one held behind a replay carries its older numbers.
 
 Replay
 ~~~~~~
 
 An ACK or NAK moves each VC's acknowledged number to the number it carries,
 which frees the replay buffer up to it. A NAK also starts a replay, as does
-the replay timer when no ACK has moved an acknowledged number for 512 cycles
-while flits are unacknowledged. A replay rewinds both VCs, because the
+the replay timer. The timer counts consecutive cycles in which flits are
+unacknowledged, restarts at every ACK that moves an acknowledged number and
+at every replay start, runs during a replay, and starts a replay when it
+reaches 512. A replay rewinds both VCs, because the
 receiver discards every flit after an error whatever its VC.
 
 * The packet in progress is cut after its current flit, and no new packet
@@ -521,8 +530,10 @@ receiver discards every flit after an error whatever its VC.
   VC, then those of the other. The VC of the cut packet goes last, and the
   rest of the cut packet follows its replayed flits directly, so that the
   receiver sees it whole. With no cut packet VC0 goes first.
-* A NAK that arrives during a replay ends that replay after its current flit
-  and starts a new one.
+* A NAK or the replay timer during a replay ends that replay after its
+  current flit and starts a new one. The new replay takes the VC order of
+  the one it ends, so a replayed packet that the new replay cuts is
+  replayed whole with its VC.
 
 Replayed flits come from the replay buffer, which holds each flit exactly as
 it was first sent, its header's CRCs included. The replay buffer is written
@@ -580,8 +591,9 @@ Lane loss
 
 A lane that loses lock or marker lock drops alignment. The flits in flight
 are lost with it. When the four lanes are aligned again the receiver enters
-the error state and sends a NAK, and the partner replays from the numbers it
-carries. The partner's replay timer covers a NAK that is lost too.
+the error state and, unless it was already there, sends a NAK, and the
+partner replays from the numbers it carries. The partner's replay timer
+covers the other case and a NAK that is lost.
 
 Transmit path
 -------------
@@ -608,7 +620,14 @@ head-of-line block.
 
 The transmit mux chooses, in this order: a replay's flits, a pending NAK or
 ACK at a packet boundary, the next flit of the packet in progress, a new
-eligible packet, an ACK in place of an IDLE, and IDLE. Each lane's
+eligible packet, an ACK in place of an IDLE, and IDLE. The choice is made
+one cycle ahead of the mux register, and a choice other than IDLE stands
+through a replay or a skip set. A new packet or an ACK chosen before a
+replay therefore leaves first when the replay ends, ahead of a NAK or ACK
+that fell due during it, and a pending NAK and an ACK held through a replay
+go in either order. After the link goes ACTIVE one IDLE flit leaves before
+the first chosen flit, unless a skip set or a replay is under way in that
+cycle. Each lane's
 transmitter inserts the skip set, stalling staging, transmit mux and stripe
 register together for the three cycles of each skip set, so that no flit is
 lost and no packet is split. The stripe registers follow the mux register.
@@ -667,7 +686,9 @@ each request's header flit at its tag.
 * Before a reissue or a timeout is carried out the tag's valid bit and
   generation are checked once more, and the action is dropped if they
   changed. A completion delivered in the cycle in which the action is
-  carried out wins, and the action is dropped.
+  carried out wins, and the action is dropped. A reissue that passed this
+  check, made as its header is read from the header store, is sent even if
+  its tag completes or times out before it leaves.
 
 A completion arrives no later than 2,048 cycles after its request left this
 block's transmitter, or never. This completion lifetime is a requirement on
