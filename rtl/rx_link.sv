@@ -60,10 +60,14 @@ module rx_link (
   logic        is_header;
   logic        is_payload;
   logic        is_control;
+  logic        boundary_control;
   logic        is_invalid;
   logic        is_last;
   logic [15:0] control_crc_value;
   logic        control_good;
+  logic        control_typed;
+  logic [2:0]  control_run;
+  logic        control_certain;
   logic        init_received;
   logic        aligned_previous;
   logic        regained;
@@ -103,6 +107,9 @@ module rx_link (
   logic         s1_good_other;
   logic         s1_bad;
   logic         s1_regained;
+  logic         s1_control_certain;
+  logic         s1_done;
+  logic         lcrc_match;
 
   // Stage 2
   logic [31:0]  lcrc_running;
@@ -123,7 +130,6 @@ module rx_link (
   logic [8:0]   s2_packet_sequence;
   logic [8:0]   s2_next_sequence;
   logic [2:0]   s2_packet_length;
-  logic [31:0]  s2_lcrc;
   logic [31:0]  s2_ecrc;
   logic [39:0]  s2_transaction;
   logic         s2_init;
@@ -132,10 +138,18 @@ module rx_link (
   logic         s2_good_other;
   logic         s2_bad;
   logic         s2_regained;
+  logic         s2_control_certain;
 
   // Verdict
   logic        link_seen;
   logic        error_state;
+  logic        error_next;
+  logic        error_ahead;
+  logic        framing_doubt;
+  logic        doubt_set;
+  logic        doubt_clear;
+  logic        doubt_next;
+  logic        doubt_ahead;
   logic [8:0]  expected [2];
   logic        packet_done;
   logic        lcrc_good;
@@ -184,7 +198,8 @@ module rx_link (
   assign at_boundary = (payload_left == 3'd0);
   assign is_header = in_valid & at_boundary & (flit_type == TYPE_HEADER) & (length_field <= 3'd4);
   assign is_payload = in_valid & ~at_boundary & ~replay_cut;
-  assign is_control = (in_valid & at_boundary & (flit_type[3:2] == 2'b00)) | replay_cut;
+  assign boundary_control = in_valid & at_boundary & (flit_type[3:2] == 2'b00);
+  assign is_control = boundary_control | replay_cut;
   assign is_invalid = in_valid & at_boundary & ~is_header & ~is_control;
   assign is_last = (is_header & (length_field == 3'd0)) | (is_payload & (payload_left == 3'd1));
   assign regained = aligned & ~aligned_previous;
@@ -200,7 +215,23 @@ module rx_link (
   // End the packet in progress on a good REPLAY_START in the error state
   // The partner cuts its packet after the current flit when it replays, so
   // this flit stands where a payload flit was expected.
-  assign replay_cut = in_valid & ~at_boundary & error_state & (flit_type == TYPE_REPLAY_START) & control_good;
+  assign replay_cut = in_valid & ~at_boundary & error_ahead & (flit_type == TYPE_REPLAY_START) & control_good;
+
+  // Count good control flits in a row
+  // A packet has at most four payload flits, so the fifth good control flit
+  // in a row is never payload, wherever the parse stands.
+  assign control_typed = (flit_type[3:2] == 2'b00) & control_good;
+  assign control_certain = control_typed & control_run[2];
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset | ~aligned) begin
+      control_run <= 3'd0;
+    end else if (in_valid & ~control_typed) begin
+      control_run <= 3'd0;
+    end else if (in_valid & ~control_run[2]) begin
+      control_run <= control_run + 3'd1;
+    end
+  end
 
   // Track payload flits of the packet in progress
   always_ff @(posedge core_clk) begin
@@ -229,12 +260,15 @@ module rx_link (
   // Register ACK fields for replay control
   // An ACK counts once any INIT has arrived since reset, which is exactly when
   // the link is ACTIVE or INIT with seen set, and needs no wait for the
-  // in-order link state below.
+  // in-order link state below. Framing doubt is judged here for this flit,
+  // a cycle ahead of stage 2, so that ack_valid stays a plain register. A cut
+  // is never an ACK, so the ACK decode leaves replay_cut and its stage-2
+  // verdict path out.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ack_valid <= 1'b0;
     end else begin
-      ack_valid <= is_control & (flit_type == TYPE_ACK) & control_good & init_received;
+      ack_valid <= boundary_control & (flit_type == TYPE_ACK) & control_good & init_received & (control_certain | ~(doubt_ahead | regained));
     end
   end
 
@@ -290,6 +324,7 @@ module rx_link (
       s1_good_other <= 1'b0;
       s1_bad <= 1'b0;
       s1_regained <= 1'b0;
+      s1_control_certain <= 1'b0;
     end else begin
       s1_packet <= is_header | is_payload;
       s1_init <= is_control & (flit_type == TYPE_INIT) & control_good;
@@ -297,6 +332,7 @@ module rx_link (
       s1_good_other <= is_control & ((flit_type == TYPE_IDLE) | (flit_type == TYPE_ACK)) & control_good;
       s1_bad <= (is_control & ~control_good) | is_invalid;
       s1_regained <= regained;
+      s1_control_certain <= control_certain;
     end
   end
 
@@ -352,6 +388,16 @@ module rx_link (
     end
   end
 
+  // Check the LCRC as stage 2 is loaded
+  // The verdict is needed at stage 2 and, for the flit ahead of an ACK, as
+  // the ACK is registered.
+  assign lcrc_match = (lcrc_next == s1_lcrc);
+  assign s1_done = s1_packet & s1_last;
+
+  always_ff @(posedge core_clk) begin
+    lcrc_good <= lcrc_match;
+  end
+
   // Stage 2
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -361,6 +407,7 @@ module rx_link (
       s2_good_other <= 1'b0;
       s2_bad <= 1'b0;
       s2_regained <= 1'b0;
+      s2_control_certain <= 1'b0;
     end else begin
       s2_packet <= s1_packet;
       s2_init <= s1_init;
@@ -368,6 +415,7 @@ module rx_link (
       s2_good_other <= s1_good_other;
       s2_bad <= s1_bad;
       s2_regained <= s1_regained;
+      s2_control_certain <= s1_control_certain;
     end
   end
 
@@ -381,7 +429,6 @@ module rx_link (
     s2_packet_sequence <= s1_packet_sequence;
     s2_next_sequence <= s1_packet_sequence + 9'(s1_packet_length) + 9'd1;
     s2_packet_length <= s1_packet_length;
-    s2_lcrc <= s1_lcrc;
     s2_ecrc <= s1_ecrc;
     s2_transaction <= s1_transaction;
     s2_init_seen <= s1_init_seen;
@@ -389,7 +436,6 @@ module rx_link (
 
   // Judge the packet at its last flit
   assign packet_done = s2_packet & s2_last;
-  assign lcrc_good = (lcrc_running == s2_lcrc);
   assign ecrc_good = (ecrc_running == s2_ecrc);
   assign expected_packet = expected[s2_vc];
   assign sequence_equal = (s2_packet_sequence == expected_packet);
@@ -400,7 +446,7 @@ module rx_link (
   assign good_control = s2_replay_start | s2_good_other;
   assign go_active = ~link_active & link_seen & (good_control | (packet_done & lcrc_good));
   assign handle_packet = packet_done & (link_active | go_active);
-  assign restart = link_active & s2_init & ~s2_init_seen;
+  assign restart = link_active & s2_init & ~s2_init_seen & (s2_control_certain | ~(framing_doubt | s2_regained));
 
   assign considered = handle_packet & ~error_state;
   assign accept = considered & lcrc_good & sequence_equal & s2_writing;
@@ -430,15 +476,40 @@ module rx_link (
   assign init_seen = link_seen;
 
   // Enter and leave the error state
+  assign error_next = ~restart & (error_event | (error_state & ~(s2_replay_start & (link_active | go_active))));
+
   always_ff @(posedge core_clk) begin
-    if (core_reset | restart) begin
+    if (core_reset) begin
       error_state <= 1'b0;
-    end else if (error_event) begin
-      error_state <= 1'b1;
-    end else if (s2_replay_start & (link_active | go_active)) begin
-      error_state <= 1'b0;
+    end else begin
+      error_state <= error_next;
     end
   end
+
+  // Judge the error state for the flit in the deskew register
+  // The register lags that flit by two flits. Payload is only due there
+  // with a header or payload in stage 1, and a header moves the error state
+  // only as the flit that regains alignment.
+  assign error_ahead = error_next | (link_active & s1_regained);
+
+  // Track framing doubt
+  // After a bad flit, a failed LCRC or a lane loss the parse can be off the
+  // packet boundaries, and payload can then look like any control flit. The
+  // regained flit is in doubt itself, even as a header that passes.
+  assign doubt_set = s2_bad | s2_regained | (packet_done & ~lcrc_good);
+  assign doubt_clear = (packet_done & lcrc_good) | s2_control_certain;
+  assign doubt_next = ~restart & (doubt_set | (framing_doubt & ~doubt_clear));
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      framing_doubt <= 1'b0;
+    end else begin
+      framing_doubt <= doubt_next;
+    end
+  end
+
+  // Carry doubt on through the flit in stage 1
+  assign doubt_ahead = s1_bad | s1_regained | (s1_done & ~lcrc_match) | (doubt_next & ~(s1_done & lcrc_match));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
