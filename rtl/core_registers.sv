@@ -193,10 +193,13 @@ module core_registers (
     endcase
   end
 
+  // Hold read data until the next read
+  // The read data has no reset, because the hclk side can still capture it
+  // after a core reset has cleared the acknowledge that it synchronized. The
+  // data changes only when a read starts, while the hclk side waits for the
+  // acknowledge.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      read_data <= 16'd0;
-    end else if (read_strobe) begin
+    if (read_strobe) begin
       read_data <= selected;
     end
   end

@@ -44,7 +44,7 @@ module tag_table (
   // Tag state in flops
   logic [255:0] valid;
   logic [7:0]   issue_generation [256];
-  logic [15:0]  now;
+  logic [16:0]  now;
   logic [10:0]  start_count;
 
   // Entry write port, shared by allocation and reissue
@@ -55,7 +55,7 @@ module tag_table (
   logic [63:0]  entry_read_data [2];
   logic         rewrite_request;
   logic         rewrite_pending;
-  logic [15:0]  rewrite_deadline;
+  logic [16:0]  rewrite_deadline;
 
   // Completion lookup
   logic         lookup_hit;
@@ -75,13 +75,13 @@ module tag_table (
   logic         scan2_valid;
   logic         scan2_dirty;
   logic [7:0]   scan2_tag;
-  logic [27:0]  scan2_entry;
-  logic [15:0]  scan2_deadline;
+  logic [28:0]  scan2_entry;
+  logic [16:0]  scan2_deadline;
   logic [1:0]   scan2_retry;
   logic         scan2_vc;
   logic         scan2_payload;
   logic [7:0]   scan2_generation;
-  logic [15:0]  overdue;
+  logic [16:0]  overdue;
   logic         scan_ok;
   logic         expired;
   logic         retry_left;
@@ -137,11 +137,11 @@ module tag_table (
   // restart and a late completion could match a new request otherwise.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      now <= 16'd0;
+      now <= 17'd0;
       start_count <= 11'd0;
       accept_enable <= 1'b0;
     end else begin
-      now <= now + 16'd1;
+      now <= now + 17'd1;
       if (~accept_enable) begin
         start_count <= start_count + 11'd1;
       end
@@ -165,7 +165,7 @@ module tag_table (
       if (core_reset) begin
         issue_generation[tag] <= 8'd1;
       end else if (entry_write_valid & entry_write_alloc & landing_select[tag]) begin
-        issue_generation[tag] <= entry_write_data[27:20] + 8'd1;
+        issue_generation[tag] <= entry_write_data[28:21] + 8'd1;
       end
     end
   end
@@ -199,15 +199,15 @@ module tag_table (
     end
   end
 
-  assign rewrite_deadline = now + reissue_timeout;
+  assign rewrite_deadline = now + {1'b0, reissue_timeout};
 
   always_ff @(posedge core_clk) begin
     if (alloc_valid) begin
       entry_write_tag <= alloc_tag;
-      entry_write_data <= {36'd0, alloc_generation, alloc_payload, alloc_vc, 2'd0, rewrite_deadline};
+      entry_write_data <= {35'd0, alloc_generation, alloc_payload, alloc_vc, 2'd0, rewrite_deadline};
     end else if (rewrite_request) begin
       entry_write_tag <= slot_tag;
-      entry_write_data <= {36'd0, slot_generation, 1'b0, slot_vc, slot_retry + 2'd1, rewrite_deadline};
+      entry_write_data <= {35'd0, slot_generation, 1'b0, slot_vc, slot_retry + 2'd1, rewrite_deadline};
     end
   end
 
@@ -286,18 +286,21 @@ module tag_table (
     scan2_tag <= scan1_tag;
     scan2_valid <= scan1_valid;
     scan2_dirty <= scan1_dirty | changed(scan1_tag);
-    scan2_entry <= entry_read_data[scan1_tag[0]][27:0];
+    scan2_entry <= entry_read_data[scan1_tag[0]][28:0];
   end
 
-  assign scan2_deadline = scan2_entry[15:0];
-  assign scan2_retry = scan2_entry[17:16];
-  assign scan2_vc = scan2_entry[18];
-  assign scan2_payload = scan2_entry[19];
-  assign scan2_generation = scan2_entry[27:20];
+  assign scan2_deadline = scan2_entry[16:0];
+  assign scan2_retry = scan2_entry[18:17];
+  assign scan2_vc = scan2_entry[19];
+  assign scan2_payload = scan2_entry[20];
+  assign scan2_generation = scan2_entry[28:21];
 
-  // Compare the deadline modulo 2^16
+  // Compare the deadline modulo 2^17
+  // The count is one bit wider than REISSUE_TIMEOUT, so a deadline up to
+  // 65,535 cycles ahead never reads as reached. A tag then reads as past its
+  // deadline for the next 65,536 cycles.
   assign overdue = now - scan2_deadline;
-  assign expired = (overdue < 16'h8000);
+  assign expired = (overdue < 17'h10000);
   assign retry_left = ~scan2_payload & (scan2_retry < retry_limit);
 
   // Drop the result if the tag changed or a completion lookup is on it

@@ -69,7 +69,7 @@ reason = "elastic-buffer words, read only once the synchronized write pointer sh
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_slave.core_index", "u_ahb_regs.u_slave.core_write", "u_ahb_regs.u_slave.core_write_data", "u_ahb_regs.u_core.read_data"]
-reason = "register address, write data and read data, held stable during the handshake and taken on the synchronized request or acknowledge"
+reason = "register address, write data and read data, held stable during the handshake and taken on the synchronized request or acknowledge. The read data has no reset, so a core reset cannot change it before the hclk side takes it."
 
 [[crossing]]
 scheme = "reset"
