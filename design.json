@@ -103,7 +103,8 @@
       "+test=credit",
       "+test=init",
       "+test=deskew",
-      "+test=shift"
+      "+test=shift",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",

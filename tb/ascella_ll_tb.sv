@@ -1749,6 +1749,227 @@ module ascella_ll_tb;
       fail("NAK or replay across test mode");
   endtask
 
+  // Framing after errors that can hide a packet boundary
+
+  task automatic clear_lcrc_errors();
+    reg_write(REG_LCRC_ERRORS, 32'h0);
+  endtask
+
+  task automatic expect_lcrc_errors(int expected, string what);
+    logic [31:0] value;
+    reg_read(REG_LCRC_ERRORS, value);
+    if (value != expected)
+      fail($sformatf("%s: LCRC_ERRORS %0d, expected %0d", what, value, expected));
+    else
+      note($sformatf("LCRC_ERRORS = %0d", value));
+  endtask
+
+  // Hold the partner's completions until every partner flit is acknowledged and two wait to be sent
+  task automatic quiet_partner();
+    longint start;
+    completions_enabled = 0;
+    watched_tags.delete();
+    start = cycle;
+    while ((u_partner.unacked(0) != 0 || u_partner.unacked(1) != 0 || u_partner.completions_waiting() < 2) &&
+           cycle - start < 1000)
+      @(negedge bench_clk);
+    if (cycle - start >= 1000)
+      fail("partner flits still unacknowledged, or no completions waiting, 1,000 cycles after the partner paused");
+  endtask
+
+  task automatic wait_partner_sent(string what);
+    longint start;
+    start = cycle;
+    while ((partner_script.size() != 0 || forge_image >= 0 || flip_bit >= 0 || inject_sequence_error) &&
+           cycle - start < 2000)
+      @(negedge bench_clk);
+    if (cycle - start >= 2000)
+      fail($sformatf("%s: the partner did not send its flits", what));
+  endtask
+
+  // Every watched completion must reach the response port in time
+  task automatic expect_watched_delivered(int limit, string what);
+    bit waiting;
+    forever begin
+      waiting = 0;
+      foreach (watched_tags[i])
+        if (tags[watched_tags[i]].outstanding)
+          waiting = 1;
+      if (!waiting || cycle - watched_sent_cycle > limit)
+        break;
+      @(negedge bench_clk);
+    end
+    foreach (watched_tags[i])
+      if (tags[watched_tags[i]].outstanding)
+        fail($sformatf("%s: completion tag %0d not delivered within %0d cycles of its packet", what, watched_tags[i],
+                       limit));
+    if (!waiting)
+      note($sformatf("%0d completions delivered", watched_tags.size()));
+    watched_tags.delete();
+  endtask
+
+  // Bring both ends back into step after a failed case, so that the next case starts clean
+  task automatic restart_if_failed(int failures_before);
+    if (failures == failures_before)
+      return;
+    note("case failed, the partner restarts the link");
+    relaxed = 1;
+    ignore_next_block_nak = 0;
+    hold_credit = '{0, 0};
+    completions_enabled = 1;
+    inject_partner_restart = 1;
+    wait_cycles(20);
+    wait_link(1000, "partner restart");
+    wait_cycles(600);
+    relaxed = 0;
+  endtask
+
+  // Watch for a restart or a replay that the partner did not cause. The watch ends at the first failure,
+  // so that one fault gives few messages.
+  task automatic watch_case(int count, int failures_before, string what);
+    int periods;
+    int replays;
+    periods = block_init_periods;
+    replays = replays_started_seen;
+    repeat (count) begin
+      @(negedge bench_clk);
+      if (block_init_periods != periods)
+        fail($sformatf("%s: our block restarted its link although the partner did not", what));
+      if (replays_started_seen != replays)
+        fail($sformatf("%s: our block replayed although the partner sent no NAK", what));
+      periods = block_init_periods;
+      replays = replays_started_seen;
+      if (failures != failures_before) begin
+        relaxed = 1;
+        return;
+      end
+    end
+  endtask
+
+  // A control flit image as the first payload flit of a completion whose header is hit by one bit error
+  task automatic forged_payload_case(int image, bit nak, int bit_index, string what);
+    int failures_before;
+    failures_before = failures;
+    note(what);
+    watched_tags.delete();
+    clear_lcrc_errors();
+    forge_image = image;
+    forge_nak = nak;
+    flip_flit = 0;
+    flip_bit = bit_index;
+    watch_case(300, failures_before, what);
+    if (forge_image >= 0)
+      fail($sformatf("%s: the partner did not send the completion", what));
+    if (failures == failures_before) begin
+      expect_watched_delivered(400, what);
+      expect_lcrc_errors(1, what);
+    end
+    restart_if_failed(failures_before);
+  endtask
+
+  task automatic test_framing();
+    int failures_before;
+    longint start;
+    watchdog_cycles = 30000;
+    configure_lanes(300.0, 1, 0, 1, 0);
+    lane_phase = '{0.4, 0.8, 0.1, 0.6};
+    traffic_pattern = 4;
+    read_completion_length = 1;
+    tag_limit = 64;
+    traffic_enable = 1;
+    bring_up();
+    wait_ready(2200);
+    wait_cycles(300);
+
+    note("bad control flit, a header at once, REPLAY_START at its first payload flit, later a second bad control flit");
+    failures_before = failures;
+    quiet_partner();
+    clear_lcrc_errors();
+    partner_script = '{STEP_BAD_CONTROL, STEP_PACKET, STEP_REPLAY, STEP_BAD_CONTROL};
+    wait_partner_sent("REPLAY_START after an error and a header");
+    completions_enabled = 1;
+    expect_watched_delivered(300, "REPLAY_START after an error and a header");
+    wait_cycles(100);
+    expect_lcrc_errors(2, "REPLAY_START at the first payload flit after an error and a header, then a second error");
+    restart_if_failed(failures_before);
+
+    note("bad control flit, REPLAY_START, at once a one-flit packet with a REPLAY_START image as payload, NAK lost");
+    failures_before = failures;
+    quiet_partner();
+    clear_lcrc_errors();
+    ignore_next_block_nak = 1;
+    forge_image = TYPE_REPLAY_START;
+    partner_script = '{STEP_BAD_CONTROL, STEP_REPLAY, STEP_PACKET};
+    wait_partner_sent("REPLAY_START image as payload after a REPLAY_START");
+    completions_enabled = 1;
+    expect_watched_delivered(300, "one-flit packet with a REPLAY_START image as payload, right after a REPLAY_START");
+    ignore_next_block_nak = 0;
+    expect_lcrc_errors(1, "REPLAY_START image as payload after a REPLAY_START");
+    restart_if_failed(failures_before);
+
+    note("sequence error at a packet's last flit, the next header at once, the partner's replay cuts it, NAK lost");
+    failures_before = failures;
+    quiet_partner();
+    clear_lcrc_errors();
+    ignore_next_block_nak = 1;
+    inject_sequence_error = 1;
+    partner_script = '{STEP_PACKET, STEP_PACKET, STEP_REPLAY};
+    wait_partner_sent("replay cutting the header after a sequence error");
+    completions_enabled = 1;
+    expect_watched_delivered(300, "replay cutting the header after a sequence error, without the partner's replay timer");
+    ignore_next_block_nak = 0;
+    expect_lcrc_errors(1, "replay cutting the header after a sequence error");
+    restart_if_failed(failures_before);
+
+    // Completions of four payload flits from here on
+    read_completion_length = 4;
+    traffic_pattern = 0;
+    wait_cycles(300);
+    forged_payload_case(TYPE_INIT, 0, 124, "INIT image as payload 1, header type 8 read as 9");
+    forged_payload_case(TYPE_INIT, 0, 122, "INIT image as payload 1, header length 4 read as 0");
+    forged_payload_case(TYPE_ACK, 1, 124, "NAK image as payload 1, header type 8 read as 9");
+
+    note("VC0 writes wait for credit, ACK image 400 flits of credit ahead as payload 1, type read as 9, no ACK for 300 cycles");
+    failures_before = failures;
+    tag_limit = 128;
+    traffic_vc_enable = '{1, 0};
+    completion_delay = 300;
+    hold_credit[0] = 1;
+    start = cycle;
+    while (16'(partner_advertised_freed[0] + 16'd512 - u_partner.block_sent[0]) >= 16'd5 && cycle - start < 4000)
+      wait_cycles(1);
+    note($sformatf("VC0 short of credit %0d cycles after the partner held it, freed %0d, sent %0d", cycle - start,
+                   partner_advertised_freed[0], u_partner.block_sent[0]));
+    wait_cycles(50);
+    clear_lcrc_errors();
+    forge_image = TYPE_ACK;
+    forge_freed_extra = 400;
+    forge_ack_silence = 300;
+    flip_flit = 0;
+    flip_bit = 124;
+    watch_case(400, failures_before, "ACK image with credit ahead");
+    if (forge_image >= 0)
+      fail("ACK image with credit ahead: the partner did not send the completion");
+    forge_freed_extra = 0;
+    forge_ack_silence = 0;
+    hold_credit[0] = 0;
+    completion_delay = 0;
+    traffic_vc_enable = '{1, 1};
+    if (failures == failures_before) begin
+      expect_watched_delivered(800, "ACK image with credit ahead");
+      expect_lcrc_errors(1, "ACK image with credit ahead");
+    end
+    restart_if_failed(failures_before);
+
+    drain(3000);
+    start = cycle;
+    while (!u_partner.all_freed() && cycle - start < 2000)
+      wait_cycles(10);
+    if (!u_partner.all_freed())
+      fail("our block has not freed every flit that the partner sent");
+    u_transaction.final_drain();
+  endtask
+
   // Run one test
 
   longint watchdog_cycles = 60000;
@@ -1776,6 +1997,7 @@ module ascella_ll_tb;
       "init": test_init();
       "deskew": test_deskew();
       "shift": test_shift();
+      "framing": test_framing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -56,7 +56,7 @@ module partner_link
   // packet in progress, first sends
   logic [127:0] packet_rest[$];
   bit packet_vc = '0;
-  bit packet_corrupt[$];
+  logic [127:0] packet_flip[$];
 
   // replay
   replay_item_t replay_queue[$];
@@ -67,6 +67,7 @@ module partner_link
   logic [8:0] last_ack_seq[2] = '{default: '0};
   logic [15:0] last_ack_freed[2] = '{default: '0};
   int cycles_since_ack = '0;
+  longint ack_hold_until = '0;
   bit nak_pending = '0;
   bit nak_held = '0;
   longint nak_release_cycle = '0;
@@ -138,7 +139,7 @@ module partner_link
       partner_advertised_freed[vc] = '0;
     end
     packet_rest.delete();
-    packet_corrupt.delete();
+    packet_flip.delete();
     replay_queue.delete();
     replay_requested = 0;
     replay_timer = 0;
@@ -179,7 +180,7 @@ module partner_link
     foreach (packet_rest[i])
       rest.push_back(packet_rest[i]);
     packet_rest.delete();
-    packet_corrupt.delete();
+    packet_flip.delete();
     replay_queue.delete();
     first_vc = cut ? !packet_vc : 1'b0;
     item.flit = control_flit(TYPE_REPLAY_START, 0, 0, 0, 0, 0, 0);
@@ -227,8 +228,12 @@ module partner_link
     pending_completion_t entry;
     completion_record_t record;
     packet_t packet;
+    bit forged;
     entry = completion_queue[vc].pop_front();
     packet = entry.flits;
+    forged = entry.length != 0 && (forge_image >= 0 || flip_bit >= 0);
+    if (forged && forge_image >= 0)
+      packet[1] = forged_payload();
     packet[0][127:124] = TYPE_HEADER;
     packet[0][123] = vc;
     packet[0][122:120] = 3'(entry.length);
@@ -249,7 +254,7 @@ module partner_link
     packet_vc = vc;
     for (int i = 1; i <= entry.length; i++) begin
       packet_rest.push_back(packet[i]);
-      packet_corrupt.push_back(0);
+      packet_flip.push_back('0);
     end
     if (inject_lcrc_error) begin
       inject_lcrc_error = 0;
@@ -259,9 +264,38 @@ module partner_link
         packet[0][20] = ~packet[0][20];
         return packet[0];
       end
-      packet_corrupt[packet_corrupt.size() - 1] = 1;
+      packet_flip[packet_flip.size() - 1][3] = 1'b1;
     end
     record_first_send(vc, packet[0]);
+
+    // Wire faults leave the replay store with the sealed packet
+    if (inject_sequence_error) begin
+      packet_t wrong;
+      inject_sequence_error = 0;
+      wrong = packet;
+      wrong[0][119:111] = record.seq + 9'd100;
+      packet[0][119:111] = wrong[0][119:111];
+      packet[0][103:72] = packet_lcrc(wrong, entry.length);
+      note($sformatf("partner: packet VC%0d seq %0d sent with sequence number %0d", vc, record.seq,
+                     wrong[0][119:111]));
+    end
+    if (forged) begin
+      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with %s as payload 1%s", entry.tag, vc,
+                     record.seq, forge_image < 0 ? "data" : $sformatf("a type %0d image", forge_image),
+                     flip_bit < 0 ? "" : $sformatf(", bit %0d of flit %0d flipped", flip_bit, flip_flit)));
+      if (flip_bit >= 0 && flip_flit == 0)
+        packet[0][flip_bit] = ~packet[0][flip_bit];
+      else if (flip_bit >= 0 && flip_flit <= entry.length)
+        packet_flip[flip_flit - 1][flip_bit] = 1'b1;
+      if (watched_tags.size() == 0 || watched_tags[$] != entry.tag)
+        watched_tags.push_back(entry.tag);
+      watched_sent_cycle = cycle;
+      ack_hold_until = cycle + forge_ack_silence;
+      forge_image = -1;
+      forge_nak = 0;
+      flip_bit = -1;
+      flip_flit = 0;
+    end
     if (inject_length_error) begin
       inject_length_error = 0;
       note($sformatf("partner: header VC%0d seq %0d sent with length %0d in place of %0d", vc, record.seq,
@@ -279,6 +313,42 @@ module partner_link
     end
     return completion_queue[vc].size() != 0 && completion_queue[vc][0].ready_cycle <= cycle &&
            credit_ok(vc, completion_queue[vc][0].length + 1);
+  endfunction
+
+  // Control flit image for the first payload flit of a forged completion, with the partner's own numbers
+  function automatic logic [127:0] forged_payload();
+    logic [15:0] freed0;
+    logic [15:0] freed1;
+    freed0 = freed_count[0] + 16'(forge_freed_extra);
+    freed1 = freed_count[1] + 16'(forge_freed_extra);
+    if (forge_image == TYPE_ACK)
+      return control_flit(TYPE_ACK, forge_nak, 1'b0, expected_seq[0], expected_seq[1], freed0, freed1);
+    return control_flit(4'(forge_image), 1'b0, 1'b0, 9'd0, 9'd0, 16'd0, 16'd0);
+  endfunction
+
+  // Take the next scripted step between packets
+  function automatic logic [127:0] scripted_flit();
+    logic [127:0] flit;
+    int step;
+    step = partner_script.pop_front();
+    if (step == STEP_PACKET) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        bit vc;
+        vc = next_vc ^ attempt[0];
+        if (completion_queue[vc].size() != 0 && credit_ok(vc, completion_queue[vc][0].length + 1)) begin
+          next_vc = !vc;
+          watched_tags.push_back(completion_queue[vc][0].tag);
+          watched_sent_cycle = cycle;
+          return start_completion(vc);
+        end
+      end
+      fail("scripted packet with no completion to send");
+      return control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    end
+    note("partner: scripted control flit with a bad control CRC");
+    flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    flit[33] = ~flit[33];
+    return flit;
   endfunction
 
   // Choose the partner's next flit
@@ -320,6 +390,12 @@ module partner_link
     end else if (unacked(0) == 0 && unacked(1) == 0)
       replay_timer = 0;
 
+    if (partner_script.size() != 0 && partner_script[0] == STEP_REPLAY) begin
+      void'(partner_script.pop_front());
+      note("partner: scripted replay");
+      replay_requested = 1;
+    end
+
     if (replay_requested) begin
       replay_requested = 0;
       build_replay();
@@ -334,14 +410,16 @@ module partner_link
     end
 
     if (packet_rest.size() != 0) begin
-      bit corrupt;
+      logic [127:0] flip;
       flit = packet_rest.pop_front();
-      corrupt = packet_corrupt.pop_front();
+      flip = packet_flip.pop_front();
       record_first_send(packet_vc, flit);
-      if (corrupt)
-        flit[3] = ~flit[3];
-      return flit;
+      return flit ^ flip;
     end
+
+    // Scripted flits between packets
+    if (partner_script.size() != 0)
+      return scripted_flit();
 
     // between packets
     if (nak_held && cycle >= nak_release_cycle) begin
@@ -353,7 +431,8 @@ module partner_link
       nak_pending = 1;
       note("partner: sends its NAK late");
     end
-    if (nak_pending || (ack_changed() && cycles_since_ack >= 16) || cycles_since_ack >= 256)
+    if (nak_pending ||
+        (cycle >= ack_hold_until && ((ack_changed() && cycles_since_ack >= 16) || cycles_since_ack >= 256)))
       return send_ack();
 
     if (inject_bad_type) begin
@@ -376,7 +455,7 @@ module partner_link
       end
     end
 
-    if (partner_ack_in_idle && ack_changed())
+    if (partner_ack_in_idle && ack_changed() && cycle >= ack_hold_until)
       return send_ack();
 
     flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);

@@ -299,6 +299,30 @@ package tb_pkg;
   bit inject_bad_type = '0;
   bit inject_partner_restart = '0;
   int inject_trailing_inits = '0;
+  bit inject_sequence_error = '0;
+
+  // The next completion with payload carries a control flit image (a flit type, -1 for none) as its
+  // first payload flit, and one bit of one of its flits (0 for the header) is flipped on the wire
+  int forge_image = -1;
+  bit forge_nak = '0;
+  int forge_freed_extra = '0;
+  int flip_flit = '0;
+  int flip_bit = -1;
+
+  // Cycles without any ACK from the partner once that completion has left
+  int forge_ack_silence = '0;
+
+  // Scripted flits of the partner. A replay takes the next slot, even inside a packet, and the
+  // other steps take the next slot between packets, ahead of ACKs.
+  localparam int STEP_BAD_CONTROL = 0;
+  localparam int STEP_PACKET = 1;
+  localparam int STEP_REPLAY = 2;
+
+  int partner_script[$];
+
+  // Tags of the forged and scripted completions
+  int watched_tags[$];
+  longint watched_sent_cycle = '0;
 
   // The partner's receiver does not take our INIT flits, as when its own lanes lock late
   bit partner_deaf = '0;
