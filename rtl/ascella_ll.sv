@@ -118,6 +118,7 @@ module ascella_ll #(
   logic         alloc_payload;
   logic         accept_enable;
   logic         reissue_pending;
+  logic         reissue_vc;
   logic         reissue_grant;
   logic         reissue_valid;
   logic [127:0] reissue_header;
@@ -420,6 +421,7 @@ module ascella_ll #(
     .alloc_payload      (alloc_payload),
     .accept_enable      (accept_enable),
     .reissue_pending    (reissue_pending),
+    .reissue_vc         (reissue_vc),
     .reissue_grant      (reissue_grant),
     .reissue_valid      (reissue_valid),
     .reissue_header     (reissue_header),
@@ -462,6 +464,7 @@ module ascella_ll #(
     .alloc_vc             (alloc_vc),
     .alloc_payload        (alloc_payload),
     .reissue_pending      (reissue_pending),
+    .reissue_vc           (reissue_vc),
     .reissue_grant        (reissue_grant),
     .reissue_valid        (reissue_valid),
     .reissue_header       (reissue_header),

@@ -19,6 +19,7 @@ module tag_table (
 
   // reissue to tx_link
   output logic         reissue_pending,
+  output logic         reissue_vc,
   input  logic         reissue_grant,
   output logic         reissue_valid,
   output logic [127:0] reissue_header,
@@ -330,6 +331,7 @@ module tag_table (
 
   // Hold one reissue until tx_link grants it
   assign reissue_pending = slot_valid & ~slot_granted;
+  assign reissue_vc = slot_vc;
   assign slot_ok = ~slot_dirty & ~changed(slot_tag) & ~(lookup_valid & (lookup_tag == slot_tag));
 
   always_ff @(posedge core_clk) begin

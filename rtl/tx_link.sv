@@ -35,6 +35,7 @@ module tx_link (
   output logic         alloc_vc,
   output logic         alloc_payload,
   input  logic         reissue_pending,
+  input  logic         reissue_vc,
   output logic         reissue_grant,
   input  logic         reissue_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -149,18 +150,27 @@ module tx_link (
   reissue_state_t reissue_state;
   reissue_state_t reissue_state_next;
   logic           queue_empty;
+  logic           reissue_room;
   logic           reissue_capture;
+  logic [1:0]     staging_room;
 
+  assign reissue_room = staging_room[reissue_vc];
+
+  // Close the port for a reissue only while its VC has staging room
+  // A reissue that cannot be staged would otherwise hold the port closed for
+  // the other VC. Room lost while the intake drains reopens the port.
   always_comb begin
     reissue_state_next = reissue_state;
     case (reissue_state)
       REISSUE_IDLE: begin
-        if (reissue_pending && accept_remaining_next == 3'd0) begin
+        if (reissue_pending && reissue_room && accept_remaining_next == 3'd0) begin
           reissue_state_next = REISSUE_WAIT;
         end
       end
       REISSUE_WAIT: begin
-        if (queue_empty) begin
+        if (!reissue_room) begin
+          reissue_state_next = REISSUE_IDLE;
+        end else if (queue_empty) begin
           reissue_state_next = REISSUE_GRANTED;
         end
       end
@@ -181,7 +191,7 @@ module tx_link (
     end
   end
 
-  assign reissue_grant = reissue_state == REISSUE_WAIT && queue_empty;
+  assign reissue_grant = reissue_state == REISSUE_WAIT && reissue_room && queue_empty;
   assign reissue_capture = reissue_state == REISSUE_CAPTURE && reissue_valid;
 
   // Form the incoming queue entry
@@ -210,73 +220,95 @@ module tx_link (
     end
   end
 
-  // Intake queue: head register and one skid register
-  logic         head_valid;
-  logic [127:0] head_data;
-  logic         head_vc;
-  logic         head_first;
-  logic         head_last;
-  logic         head_reissue;
+  // Intake queue: a head register per VC and one shared skid register
+  logic         head_valid [2];
+  logic [127:0] head_data [2];
+  logic         head_first [2];
+  logic         head_last [2];
+  logic         head_reissue [2];
   logic         skid_valid;
   logic [127:0] skid_data;
   logic         skid_vc;
   logic         skid_first;
   logic         skid_last;
   logic         skid_reissue;
-  logic         head_valid_next;
-  logic         skid_valid_next;
-  logic         head_from_skid;
-  logic         head_from_entry;
+  logic         head0_waited;
+  logic [1:0]   head_can_go;
+  logic [1:0]   head_open;
+  logic [1:0]   head_held;
+  logic [1:0]   head_from_skid;
+  logic [1:0]   head_from_entry;
   logic         skid_from_entry;
+  logic         skid_valid_next;
   logic         depart;
-  logic         drop_open;
-  logic         assembly_open;
-  logic [1:0]   staging_room;
+  logic [1:0]   drop_open;
+  logic [1:0]   assembly_open;
 
-  assign queue_empty = !head_valid && !skid_valid;
-  assign depart = head_valid && !link_clear && (drop_open || staging_room[head_vc]);
+  assign queue_empty = !head_valid[0] && !head_valid[1] && !skid_valid;
+
+  // Pick one head to leave per cycle
+  // A head that has waited gives way to the other VC's new flit, so that a
+  // flit still enters staging in the cycle after it is accepted.
+  logic         stage_vc;
+  logic [127:0] stage_data;
+  logic         stage_first;
+  logic         stage_last;
+  logic         stage_reissue;
 
   always_comb begin
-    head_from_skid = 1'b0;
-    head_from_entry = 1'b0;
-    skid_from_entry = 1'b0;
-    head_valid_next = head_valid;
-    skid_valid_next = skid_valid;
-    if (depart || !head_valid) begin
-      head_from_skid = skid_valid;
-      head_from_entry = !skid_valid && entry_valid;
-      skid_from_entry = skid_valid && entry_valid;
-      head_valid_next = skid_valid || entry_valid;
-      skid_valid_next = skid_valid && entry_valid;
-    end else if (entry_valid) begin
-      skid_from_entry = 1'b1;
-      skid_valid_next = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      head_can_go[v] = head_valid[v] && (drop_open[v] || staging_room[v]);
     end
   end
 
+  assign stage_vc = head_can_go[1] && (!head_can_go[0] || head0_waited);
+  assign depart = head_can_go[stage_vc] && !link_clear;
+  assign stage_data = head_data[stage_vc];
+  assign stage_first = head_first[stage_vc];
+  assign stage_last = head_last[stage_vc];
+  assign stage_reissue = head_reissue[stage_vc];
+
+  // Route the entry and the skid to the heads
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      head_held[v] = head_valid[v] && !(depart && stage_vc == v[0]);
+      head_open[v] = !head_held[v];
+      head_from_skid[v] = skid_valid && skid_vc == v[0] && head_open[v];
+      head_from_entry[v] = entry_valid && entry_vc == v[0] && head_open[v] && !skid_valid;
+    end
+  end
+
+  assign skid_from_entry = entry_valid && !head_open[entry_vc];
+  assign skid_valid_next = skid_valid ? !head_open[skid_vc] : skid_from_entry;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      head_valid <= 1'b0;
+      head_valid[0] <= 1'b0;
+      head_valid[1] <= 1'b0;
+      head0_waited <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
+      for (int v = 0; v < 2; v++) begin
+        head_valid[v] <= head_held[v] || head_from_skid[v] || head_from_entry[v];
+      end
+      head0_waited <= head_held[0];
       skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (head_from_skid) begin
-      head_data <= skid_data;
-      head_vc <= skid_vc;
-      head_first <= skid_first;
-      head_last <= skid_last;
-      head_reissue <= skid_reissue;
-    end else if (head_from_entry) begin
-      head_data <= entry_data;
-      head_vc <= entry_vc;
-      head_first <= entry_first;
-      head_last <= entry_last;
-      head_reissue <= entry_reissue;
+    for (int v = 0; v < 2; v++) begin
+      if (head_from_skid[v]) begin
+        head_data[v] <= skid_data;
+        head_first[v] <= skid_first;
+        head_last[v] <= skid_last;
+        head_reissue[v] <= skid_reissue;
+      end else if (head_from_entry[v]) begin
+        head_data[v] <= entry_data;
+        head_first[v] <= entry_first;
+        head_last[v] <= entry_last;
+        head_reissue[v] <= entry_reissue;
+      end
     end
     if (skid_from_entry) begin
       skid_data <= entry_data;
@@ -287,12 +319,14 @@ module tx_link (
     end
   end
 
-  // Drive req_ready a cycle ahead from the queue fill
+  // Drive req_ready a cycle ahead from the intake state
+  // The port cannot see the VC of its next flit, so it closes while any head
+  // waits for staging room or the skid is in use.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ready_register <= 1'b0;
     end else begin
-      ready_register <= accept_enable && !(head_valid_next && skid_valid_next) && reissue_state_next == REISSUE_IDLE;
+      ready_register <= accept_enable && head_open == 2'b11 && !skid_valid_next && reissue_state_next == REISSUE_IDLE;
     end
   end
 
@@ -303,16 +337,16 @@ module tx_link (
   // Drop the rest of a packet whose start was cleared from staging
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      assembly_open <= 1'b0;
-      drop_open <= 1'b0;
+      assembly_open <= '0;
+      drop_open <= '0;
     end else if (link_clear) begin
-      assembly_open <= 1'b0;
-      drop_open <= drop_open || assembly_open;
+      assembly_open <= '0;
+      drop_open <= drop_open | assembly_open;
     end else if (depart) begin
-      if (drop_open) begin
-        drop_open <= !head_last;
+      if (drop_open[stage_vc]) begin
+        drop_open[stage_vc] <= !stage_last;
       end else begin
-        assembly_open <= !head_last;
+        assembly_open[stage_vc] <= !stage_last;
       end
     end
   end
@@ -327,7 +361,7 @@ module tx_link (
   logic [15:0]  sent [2];
   logic [7:0]   complete [2];
   logic [2:0]   age [2][8];
-  logic [2:0]   packet_slot;
+  logic [2:0]   packet_slot [2];
 
   // Fill the header as the flit enters staging
   logic         stage_write;
@@ -335,27 +369,27 @@ module tx_link (
   logic [7:0]   stage_generation;
   logic [127:0] stage_flit;
 
-  assign stage_write = depart && !drop_open;
-  assign stage_slot = write_pointer[head_vc][2:0];
-  assign stage_generation = head_reissue ? head_data[15:8] : alloc_generation;
+  assign stage_write = depart && !drop_open[stage_vc];
+  assign stage_slot = write_pointer[stage_vc][2:0];
+  assign stage_generation = stage_reissue ? stage_data[15:8] : alloc_generation;
 
   always_comb begin
-    if (head_first) begin
-      stage_flit = {head_data[127:120], next_seq[head_vc], 71'd0, head_data[39:16], stage_generation, head_data[7:0]};
+    if (stage_first) begin
+      stage_flit = {stage_data[127:120], next_seq[stage_vc], 71'd0, stage_data[39:16], stage_generation, stage_data[7:0]};
     end else begin
-      stage_flit = head_data;
+      stage_flit = stage_data;
     end
   end
 
-  assign alloc_tag = head_data[7:0];
-  assign alloc_valid = stage_write && head_first && !head_reissue;
-  assign alloc_header = {head_data[127:120], 80'd0, head_data[39:16], alloc_generation, head_data[7:0]};
-  assign alloc_vc = head_vc;
-  assign alloc_payload = head_data[122:120] != 3'd0;
+  assign alloc_tag = stage_data[7:0];
+  assign alloc_valid = stage_write && stage_first && !stage_reissue;
+  assign alloc_header = {stage_data[127:120], 80'd0, stage_data[39:16], alloc_generation, stage_data[7:0]};
+  assign alloc_vc = stage_vc;
+  assign alloc_payload = stage_data[122:120] != 3'd0;
 
   always_ff @(posedge core_clk) begin
-    if (stage_write && head_first) begin
-      packet_slot <= stage_slot;
+    if (stage_write && stage_first) begin
+      packet_slot[stage_vc] <= stage_slot;
     end
   end
 
@@ -366,8 +400,8 @@ module tx_link (
   logic         crc_last;
   logic         crc_vc;
   logic [2:0]   crc_slot;
-  logic [31:0]  lcrc_accumulator;
-  logic [31:0]  ecrc_accumulator;
+  logic [31:0]  lcrc_accumulator [2];
+  logic [31:0]  ecrc_accumulator [2];
   logic [31:0]  lcrc_state;
   logic [31:0]  ecrc_state;
   logic [127:0] ecrc_data;
@@ -386,15 +420,17 @@ module tx_link (
   always_ff @(posedge core_clk) begin
     if (stage_write) begin
       crc_flit <= stage_flit;
-      crc_first <= head_first;
-      crc_last <= head_last;
-      crc_vc <= head_vc;
-      crc_slot <= head_first ? stage_slot : packet_slot;
+      crc_first <= stage_first;
+      crc_last <= stage_last;
+      crc_vc <= stage_vc;
+      crc_slot <= stage_first ? stage_slot : packet_slot[stage_vc];
     end
   end
 
-  assign lcrc_state = crc_first ? 32'hFFFF_FFFF : lcrc_accumulator;
-  assign ecrc_state = crc_first ? 32'hFFFF_FFFF : ecrc_accumulator;
+  // Keep the running CRCs per VC, because a VC's packet can stop in staging
+  // while the other VC's packets pass it.
+  assign lcrc_state = crc_first ? 32'hFFFF_FFFF : lcrc_accumulator[crc_vc];
+  assign ecrc_state = crc_first ? 32'hFFFF_FFFF : ecrc_accumulator[crc_vc];
   assign ecrc_data = crc_first ? {88'd0, crc_flit[39:0]} : crc_flit;
 
   lcrc_update u_lcrc (.crc(lcrc_state), .data(crc_flit), .next_crc(lcrc_next));
@@ -402,8 +438,8 @@ module tx_link (
 
   always_ff @(posedge core_clk) begin
     if (crc_valid) begin
-      lcrc_accumulator <= lcrc_next;
-      ecrc_accumulator <= ecrc_next;
+      lcrc_accumulator[crc_vc] <= lcrc_next;
+      ecrc_accumulator[crc_vc] <= ecrc_next;
     end
   end
 
@@ -413,7 +449,7 @@ module tx_link (
   always_ff @(posedge core_clk) begin
     for (int v = 0; v < 2; v++) begin
       for (int s = 0; s < 8; s++) begin
-        if (stage_write && head_vc == v[0] && stage_slot == s[2:0]) begin
+        if (stage_write && stage_vc == v[0] && stage_slot == s[2:0]) begin
           staging[v][s] <= stage_flit;
         end else if (crc_done && crc_vc == v[0] && crc_slot == s[2:0]) begin
           staging[v][s][103:40] <= {lcrc_next, ecrc_next};
@@ -447,7 +483,7 @@ module tx_link (
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       pop[v] = consume && select_staging && select_vc == v[0];
-      staging_count[v] = write_pointer[v] - read_pointer[v] + 4'(stage_write && head_vc == v[0]) - 4'(pop[v]);
+      staging_count[v] = write_pointer[v] - read_pointer[v] + 4'(stage_write && stage_vc == v[0]) - 4'(pop[v]);
     end
   end
 
@@ -706,7 +742,7 @@ module tx_link (
       end
     end else begin
       for (int v = 0; v < 2; v++) begin
-        if (stage_write && head_vc == v[0]) begin
+        if (stage_write && stage_vc == v[0]) begin
           write_pointer[v] <= write_pointer[v] + 4'd1;
           next_seq[v] <= next_seq[v] + 9'd1;
         end
@@ -734,7 +770,7 @@ module tx_link (
     end else begin
       for (int v = 0; v < 2; v++) begin
         for (int s = 0; s < 8; s++) begin
-          if (stage_write && head_first && head_vc == v[0] && stage_slot == s[2:0]) begin
+          if (stage_write && stage_first && stage_vc == v[0] && stage_slot == s[2:0]) begin
             complete[v][s] <= 1'b0;
             age[v][s] <= STAGED_AGE;
           end else begin
@@ -787,7 +823,7 @@ module tx_link (
   // Icarus has no concurrent assertions, so they are left out of its runs
 `ifndef __ICARUS__
   queue_overflow: assert property (@(posedge core_clk) disable iff (core_reset)
-    !(entry_valid && head_valid && skid_valid && !depart));
+    !(entry_valid && skid_valid));
 
   header_sequence: assert property (@(posedge core_clk) disable iff (core_reset)
     !(consume && select_staging && select_first) || select_flit[119:111] == (select_vc ? written_seq1 : written_seq0));
