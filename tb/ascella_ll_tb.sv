@@ -325,6 +325,11 @@ module ascella_ll_tb;
   task automatic core_reset(int length);
     @(negedge bench_clk);
     #(core_period * 0.3);
+    assert_core_reset(length);
+  endtask
+
+  // Assert core_rst_n at once, at any phase of core_clk
+  task automatic assert_core_reset(int length);
     core_rst_n = 1'b0;
     block_reset_pending = 1;
     partner_active = 0;
@@ -1012,15 +1017,100 @@ module ascella_ll_tb;
     check_counters_observed();
   endtask
 
+  // Deadlines beyond 32768 cycles. The scanner reaches a due tag within one 256-cycle visit, and a
+  // reissue then needs REISSUE_FLIGHT more to reach the lanes.
+  localparam int LONG_TIMEOUT = 33000;
+  localparam int SCAN_VISIT = 256;
+  localparam int TIMEOUT_PATH = 16;
+  bit long_deadline_done = '0;
+
+  // Time the reissue of a read and the timeout of a write against their deadlines
+  task automatic watch_long_deadline(int read_tag, int write_tag);
+    longint read_deadline;
+    longint write_deadline;
+    longint reissue_cycle;
+    longint timeout_cycle;
+    longint last;
+    read_deadline = tags[read_tag].accept_cycle + LONG_TIMEOUT;
+    write_deadline = tags[write_tag].accept_cycle + LONG_TIMEOUT;
+    reissue_cycle = -1;
+    timeout_cycle = -1;
+    last = (read_deadline > write_deadline ? read_deadline : write_deadline) + SCAN_VISIT + REISSUE_FLIGHT + 8;
+    while ((reissue_cycle < 0 || timeout_cycle < 0) && cycle <= last) begin
+      @(negedge bench_clk);
+      if (reissue_cycle < 0 && tags[read_tag].reissues != 0)
+        reissue_cycle = cycle;
+      if (timeout_cycle < 0 && !tags[write_tag].outstanding)
+        timeout_cycle = cycle;
+    end
+
+    if (reissue_cycle < 0)
+      fail($sformatf("read tag %0d not reissued %0d cycles after its deadline %0d", read_tag,
+                     cycle - read_deadline, read_deadline));
+    else begin
+      note($sformatf("read tag %0d reissued %0d cycles after acceptance, %0d after its deadline", read_tag,
+                     reissue_cycle - tags[read_tag].accept_cycle, reissue_cycle - read_deadline));
+      if (reissue_cycle > read_deadline + SCAN_VISIT + REISSUE_FLIGHT + 8)
+        fail($sformatf("read tag %0d reissued %0d cycles after its deadline, later than one scanner visit",
+                       read_tag, reissue_cycle - read_deadline));
+    end
+    if (timeout_cycle < 0)
+      fail($sformatf("write tag %0d not timed out %0d cycles after its deadline %0d", write_tag,
+                     cycle - write_deadline, write_deadline));
+    else begin
+      note($sformatf("write tag %0d timed out %0d cycles after acceptance, %0d after its deadline", write_tag,
+                     timeout_cycle - tags[write_tag].accept_cycle, timeout_cycle - write_deadline));
+      if (timeout_cycle > write_deadline + SCAN_VISIT + TIMEOUT_PATH)
+        fail($sformatf("write tag %0d timed out %0d cycles after its deadline, later than one scanner visit",
+                       write_tag, timeout_cycle - write_deadline));
+    end
+    long_deadline_done = 1;
+  endtask
+
   // End-to-end retry
   task automatic test_retry();
     int reissues;
-    watchdog_cycles = 16000;
+    int probe_timeouts[2] = '{40000, 65535};
+    longint start;
+    watchdog_cycles = 44000;
     configure_lanes(-300.0, 1, 0, 1, 1);
     lane_phase = '{0.5, 0.1, 0.3, 0.9};
     traffic_enable = 0;
     bring_up();
     wait_ready(2200);
+
+    // Wait after each write so that the bench's deadlines use the new value alone
+    note($sformatf("REISSUE_TIMEOUT %0d: a read reissued and a write timed out at their deadlines", LONG_TIMEOUT));
+    set_reissue_timeout(LONG_TIMEOUT);
+    wait_cycles(200);
+    drop_completion_count[80] = 1;
+    request(KIND_READ, 0, 80);
+    drop_completion_count[81] = 1;
+    request(KIND_WRITE, 1, 81);
+    while (directed_requests.size() != 0 || !tags[81].outstanding)
+      wait_cycles(1);
+    fork
+      watch_long_deadline(80, 81);
+    join_none
+
+    note("REISSUE_TIMEOUT 40000 and 65535: no reissue or timeout before a late completion");
+    foreach (probe_timeouts[i]) begin
+      set_reissue_timeout(probe_timeouts[i]);
+      wait_cycles(200);
+      completion_delay_tag[82 + 2 * i] = 600;
+      request(KIND_READ, 0, 82 + 2 * i);
+      completion_delay_tag[83 + 2 * i] = 600;
+      request(KIND_WRITE, 1, 83 + 2 * i);
+    end
+    start = cycle;
+    while (directed_requests.size() != 0 || tags[82].outstanding || tags[83].outstanding || tags[84].outstanding ||
+           tags[85].outstanding) begin
+      wait_cycles(1);
+      if (cycle - start > 1500) begin
+        fail("tags 82 to 85 not resolved within 1,500 cycles");
+        break;
+      end
+    end
     set_reissue_timeout(300);
 
     note("lost completion: reissue");
@@ -1063,6 +1153,14 @@ module ascella_ll_tb;
     error_status_completion[40] = 1;
     request(KIND_READ, 0, 40);
     wait_tag_done(40, 400);
+
+    note($sformatf("waiting for the deadlines of tags 80 and 81 at REISSUE_TIMEOUT %0d", LONG_TIMEOUT));
+    wait (long_deadline_done);
+    start = cycle;
+    while (tags[80].outstanding && cycle - start < 400)
+      wait_cycles(1);
+    if (tags[80].outstanding)
+      fail("the reissue of tag 80 brings no completion");
 
     note("reuse of tags whose old deadline has passed");
     read_completion_length = 0;
@@ -1166,6 +1264,51 @@ module ascella_ll_tb;
       repeat (8) @(posedge hclk);
       reg_write(REG_REISSUE_TIMEOUT, 777);
     end
+  endtask
+
+  // Read REISSUE_TIMEOUT while core_rst_n is asserted at a delay after the read's address phase,
+  // in 200 ps steps from 0 to 11.8 ns and on until the reset comes after the read has taken its
+  // data. The read must end with ERROR or with a value that the register held.
+  task automatic core_reset_phase_sweep();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int steps;
+    int errors;
+    int held;
+    int others;
+    errors = 0;
+    held = 0;
+    others = 0;
+    steps = 0;
+    for (int step = 0; step < 100; step++) begin
+      fork
+        ahb_access(0, {24'h0, REG_REISSUE_TIMEOUT}, 32'd0, 3'd2, value, error, waits);
+        begin
+          @(posedge hclk iff (hsel && htrans == 2'b10 && hreadyout));
+          #(0.2 * step);
+          assert_core_reset(16);
+        end
+      join
+      steps++;
+      if (error)
+        errors++;
+      else if (value == 32'd777 || value == 32'd1024)
+        held++;
+      else begin
+        others++;
+        fail($sformatf("REISSUE_TIMEOUT read OKAY with %08h, core_rst_n asserted %.1f ns after the address phase",
+                       value, 0.2 * step));
+      end
+
+      // Give the bus side time to see the core domain out of reset
+      repeat (8) @(posedge hclk);
+      reg_write(REG_REISSUE_TIMEOUT, 777);
+      if (step >= 59 && !error && value == 32'd777)
+        break;
+    end
+    note($sformatf("core_rst_n at %0d phases up to %.1f ns: %0d ERROR, %0d OKAY with a held value, %0d OKAY with another",
+                   steps, 0.2 * (steps - 1), errors, held, others));
   endtask
 
   task automatic first_access_after_core_reset();
@@ -1303,6 +1446,9 @@ module ascella_ll_tb;
 
     note("core reset during core-register handshakes");
     core_reset_during_handshake();
+
+    note("core reset at swept phases after a core-register read");
+    core_reset_phase_sweep();
     first_access_after_core_reset();
     wait_link(6000, "core resets");
     set_reissue_timeout(500);
@@ -1444,6 +1590,63 @@ module ascella_ll_tb;
     expect_reg(REG_LCRC_ERRORS, 32'd0, "LCRC_ERRORS after core reset");
   endtask
 
+  // VC1 flits that the port took must leave while VC0 waits for credit
+  localparam int VC1_LATENCY_LIMIT = 40;
+  bit vc1_watch = '0;
+  bit vc1_late_seen = '0;
+  longint vc1_wait_max = '0;
+  bit vc1_port_wait_seen = '0;
+  string vc1_watch_case;
+
+  always @(negedge bench_clk)
+    if (vc1_watch && expected_requests[1].size() != 0) begin
+      longint age;
+      age = cycle - expected_requests[1][0].accept_cycle;
+      if (age > vc1_wait_max)
+        vc1_wait_max = age;
+      if (age > VC1_LATENCY_LIMIT && !vc1_late_seen) begin
+        vc1_late_seen = 1;
+        fail($sformatf("VC1 flit taken at cycle %0d not sent %0d cycles later, behind VC0 without credit (%s)",
+                       expected_requests[1][0].accept_cycle, age, vc1_watch_case));
+      end
+    end
+
+  // Hold VC0's freed count, send exactly the flits of credit left, then fill VC0's staging with a
+  // write and three reads that stay there
+  task automatic fill_vc0();
+    longint start;
+    int room;
+    hold_credit[0] = 1;
+    start = cycle;
+    while (partner_advertised_freed[0] != u_partner.freed_count[0] && cycle - start < 400)
+      wait_cycles(1);
+    wait_cycles(40);
+    room = int'(16'(partner_advertised_freed[0] + 16'd512 - u_partner.block_sent[0]));
+    note($sformatf("VC0 credit held with %0d flits left", room));
+    while (room >= 5) begin
+      request(KIND_WRITE, 0, -1);
+      room -= 5;
+    end
+    while (room > 0) begin
+      request(KIND_READ, 0, -1);
+      room--;
+    end
+    request(KIND_WRITE, 0, -1);
+    for (int i = 0; i < 3; i++)
+      request(KIND_READ, 0, -1);
+    start = cycle;
+    while (directed_requests.size() != 0 && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+    note($sformatf("VC0 credit used up and its staging full after %0d cycles", cycle - start));
+  endtask
+
+  task automatic release_vc0(string what);
+    vc1_watch = 0;
+    note($sformatf("%s: longest wait of a VC1 flit taken by the port %0d cycles", what, vc1_wait_max));
+    hold_credit[0] = 0;
+  endtask
+
   // Credit and back-pressure
   task automatic test_credit();
     longint start_cycle;
@@ -1457,7 +1660,7 @@ module ascella_ll_tb;
     real vc1_rate;
     real nonidle_rate;
     real request_rate;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 24000;
     configure_lanes(300.0, 2, 0, 1, 0);
     lane_phase = '{0.1, 0.5, 0.8, 0.3};
     traffic_pattern = 1;
@@ -1529,6 +1732,47 @@ module ascella_ll_tb;
     rsp_ready_pattern = 0;
     wait_cycles(500);
     drain(5000);
+
+    // The reissue of a VC0 read falls due while VC0 has no credit and full staging
+    note("VC0 reissue due without credit while VC1 reads flow");
+    set_reissue_timeout(1500);
+    drop_completion_count[90] = 1;
+    request(KIND_READ, 0, 90);
+    while (directed_requests.size() != 0)
+      wait_cycles(1);
+    set_reissue_timeout(4000);
+    fill_vc0();
+    vc1_port_wait_seen = 0;
+    vc1_watch_case = "reissue due on VC0";
+    vc1_late_seen = 0;
+    vc1_wait_max = 0;
+    vc1_watch = 1;
+    while (cycle < tags[90].accept_cycle + 1500 + SCAN_VISIT + 200) begin
+      request(KIND_READ, 1, -1);
+      wait_cycles(25);
+      if (directed_requests.size() != 0 && !vc1_port_wait_seen) begin
+        vc1_port_wait_seen = 1;
+        fail("VC1 read not taken by the port within 25 cycles while VC0 waits for credit");
+      end
+    end
+    release_vc0("reissue due on VC0");
+    drain(3000);
+    if (tags[90].reissues != 1)
+      fail($sformatf("tag 90 reissued %0d times, expected once", tags[90].reissues));
+
+    // A VC0 read waits at the port, and a VC1 read follows at once
+    note("VC0 read waits without credit, VC1 read follows");
+    fill_vc0();
+    vc1_watch_case = "VC0 read waiting";
+    vc1_late_seen = 0;
+    vc1_wait_max = 0;
+    vc1_watch = 1;
+    request(KIND_READ, 0, -1);
+    request(KIND_READ, 1, -1);
+    wait_cycles(400);
+    release_vc0("VC0 read waiting");
+    drain(3000);
+    set_reissue_timeout(1024);
     check_counters_observed();
   endtask
 
