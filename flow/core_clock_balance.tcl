@@ -19,6 +19,8 @@ set ::balance_tolerance 20.0
 # clean-13's tree, so that those levels do not overshoot.
 set ::balance_upper_pad 15.0
 set ::balance_rounds 2
+# Early pad delay (ps) that the RAM pins assume, on the low side, so that they reach the earliest register
+set ::balance_ram_pad_early 11.0
 set ::balance_pads 0
 
 # Return the tree buffers at one level by their name pattern
@@ -108,6 +110,98 @@ proc balance_latest {inst arrivals} {
     return $latest
 }
 
+# Return the core_clk clock pins of the RAMs
+proc balance_ram_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Return the earliest register clock arrival (ps), with the SDC's early derate
+proc balance_flop_early {} {
+    set earliest ""
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_min_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+
+# Put count pad buffers in front of a RAM clock pin, just outside the macro's pin edge
+proc balance_ram_pad {pin count} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    set macro [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {3 * [$block getDbUnitsPerMicron]}]
+    if {$x - [$macro xMin] < [$macro xMax] - $x} {
+        set x [expr {[$macro xMin] - $offset}]
+    } else {
+        set x [expr {[$macro xMax] + $offset}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set name clkbuf_core_pad_$::balance_pads
+        incr ::balance_pads
+        set pad [odb::dbInst_create $block $::balance_pad_master $name]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_$name]
+        $net setSigType CLOCK
+        set upstream [$iterm getNet]
+        $iterm disconnect
+        [$pad findITerm A] connect $upstream
+        [$pad findITerm Y] connect $net
+        $iterm connect $net
+    }
+}
+
+# Delay the RAM clock pins that come before the earliest register, with pads in front of each
+# The RAMs hang one buffer level above the leaves, which keeps their input hold short, but the skew target counts
+# their pins too. A RAM pin gets the pads that bring its early arrival up to the earliest register's, plus one pad of
+# margin for the routed wires, and none that would make it the latest sink.
+proc balance_rams {target} {
+    set earliest [balance_flop_early]
+    set padded 0
+    global_route -start_incremental
+    foreach pin [balance_ram_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set count [expr {int(ceil(($earliest - $early) / $::balance_ram_pad_early)) + 1}]
+        while {$count > 0 && $late + $count * $::balance_upper_pad > $target} {
+            incr count -1
+        }
+        puts [format "core clock balance: RAM pin %s early %.1f late %.1f ps, registers from %.1f ps, %d pads" \
+                  [get_full_name $pin] $early $late $earliest [expr {max($count, 0)}]]
+        if {$count > 0} {
+            balance_ram_pad $pin $count
+            incr padded $count
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set low ""
+    foreach pin [balance_ram_pins] {
+        set early [get_property $pin arrival_min_rise]
+        if {$low eq "" || $early < $low} {
+            set low $early
+        }
+    }
+    puts [format "core clock balance: %d RAM pads, RAM pins from %.1f ps early, registers from %.1f ps early" \
+              $padded $low [balance_flop_early]]
+}
+
 proc core_clock_balance {} {
     if {[llength [balance_level clkbuf_core_leaf_*]] == 0} {
         error "core clock balance: no core_clk leaf buffer (clkbuf_core_leaf_*) in the database"
@@ -151,5 +245,6 @@ proc core_clock_balance {} {
                                 [string trimright $pattern *] [llength $padded] $pads $delay] $arrivals
         }
     }
+    balance_rams $target
     puts [format "core clock balance: target %.1f ps, tolerance %.1f ps" $target $::balance_tolerance]
 }

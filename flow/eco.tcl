@@ -54,17 +54,17 @@ foreach pin_name $pin_names {
     puts "eco: delayed $pin_name"
 }
 
-# Delay the early core_clk leaves that flow/eco_clock.tcl listed, with pads in front of each
+# Delay the early core_clk leaves and RAM clock pins that flow/eco_clock.tcl listed, with pads in front of each
 set file [open $::env(RESULTS_DIR)/5_2_eco_clock_pads.txt]
 foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} {
         continue
     }
-    lassign $line leaf count
+    lassign $line pin_name count
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $leaf/A] -buffer_name clkbuf_core_eco_pad
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $pin_name] -buffer_name clkbuf_core_eco_pad
     }
-    puts "eco: $count pads in front of $leaf"
+    puts "eco: $count pads in front of $pin_name"
 }
 close $file
 

@@ -3,9 +3,9 @@
 # The balance after global routing (flow/core_clock_balance.tcl) brings the leaves within 20 ps on the global
 # routes, but the routed tree reads differently: on clean-14's router database the target check measured 80.9 ps of
 # core_clk skew at SS with the 5% derates against 80 ps. This session times the routed tree as that check does (one
-# corner, SS, the kit's extraction rules, the SDC's derates) and lists the leaves whose earliest register comes more
-# than the goal before the latest register anywhere, with the pads that each needs. flow/eco.tcl puts the pads in
-# front of those leaves, where the router then wires only the pads' nets and the middle nets that feed them.
+# corner, SS, the kit's extraction rules, the SDC's derates) and lists the leaves and RAM clock pins whose earliest
+# sink comes more than the goal before the latest sink anywhere, with the pads that each needs. flow/eco.tcl puts the
+# pads in front of those pins, where the router then wires only the pads' nets and the middle nets that feed them.
 
 # Skew goal in ps: 10 ps inside the 80 ps target, for the new wires of the pads and middle nets
 set goal 70.0
@@ -36,12 +36,13 @@ write_spef $spef
 read_spef $spef
 file delete $spef
 
-# Latest register clock arrival, and the earliest and latest register below each leaf
+# Latest clock arrival over every sink, RAM clock pins included
 set block [ord::get_db_block]
 set latest ""
+set ram_pins {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
+        lappend ram_pins $pin
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$latest eq "" || $arrival > $latest} {
@@ -82,14 +83,36 @@ foreach inst [$block getInsts] {
         incr count -1
     }
     if {$count > 0} {
-        puts $list "[$inst getName] $count"
+        puts $list "[$inst getName]/A $count"
         incr pads $count
         puts [format "eco clock: %s earliest %.1f latest %.1f ps, %d pads" [$inst getName] $early $late $count]
+    }
+}
+
+# Pad the RAM clock pins the same way, in front of the pin
+foreach pin $ram_pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $early < $earliest} {
+        set earliest $early
+    }
+    set short [expr {$latest - $goal - $early}]
+    if {$short <= 0} {
+        continue
+    }
+    set count [expr {int(ceil($short / $pad_early))}]
+    while {$count > 0 && $late + $count * $pad_late > $latest} {
+        incr count -1
+    }
+    if {$count > 0} {
+        puts $list "[get_full_name $pin] $count"
+        incr pads $count
+        puts [format "eco clock: RAM pin %s early %.1f late %.1f ps, %d pads" [get_full_name $pin] $early $late $count]
     }
 }
 close $list
 if {$leaves == 0 || $latest eq ""} {
     error "eco clock: no core_clk leaf or register in the routed database"
 }
-puts [format "eco clock: %d leaves, registers %.1f to %.1f ps, skew %.1f ps against the goal of %.1f; %d pads" \
-          $leaves $earliest $latest [expr {$latest - $earliest}] $goal $pads]
+puts [format "eco clock: %d leaves, %d RAM pins, sinks %.1f to %.1f ps, skew %.1f ps against the goal of %.1f; %d pads" \
+          $leaves [llength $ram_pins] $earliest $latest [expr {$latest - $earliest}] $goal $pads]

@@ -28,7 +28,7 @@ TARGET_LINES = {
     "parasitics": re.compile(r"TARGET parasitics (placement|extracted)"),
     "wires": re.compile(r"TARGET wires clock_nets (\d+) without_wire (\d+)"),
     "clock": re.compile(rf"TARGET clock (\S+) flops (\d+) early_min {NUMBER} late_min {NUMBER} late_max {NUMBER}"
-                        rf"(?: macros (\d+) macro_min {NUMBER} macro_max {NUMBER})?"),
+                        rf"(?: macros (\d+) macro_early_min {NUMBER} macro_min {NUMBER} macro_max {NUMBER})?"),
     "gray": re.compile(rf"TARGET gray lane (\d) (write|read) (\S+) from (\S+) data_s {NUMBER} arrival {NUMBER} capture_s {NUMBER}"),
     "cells": re.compile(r"TARGET cells lvt (\d+) slvt (\d+) rvt (\d+)"),
     "done": re.compile(r"TARGET done"),
@@ -109,13 +109,18 @@ def judge_clocks(timing):
         if clock not in found:
             report(name, target, "missing from the timing report", False)
             continue
-        _, flops, early_low, late_low, late_high, macros, macro_low, macro_high = found[clock]
+        _, flops, early_low, late_low, late_high, macros, macro_early_low, macro_low, macro_high = found[clock]
         early_low, late_low, late_high = float(early_low), float(late_low), float(late_high)
-        skew = late_high - early_low
-        insertion = max(late_high, float(macro_high)) if macros else late_high
-        note = f"{flops} flops, {late_high - late_low:.1f} ps without OCV"
+        note = f"{flops} flops {early_low:.1f} early to {late_high:.1f} late"
+        # Skew spans every sink of the clock, RAM clock pins included
         if macros:
-            note += f", {macros} RAM clock pins at {float(macro_low):.1f} to {float(macro_high):.1f} ps"
+            early_low = min(early_low, float(macro_early_low))
+            late_low = min(late_low, float(macro_low))
+            late_high = max(late_high, float(macro_high))
+            note += f", {macros} RAM clock pins {float(macro_early_low):.1f} early, {float(macro_low):.1f} to {float(macro_high):.1f} late"
+        skew = late_high - early_low
+        insertion = late_high
+        note += f", {late_high - late_low:.1f} ps without OCV"
         report(name, target, f"skew {skew:.1f} ps, insertion {insertion:.1f} ps",
                skew <= CLOCK_SKEW_PS and insertion <= CLOCK_INSERTION_PS, note)
 

@@ -71,13 +71,16 @@ if {$::clock_tree_built} {
         set flops_late {}
         set flops_early {}
         set macros_late {}
+        set macros_early {}
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
             set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
             if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
                 lappend macros_late $late
+                lappend macros_early $early
             } else {
                 lappend flops_late $late
-                lappend flops_early [get_property $pin arrival_min_rise]
+                lappend flops_early $early
             }
         }
         if {[llength $flops_late] == 0} {
@@ -89,7 +92,9 @@ if {$::clock_tree_built} {
             late_min [lindex $flops_late 0] late_max [lindex $flops_late end]"
         if {[llength $macros_late] > 0} {
             set macros_late [lsort -real $macros_late]
-            append line " macros [llength $macros_late] macro_min [lindex $macros_late 0] macro_max [lindex $macros_late end]"
+            set macros_early [lsort -real $macros_early]
+            append line " macros [llength $macros_late] macro_early_min [lindex $macros_early 0]\
+                macro_min [lindex $macros_late 0] macro_max [lindex $macros_late end]"
         }
         puts $line
     }
