@@ -114,7 +114,7 @@ Bits [127:40] and the generation [15:8] are replaced by the block. A request
 with payload must be a write request and a header-only request a read.
 
 ``req_ready`` is low while ``core_rst_n`` is low, for 2,048 cycles after it
-rises, while the staging of the VC of the flit in the skid register is full,
+rises, while a flit waits in the block for its VC's staging room,
 and in the cycles that a reissue takes. The link carries one flit per cycle for
 any mix of lengths on either VC, apart from skip sets. ACK flits and
 reissued requests share those link slots, so the request port itself takes
@@ -174,7 +174,9 @@ Registers
 The registers are 32 bits wide at word addresses. Only 32-bit transfers
 (``hsize`` = 2) are supported. Any other size, an unmapped address, or an
 access to a core register while the ``core_clk`` domain is in reset gets a
-two-cycle ERROR response. ``haddr[31:8]`` are not decoded, so the map repeats
+two-cycle ERROR response. A core register read that the core side
+acknowledged just before its reset answers OKAY with the value that the
+register held before the reset. ``haddr[31:8]`` are not decoded, so the map repeats
 every 256 bytes. A transfer is taken when ``hsel``, ``hready`` and
 ``htrans[1]`` are high, so SEQ and NONSEQ are handled alike and
 ``htrans[0]`` is not read. Registers in the ``hclk`` domain answer with no wait state.

@@ -72,7 +72,9 @@ Resets
        the reset has ended. After the reset ``req_ready`` stays low for the
        completion lifetime (2,048 cycles) so that no completion of a request
        sent before the reset can be taken for a new one. An AHB access to a
-       core register during the reset ends with an ERROR response.
+       core register during the reset ends with an ERROR response. A read
+       that the core side acknowledged just before the reset may end OKAY
+       with the value that the register held before it.
    * - ``rx_locked[i]`` low
      - lane *i*
      - 16 ``core_clk`` cycles, with or without ``rx_clk[i]`` running
@@ -392,7 +394,7 @@ period.
      - any other flit, seen clear, or a bad flit
      - ignore
    * - ACTIVE
-     - INIT with seen = 0
+     - INIT with seen = 0, framing certain (see Receiving)
      - restart: clear the link state, go INIT with seen set
    * - ACTIVE
      - INIT with seen = 1
@@ -454,47 +456,74 @@ that packet's payload.
      - Condition
      - Action
    * - control flit
-     - control CRC good
+     - control CRC good, framing certain
      - handle it (ACK to the replay control, INIT by link state, REPLAY_START
        leaves the error state)
+   * - control flit
+     - control CRC good, framing in doubt
+     - handle a REPLAY_START, ignore ACK, NAK and INIT
    * - control flit or unknown type
      - control CRC bad or type invalid
-     - error
-   * - packet, at its last flit
-     - error state
-     - discard
+     - error, framing in doubt
    * - packet, at its last flit
      - LCRC bad
-     - discard, error
+     - discard, error, framing in doubt
+   * - packet, at its last flit
+     - error state, LCRC good
+     - discard, framing certain
    * - packet, at its last flit
      - LCRC good, sequence number = expected
-     - accept: write to the receive buffer, expected += *n* + 1
+     - accept: write to the receive buffer, expected += *n* + 1, framing
+       certain
    * - packet, at its last flit
      - LCRC good, sequence number 1 to 256 behind expected
-     - discard silently (duplicate of an accepted packet)
+     - discard silently (duplicate of an accepted packet), framing certain
    * - packet, at its last flit
      - LCRC good, other sequence number
-     - discard, error
+     - discard, error, framing certain
    * - accepted packet
      - ECRC bad
      - acknowledged, marked to be dropped, counted in ``ECRC_ERRORS``
    * - alignment regained after a lane loss
      -
-     - error
+     - error, framing in doubt from this flit on
 
-An error moves the receiver into the error state. If it was not already
+The table applies flit by flit, so an error already applies to the next
+flit. An error moves the receiver into the error state. If it was not already
 there, a NAK is requested and ``LCRC_ERRORS`` counts it. Requests that meet
 before the transmit mux chooses the NAK are sent as one NAK. In the error state
 every packet is discarded and control flits are still handled. A good
-REPLAY_START ends the error state. In the error state every flit is checked
-as a control flit as well, even where the packet in progress expects
-payload, and a good REPLAY_START also ends that packet. INIT flits are not
-recognized inside a packet. When the partner restarts in the middle of a
+REPLAY_START ends the error state. In the error state a good REPLAY_START is
+also recognized where the packet in progress expects payload, and it ends
+that packet. No other control flit is recognized inside a packet. When the partner restarts in the middle of a
 packet, its first INIT flits are taken as that packet's payload, the packet
 fails its LCRC and the INIT flits that follow restart the link. The partner cuts its
 packet in progress when it takes a NAK, so the REPLAY_START can arrive where
 payload was due. A packet is delivered on the response
 port only after its last flit passed both checks.
+
+A bad control flit, an invalid type (a header with length 5 to 7
+included), a failed LCRC and a lane loss can each hide a packet boundary,
+because the corrupted bit can be a header's type or length. Framing is
+then in doubt, and the payload flits that follow can look like control
+flits of any value. Framing becomes certain again at the first packet that
+passes its LCRC check, or at a good control flit that follows four good
+control flits in a row. A good control flit here is any flit of type 0 to 3
+with a good control CRC, wherever it stands in the parse, and any other flit
+or a loss of alignment ends the run. A packet has at most four payload
+flits, so the fifth good control flit in a row is never payload, and it is
+handled. Core reset and a restart make framing certain. In INIT, doubt only
+keeps an ACK's values from the replay control.
+
+ACK values are cumulative, so the next ACK or the refresh makes good an ACK
+ignored in doubt, and the block's replay timer makes good an ignored NAK.
+After a reset of the partner, framing is usually in doubt when its first
+INIT flits arrive, and the fifth of them in a row restarts the link. The
+partner sends INIT with seen = 0 for at least its 256 quiet cycles, so the
+restart is never missed. The LCRC is the only guard against a payload that
+holds a whole packet image with a good LCRC and the expected sequence
+number: after a REPLAY_START image in the payload of a corrupted header,
+such an image is accepted and ends doubt.
 
 Acknowledging
 ~~~~~~~~~~~~~
@@ -591,8 +620,9 @@ Lane loss
 
 A lane that loses lock or marker lock drops alignment. The flits in flight
 are lost with it. When the four lanes are aligned again the receiver enters
-the error state and, unless it was already there, sends a NAK, and the
-partner replays from the numbers it carries. The partner's replay timer
+the error state and, unless it was already there, sends a NAK, framing is in
+doubt from the first flit on, and the partner replays from the numbers it
+carries. The partner's replay timer
 covers the other case and a NAK that is lost.
 
 Transmit path
@@ -613,10 +643,17 @@ mix of lengths, header-only reads included.
 
 The arbiter picks among eligible packets whose VC has credit and replay
 space, so a VC short of credit never holds the other back inside the block.
-It alternates between the VCs when both can send. With one ``req_ready`` for
-both VCs, a flit whose VC's staging is full waits in a one-flit skid
-register, and ``req_ready`` falls one cycle ahead. This is the port's only
-head-of-line block.
+It alternates between the VCs when both can send. Each VC has a head
+register in front of its staging, and a flit moves from it into staging
+whenever that VC has room, so no flit waits inside the block behind a flit
+of the other VC. One flit enters staging per cycle, and when both head
+registers can move, the one accepted first goes first. Each VC keeps its
+own running CRCs, because one VC's packet can stop in staging while the
+other VC's packets pass it. With one ``req_ready`` for both VCs, a flit
+whose VC's head register is still occupied waits in a one-flit skid
+register. ``req_ready`` is low in the cycle after a head register has kept
+its flit and while the skid register is in use, because the port cannot see
+the VC of the next flit. This is the port's only head-of-line block.
 
 The transmit mux chooses, in this order: a replay's flits, a pending NAK or
 ACK at a packet boundary, the next flit of the packet in progress, a new
@@ -672,12 +709,17 @@ each request's header flit at its tag.
   the result unless the tag is still valid with the same generation and no
   entry write for that tag landed after the read. A write that lands at the
   end of the read cycle counts as landing after the read.
-* A tag is past its deadline once the cycle count reaches it. Such a tag
+* A tag is past its deadline once the cycle count reaches it. The count and
+  the stored deadline are 17 bits and are compared modulo 2\ :sup:`17`, so
+  every ``REISSUE_TIMEOUT`` from 0 to 65,535 gives the deadline exactly. Such a tag
   is reissued when it is a read request with a
   retry count below ``RETRY_LIMIT``: the header is read from the header store
   in a cycle in which ``req_ready`` is low, and is sent as a new packet with
   the same tag and generation. The entry is rewritten with a new deadline and
-  the retry count plus one.
+  the retry count plus one. A reissue starts only at a packet boundary of the
+  request port and while its VC's staging has room. If that room is lost
+  while the intake drains, ``req_ready`` rises again and the reissue waits,
+  so a reissue never closes the port for the other VC.
 * A write request past its deadline, or a read past its retry limit, gets a
   completion with timeout status on the response port and its tag is freed.
   Transaction-header bits [39:20] of a timeout completion are zero.
@@ -722,7 +764,8 @@ Clock-domain crossings
    * - AHB register request and acknowledge
      - four-phase handshake through synchronizers
    * - AHB register address, write data and read data
-     - held stable during the handshake, qualified by it
+     - held stable during the handshake, qualified by it. The read data
+       has no reset and keeps its value through a core reset.
 
 Memories
 --------
@@ -825,24 +868,25 @@ leaf at the start. Only the pads' nets are routed again. Functional setup
 and hold and shift hold are then repaired again, each in a session of its
 own (``runs/balance-14.rst``). On the routed block the ECO stage times
 the tree again as the target check does and puts a pad in front of each
-leaf whose earliest register is more than 70 ps before the latest
-(``flow/eco_clock.tcl``).
+leaf or RAM clock pin whose earliest sink is more than 70 ps before the
+latest sink (``flow/eco_clock.tcl``).
 
 The RAM clock pins are taken off the tree before it is built and are
 then connected to the nearest middle buffer, one level above the leaves, so
-each RAM is clocked one leaf stage ahead of the registers around it and its
-50 ps hold is met with few buffers.
+that a RAM's 50 ps hold is met with few buffers. The balance step then puts
+pads in front of each RAM clock pin until its early arrival is one pad past
+the earliest register's, so the RAMs stay inside the registers' skew band
+and are clocked no later than the latest leaf.
 Each ``rx_clk`` has a local tree inside its lane and ``hclk`` has its own
 small tree at the west end. The flow's tree builder makes these from LVT
 buffers.
 
 The targets are measured on the routed block at SS by ``make targets``:
 
-* Skew is the latest minus the earliest clock arrival over the register
-  clock pins of one clock, with the 5% OCV derates of the constraints and no
-  credit for a shared clock path. The RAM clock pins are left out, because
-  they are clocked early on purpose. Limit 80 ps for ``core_clk`` and each
-  ``rx_clk``.
+* Skew is the latest minus the earliest clock arrival over every sink of
+  one clock, register and RAM clock pins alike, with the 5% OCV derates of
+  the constraints and no credit for a shared clock path. Limit 80 ps for
+  ``core_clk`` and each ``rx_clk``.
 * Insertion is the latest arrival at any register or RAM clock pin, counted
   from the clock port. Limit 350 ps.
 * For each Gray pointer bus the delay is the bound path from the launching

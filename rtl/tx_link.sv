@@ -719,7 +719,7 @@ module tx_link (
       end
       chose_ack_last <= choose_nak || choose_ack;
       // Hold the timer while a chosen ACK waits behind a replay or a skip set,
-      // so that the spacing counts from the ACK on the link.
+      // so that the spacing counts from the ACK's entry into the mux register.
       if (choose_nak || choose_ack) begin
         ack_last_sent <= ack_data;
         ack_timer <= '0;
