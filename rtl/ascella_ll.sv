@@ -119,6 +119,7 @@ module ascella_ll #(
   logic         accept_enable;
   logic         reissue_pending;
   logic         reissue_vc;
+  logic         reissue_room;
   logic         reissue_grant;
   logic         reissue_valid;
   logic [127:0] reissue_header;
@@ -422,6 +423,7 @@ module ascella_ll #(
     .accept_enable      (accept_enable),
     .reissue_pending    (reissue_pending),
     .reissue_vc         (reissue_vc),
+    .reissue_room       (reissue_room),
     .reissue_grant      (reissue_grant),
     .reissue_valid      (reissue_valid),
     .reissue_header     (reissue_header),
@@ -465,6 +467,7 @@ module ascella_ll #(
     .alloc_payload        (alloc_payload),
     .reissue_pending      (reissue_pending),
     .reissue_vc           (reissue_vc),
+    .reissue_room         (reissue_room),
     .reissue_grant        (reissue_grant),
     .reissue_valid        (reissue_valid),
     .reissue_header       (reissue_header),

@@ -20,6 +20,7 @@ module tag_table (
   // reissue to tx_link
   output logic         reissue_pending,
   output logic         reissue_vc,
+  input  logic         reissue_room,
   input  logic         reissue_grant,
   output logic         reissue_valid,
   output logic [127:0] reissue_header,
@@ -86,6 +87,7 @@ module tag_table (
   logic         scan_ok;
   logic         expired;
   logic         retry_left;
+  logic         slot_free;
   logic         start_reissue;
   logic         start_timeout;
 
@@ -306,7 +308,7 @@ module tag_table (
 
   // Drop the result if the tag changed or a completion lookup is on it
   assign scan_ok = scan2_valid & ~scan2_dirty & ~changed_by_port(scan2_tag) & ~(lookup_valid & (lookup_tag == scan2_tag));
-  assign start_reissue = scan_ok & expired & retry_left & ~slot_valid;
+  assign start_reissue = scan_ok & expired & retry_left & slot_free;
   assign start_timeout = scan_ok & expired & ~retry_left & ~timeout_valid;
 
   // Hold one timeout completion for rx_buffer
@@ -335,6 +337,12 @@ module tag_table (
   // Hold one reissue until tx_link grants it
   assign reissue_pending = slot_valid & ~slot_granted;
   assign reissue_vc = slot_vc;
+
+  // Let a new reissue replace one whose VC has no staging room
+  // The replaced tag keeps its entry and stays past its deadline, so the
+  // scanner finds it again. tx_link grants only with room, so a granted
+  // reissue is never replaced.
+  assign slot_free = ~slot_valid | (reissue_pending & ~reissue_room);
   assign slot_ok = ~slot_dirty & ~changed(slot_tag) & ~(lookup_valid & (lookup_tag == slot_tag));
 
   always_ff @(posedge core_clk) begin

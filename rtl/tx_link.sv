@@ -36,6 +36,7 @@ module tx_link (
   output logic         alloc_payload,
   input  logic         reissue_pending,
   input  logic         reissue_vc,
+  output logic         reissue_room,
   output logic         reissue_grant,
   input  logic         reissue_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -150,7 +151,6 @@ module tx_link (
   reissue_state_t reissue_state;
   reissue_state_t reissue_state_next;
   logic           queue_empty;
-  logic           reissue_room;
   logic           reissue_capture;
   logic [1:0]     staging_room;
 
