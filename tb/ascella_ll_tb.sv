@@ -1025,14 +1025,14 @@ module ascella_ll_tb;
   bit long_deadline_done = '0;
 
   // Time the reissue of a read and the timeout of a write against their deadlines
-  task automatic watch_long_deadline(int read_tag, int write_tag);
+  task automatic watch_deadlines(int read_tag, int write_tag, int timeout, string what);
     longint read_deadline;
     longint write_deadline;
     longint reissue_cycle;
     longint timeout_cycle;
     longint last;
-    read_deadline = tags[read_tag].accept_cycle + LONG_TIMEOUT;
-    write_deadline = tags[write_tag].accept_cycle + LONG_TIMEOUT;
+    read_deadline = tags[read_tag].accept_cycle + timeout;
+    write_deadline = tags[write_tag].accept_cycle + timeout;
     reissue_cycle = -1;
     timeout_cycle = -1;
     last = (read_deadline > write_deadline ? read_deadline : write_deadline) + SCAN_VISIT + REISSUE_FLIGHT + 8;
@@ -1045,26 +1045,25 @@ module ascella_ll_tb;
     end
 
     if (reissue_cycle < 0)
-      fail($sformatf("read tag %0d not reissued %0d cycles after its deadline %0d", read_tag,
-                     cycle - read_deadline, read_deadline));
+      fail($sformatf("read tag %0d not reissued %0d cycles after its deadline %0d (%s)", read_tag,
+                     cycle - read_deadline, read_deadline, what));
     else begin
       note($sformatf("read tag %0d reissued %0d cycles after acceptance, %0d after its deadline", read_tag,
                      reissue_cycle - tags[read_tag].accept_cycle, reissue_cycle - read_deadline));
       if (reissue_cycle > read_deadline + SCAN_VISIT + REISSUE_FLIGHT + 8)
-        fail($sformatf("read tag %0d reissued %0d cycles after its deadline, later than one scanner visit",
-                       read_tag, reissue_cycle - read_deadline));
+        fail($sformatf("read tag %0d reissued %0d cycles after its deadline, later than one scanner visit (%s)",
+                       read_tag, reissue_cycle - read_deadline, what));
     end
     if (timeout_cycle < 0)
-      fail($sformatf("write tag %0d not timed out %0d cycles after its deadline %0d", write_tag,
-                     cycle - write_deadline, write_deadline));
+      fail($sformatf("write tag %0d not timed out %0d cycles after its deadline %0d (%s)", write_tag,
+                     cycle - write_deadline, write_deadline, what));
     else begin
       note($sformatf("write tag %0d timed out %0d cycles after acceptance, %0d after its deadline", write_tag,
                      timeout_cycle - tags[write_tag].accept_cycle, timeout_cycle - write_deadline));
       if (timeout_cycle > write_deadline + SCAN_VISIT + TIMEOUT_PATH)
-        fail($sformatf("write tag %0d timed out %0d cycles after its deadline, later than one scanner visit",
-                       write_tag, timeout_cycle - write_deadline));
+        fail($sformatf("write tag %0d timed out %0d cycles after its deadline, later than one scanner visit (%s)",
+                       write_tag, timeout_cycle - write_deadline, what));
     end
-    long_deadline_done = 1;
   endtask
 
   // End-to-end retry
@@ -1090,7 +1089,10 @@ module ascella_ll_tb;
     while (directed_requests.size() != 0 || !tags[81].outstanding)
       wait_cycles(1);
     fork
-      watch_long_deadline(80, 81);
+      begin
+        watch_deadlines(80, 81, LONG_TIMEOUT, "deadline above 32,768");
+        long_deadline_done = 1;
+      end
     join_none
 
     note("REISSUE_TIMEOUT 40000 and 65535: no reissue or timeout before a late completion");
@@ -1598,6 +1600,9 @@ module ascella_ll_tb;
   bit vc1_port_wait_seen = '0;
   string vc1_watch_case;
 
+  // REISSUE_TIMEOUT for the VC1 requests that fall due while VC0 has no credit
+  localparam int VC1_DUE_TIMEOUT = 300;
+
   always @(negedge bench_clk)
     if (vc1_watch && expected_requests[1].size() != 0) begin
       longint age;
@@ -1660,6 +1665,8 @@ module ascella_ll_tb;
     real vc1_rate;
     real nonidle_rate;
     real request_rate;
+    int vc1_read_tag;
+    int vc1_write_tag;
     watchdog_cycles = 24000;
     configure_lanes(300.0, 2, 0, 1, 0);
     lane_phase = '{0.1, 0.5, 0.8, 0.3};
@@ -1754,6 +1761,34 @@ module ascella_ll_tb;
         vc1_port_wait_seen = 1;
         fail("VC1 read not taken by the port within 25 cycles while VC0 waits for credit");
       end
+    end
+
+    // Let a VC1 read and a VC1 write fall due behind the VC0 reissue that waits for room
+    note("VC1 read reissued and VC1 write timed out while the VC0 reissue waits for credit");
+    while (directed_requests.size() != 0)
+      wait_cycles(1);
+    vc1_read_tag = u_transaction.free_tags[$];
+    vc1_write_tag = u_transaction.free_tags[$ - 1];
+    set_reissue_timeout(VC1_DUE_TIMEOUT);
+    drop_completion_count[vc1_read_tag] = 1;
+    request(KIND_READ, 1, vc1_read_tag);
+    drop_completion_count[vc1_write_tag] = 1;
+    request(KIND_WRITE, 1, vc1_write_tag);
+    while (directed_requests.size() != 0 || !tags[vc1_write_tag].outstanding)
+      wait_cycles(1);
+    set_reissue_timeout(4000);
+    watch_deadlines(vc1_read_tag, vc1_write_tag, VC1_DUE_TIMEOUT, "VC0 reissue waiting for credit");
+
+    // Judge the answer to the VC1 reissue while VC0 still has no credit
+    if (tags[vc1_read_tag].reissues != 0) begin
+      start_cycle = cycle;
+      while (tags[vc1_read_tag].outstanding && cycle - start_cycle < 400)
+        wait_cycles(1);
+      if (tags[vc1_read_tag].outstanding)
+        fail($sformatf("the reissue of VC1 tag %0d brings no completion while VC0 waits for credit", vc1_read_tag));
+      else
+        note($sformatf("VC1 tag %0d completed %0d cycles after its acceptance", vc1_read_tag,
+                       cycle - tags[vc1_read_tag].accept_cycle));
     end
     release_vc0("reissue due on VC0");
     drain(3000);
