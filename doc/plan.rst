@@ -723,8 +723,13 @@ each request's header flit at its tag.
 * A write request past its deadline, or a read past its retry limit, gets a
   completion with timeout status on the response port and its tag is freed.
   Transaction-header bits [39:20] of a timeout completion are zero.
-* A scanner result that finds the reissue and timeout register still busy
-  is dropped. The scanner visits the tag again 256 cycles later.
+* A scanner result that finds its register still busy is dropped, and the
+  scanner visits the tag again 256 cycles later. A reissue that has not been
+  granted and whose VC has no staging room does not count as busy: a new
+  reissue replaces it, and the replaced tag keeps its entry (valid, past its
+  deadline, same retry count), so the scanner finds it again on a later
+  visit. A granted reissue is never replaced, because a grant needs staging
+  room. Timeout completions have a register of their own.
 * Before a reissue or a timeout is carried out the tag's valid bit and
   generation are checked once more, and the action is dropped if they
   changed. A completion delivered in the cycle in which the action is

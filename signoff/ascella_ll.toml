@@ -166,3 +166,27 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_core_clock_scan_lost.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_framing_doubt_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_replay_cut_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_deadline_half_range.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_read_data_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_intake_shared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_reissue_register_held.patch"
+fails = "bench"
