@@ -19,8 +19,6 @@ set ::balance_tolerance 20.0
 # clean-13's tree, so that those levels do not overshoot.
 set ::balance_upper_pad 15.0
 set ::balance_rounds 2
-# Early pad delay (ps) that the RAM pins assume, on the low side, so that they reach the earliest register
-set ::balance_ram_pad_early 11.0
 set ::balance_pads 0
 
 # Return the tree buffers at one level by their name pattern
@@ -121,14 +119,14 @@ proc balance_ram_pins {} {
     return $pins
 }
 
-# Return the earliest register clock arrival (ps), with the SDC's early derate
-proc balance_flop_early {} {
+# Return the earliest late clock arrival (ps) over the registers
+proc balance_flop_low {} {
     set earliest ""
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
         if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
-        set arrival [get_property $pin arrival_min_rise]
+        set arrival [get_property $pin arrival_max_rise]
         if {$earliest eq "" || $arrival < $earliest} {
             set earliest $arrival
         }
@@ -169,21 +167,22 @@ proc balance_ram_pad {pin count} {
 
 # Delay the RAM clock pins that come before the earliest register, with pads in front of each
 # The RAMs hang one buffer level above the leaves, which keeps their input hold short, but the skew target counts
-# their pins too. A RAM pin gets the pads that bring its early arrival up to the earliest register's, plus one pad of
-# margin for the routed wires, and none that would make it the latest sink.
-proc balance_rams {target} {
-    set earliest [balance_flop_early]
+# their pins too. A RAM pin gets the pads that bring its late arrival up to the earliest register's, plus one pad of
+# margin for the routed wires, and none that would make it the latest sink. Late arrivals are compared because this
+# session's early arrivals do not follow the derates alone.
+proc balance_rams {target leaf_pad} {
+    set earliest [balance_flop_low]
     set padded 0
     global_route -start_incremental
     foreach pin [balance_ram_pins] {
-        set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        set count [expr {int(ceil(($earliest - $early) / $::balance_ram_pad_early)) + 1}]
+        set count [expr {int(ceil(($earliest - $late) / $leaf_pad)) + 1}]
         while {$count > 0 && $late + $count * $::balance_upper_pad > $target} {
             incr count -1
         }
-        puts [format "core clock balance: RAM pin %s early %.1f late %.1f ps, registers from %.1f ps, %d pads" \
-                  [get_full_name $pin] $early $late $earliest [expr {max($count, 0)}]]
+        set count [expr {max($count, 0)}]
+        puts [format "core clock balance: RAM pin %s late %.1f ps, registers from %.1f ps, %d pads" \
+                  [get_full_name $pin] $late $earliest $count]
         if {$count > 0} {
             balance_ram_pad $pin $count
             incr padded $count
@@ -193,13 +192,13 @@ proc balance_rams {target} {
     estimate_parasitics -global_routing
     set low ""
     foreach pin [balance_ram_pins] {
-        set early [get_property $pin arrival_min_rise]
-        if {$low eq "" || $early < $low} {
-            set low $early
+        set late [get_property $pin arrival_max_rise]
+        if {$low eq "" || $late < $low} {
+            set low $late
         }
     }
-    puts [format "core clock balance: %d RAM pads, RAM pins from %.1f ps early, registers from %.1f ps early" \
-              $padded $low [balance_flop_early]]
+    puts [format "core clock balance: %d RAM pads, RAM pins from %.1f ps, registers from %.1f ps" \
+              $padded $low [balance_flop_low]]
 }
 
 proc core_clock_balance {} {
@@ -245,6 +244,6 @@ proc core_clock_balance {} {
                                 [string trimright $pattern *] [llength $padded] $pads $delay] $arrivals
         }
     }
-    balance_rams $target
+    balance_rams $target $leaf_pad
     puts [format "core clock balance: target %.1f ps, tolerance %.1f ps" $target $::balance_tolerance]
 }
