@@ -20,13 +20,11 @@ help:
 -include scripts/checks.mk
 
 # Checks on every landing
-# Run the bench and the flow side by side, then hold the placed design to its checks. CI places without timing-driven
-# weights, which the checks do not look at and which take 5 of the 8 minutes of global placement.
-CI_FLOW := FLOW_VARIABLES=GPL_TIMING_DRIVEN=0
-
+# Run the bench and the flow side by side, then hold the placed design to its checks. CI places as the flow does,
+# because placement without timing-driven weights buffers more and reads 1.8 points more utilization.
 ci:
-	$(MAKE) --no-print-directory -j2 bench-check place $(CI_FLOW)
-	$(MAKE) --no-print-directory -j2 early floorplan-checks $(CI_FLOW)
+	$(MAKE) --no-print-directory -j2 bench-check place
+	$(MAKE) --no-print-directory -j2 early floorplan-checks
 
 # Run the floorplan check before its bad inputs, so that their expected failures come after its verdict
 floorplan-checks:
