@@ -879,9 +879,10 @@ latest sink (``flow/eco_clock.tcl``).
 The RAM clock pins are taken off the tree before it is built and are
 then connected to the nearest middle buffer, one level above the leaves, so
 that a RAM's 50 ps hold is met with few buffers. The balance step then puts
-pads in front of each RAM clock pin until its arrival at SS is at least one
-pad later than the earliest register's, and never later than the latest
-leaf, so the RAMs stay inside the registers' skew band.
+pads in front of each RAM clock pin, one a round with the tree timed again
+after each, until its arrival at SS is no earlier than the earliest
+register's and without passing the latest leaf, so the RAMs stay inside the
+registers' skew band.
 Each ``rx_clk`` has a local tree inside its lane and ``hclk`` has its own
 small tree at the west end. The flow's tree builder makes these from LVT
 buffers.

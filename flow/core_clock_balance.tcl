@@ -19,6 +19,9 @@ set ::balance_tolerance 20.0
 # clean-13's tree, so that those levels do not overshoot.
 set ::balance_upper_pad 15.0
 set ::balance_rounds 2
+# Delay (ps) that the first pad in front of a RAM clock pin assumes, on the high side, and the RAM rounds
+set ::balance_ram_pad 25.0
+set ::balance_ram_rounds 4
 set ::balance_pads 0
 
 # Return the tree buffers at one level by their name pattern
@@ -165,40 +168,54 @@ proc balance_ram_pad {pin count} {
     }
 }
 
-# Delay the RAM clock pins that come before the earliest register, with pads in front of each
+# Delay the RAM clock pins that come before the earliest register, one pad a round
 # The RAMs hang one buffer level above the leaves, which keeps their input hold short, but the skew target counts
-# their pins too. A RAM pin gets the pads that bring its late arrival up to the earliest register's, plus one pad of
-# margin for the routed wires, and none that would make it the latest sink. Late arrivals are compared because this
-# session's early arrivals do not follow the derates alone.
-proc balance_rams {target leaf_pad} {
-    set earliest [balance_flop_low]
-    set padded 0
-    global_route -start_incremental
-    foreach pin [balance_ram_pins] {
-        set late [get_property $pin arrival_max_rise]
-        set count [expr {int(ceil(($earliest - $late) / $leaf_pad)) + 1}]
-        while {$count > 0 && $late + $count * $::balance_upper_pad > $target} {
-            incr count -1
+# their pins too. A pad in front of a RAM clock pin drives the pin's large capacitance and also unloads the middle
+# net, whose registers then come earlier, so each round adds one pad to every RAM pin that is still before the
+# earliest register and times the tree again. A pad that would bring a RAM pin past the latest leaf is not added.
+# Late arrivals are compared because this session loads both corners and its early arrivals come from FF.
+proc balance_rams {target} {
+    set pad_delay $::balance_ram_pad
+    set padded_total 0
+    for {set round 1} {$round <= $::balance_ram_rounds} {incr round} {
+        set earliest [balance_flop_low]
+        set padded {}
+        global_route -start_incremental
+        foreach pin [balance_ram_pins] {
+            set late [get_property $pin arrival_max_rise]
+            if {$late >= $earliest || $late + $pad_delay > $target} {
+                continue
+            }
+            balance_ram_pad $pin 1
+            lappend padded [list $pin $late]
         }
-        set count [expr {max($count, 0)}]
-        puts [format "core clock balance: RAM pin %s late %.1f ps, registers from %.1f ps, %d pads" \
-                  [get_full_name $pin] $late $earliest $count]
-        if {$count > 0} {
-            balance_ram_pad $pin $count
-            incr padded $count
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {[llength $padded] == 0} {
+            break
         }
+        set added 0.0
+        foreach entry $padded {
+            lassign $entry pin before
+            set added [expr {max($added, [get_property $pin arrival_max_rise] - $before)}]
+        }
+        set pad_delay $added
+        incr padded_total [llength $padded]
+        set low ""
+        set high ""
+        foreach pin [balance_ram_pins] {
+            set late [get_property $pin arrival_max_rise]
+            if {$low eq "" || $late < $low} {
+                set low $late
+            }
+            if {$high eq "" || $late > $high} {
+                set high $late
+            }
+        }
+        puts [format "core clock balance: RAM round %d, %d pads, up to %.1f ps each, RAM pins %.1f to %.1f ps, registers from %.1f ps" \
+                  $round [llength $padded] $pad_delay $low $high [balance_flop_low]]
     }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    set low ""
-    foreach pin [balance_ram_pins] {
-        set late [get_property $pin arrival_max_rise]
-        if {$low eq "" || $late < $low} {
-            set low $late
-        }
-    }
-    puts [format "core clock balance: %d RAM pads, RAM pins from %.1f ps, registers from %.1f ps" \
-              $padded $low [balance_flop_low]]
+    puts "core clock balance: $padded_total RAM pads"
 }
 
 proc core_clock_balance {} {
@@ -244,6 +261,6 @@ proc core_clock_balance {} {
                                 [string trimright $pattern *] [llength $padded] $pads $delay] $arrivals
         }
     }
-    balance_rams $target $leaf_pad
+    balance_rams $target
     puts [format "core clock balance: target %.1f ps, tolerance %.1f ps" $target $::balance_tolerance]
 }
