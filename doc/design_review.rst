@@ -13,7 +13,11 @@ in clean-13 (``runs/clean-13.rst``, commit ``99dd4c1``), the block's current
 database, except the ``core_clk`` skew target of CH-1, which ``make
 targets`` missed in every clean run once it timed the clock wires. The
 Murphi models ``link.m`` and ``pipeline.m`` were run with ``make model`` on
-commits ``15ddfe8``, ``4e34b4a`` and ``99dd4c1`` and hold.
+commits ``15ddfe8``, ``4e34b4a`` and ``99dd4c1`` and hold; they model the
+link's messages, not the framing of payload, and were not run again for
+CH-2 to CH-8. Rows CH-2 to CH-8 come from defects found at the ports after
+release 1.4, and their status is from run clean-17
+(``runs/clean-17.rst``).
 
 Ordinary operation
 ------------------
@@ -278,9 +282,102 @@ Changes after review
        global routing and in the ECO (about 400 cells). The lane and bus
        trees stay in LVT.
      - ``make targets`` (insertion, skew, SLVT share)
-     - passed in clean-16 with extracted wires: skew 69.0 ps, insertion
-       319.2 ps at SS, SLVT 7.6% (``runs/clean-16.rst``; clean-14 and
-       clean-15: 69.4 ps). Clean-13 missed
+     - missed in clean-17: insertion 365.8 ps at SS, skew 72.1 ps over
+       every sink (see CH-8), SLVT 10.0%. Passed in clean-16 with extracted
+       wires: skew 69.0 ps over the registers alone, insertion 319.2 ps
+       (``runs/clean-16.rst``; clean-14 and clean-15: 69.4 ps). Clean-13 missed
        the skew with 107.0 ps (clean-12: 112.8 ps); the 58.3 ps reported
        for clean-9 to clean-12 was timed without wires
        (``runs/clean-13.rst``)
+   * - CH-2
+     - A completion header whose type or length bit flips on the wire is
+       taken as a bad flit, and its payload is then read at packet
+       boundaries. A payload flit equal to an ACK with a good control CRC
+       hands the transmitter freed counts 400 too high, so it sends a
+       packet past the partner's receive buffer; one equal to a NAK replays
+       from the middle of a packet; one equal to INIT with seen = 0
+       restarts this end alone, and the two ends keep different sequence
+       numbers until a reset.
+     - high
+     - Framing doubt (:doc:`plan`, Receiving): after an error that can hide
+       a packet boundary, no ACK, NAK or INIT is taken until a packet
+       passes its LCRC check or a control flit follows four good control
+       flits. A whole packet image with a good LCRC inside a payload is
+       still taken (listed in the plan).
+     - ``framing`` (ACK, NAK and INIT images, type and length bit);
+       fault ``bench_framing_doubt_ignored``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-3
+     - A REPLAY_START right after a header that follows an error is judged
+       on the error state of two flits earlier: it is taken as payload, so
+       a second error period is lost and a replay after a sequence error
+       is discarded. A payload flit equal to REPLAY_START right after the
+       one that ended the error state cuts its packet.
+     - medium
+     - The error state that decides a cut is the one that follows from
+       every earlier flit, the two in the receive pipeline included.
+     - ``framing`` (three cases); fault ``bench_replay_cut_stale``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-4
+     - ``REISSUE_TIMEOUT`` above 32,768: a deadline more than 32,767
+       cycles ahead reads as already past at the scanner's first visit, so
+       every write times out and every read is reissued at once.
+     - high
+     - The cycle count and the stored deadline have 17 bits and are
+       compared modulo 2\ :sup:`17`.
+     - ``retry`` (33,000, 40,000 and 65,535); fault
+       ``bench_deadline_half_range``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-5
+     - Both VCs share one intake queue. With VC0 out of credit or replay
+       space, a VC1 request that the port took waits behind a VC0 flit or
+       a VC0 reissue for hundreds of cycles, and a partner whose VC0
+       consumer waits for a VC1 answer deadlocks.
+     - high
+     - A head register per VC; the skid register takes only a flit whose
+       VC's head register is occupied, and a reissue is granted only while
+       its VC has staging room.
+     - ``credit`` (port and reissue cases); fault
+       ``bench_intake_shared``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-6
+     - A VC0 reissue that waits for VC0 room keeps the tag table's
+       reissue register, so a VC1 reissue that falls due meanwhile waits
+       until VC0 gets credit back.
+     - high
+     - A reissue that has not been granted and whose VC has no room does
+       not hold the register. A new reissue replaces it, and the scanner
+       finds the replaced tag again.
+     - ``credit``; fault ``bench_reissue_register_held``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-7
+     - A core-register read overtaken by a core reset: the reset clears the
+       core side's read data one ``core_clk`` edge after the acknowledge,
+       while the ``hclk`` side may still capture it on the acknowledge that
+       it synchronized, so the read ends OKAY with zero or mixed bits.
+     - medium
+     - The core side's read data has no reset and changes only when a read
+       starts.
+     - ``resets`` (``core_rst_n`` swept across a read in 200 ps steps);
+       fault ``bench_read_data_reset``
+     - passed in clean-17: the bench run on the RTL and on both netlists,
+       and the planted fault fails the bench
+   * - CH-8
+     - ``core_clk`` skew was measured over the register clock pins only.
+       The RAM clock pins hang one buffer level above the leaves and, with
+       the derates, arrive up to about 93 ps before the latest register.
+     - high
+     - Skew counts every sink, RAM clock pins included. The global-route
+       balance and the ECO's clock step put pads in front of early RAM
+       clock pins.
+     - ``make targets``
+     - missed in clean-17: skew 72.1 ps over every sink, met, but
+       ``core_clk`` insertion 365.8 ps against 350 ps, because fifteen
+       leaves come later on the routed wires than the global-route timing
+       predicted and the ECO only adds pads (``runs/clean-17.rst``,
+       ``signoff/pending``)

@@ -498,7 +498,9 @@ Figures of the current database
 The figures below come from run clean-16 (``runs/clean-16.rst``), whose
 final database one ``make signoff`` built from a clean checkout of commit
 ``054525c``, and from the views that ``make views`` built from it on the
-same commit.
+same commit. They describe release 1.4. The current layout, clean-17
+(``runs/clean-17.rst``), has no views yet; its ``core_clk`` insertion is
+365.8 ps at SS, against 319.2 ps here, and misses the 350 ps target.
 
 Worst slack of sign-off, in ps:
 

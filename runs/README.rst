@@ -320,16 +320,29 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 76,736 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 69.0 ps); 0 slew pins before the ECO (3 in clean-15)
      - ``clean-16.rst``
+   * - clean-17
+     - ``38b9d88``
+     - ``make signoff`` in a fresh clone: synthesis to clock trees at ``d47132a``, then global routing to sign-off at ``38b9d88`` (RAM clock pins padded one pad a round, after the first global routing padded them past the latest leaf); the port repairs; ECO 1,526 cells (1,420 clock pads); full sign-off and own checks, 2 h 27 min for the second call
+     - -2.2 at SS (``func``, 5 endpoints)
+     - -4.6
+     - met (+4.1 at FF)
+     - 0
+     - 0 (router); drc pass
+     - 79,694 in the final netlist; SIGNOFF FAIL (slack); ``make targets`` 24 of 25 (``core_clk`` insertion 365.8 ps against 350, skew 72.1 ps over every sink)
+     - ``clean-17.rst``
 
-``signoff.csv`` holds the main figures of the clean-16 sign-off run, written
-by ``signoff run --record``. Clean-14 and clean-15 wrote the same figures:
+``signoff.csv`` holds the main figures of the clean-17 sign-off run, written
+by ``signoff run --record``: setup slack -2.2 ps, hold slack +4.1 ps, power
+105.20 mW, cell area 11,279 um2 and wire length 590,434 um. Clean-16 wrote
+setup slack +7.9 ps, hold slack +10.5 ps, power 100.45 mW, cell area
+10,914 um2 and wire length 580,684 um. Clean-14 and clean-15 wrote the same figures:
 setup slack +8.9 ps, hold slack +10.2 ps, power 100.45 mW, cell area
 10,913 um2 and wire length 580,751 um. Clean-13 wrote setup slack +9.1 ps, hold slack
 +10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
 Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
 to clean-11 the same apart from hold slack (+4.2 ps). ``clean-16-paths.txt``
-lists the worst paths of clean-16, ``clean-14-paths.txt`` those of clean-14
+lists the worst paths of clean-16, ``clean-17-paths.txt`` those of clean-17, ``clean-14-paths.txt`` those of clean-14
 (clean-15's are the same line for line), and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
 (``make paths``, ``scripts/worst_paths.py``).
