@@ -465,7 +465,8 @@ that packet's payload.
        numbers, ignore ACK and INIT
    * - REPLAY_START where payload is due
      - error state, control CRC good
-     - end the packet and the error state, framing in doubt
+     - end the packet and the error state; with framing certain, check the
+       cut packet (see below), otherwise framing in doubt
    * - control flit or unknown type
      - control CRC bad or type invalid
      - error, framing in doubt
@@ -474,17 +475,19 @@ that packet's payload.
      - discard, error, framing in doubt
    * - packet, at its last flit
      - error state, LCRC good
-     - discard, framing certain
+     - discard
    * - packet, at its last flit
-     - LCRC good, sequence number = expected
-     - accept: write to the receive buffer, expected += *n* + 1, framing
-       certain
+     - LCRC good, sequence number = expected, framing certain
+     - accept: write to the receive buffer, expected += *n* + 1
+   * - packet, at its last flit
+     - LCRC good, sequence number = expected, framing in doubt
+     - discard, error
    * - packet, at its last flit
      - LCRC good, sequence number 1 to 256 behind expected
-     - discard silently (duplicate of an accepted packet), framing certain
+     - discard silently (duplicate of an accepted packet)
    * - packet, at its last flit
      - LCRC good, other sequence number
-     - discard, error, framing certain
+     - discard, error
    * - accepted packet
      - ECRC bad
      - acknowledged, marked to be dropped, counted in ``ECRC_ERRORS``
@@ -511,14 +514,43 @@ A bad control flit, an invalid type (a header with length 5 to 7
 included), a failed LCRC, a cut and a lane loss can each hide a packet boundary,
 because the corrupted bit can be a header's type or length. Framing is
 then in doubt, and the payload flits that follow can look like control
-flits of any value. Framing becomes certain again at the first packet that
-passes its LCRC check, or at a good control flit that follows four good
-control flits in a row. A good control flit here is any flit of type 0 to 3
-with a good control CRC, wherever it stands in the parse, and any other flit
-or a loss of alignment ends the run. A packet has at most four payload
-flits, so the fifth good control flit in a row is never payload, and it is
-handled. Core reset and a restart make framing certain. In INIT, doubt only
+flits or packets of any value, LCRC included, because whoever writes the
+data can compute it.
+
+Framing becomes certain again by position. The receiver counts the flits of
+good units in a row: control flits of type 0 to 3 with a good control CRC,
+and packets that pass their LCRC, each counted with all its flits at its
+end. A bad control flit, an invalid type, a failed LCRC and a loss of
+alignment set the count to zero, and a cut sets it to one, for the
+REPLAY_START. A packet has at most four payload flits, so of any five flits
+in a row one is a header or a control flit. A unit that ends five or more
+flits into the run therefore stands on the packet boundaries, unless the
+LCRC of a packet image inside a payload also covers a header of the partner.
+That unit is handled with framing certain, and framing stays certain from
+there. Core reset and a restart make framing certain. In INIT, doubt only
 keeps the values of an ACK or NAK from the replay control.
+
+A packet with the expected number that ends earlier in the run, while
+framing is in doubt, is discarded as an error, so its NAK brings it again.
+The partner sends its replay one link round trip after the NAK, and the flits
+that it sends before the replay usually bring framing back by then.
+
+A cut with framing certain is checked instead of putting framing in doubt.
+The REPLAY_START is then either the partner's or a payload flit of the
+packet in progress. The receiver keeps parsing the flits after it as new
+units, and also runs them through the cut packet's LCRC as its remaining
+payload, up to that packet's length:
+
+* If the cut packet fails that check, the REPLAY_START was the partner's and
+  framing is certain. Packets with the expected number that end inside the
+  check are taken when it fails, and are acknowledged only from then on.
+* If the cut packet passes, the REPLAY_START was payload. The packets that
+  end inside the check are discarded, the receiver goes back to the error
+  state without a new NAK, and framing is in doubt.
+
+Control flits inside the check are handled as in doubt. A REPLAY_START of
+the partner whose value the cut packet's payload happens to hold is taken as
+payload, and the partner's replay timer then repeats the replay.
 
 ACK values are cumulative, so the next ACK or the refresh makes good an ACK
 ignored in doubt. A NAK in doubt can be a payload image, so its numbers are
@@ -528,10 +560,7 @@ flits in it that it has already accepted as duplicates.
 After a reset of the partner, framing is usually in doubt when its first
 INIT flits arrive, and the fifth of them in a row restarts the link. The
 partner sends INIT with seen = 0 for at least its 256 quiet cycles, so the
-restart is never missed. The LCRC is the only guard against a payload that
-holds a whole packet image with a good LCRC and the expected sequence
-number: after a REPLAY_START image in the payload of a corrupted header,
-such an image is accepted and ends doubt.
+restart is never missed.
 
 Acknowledging
 ~~~~~~~~~~~~~
@@ -572,6 +601,17 @@ receiver discards every flit after an error whatever its VC.
   current flit and starts a new one. The new replay takes the VC order of
   the one it ends, so a replayed packet that the new replay cuts is
   replayed whole with its VC.
+
+A carried number is taken only if it lies between the VC's acknowledged
+number and the number after its last flit sent, or is the end of the packet
+in progress or cut. Outside its error state the partner reads a REPLAY_START
+that cuts a packet as payload, and when that packet then passes its LCRC the
+partner holds it whole and acknowledges its end. A replay that starts from
+that end settles the rest of the cut packet: its flits were counted as sent
+when the packet started, and they are neither replayed nor sent. An ACK or
+NAK with any other number cannot come from the partner, so neither its
+numbers nor its freed counts are taken, and such a NAK starts a replay from
+the acknowledged numbers.
 
 Replayed flits come from the replay buffer, which holds each flit exactly as
 it was first sent, its header's CRCs included. The replay buffer is written

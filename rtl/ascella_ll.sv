@@ -95,6 +95,8 @@ module ascella_ll #(
   logic [15:0]  ack_freed1;
   logic         buffer_write_valid;
   logic         buffer_write_header;
+  logic [3:0]   commit_flits0;
+  logic [3:0]   commit_flits1;
   logic         buffer_write_vc;
   logic [8:0]   buffer_write_sequence;
   logic [127:0] buffer_write_data;
@@ -137,6 +139,8 @@ module ascella_ll #(
   logic         transmit_advance;
   logic         cut_valid;
   logic         cut_vc;
+  logic [8:0]   cut_end_seq;
+  logic         settle;
   logic [8:0]   written_seq0;
   logic [8:0]   written_seq1;
   logic [8:0]   acked_seq0;
@@ -375,6 +379,8 @@ module ascella_ll #(
     .ack_freed1     (ack_freed1),
     .write_valid    (buffer_write_valid),
     .write_header   (buffer_write_header),
+    .commit_flits0  (commit_flits0),
+    .commit_flits1  (commit_flits1),
     .write_vc       (buffer_write_vc),
     .write_sequence (buffer_write_sequence),
     .write_data     (buffer_write_data),
@@ -388,6 +394,8 @@ module ascella_ll #(
     .core_reset         (core_reset),
     .write_valid        (buffer_write_valid),
     .write_header       (buffer_write_header),
+    .commit_flits0      (commit_flits0),
+    .commit_flits1      (commit_flits1),
     .write_vc           (buffer_write_vc),
     .write_sequence     (buffer_write_sequence),
     .write_data         (buffer_write_data),
@@ -483,6 +491,8 @@ module ascella_ll #(
     .transmit_advance     (transmit_advance),
     .cut_valid            (cut_valid),
     .cut_vc               (cut_vc),
+    .cut_end_seq          (cut_end_seq),
+    .settle               (settle),
     .written_seq0         (written_seq0),
     .written_seq1         (written_seq1),
     .replay_read_data0    (replay_read_data0),
@@ -508,6 +518,7 @@ module ascella_ll #(
     .transmit_advance  (transmit_advance),
     .cut_valid         (cut_valid),
     .cut_vc            (cut_vc),
+    .cut_end_seq       (cut_end_seq),
     .written_seq0      (written_seq0),
     .written_seq1      (written_seq1),
     .write_enable0     (replay_write_enable0),
@@ -519,6 +530,7 @@ module ascella_ll #(
     .replay_valid      (replay_valid),
     .replay_start_flit (replay_start_flit),
     .replay_vc         (replay_vc),
+    .settle            (settle),
     .read_enable0      (replay_read_enable0),
     .read_enable1      (replay_read_enable1),
     .read_address0     (replay_read_address0),

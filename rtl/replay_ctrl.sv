@@ -18,6 +18,7 @@ module replay_ctrl (
   input  logic        transmit_advance,
   input  logic        cut_valid,
   input  logic        cut_vc,
+  input  logic [8:0]  cut_end_seq,
   input  logic [8:0]  written_seq0,
   input  logic [8:0]  written_seq1,
   input  logic        write_enable0,
@@ -29,6 +30,7 @@ module replay_ctrl (
   output logic        replay_valid,
   output logic        replay_start_flit,
   output logic        replay_vc,
+  output logic        settle,
 
   // replay buffers
   output logic        read_enable0,
@@ -47,6 +49,13 @@ module replay_ctrl (
   logic [8:0]  ack_seq [2];
   logic [8:0]  written [2];
   logic [8:0]  new_acked [2];
+  logic [8:0]  sent_next [2];
+  logic [8:0]  ack_distance [2];
+  logic [8:0]  sent_distance [2];
+  logic [1:0]  ack_plausible;
+  logic [1:0]  at_cut_end;
+  logic        ack_taken;
+  logic [1:0]  settle_now;
   logic [1:0]  empty;
   logic [1:0]  writing;
   logic        acked_moved;
@@ -62,15 +71,32 @@ module replay_ctrl (
   assign writing[0] = write_enable0;
   assign writing[1] = write_enable1;
 
-  // Compare the carried numbers, counting a flit written in this cycle as sent
+  // Check the carried numbers against the flits sent, counting a flit written in this cycle
+  // A number past the last flit written is taken only as the end of the cut packet, which the partner
+  // holds once it has read the REPLAY_START as that packet's payload. Any other such number, or one
+  // behind the acknowledged number, cannot come from the partner, so the flit's numbers are not taken.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      new_acked[v] = ack_valid ? ack_seq[v] : acked[v];
-      empty[v] = new_acked[v] == written[v] && !writing[v];
+      sent_next[v] = written[v] + {8'd0, writing[v]};
+      ack_distance[v] = ack_seq[v] - acked[v];
+      sent_distance[v] = sent_next[v] - acked[v];
+      at_cut_end[v] = cut_valid && cut_vc == v[0] && ack_seq[v] == cut_end_seq;
+      ack_plausible[v] = ack_distance[v] <= sent_distance[v] || at_cut_end[v];
     end
   end
 
-  assign acked_moved = ack_valid && (ack_seq[0] != acked[0] || ack_seq[1] != acked[1]);
+  assign ack_taken = ack_valid && ack_plausible == 2'b11;
+
+  // Settle the rest of the cut packet when the replay starts from its end
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      new_acked[v] = ack_taken ? ack_seq[v] : acked[v];
+      settle_now[v] = cut_valid && cut_vc == v[0] && new_acked[v] == cut_end_seq;
+      empty[v] = settle_now[v] || (new_acked[v] == written[v] && !writing[v]);
+    end
+  end
+
+  assign acked_moved = ack_taken && (ack_seq[0] != acked[0] || ack_seq[1] != acked[1]);
   assign unacked = written[0] != acked[0] || written[1] != acked[1];
 
   // Update acknowledged numbers and credit limits
@@ -80,7 +106,7 @@ module replay_ctrl (
         acked[v] <= '0;
         freed_limit[v] <= '0;
       end
-    end else if (ack_valid) begin
+    end else if (ack_taken) begin
       acked[0] <= ack_seq0;
       acked[1] <= ack_seq1;
       freed_limit[0] <= ack_freed0;
@@ -108,8 +134,10 @@ module replay_ctrl (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       replay_started <= 1'b0;
+      settle <= 1'b0;
     end else begin
       replay_started <= trigger && !link_clear;
+      settle <= trigger && !link_clear && settle_now != 2'b00;
     end
   end
 

@@ -10,6 +10,8 @@ module rx_buffer (
   input  logic         write_vc,
   input  logic [8:0]   write_sequence,
   input  logic [127:0] write_data,
+  input  logic [3:0]   commit_flits0,
+  input  logic [3:0]   commit_flits1,
   input  logic         link_clear,
 
   // freed flits to tx_link
@@ -54,7 +56,7 @@ module rx_buffer (
   logic [1:0]   write_bank;
   logic [8:0]   write_offset;
   logic         write_allowed;
-  logic [2:0]   commit_length;
+  logic [3:0]   commit_flits [2];
 
   // Read side, per VC
   logic [8:0]   read_pointer [2];
@@ -178,7 +180,8 @@ module rx_buffer (
   assign write_offset = write_sequence - read_pointer[write_vc];
   assign write_allowed = write_header | draining[write_vc] | ({1'b0, write_offset} >= unread[write_vc]);
   assign write_go = write_valid & write_allowed;
-  assign commit_length = write_data[122:120];
+  assign commit_flits[0] = commit_flits0;
+  assign commit_flits[1] = commit_flits1;
 
   // Choose a VC to read
   // A read never goes to the bank that the current write request will write
@@ -233,9 +236,7 @@ module rx_buffer (
   always_ff @(posedge core_clk) begin
     for (int vc = 0; vc < 2; vc++) begin
       logic read_here;
-      logic commit_here;
       read_here = read_go & (read_vc == vc[0]);
-      commit_here = write_valid & write_header & (write_vc == vc[0]);
       if (core_reset) begin
         read_pointer[vc] <= 9'd0;
         unread[vc] <= 10'd0;
@@ -253,7 +254,7 @@ module rx_buffer (
         end else if (read_here) begin
           read_pointer[vc] <= read_pointer[vc] + 9'd1;
         end
-        unread[vc] <= unread[vc] + (commit_here ? 10'(commit_length) + 10'd1 : 10'd0) - {9'd0, read_here & ~draining[vc]};
+        unread[vc] <= unread[vc] + 10'(commit_flits[vc]) - {9'd0, read_here & ~draining[vc]};
         if (read_here & ~draining[vc]) begin
           freed[vc] <= freed[vc] + 16'd1;
         end

@@ -32,6 +32,8 @@ module rx_link (
   output logic         write_vc,
   output logic [8:0]   write_sequence,
   output logic [127:0] write_data,
+  output logic [3:0]   commit_flits0,
+  output logic [3:0]   commit_flits1,
 
   // events
   output logic         nak_sent,
@@ -66,9 +68,6 @@ module rx_link (
   logic        is_last;
   logic [15:0] control_crc_value;
   logic        control_good;
-  logic        control_typed;
-  logic [2:0]  control_run;
-  logic        control_certain;
   logic        init_received;
   logic        ack_typed;
   logic        ack_certain;
@@ -110,8 +109,10 @@ module rx_link (
   logic         s1_good_other;
   logic         s1_bad;
   logic         s1_regained;
-  logic         s1_control_certain;
   logic         s1_cut;
+  logic         s1_window;
+  logic         s1_window_first;
+  logic         s1_window_last;
   logic         s1_done;
   logic         lcrc_match;
 
@@ -142,8 +143,28 @@ module rx_link (
   logic         s2_good_other;
   logic         s2_bad;
   logic         s2_regained;
-  logic         s2_control_certain;
   logic         s2_cut;
+  logic         s2_window;
+  logic         s2_window_last;
+
+  // Run of good units and the check of a cut packet
+  logic [2:0]   run;
+  logic [2:0]   run_after_s2;
+  logic [2:0]   run_after_s1;
+  logic         run_full;
+  logic [2:0]   window_left;
+  logic         window_open;
+  logic         window_start;
+  logic         window_flit;
+  logic         window_last;
+  logic [31:0]  window_lcrc;
+  logic [31:0]  window_running;
+  logic [31:0]  window_seed;
+  logic [31:0]  window_next;
+  logic         window_match;
+  logic         window_pass;
+  logic         window_fail;
+  logic         window_passed;
 
   // Verdict
   logic        link_seen;
@@ -168,11 +189,27 @@ module rx_link (
   logic        handle_packet;
   logic        considered;
   logic        accept;
+  logic        accept_base;
+  logic        accept_certain;
+  logic        accept_tentative;
+  logic        unit_certain;
   logic        silent;
   logic        packet_error;
   logic        error_event;
   logic        restart;
   logic [1:0]  rollback;
+  logic [8:0]  restore [2];
+  logic [8:0]  acknowledged [2];
+  logic [2:0]  tentative_flits [2];
+  logic [1:0]  tentative_ecrc;
+  logic [3:0]  commit_count [2];
+  logic [2:0]  ecrc_owed;
+  logic [2:0]  ecrc_total;
+  logic [3:0]  packet_flits;
+  logic [8:0]  expected_next [2];
+  logic        tentative_drop;
+  logic        tentative_next;
+  logic [2:0]  ecrc_now;
   logic        commit_valid;
   logic        commit_vc;
   logic [8:0]  commit_sequence;
@@ -222,19 +259,28 @@ module rx_link (
   // this flit stands where a payload flit was expected.
   assign replay_cut = in_valid & ~at_boundary & error_ahead & (flit_type == TYPE_REPLAY_START) & control_good;
 
-  // Count good control flits in a row
-  // A packet has at most four payload flits, so the fifth good control flit
-  // in a row is never payload, wherever the parse stands.
-  assign control_typed = (flit_type[3:2] == 2'b00) & control_good;
-  assign control_certain = control_typed & control_run[2];
+  // Check a cut packet as if the REPLAY_START were its payload
+  // With framing certain, a cut REPLAY_START is either the partner's or a payload flit of the packet
+  // in progress. The flits up to that packet's length are also run through its LCRC, and packets that
+  // end among them are held until the check decides.
+  assign window_open = window_left != 3'd0;
+  assign window_start = replay_cut & ~doubt_ahead;
+  assign window_flit = window_start | (in_valid & window_open);
+  assign window_last = (window_start & (payload_left == 3'd1)) | (in_valid & window_open & (window_left == 3'd1));
 
   always_ff @(posedge core_clk) begin
-    if (core_reset | ~aligned) begin
-      control_run <= 3'd0;
-    end else if (in_valid & ~control_typed) begin
-      control_run <= 3'd0;
-    end else if (in_valid & ~control_run[2]) begin
-      control_run <= control_run + 3'd1;
+    if (core_reset | ~aligned | restart) begin
+      window_left <= 3'd0;
+    end else if (window_start) begin
+      window_left <= payload_left - 3'd1;
+    end else if (in_valid & window_open) begin
+      window_left <= window_left - 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (window_start) begin
+      window_lcrc <= packet_lcrc;
     end
   end
 
@@ -271,7 +317,7 @@ module rx_link (
   // verdict path out. A NAK in doubt may be payload, so it only starts a
   // replay from the numbers already acknowledged.
   assign ack_typed = boundary_control & (flit_type == TYPE_ACK) & control_good & init_received;
-  assign ack_certain = control_certain | ~(doubt_ahead | regained);
+  assign ack_certain = ~regained & ((run_after_s1 >= 3'd4) | ~doubt_ahead);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -295,7 +341,7 @@ module rx_link (
   // A verdict that rolls the pointer back in this cycle is forwarded, so
   // that the first packet after a REPLAY_START sees the restored pointer.
   assign speculative_base = speculative[flit_vc];
-  assign expected_base = expected[flit_vc];
+  assign expected_base = restore[flit_vc];
   assign header_writing = rollback[flit_vc] ? (flit_sequence == expected_base) : (flit_sequence == speculative_base);
 
   always_ff @(posedge core_clk) begin
@@ -305,7 +351,7 @@ module rx_link (
       end else if (is_header & header_writing & (flit_vc == vc[0])) begin
         speculative[vc] <= flit_sequence + 9'(length_field) + 9'd1;
       end else if (rollback[vc] | (replay_cut & (packet_vc == vc[0]))) begin
-        speculative[vc] <= expected[vc];
+        speculative[vc] <= restore[vc];
       end
     end
   end
@@ -335,8 +381,10 @@ module rx_link (
       s1_good_other <= 1'b0;
       s1_bad <= 1'b0;
       s1_regained <= 1'b0;
-      s1_control_certain <= 1'b0;
       s1_cut <= 1'b0;
+      s1_window <= 1'b0;
+      s1_window_first <= 1'b0;
+      s1_window_last <= 1'b0;
     end else begin
       s1_packet <= is_header | is_payload;
       s1_init <= is_control & (flit_type == TYPE_INIT) & control_good;
@@ -344,8 +392,10 @@ module rx_link (
       s1_good_other <= is_control & ((flit_type == TYPE_IDLE) | (flit_type == TYPE_ACK)) & control_good;
       s1_bad <= (is_control & ~control_good) | is_invalid;
       s1_regained <= regained;
-      s1_control_certain <= control_certain;
       s1_cut <= replay_cut;
+      s1_window <= window_flit;
+      s1_window_first <= window_start;
+      s1_window_last <= window_last;
     end
   end
 
@@ -411,6 +461,24 @@ module rx_link (
     lcrc_good <= lcrc_match;
   end
 
+  // Run the cut packet's LCRC on through the check
+  assign window_seed = s1_window_first ? lcrc_running : window_running;
+
+  lcrc_update u_window_lcrc_update (
+    .crc      (window_seed),
+    .data     (s1_flit),
+    .next_crc (window_next)
+  );
+
+  assign window_match = (window_next == window_lcrc);
+
+  always_ff @(posedge core_clk) begin
+    if (s1_window) begin
+      window_running <= window_next;
+    end
+    window_pass <= window_match;
+  end
+
   // Stage 2
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -420,8 +488,9 @@ module rx_link (
       s2_good_other <= 1'b0;
       s2_bad <= 1'b0;
       s2_regained <= 1'b0;
-      s2_control_certain <= 1'b0;
       s2_cut <= 1'b0;
+      s2_window <= 1'b0;
+      s2_window_last <= 1'b0;
     end else begin
       s2_packet <= s1_packet;
       s2_init <= s1_init;
@@ -429,8 +498,9 @@ module rx_link (
       s2_good_other <= s1_good_other;
       s2_bad <= s1_bad;
       s2_regained <= s1_regained;
-      s2_control_certain <= s1_control_certain;
       s2_cut <= s1_cut;
+      s2_window <= s1_window;
+      s2_window_last <= s1_window_last;
     end
   end
 
@@ -451,27 +521,71 @@ module rx_link (
 
   // Judge the packet at its last flit
   assign packet_done = s2_packet & s2_last;
+  assign packet_flits = {1'b0, s2_packet_length} + 4'd1;
   assign ecrc_good = (ecrc_running == s2_ecrc);
   assign expected_packet = expected[s2_vc];
   assign sequence_equal = (s2_packet_sequence == expected_packet);
   assign distance = expected_packet - s2_packet_sequence;
   assign duplicate = (~distance[8] & (distance != 9'd0)) | (distance == 9'h100);
 
+  // Count the flits of good units in a row
+  // A packet has at most four payload flits, so of five flits in a row one is a header or a control
+  // flit. A unit that ends five or more flits into a run therefore stands on the packet boundaries,
+  // unless a payload image's LCRC also covers a header of the partner.
+  function automatic logic [2:0] run_add(input logic [2:0] base, input logic [3:0] flits);
+    logic [4:0] sum;
+    sum = {2'b00, base} + {1'b0, flits};
+    return (sum >= 5'd5) ? 3'd5 : sum[2:0];
+  endfunction
+
+  always_comb begin
+    if (s2_bad | s2_regained) begin
+      run_after_s2 = 3'd0;
+    end else if (s2_cut) begin
+      run_after_s2 = 3'd1;
+    end else if (s2_init | s2_replay_start | s2_good_other) begin
+      run_after_s2 = run_add(run, 4'd1);
+    end else if (packet_done) begin
+      run_after_s2 = lcrc_good ? run_add(run, packet_flits) : 3'd0;
+    end else begin
+      run_after_s2 = run;
+    end
+  end
+
+  assign run_full = (run_after_s2 == 3'd5);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      run <= 3'd0;
+    end else begin
+      run <= run_after_s2;
+    end
+  end
+
+  // Decide the check of a cut packet
+  assign window_fail = s2_window_last & ~window_pass;
+  assign window_passed = s2_window_last & window_pass;
+
   // Follow the link state table
   assign good_control = s2_replay_start | s2_good_other;
   assign go_active = ~link_active & link_seen & (good_control | (packet_done & lcrc_good));
   assign handle_packet = packet_done & (link_active | go_active);
-  assign restart = link_active & s2_init & ~s2_init_seen & (s2_control_certain | ~(framing_doubt | s2_regained));
+  assign unit_certain = ~s2_window & (run_full | ~(framing_doubt | s2_regained));
+  assign restart = link_active & s2_init & ~s2_init_seen & unit_certain;
 
+  // Take a packet with framing certain, and hold one that ends inside the check of a cut
   assign considered = handle_packet & ~error_state;
-  assign accept = considered & lcrc_good & sequence_equal & s2_writing;
+  assign accept_base = considered & lcrc_good & sequence_equal & s2_writing;
+  assign accept_certain = accept_base & unit_certain;
+  assign accept_tentative = accept_base & s2_window;
+  assign accept = accept_certain | accept_tentative;
   assign silent = considered & lcrc_good & ~sequence_equal & duplicate;
   assign packet_error = considered & ~accept & ~silent;
   assign error_event = packet_error | (link_active & (s2_bad | s2_regained));
 
   // Undo the write pointer after a packet that wrote and was not taken
-  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained;
-  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained;
+  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained | window_passed;
+  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained | window_passed;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -491,7 +605,9 @@ module rx_link (
   assign init_seen = link_seen;
 
   // Enter and leave the error state
-  assign error_next = ~restart & (error_event | (error_state & ~(s2_replay_start & (link_active | go_active))));
+  // A cut packet that passes its check was whole, so the REPLAY_START was its payload and the
+  // partner's replay is still due.
+  assign error_next = ~restart & (error_event | window_passed | (error_state & ~(s2_replay_start & (link_active | go_active))));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -511,9 +627,10 @@ module rx_link (
   // After a bad flit, a failed LCRC or a lane loss the parse can be off the
   // packet boundaries, and payload can then look like any control flit. The
   // regained flit is in doubt itself, even as a header that passes. A cut
-  // stands where payload was due, so it can be payload too.
-  assign doubt_set = s2_bad | s2_regained | s2_cut | (packet_done & ~lcrc_good);
-  assign doubt_clear = (packet_done & lcrc_good) | s2_control_certain;
+  // stands where payload was due, so it can be payload too. A cut with framing
+  // certain is judged by its check instead, and its flits count as in doubt until then.
+  assign doubt_set = s2_bad | s2_regained | (s2_cut & ~s2_window) | (packet_done & ~lcrc_good) | window_passed;
+  assign doubt_clear = run_full;
   assign doubt_next = ~restart & (doubt_set | (framing_doubt & ~doubt_clear));
 
   always_ff @(posedge core_clk) begin
@@ -524,36 +641,119 @@ module rx_link (
     end
   end
 
-  // Carry doubt on through the flit in stage 1
-  assign doubt_ahead = s1_bad | s1_regained | s1_cut | (s1_done & ~lcrc_match) | (doubt_next & ~(s1_done & lcrc_match));
+  // Carry doubt and the run on through the flit in stage 1
+  always_comb begin
+    if (s1_bad | s1_regained) begin
+      run_after_s1 = 3'd0;
+    end else if (s1_cut) begin
+      run_after_s1 = 3'd1;
+    end else if (s1_init | s1_replay_start | s1_good_other) begin
+      run_after_s1 = run_add(run_after_s2, 4'd1);
+    end else if (s1_done) begin
+      run_after_s1 = lcrc_match ? run_add(run_after_s2, {1'b0, s1_packet_length} + 4'd1) : 3'd0;
+    end else begin
+      run_after_s1 = run_after_s2;
+    end
+  end
+
+  assign doubt_ahead = s1_bad | s1_regained | s1_cut | s1_window | (s1_done & ~lcrc_match) | (doubt_next & (run_after_s1 != 3'd5));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       nak_request <= 1'b0;
       link_clear <= 1'b0;
-      ecrc_error <= 1'b0;
     end else begin
       nak_request <= error_event & ~error_state;
       link_clear <= restart;
-      ecrc_error <= accept & ~ecrc_good;
     end
   end
 
   assign nak_sent = nak_request;
 
-  // Advance the expected sequence number
-  always_ff @(posedge core_clk) begin
+  // Advance the expected sequence numbers
+  // The numbers acknowledged to the partner leave out packets held inside the check of a cut. A
+  // passed check or a lane loss drops those packets.
+  assign tentative_drop = window_passed | s2_regained;
+  assign tentative_next = ~(s2_window_last | tentative_drop) & ((tentative_flits[0] != 3'd0) | (tentative_flits[1] != 3'd0) | accept_tentative);
+
+  always_comb begin
     for (int vc = 0; vc < 2; vc++) begin
-      if (core_reset | restart) begin
-        expected[vc] <= 9'd0;
+      restore[vc] = tentative_drop ? acknowledged[vc] : expected[vc];
+      if (tentative_drop) begin
+        expected_next[vc] = acknowledged[vc];
       end else if (accept & (s2_vc == vc[0])) begin
-        expected[vc] <= s2_next_sequence;
+        expected_next[vc] = s2_next_sequence;
+      end else begin
+        expected_next[vc] = expected[vc];
       end
     end
   end
 
-  assign expected_seq0 = expected[0];
-  assign expected_seq1 = expected[1];
+  always_ff @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++) begin
+      if (core_reset | restart) begin
+        expected[vc] <= 9'd0;
+        acknowledged[vc] <= 9'd0;
+      end else begin
+        expected[vc] <= expected_next[vc];
+        if (~tentative_next) begin
+          acknowledged[vc] <= expected_next[vc];
+        end
+      end
+    end
+  end
+
+  assign expected_seq0 = acknowledged[0];
+  assign expected_seq1 = acknowledged[1];
+
+  // Count held packets and their ECRC errors
+  always_ff @(posedge core_clk) begin
+    if (core_reset | restart | s2_window_last | tentative_drop) begin
+      tentative_flits[0] <= 3'd0;
+      tentative_flits[1] <= 3'd0;
+      tentative_ecrc <= 2'd0;
+    end else if (accept_tentative) begin
+      tentative_flits[s2_vc] <= tentative_flits[s2_vc] + packet_flits[2:0];
+      tentative_ecrc <= tentative_ecrc + {1'b0, ~ecrc_good};
+    end
+  end
+
+  // Count the flits committed to the receive buffer
+  always_comb begin
+    for (int vc = 0; vc < 2; vc++) begin
+      commit_count[vc] = 4'd0;
+      if (accept_certain & (s2_vc == vc[0])) begin
+        commit_count[vc] = packet_flits;
+      end
+      if (window_fail) begin
+        commit_count[vc] = {1'b0, tentative_flits[vc]} + ((accept_tentative & (s2_vc == vc[0])) ? packet_flits : 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      commit_flits0 <= 4'd0;
+      commit_flits1 <= 4'd0;
+    end else begin
+      commit_flits0 <= commit_count[0];
+      commit_flits1 <= commit_count[1];
+    end
+  end
+
+  // Count ECRC errors of committed packets, one per cycle
+  assign ecrc_now = {2'b00, accept_certain & ~ecrc_good} + (window_fail ? {1'b0, tentative_ecrc} + {2'b00, accept_tentative & ~ecrc_good} : 3'd0);
+  assign ecrc_total = ecrc_owed + ecrc_now;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ecrc_owed <= 3'd0;
+      ecrc_error <= 1'b0;
+    end else begin
+      ecrc_owed <= ecrc_total - {2'b00, ecrc_total != 3'd0};
+      ecrc_error <= ecrc_total != 3'd0;
+    end
+  end
 
   // Commit an accepted packet with its header
   always_ff @(posedge core_clk) begin

@@ -54,6 +54,8 @@ module tx_link (
   output logic         transmit_advance,
   output logic         cut_valid,
   output logic         cut_vc,
+  output logic [8:0]   cut_end_seq,
+  input  logic         settle,
   output logic [8:0]   written_seq0,
   output logic [8:0]   written_seq1,
 
@@ -476,6 +478,14 @@ module tx_link (
   assign transmit_advance = !tx_stall && link_active;
   assign consume = transmit_advance && !replay_valid;
 
+  // Drop the rest of the cut packet once the partner holds it whole
+  // The replay that settles it is running, so nothing is consumed in this cycle.
+  logic       settled;
+  logic [3:0] settled_count;
+
+  assign settled = settle && select_staging && !select_first;
+  assign settled_count = {1'b0, select_remaining} + 4'd1;
+
   // Register the staging room from the counts after this cycle
   // A flit that leaves in the next cycle is not counted, which keeps the pop
   // logic off the intake path and its fanout to the tag table. It costs a
@@ -672,6 +682,10 @@ module tx_link (
       select_last <= 1'b0;
       select_remaining <= '0;
       select_flit <= idle_flit;
+    end else if (settled) begin
+      select_staging <= 1'b0;
+      select_idle <= 1'b1;
+      select_last <= 1'b0;
     end else if (recompute) begin
       select_staging <= choose_continue || choose_new;
       select_idle <= choose_idle;
@@ -748,7 +762,10 @@ module tx_link (
           write_pointer[v] <= write_pointer[v] + 4'd1;
           next_seq[v] <= next_seq[v] + 9'd1;
         end
-        if (pop[v]) begin
+        if (settled && select_vc == v[0]) begin
+          read_pointer[v] <= read_pointer[v] + settled_count;
+          written[v] <= written[v] + {5'd0, settled_count};
+        end else if (pop[v]) begin
           read_pointer[v] <= read_pointer[v] + 4'd1;
           written[v] <= written[v] + 9'd1;
         end
@@ -821,6 +838,7 @@ module tx_link (
   // Report the packet in progress after this cycle
   assign cut_valid = consume ? continuing : select_staging && !select_first;
   assign cut_vc = select_vc;
+  assign cut_end_seq = (select_vc ? written[1] : written[0]) + {6'd0, select_remaining} + 9'd1;
 
   // Icarus has no concurrent assertions, so they are left out of its runs
 `ifndef __ICARUS__
