@@ -686,6 +686,7 @@ module tx_link (
       select_staging <= 1'b0;
       select_idle <= 1'b1;
       select_last <= 1'b0;
+      select_flit <= idle_flit;
     end else if (recompute) begin
       select_staging <= choose_continue || choose_new;
       select_idle <= choose_idle;
