@@ -2420,7 +2420,8 @@ module ascella_ll_tb;
   // then holds a REPLAY_START image as flit 0 and another control flit image as flit 1.
   localparam int LATE_NAK_ANSWER = 400;
 
-  task automatic replay_image_case(int image, bit nak, int seq_extra, int freed_extra, string what);
+  task automatic replay_image_case(int image, bit nak, int seq_extra, int freed_extra, string what,
+                                   int third_image = -1);
     int failures_before;
     failures_before = failures;
     note(what);
@@ -2430,6 +2431,7 @@ module ascella_ll_tb;
     forge_skip = 2;
     forge_image = TYPE_REPLAY_START;
     forge_second_image = image;
+    forge_third_image = third_image;
     forge_nak = nak;
     forge_seq_extra = seq_extra;
     forge_freed_extra = freed_extra;
@@ -2443,6 +2445,7 @@ module ascella_ll_tb;
       expect_watched_delivered(LATE_NAK_ANSWER + 300, what);
     forge_image = -1;
     forge_second_image = -1;
+    forge_third_image = -1;
     forge_skip = 0;
     forge_seq_extra = 0;
     forge_freed_extra = 0;
@@ -2489,6 +2492,212 @@ module ascella_ll_tb;
       expect_watched_delivered(DOUBT_NAK_ANSWER + 300, "NAK with framing in doubt");
     nak_answer_delay = 0;
     restart_if_failed(failures_before);
+  endtask
+
+  // Use up VC0's credit and leave a write waiting in its staging. The transaction layer sends on VC1
+  // alone, so that a VC0 flit never waits at the request port and read completions keep coming.
+  task automatic starve_vc0();
+    longint start;
+    int waiting;
+    traffic_vc_enable = '{0, 1};
+    hold_credit[0] = 0;
+
+    // Wait for every VC0 tag, because a VC0 read reissued after a link restart would take credit that
+    // the fill counts on
+    start = cycle;
+    do begin
+      wait_cycles(10);
+      waiting = 0;
+      for (int tag = 0; tag < 256; tag++)
+        waiting += tags[tag].outstanding && tags[tag].vc == 0;
+    end while (waiting != 0 && cycle - start < 3000);
+    fill_vc0();
+  endtask
+
+  // A header-only packet image with a good LCRC and an ACK image 400 flits of credit ahead as read data,
+  // while VC0 writes wait for credit. The packet image carries our block's expected number on its VC plus
+  // seq_extra. It follows either a header whose type is read as 9, or a REPLAY_START image after a bit error.
+  localparam int PACKET_IMAGE_OFFSET = 100;
+
+  task automatic packet_image_case(bit after_replay_start, int seq_extra);
+    int failures_before;
+    string number;
+    string place;
+    string what;
+    number = "the expected number";
+    if (seq_extra != 0)
+      number = $sformatf("the expected number plus %0d", seq_extra);
+    place = "of a header whose type is read as 9";
+    if (after_replay_start)
+      place = "after a REPLAY_START image";
+    what = $sformatf("VC0 short of credit, a packet image with %s and an ACK 400 flits of credit ahead as read data %s",
+                     number, place);
+    starve_vc0();
+    forge_packet_seq_extra = seq_extra;
+    if (after_replay_start) begin
+      replay_image_case(TYPE_HEADER, 0, 0, 400, what, TYPE_ACK);
+      forge_packet_seq_extra = 0;
+      return;
+    end
+
+    // Flip the type of the header that carries the images
+    failures_before = failures;
+    note(what);
+    quiet_partner(1);
+    clear_lcrc_errors();
+    forge_image = TYPE_HEADER;
+    forge_second_image = TYPE_ACK;
+    forge_freed_extra = 400;
+    forge_ack_silence = 300;
+    flip_flit = 0;
+    flip_bit = 124;
+    partner_script = '{STEP_DATA_PACKET};
+    completions_enabled = 1;
+    watch_case(400, failures_before, what);
+    if (forge_image >= 0 || partner_script.size() != 0)
+      fail($sformatf("%s: the partner did not send the completion", what));
+
+    // Clear the images
+    forge_image = -1;
+    forge_second_image = -1;
+    forge_freed_extra = 0;
+    forge_ack_silence = 0;
+    forge_packet_seq_extra = 0;
+    flip_bit = -1;
+    if (failures == failures_before) begin
+      expect_watched_delivered(800, what);
+      expect_lcrc_errors(1, what);
+    end
+    restart_if_failed(failures_before);
+  endtask
+
+  // Our replay timer cuts a VC1 write after its header. The write's data is a REPLAY_START flit, so the
+  // partner, outside its error state, takes the REPLAY_START as that data and holds the write whole. The
+  // partner's NAK 50 cycles later then acknowledges one flit more than our block has sent on VC1.
+  localparam int CUT_SILENCE = 600;
+  localparam int CUT_NAK_DELAY = 50;
+  localparam int CUT_ATTEMPTS = 10;
+  localparam int CUT_ACK_LEAD = 20;
+  localparam int CUT_PROGRESS_CYCLES = 1200;
+  localparam int CUT_PROGRESS_FLITS = 200;
+
+  task automatic timer_cut_case();
+    int failures_before;
+    int periods;
+    int replays;
+    longint port_flits;
+    longint partner_flits;
+    longint nak_flits;
+    longint start;
+    int pattern;
+    int shift;
+    int distance;
+    bit cut;
+    failures_before = failures;
+    note("VC1 writes with a REPLAY_START as data, no ACK for 600 cycles, our replay timer cuts a write after its header");
+    drain(3000);
+
+    // VC1 writes at 0.4 flits per cycle
+    pattern = traffic_pattern;
+    traffic_pattern = 6;
+    packet_gap = 3;
+    replay_start_in_payload = 1;
+    port_flits = vc_flits_accepted[1];
+    partner_flits = u_partner.block_accepted[1];
+    periods = block_init_periods;
+    traffic_enable = 1;
+    wait_cycles(300);
+
+    // Place the partner's last ACK at an offset from a header of ours. After a try that missed, move it
+    // earlier by the distance from our last header to the REPLAY_START, less the one cycle wanted, because
+    // our packets repeat every 5 cycles and the timer's replay keeps its place among them.
+    cut = 0;
+    shift = 0;
+    for (int attempt = 0; attempt < CUT_ATTEMPTS && !cut && failures == failures_before; attempt++) begin
+      start = cycle;
+      while (!(u_partner.rx_remaining == 1 && u_partner.rx_index == 1) && cycle - start < 100)
+        wait_cycles(1);
+      replays = replays_started_seen;
+      u_partner.ack_hold_until = cycle + CUT_ACK_LEAD + shift;
+      silence_after_ack = CUT_SILENCE;
+      start = cycle;
+      while (replays_started_seen == replays && cycle - start < CUT_SILENCE + 100)
+        wait_cycles(1);
+      if (replays_started_seen == replays) begin
+        fail($sformatf("no replay from our block %0d cycles into the partner's ACK silence", cycle - start));
+        break;
+      end
+      cut = replay_cut_vc_seen == 1 && replay_cut_position == 0;
+      distance = int'(u_partner.block_replay_start_cycle - u_partner.block_header_cycle);
+      note($sformatf("try %0d: our replay timer %s", attempt,
+                     cut ? "cut a VC1 write after its header" : replay_cut_position < 0 ?
+                     $sformatf("replayed between packets, %0d cycles after our last header", distance) :
+                     $sformatf("cut VC%0d after flit %0d", replay_cut_vc_seen, replay_cut_position)));
+
+      // End the silence and let the replay finish before the next try
+      if (!cut) begin
+        shift = ((shift - distance + 1) % 5 + 5) % 5;
+        u_partner.ack_hold_until = cycle;
+        wait_cycles(400);
+      end
+    end
+    if (!cut && failures == failures_before)
+      fail($sformatf("no replay of our timer cut a VC1 write after its header in %0d tries", CUT_ATTEMPTS));
+
+    // Send the NAK with the partner's own numbers while our replay runs
+    if (cut) begin
+      wait_cycles(CUT_NAK_DELAY);
+      nak_floor_watch = 1;
+      force_partner_nak = 1;
+      start = cycle;
+      while (u_partner.nak_sent_cycle < start && cycle - start < 100)
+        wait_cycles(1);
+      if (u_partner.nak_sent_cycle < start)
+        fail("the partner did not send its NAK");
+      else
+        note($sformatf("partner: NAK (VC0 %0d, VC1 %0d) %0d cycles after the cut", u_partner.nak_sent_seq[0],
+                       u_partner.nak_sent_seq[1], cycle - start + CUT_NAK_DELAY));
+    end
+
+    // Check that the partner's numbers move on and that only the NAK's replay follows
+    if (cut && failures == failures_before) begin
+      replays = replays_started_seen;
+      nak_flits = u_partner.block_accepted[1];
+      start = cycle;
+      while (cycle - start < CUT_PROGRESS_CYCLES && failures == failures_before) begin
+        wait_cycles(1);
+        if (block_init_periods != periods)
+          fail("our block restarted its link although the partner did not");
+
+        // Count every REPLAY_START, because the cut write's data sent again on its own looks the same
+        if (replays_started_seen - replays > 1)
+          fail($sformatf("our block started %0d replays after the partner's NAK, expected one (%s)",
+                         replays_started_seen - replays,
+                         "a REPLAY_START on its own can be the cut write's data sent again"));
+      end
+      note($sformatf("%0d VC1 flits accepted by the partner and %0d replays in %0d cycles after its NAK",
+                     u_partner.block_accepted[1] - nak_flits, replays_started_seen - replays, cycle - start));
+      if (failures == failures_before && u_partner.block_accepted[1] - nak_flits < CUT_PROGRESS_FLITS)
+        fail($sformatf("the partner accepted %0d VC1 flits in %0d cycles after its NAK, expected at least %0d",
+                       u_partner.block_accepted[1] - nak_flits, cycle - start, CUT_PROGRESS_FLITS));
+    end
+    traffic_enable = 0;
+    nak_floor_watch = 0;
+    restart_if_failed(failures_before);
+
+    // Check that every write reached the partner exactly once. The partner keeps reading REPLAY_START as
+    // data until the last write has left, because it would take that data for a cut.
+    drain(3000);
+    if (failures == failures_before) begin
+      note($sformatf("%0d VC1 flits taken at the request port, %0d accepted by the partner",
+                     vc_flits_accepted[1] - port_flits, u_partner.block_accepted[1] - partner_flits));
+      if (vc_flits_accepted[1] - port_flits != u_partner.block_accepted[1] - partner_flits)
+        fail($sformatf("%0d VC1 flits taken at the request port, but %0d accepted by the partner",
+                       vc_flits_accepted[1] - port_flits, u_partner.block_accepted[1] - partner_flits));
+    end
+    packet_gap = 0;
+    replay_start_in_payload = 0;
+    traffic_pattern = pattern;
   endtask
 
   task automatic test_framing();
@@ -2603,6 +2812,15 @@ module ascella_ll_tb;
                       "REPLAY_START and a NAK at a VC0 payload flit as read data after a bit error");
     replay_image_case(TYPE_INIT, 0, 0, 0, "REPLAY_START and INIT with seen clear as read data after a bit error");
     doubt_nak_case();
+
+    // VC0 writes wait for credit while VC1 carries the reads
+    packet_image_case(0, 0);
+    packet_image_case(0, PACKET_IMAGE_OFFSET);
+    packet_image_case(1, 0);
+    packet_image_case(1, PACKET_IMAGE_OFFSET);
+    traffic_vc_enable = '{1, 1};
+    hold_credit[0] = 0;
+    timer_cut_case();
 
     drain(3000);
     start = cycle;

@@ -66,6 +66,8 @@ module partner_link
 
   // acknowledgement state
   logic [8:0] last_ack_seq[2] = '{default: '0};
+  logic [8:0] nak_sent_seq[2] = '{default: '0};
+  longint nak_sent_cycle = -1;
   logic [15:0] last_ack_freed[2] = '{default: '0};
   int cycles_since_ack = '0;
   longint ack_hold_until = '0;
@@ -106,6 +108,14 @@ module partner_link
       partner_last_ack_cycle = cycle;
       partner_last_ack_word = words_produced;
       partner_last_ack_open = block_sent[0][8:0] != expected_seq[0] || block_sent[1][8:0] != expected_seq[1];
+      if (silence_after_ack > 0) begin
+        ack_hold_until = cycle + silence_after_ack;
+        silence_after_ack = 0;
+      end
+    end
+    if (flit[123]) begin
+      nak_sent_seq = expected_seq;
+      nak_sent_cycle = cycle;
     end
     last_ack_seq = expected_seq;
     last_ack_freed = freed_count;
@@ -250,9 +260,11 @@ module partner_link
       forged = 0;
     end
     if (forged && forge_image >= 0)
-      packet[1] = forged_payload(forge_image);
+      packet[1] = forged_payload(forge_image, vc, packet[0][39:0]);
     if (forged && forge_second_image >= 0 && entry.length >= 2)
-      packet[2] = forged_payload(forge_second_image);
+      packet[2] = forged_payload(forge_second_image, vc, packet[0][39:0]);
+    if (forged && forge_third_image >= 0 && entry.length >= 3)
+      packet[3] = forged_payload(forge_third_image, vc, packet[0][39:0]);
     packet[0][127:124] = TYPE_HEADER;
     packet[0][123] = vc;
     packet[0][122:120] = 3'(entry.length);
@@ -299,9 +311,10 @@ module partner_link
                      wrong[0][119:111]));
     end
     if (forged) begin
-      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with %s as payload 1%s%s", entry.tag, vc,
+      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with %s as payload 1%s%s%s", entry.tag, vc,
                      record.seq, forge_image < 0 ? "data" : $sformatf("a type %0d image", forge_image),
                      forge_second_image < 0 ? "" : $sformatf(", a type %0d image as payload 2", forge_second_image),
+                     forge_third_image < 0 ? "" : $sformatf(", a type %0d image as payload 3", forge_third_image),
                      flip_bit < 0 ? "" : $sformatf(", bit %0d of flit %0d flipped", flip_bit, flip_flit)));
       if (flip_bit >= 0 && flip_flit == 0)
         packet[0][flip_bit] = ~packet[0][flip_bit];
@@ -313,6 +326,7 @@ module partner_link
       ack_hold_until = cycle + forge_ack_silence;
       forge_image = -1;
       forge_second_image = -1;
+      forge_third_image = -1;
       forge_nak = 0;
       flip_bit = -1;
       flip_flit = 0;
@@ -338,11 +352,21 @@ module partner_link
 
   // Control flit image for a payload flit of a forged completion. An ACK image carries the partner's own
   // numbers, and a NAK image those of its last ACK, which our block holds as acknowledged.
-  function automatic logic [127:0] forged_payload(int image);
+  function automatic logic [127:0] forged_payload(int image, bit vc, logic [39:0] header);
     logic [15:0] freed0;
     logic [15:0] freed1;
+    packet_t packet;
     freed0 = freed_count[0] + 16'(forge_freed_extra);
     freed1 = freed_count[1] + 16'(forge_freed_extra);
+    if (image == TYPE_HEADER) begin
+      packet = '0;
+      packet[0][127:124] = TYPE_HEADER;
+      packet[0][123] = vc;
+      packet[0][119:111] = acked_seq[vc] + 9'(forge_packet_seq_extra);
+      packet[0][39:0] = header;
+      packet = seal_packet(packet, 0);
+      return packet[0];
+    end
     if (image == TYPE_ACK && forge_nak)
       return control_flit(TYPE_ACK, 1'b1, 1'b0, last_ack_seq[0] + 9'(forge_seq_extra), last_ack_seq[1],
                           last_ack_freed[0], last_ack_freed[1]);
@@ -655,6 +679,7 @@ module partner_link
   bit rx_vc = '0;
   logic [8:0] rx_seq = '0;
   packet_t rx_packet = '0;
+  longint block_header_cycle = '0;
 
   logic [15:0] block_sent[2] = '{default: '0};
   logic [127:0] block_copy[2][512] = '{default: '{default: '0}};
@@ -743,10 +768,14 @@ module partner_link
       fail($sformatf("payload flit on VC%0d is %032h, expected %032h", vc, flit, head.data));
   endfunction
 
+  // Cycles from the partner's NAK to our first replayed flit at the partner, with margin
+  localparam int NAK_FLOOR_DELAY = 32;
+
   // Check one flit of a packet against first sends and replays
   function automatic void block_packet_flit(bit vc, logic [8:0] seq, int index, logic [127:0] flit);
     logic [8:0] next;
     logic [8:0] behind;
+    int credit;
     bit was_in_replay;
     next = block_sent[vc][8:0];
     was_in_replay = in_block_replay;
@@ -777,7 +806,24 @@ module partner_link
       end
     end
 
+    // Flits that the partner's last NAK acknowledged must not come again once our block has replayed
+    // after it, or NAK_FLOOR_DELAY cycles after it without a replay. Both numbers are counted back from
+    // the next new one, because the NAK's number can lie more than 256 flits back by then.
+    if (nak_floor_watch && nak_sent_cycle >= 0 && seq != next &&
+        (block_replay_start_cycle > nak_sent_cycle || cycle - nak_sent_cycle > NAK_FLOOR_DELAY) &&
+        9'(next - nak_sent_seq[vc]) <= 9'd256 && 9'(next - seq) > 9'(next - nak_sent_seq[vc])) begin
+      fail($sformatf("flit VC%0d seq %0d sent %0d cycles after the partner's NAK (VC0 %0d, VC1 %0d), %s", vc, seq,
+                     cycle - nak_sent_cycle, nak_sent_seq[0], nak_sent_seq[1], "which acknowledged it"));
+      nak_floor_watch = 0;
+    end
+
     if (seq == next) begin
+
+      // Judge a new packet by its whole length, then each flit
+      credit = $signed(16'(partner_advertised_freed[vc] + 16'd512 - block_sent[vc]));
+      if (!relaxed && index == 0 && credit < int'(flit[122:120]) + 1)
+        fail($sformatf("packet VC%0d seq %0d of %0d flits sent for the first time with credit for %0d (freed %0d, sent %0d)",
+                       vc, seq, flit[122:120] + 1, credit, partner_advertised_freed[vc], block_sent[vc]));
       if (!relaxed && 16'(block_sent[vc] + 16'd1 - partner_advertised_freed[vc]) > 16'd512)
         fail($sformatf("flit VC%0d seq %0d sent for the first time without credit (freed %0d, sent %0d)", vc, seq,
                        partner_advertised_freed[vc], block_sent[vc]));
@@ -807,7 +853,10 @@ module partner_link
     bit rest;
     slot_t slot;
     replay_expect.delete();
-    rest = cut && 9'(cut_seq + 9'(cut_length) - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc]);
+
+    // A cut packet that the partner has acknowledged leaves no rest
+    rest = cut && 9'(cut_seq - last_ack_seq[cut_vc]) < 9'd256 &&
+           9'(cut_seq + 9'(cut_length) - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc]);
     // A cut replayed packet leaves no rest, so either VC order is taken
     replay_flexible = cut && !rest;
     first_vc = rest ? !cut_vc : 1'b0;
@@ -1137,6 +1186,10 @@ module partner_link
         block_control(flit);
         return;
       end
+      if (is_replay_start(flit) && replay_start_in_payload) begin
+        payload_replay_start(flit);
+        return;
+      end
       if (is_replay_start(flit)) begin
         note($sformatf("REPLAY_START from our block cuts packet VC%0d seq %0d after flit %0d", rx_vc, rx_seq,
                        rx_index - 1));
@@ -1156,6 +1209,8 @@ module partner_link
     end
 
     kind = flit[127:124];
+    if (unsure_cut)
+      judge_replay_start(flit);
     check_refresh_due(kind);
 
     // A replay sends whole packets back to back, from a header of an unacknowledged packet on
@@ -1167,6 +1222,7 @@ module partner_link
     end
     if (kind == TYPE_HEADER) begin
       block_flits_nonidle++;
+      block_header_cycle = cycle;
       if (!block_active)
         block_becomes_active();
       rx_packet = '0;
@@ -1204,6 +1260,69 @@ module partner_link
     if (kind == TYPE_REPLAY_START)
       block_replay_start(0);
     block_control(flit);
+  endfunction
+
+  // REPLAY_START where payload is due
+  // The partner ends the packet with it in its error state and takes it as payload otherwise. Our write
+  // data can hold the same value, so the bench decides by the next flit whether our block replays.
+  bit unsure_cut = '0;
+  bit unsure_taken = '0;
+  int unsure_index = '0;
+  logic [127:0] unsure_flit = '0;
+
+  function automatic void payload_replay_start(logic [127:0] flit);
+    unsure_cut = 1;
+    unsure_index = rx_index;
+    unsure_flit = flit;
+    unsure_taken = !rx_error;
+    block_flits_nonidle++;
+    if (rx_error) begin
+      note($sformatf("partner: in its error state, takes a REPLAY_START as the end of packet VC%0d seq %0d", rx_vc,
+                     rx_seq));
+      rx_remaining = 0;
+      block_control(flit);
+      return;
+    end
+    block_packet_flit(rx_vc, rx_seq + 9'(rx_index), rx_index, flit);
+    rx_packet[rx_index] = flit;
+    rx_index++;
+    rx_remaining--;
+    if (rx_remaining == 0)
+      block_packet_done();
+  endfunction
+
+  // Take the flit after it as the start of a replay when it is not the flit that the stream would give
+  // next. While we replay, that is the header expected after the REPLAY_START's own slot, and otherwise
+  // any header that is not behind the next new number.
+  function automatic void judge_replay_start(logic [127:0] flit);
+    bit vc;
+    logic [8:0] seq;
+    int next;
+    bit replaying;
+    bit restart;
+    string taken;
+    unsure_cut = 0;
+    vc = flit[123];
+    seq = flit[119:111];
+    next = unsure_taken ? 0 : 1;
+    replaying = in_block_replay && replay_expect.size() > next;
+    if (flit[127:124] == TYPE_HEADER && replaying)
+      restart = replay_expect[next].vc != vc || replay_expect[next].seq != seq;
+    else if (flit[127:124] == TYPE_HEADER)
+      restart = 9'(block_sent[vc][8:0] - seq) != 0 && 9'(block_sent[vc][8:0] - seq) <= 9'd256;
+    else
+      restart = replaying && !is_replay_start(flit);
+    if (restart) begin
+      rx_index = unsure_index;
+      taken = "";
+      if (unsure_taken)
+        taken = ", taken as payload";
+      if (!relaxed)
+        note($sformatf("REPLAY_START from our block cut packet VC%0d seq %0d after flit %0d%s", rx_vc, rx_seq,
+                       rx_index - 1, taken));
+      block_replay_start(1);
+    end else if (!unsure_taken)
+      block_packet_flit(rx_vc, rx_seq + 9'(unsure_index), unsure_index, unsure_flit);
   endfunction
 
   // REPLAY_START from our block

@@ -140,6 +140,9 @@ package tb_pkg;
     return flit;
   endfunction
 
+  // A constant, because a call in the transaction layer's packet builder moves its random stream
+  localparam logic [127:0] REPLAY_START_FLIT = control_flit(TYPE_REPLAY_START, 0, 0, 0, 0, 0, 0);
+
   // Check a control flit's CRC and its zero fields
   function automatic bit control_flit_ok(logic [127:0] flit);
     logic [127:0] mask;
@@ -316,8 +319,17 @@ package tb_pkg;
   int forge_seq_extra = '0;
   int forge_skip = '0;
 
+  // A third image as payload 3. A packet image (TYPE_HEADER) is a header-only completion with the
+  // transaction header and VC of the completion that carries it, sealed with good CRCs, and with our
+  // block's last acknowledged number on that VC plus forge_packet_seq_extra.
+  int forge_third_image = -1;
+  int forge_packet_seq_extra = '0;
+
   // Cycles without any ACK from the partner once that completion has left
   int forge_ack_silence = '0;
+
+  // Cycles without any ACK from the partner after its next ACK that moves a sequence number
+  int silence_after_ack = '0;
 
   // Scripted flits of the partner. A replay takes the next slot, even inside a packet, and the
   // other steps take the next slot between packets, ahead of ACKs. A scripted NAK carries the
@@ -336,6 +348,13 @@ package tb_pkg;
 
   // The partner's receiver does not take our INIT flits, as when its own lanes lock late
   bit partner_deaf = '0;
+
+  // Outside its error state the partner reads a REPLAY_START where payload is due as payload, as the
+  // link rules give. Left clear, it takes every such REPLAY_START from our block as a cut.
+  bit replay_start_in_payload = '0;
+
+  // Fail on any flit of ours behind the numbers of the partner's last NAK once our block has replayed
+  bit nak_floor_watch = '0;
 
   // Last replay seen from our block: the cut packet (position -1 for none) and flits per VC
   int replay_cut_position = '0;
@@ -457,6 +476,7 @@ package tb_pkg;
   int rsp_ready_pattern = '0;
   bit stall_ready = '0;
   int request_gap = '0;
+  int packet_gap = '0;
   int request_limit = -1;
   int tag_limit = 256;
   int requests_accepted = '0;

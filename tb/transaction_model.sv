@@ -116,6 +116,10 @@ module transaction_model
           vc = packet_number[0];
           kind = vc ? KIND_READ : KIND_WRITE;
         end
+        6: begin
+          vc = 1;
+          kind = KIND_WRITE;
+        end
         default: begin
           vc = $urandom_range(1);
           kind = $urandom_range(1) ? KIND_WRITE : KIND_READ;
@@ -127,6 +131,8 @@ module transaction_model
       if (!traffic_vc_enable[vc] || (vc_packet_limit[vc] >= 0 && vc_packets_accepted[vc] >= vc_packet_limit[vc]))
         return;
       length = kind == KIND_WRITE ? (traffic_pattern == 3 ? $urandom_range(1, 4) : 4) : 0;
+      if (traffic_pattern == 6)
+        length = 1;
       tag = take_tag(-1);
       if (tag < 0)
         return;
@@ -145,6 +151,11 @@ module transaction_model
     packet_queue.push_back(offer);
     for (int i = 1; i <= length; i++) begin
       offer.data = {$urandom(), $urandom(), $urandom(), $urandom()};
+
+      // Write data equal to a REPLAY_START flit, which the link must carry as data. Directed writes have
+      // four payload flits, so they keep random data.
+      if (traffic_pattern == 6 && length == 1)
+        offer.data = REPLAY_START_FLIT;
       offer.sideband = '0;
       offer.sideband[1] = i == length;
       offer.sideband[2] = vc;
@@ -214,7 +225,7 @@ module transaction_model
     if (request_transfer) begin
       accepted(req_data, req_sideband);
       void'(packet_queue.pop_front());
-      gap_left = request_gap;
+      gap_left = request_gap + (req_sideband[1] ? packet_gap : 0);
     end
 
     if (packet_queue.size() == 0)
