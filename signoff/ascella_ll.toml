@@ -206,3 +206,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_late_mark_lost.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ack_past_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_packet_image_certain.patch"
+fails = "bench"
