@@ -311,10 +311,8 @@ Changes after review
        numbers until a reset.
      - high
      - Framing doubt (:doc:`plan`, Receiving): after an error that can hide
-       a packet boundary, no ACK, NAK or INIT is taken until a packet
-       passes its LCRC check or a control flit follows four good control
-       flits. A whole packet image with a good LCRC inside a payload is
-       still taken (listed in the plan).
+       a packet boundary, no ACK, NAK or INIT is taken until a unit ends
+       five or more flits into a run of good units.
      - ``framing`` (ACK, NAK and INIT images, type and length bit);
        fault ``bench_framing_doubt_ignored``
      - passed in clean-18 and clean-20: the bench run on the RTL and on
@@ -400,8 +398,9 @@ Changes after review
        the partner never gave, a NAK image starts a replay at a payload
        flit, and an INIT image restarts this end alone.
      - high
-     - A cut can itself be payload, so it puts framing in doubt
-       (:doc:`plan`, Receiving).
+     - A cut can itself be payload. With framing in doubt it keeps framing
+       in doubt, and with framing certain the cut packet's LCRC is run on
+       through the flits after it (:doc:`plan`, Receiving).
      - ``framing`` (ACK, NAK and INIT images after a REPLAY_START image);
        fault ``bench_cut_keeps_framing``
      - passed in clean-20: the bench run on the RTL and on both netlists,
@@ -439,3 +438,36 @@ Changes after review
        ``bench_late_mark_lost``
      - passed in clean-20: the bench run on the RTL and on both netlists,
        and the planted fault fails the bench
+   * - CH-13
+     - A partner outside its error state reads the REPLAY_START of a timer
+       replay that cuts a write right after its header as that write's
+       payload. When the write's data equals that flit, the packet passes
+       its LCRC and the partner acknowledges its end, one past the last
+       flit written. The replay after the partner's NAK then runs over the
+       whole replay buffer from old numbers, the timer restarts it before
+       it ends, and the rest of the cut write never goes out.
+     - high
+     - A carried number is taken only up to the last flit sent or as the
+       end of the packet in progress, and a replay from that end settles
+       the rest of the cut packet without sending it (:doc:`plan`,
+       Replay).
+     - ``framing`` (VC1 writes whose payload equals REPLAY_START, no ACK
+       for 600 cycles, the partner's NAK 50 cycles after the cut); fault
+       ``bench_ack_past_written``
+     - passed on the RTL at the commit of the sign-off run
+   * - CH-14
+     - After one bit error in a completion header, a header-only packet
+       image with a good LCRC in the read data made framing certain, and an
+       ACK image after it handed over 400 flits of credit. After a
+       REPLAY_START image, a packet image with the expected number was
+       delivered as a completion.
+     - high
+     - A packet no longer makes framing certain. A unit is certain once it
+       ends five or more flits into a run of good units, a packet with the
+       expected number earlier in that run is an error, and a cut with
+       framing certain is checked by running the cut packet's LCRC on
+       through the flits after it (:doc:`plan`, Receiving).
+     - ``framing`` (packet image and ACK image after a type error, and
+       after a REPLAY_START image, with the expected and another number);
+       fault ``bench_packet_image_certain``
+     - passed on the RTL at the commit of the sign-off run

@@ -503,7 +503,8 @@ every packet is discarded and control flits are still handled. A good
 REPLAY_START ends the error state. In the error state a good REPLAY_START is
 also recognized where the packet in progress expects payload, and it ends
 that packet. Such a cut can be a payload flit that only looks like
-REPLAY_START, so framing is in doubt after it. No other control flit is recognized inside a packet. When the partner restarts in the middle of a
+REPLAY_START, and the rules below settle which it was. No other control flit
+is recognized inside a packet. When the partner restarts in the middle of a
 packet, its first INIT flits are taken as that packet's payload, the packet
 fails its LCRC and the INIT flits that follow restart the link. The partner cuts its
 packet in progress when it takes a NAK, so the REPLAY_START can arrive where
@@ -548,9 +549,11 @@ payload, up to that packet's length:
   end inside the check are discarded, the receiver goes back to the error
   state without a new NAK, and framing is in doubt.
 
-Control flits inside the check are handled as in doubt. A REPLAY_START of
-the partner whose value the cut packet's payload happens to hold is taken as
-payload, and the partner's replay timer then repeats the replay.
+Control flits inside the check are handled as in doubt, and so is an ACK or
+NAK right after it, whose numbers are taken before the check decides. When
+the cut packet's remaining payload happens to equal the partner's
+REPLAY_START and the flits after it, the check passes although the cut was
+real, and the partner's replay timer then repeats the replay.
 
 ACK values are cumulative, so the next ACK or the refresh makes good an ACK
 ignored in doubt. A NAK in doubt can be a payload image, so its numbers are
