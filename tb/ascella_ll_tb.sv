@@ -2303,14 +2303,16 @@ module ascella_ll_tb;
   endtask
 
   // Hold the partner's completions until every partner flit is acknowledged and two wait to be sent,
-  // and as many with payload as asked
-  task automatic quiet_partner(int with_payload = 0);
+  // and as many with and without payload as asked
+  task automatic quiet_partner(int with_payload = 0, int without_payload = 0);
     longint start;
     completions_enabled = 0;
     watched_tags.delete();
     start = cycle;
     while ((u_partner.unacked(0) != 0 || u_partner.unacked(1) != 0 || u_partner.completions_waiting() < 2 ||
-            u_partner.data_completions_waiting() < with_payload) && cycle - start < 1000)
+            u_partner.data_completions_waiting() < with_payload ||
+            u_partner.completions_waiting() - u_partner.data_completions_waiting() < without_payload) &&
+           cycle - start < 1000)
       @(negedge bench_clk);
     if (cycle - start >= 1000)
       fail("partner flits still unacknowledged, or no completions waiting, 1,000 cycles after the partner paused");
@@ -2455,9 +2457,10 @@ module ascella_ll_tb;
   endtask
 
   // One bit error in read data puts framing in doubt, and the partner's NAK follows the packet at once.
-  // Its numbers are those of the partner's last ACK, so a replay from the numbers acknowledged before
-  // it is the same replay. A NAK with framing certain takes at most 18 cycles from our pins to the
-  // first replayed flit at our pins, and this one must not take longer.
+  // Its numbers are those of the partner's last ACK, which our block took, so our replay starts there.
+  // An ACK that the partner sends after its NAK arrives too late to move that start. A NAK with framing
+  // certain takes at most 18 cycles from our pins to the first replayed flit at our pins, and this one
+  // must not take longer.
   localparam int DOUBT_NAK_ANSWER = 300;
   localparam real NAK_PIN_LIMIT = 18.0;
 
@@ -2473,6 +2476,7 @@ module ascella_ll_tb;
     nak_word_index = -1;
     replay_load_seen = 0;
     nak_timing_armed = 1;
+    replay_from_nak = 1;
     partner_script = '{STEP_DATA_PACKET, STEP_NAK};
     completions_enabled = 1;
     start = cycle;
@@ -2491,6 +2495,7 @@ module ascella_ll_tb;
     if (failures == failures_before)
       expect_watched_delivered(DOUBT_NAK_ANSWER + 300, "NAK with framing in doubt");
     nak_answer_delay = 0;
+    replay_from_nak = 0;
     restart_if_failed(failures_before);
   endtask
 
@@ -2568,6 +2573,96 @@ module ascella_ll_tb;
       expect_watched_delivered(800, what);
       expect_lcrc_errors(1, what);
     end
+    restart_if_failed(failures_before);
+  endtask
+
+  // The partner's replay cuts a read completion after its header while our block is in its error state
+  // with framing certain, after a header-only completion with a wrong sequence number. That completion is
+  // replayed first and ends inside the check of the cut. Our NAK is lost, so a completion that the check
+  // does not take waits for the partner's replay timer, past the delivery limit.
+  task automatic short_replay_cut_case();
+    int failures_before;
+    int naks;
+    string what;
+    what = "replay cutting a read completion, a header-only completion replayed first";
+    failures_before = failures;
+    note("header-only completion with a wrong sequence number, a read completion at once, the partner's replay cuts it after its header, NAK lost");
+    quiet_partner(1, 1);
+    clear_lcrc_errors();
+    naks = observed_block_naks;
+    ignore_next_block_nak = 1;
+    inject_sequence_error = 1;
+    partner_script = '{STEP_SHORT_PACKET, STEP_DATA_PACKET, STEP_REPLAY};
+    wait_partner_sent(what);
+    completions_enabled = 1;
+    expect_watched_delivered(300, what);
+    ignore_next_block_nak = 0;
+    expect_lcrc_errors(1, what);
+    expect_naks(naks, 1, what);
+    restart_if_failed(failures_before);
+  endtask
+
+  // A REPLAY_START image that the check of the cut finds to be payload. A read completion with a wrong
+  // sequence number leaves our block in its error state with framing certain, and our NAK is answered
+  // late. The next read completion carries a REPLAY_START image, an ACK image 400 flits of credit ahead
+  // and a header-only packet image with the expected number as its three payload flits. It runs after
+  // the packet image cases, while VC0 writes still wait for credit. A fourth payload flit of random data
+  // would be read as a bad unit inside the check and bring a NAK of its own, so these reads have three.
+  task automatic passed_check_case();
+    int failures_before;
+    int naks;
+    int credit;
+    longint start;
+    string what;
+    what = "REPLAY_START image that passes the check after a sequence error";
+    failures_before = failures;
+
+    // Send the reads answered with four payload flits first
+    read_completion_length = 3;
+    start = cycle;
+    while (u_partner.data_completions_other(3) != 0 && cycle - start < 2000)
+      wait_cycles(10);
+    if (u_partner.data_completions_other(3) != 0)
+      fail($sformatf("%s: read completions of four payload flits still wait after 2,000 cycles", what));
+    note("a read with a wrong sequence number, then REPLAY_START, an ACK 400 flits of credit ahead and a packet image with the expected number as read data");
+    quiet_partner(2);
+    credit = int'(16'(partner_advertised_freed[0] + 16'd512 - u_partner.block_sent[0]));
+    note($sformatf("VC0 credit for %0d flits, %0d VC0 flits waiting at our block", credit,
+                   expected_requests[0].size()));
+    if (credit >= 5 || expected_requests[0].size() == 0)
+      fail($sformatf("%s: no VC0 write waits for credit", what));
+
+    // Send the sequence error and the images
+    clear_lcrc_errors();
+    naks = observed_block_naks;
+    nak_answer_delay = LATE_NAK_ANSWER;
+    inject_sequence_error = 1;
+    forge_skip = 1;
+    forge_image = TYPE_REPLAY_START;
+    forge_second_image = TYPE_ACK;
+    forge_third_image = TYPE_HEADER;
+    forge_freed_extra = 400;
+    forge_ack_silence = 300;
+    partner_script = '{STEP_DATA_PACKET, STEP_DATA_PACKET};
+    completions_enabled = 1;
+    watch_case(LATE_NAK_ANSWER + 100, failures_before, what);
+    if (forge_image >= 0 || partner_script.size() != 0)
+      fail($sformatf("%s: the partner did not send its two completions", what));
+
+    // Clear the images
+    forge_image = -1;
+    forge_second_image = -1;
+    forge_third_image = -1;
+    forge_skip = 0;
+    forge_freed_extra = 0;
+    forge_ack_silence = 0;
+    nak_answer_delay = 0;
+    if (failures == failures_before) begin
+      expect_watched_delivered(LATE_NAK_ANSWER + 300, what);
+      expect_lcrc_errors(1, what);
+      expect_naks(naks, 1, what);
+    end
+    read_completion_length = 4;
     restart_if_failed(failures_before);
   endtask
 
@@ -2723,7 +2818,11 @@ module ascella_ll_tb;
     completions_enabled = 1;
     expect_watched_delivered(300, "REPLAY_START after an error and a header");
     wait_cycles(100);
-    expect_lcrc_errors(2, "REPLAY_START at the first payload flit after an error and a header, then a second error");
+
+    // The packet after the REPLAY_START ends three flits into the run and is discarded as an error, which
+    // hides the second bad control flit. The replay for that NAK cuts the partner's first replay after a
+    // header, once our error state has ended, so the cut packet fails its LCRC as a third error.
+    expect_lcrc_errors(3, "REPLAY_START at the first payload flit after an error and a header, then a second error");
     restart_if_failed(failures_before);
 
     note("bad control flit, REPLAY_START, at once a one-flit packet with a REPLAY_START image as payload, NAK lost");
@@ -2737,7 +2836,9 @@ module ascella_ll_tb;
     completions_enabled = 1;
     expect_watched_delivered(300, "one-flit packet with a REPLAY_START image as payload, right after a REPLAY_START");
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(1, "REPLAY_START image as payload after a REPLAY_START");
+
+    // The packet ends three flits into the run, so it is discarded as an error and its NAK brings it again
+    expect_lcrc_errors(2, "REPLAY_START image as payload after a REPLAY_START");
     restart_if_failed(failures_before);
 
     note("sequence error at a packet's last flit, the next header at once, the partner's replay cuts it, NAK lost");
@@ -2758,6 +2859,7 @@ module ascella_ll_tb;
     read_completion_length = 4;
     traffic_pattern = 0;
     wait_cycles(300);
+    short_replay_cut_case();
     forged_payload_case(TYPE_INIT, 0, 124, "INIT image as payload 1, header type 8 read as 9");
     forged_payload_case(TYPE_INIT, 0, 122, "INIT image as payload 1, header length 4 read as 0");
     forged_payload_case(TYPE_ACK, 1, 124, "NAK image as payload 1, header type 8 read as 9");
@@ -2818,6 +2920,7 @@ module ascella_ll_tb;
     packet_image_case(0, PACKET_IMAGE_OFFSET);
     packet_image_case(1, 0);
     packet_image_case(1, PACKET_IMAGE_OFFSET);
+    passed_check_case();
     traffic_vc_enable = '{1, 1};
     hold_credit[0] = 0;
     timer_cut_case();

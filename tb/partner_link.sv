@@ -68,6 +68,7 @@ module partner_link
   logic [8:0] last_ack_seq[2] = '{default: '0};
   logic [8:0] nak_sent_seq[2] = '{default: '0};
   longint nak_sent_cycle = -1;
+  logic [8:0] scripted_nak_seq[2] = '{default: '0};
   logic [15:0] last_ack_freed[2] = '{default: '0};
   int cycles_since_ack = '0;
   longint ack_hold_until = '0;
@@ -246,6 +247,16 @@ module partner_link
     return count;
   endfunction
 
+  // Completions with payload of another length than the one given
+  function automatic int data_completions_other(int length);
+    int count;
+    count = 0;
+    for (int vc = 0; vc < 2; vc++)
+      foreach (completion_queue[vc][i])
+        count += completion_queue[vc][i].length != 0 && completion_queue[vc][i].length != length;
+    return count;
+  endfunction
+
   // Start the next completion packet of one VC
   function automatic logic [127:0] start_completion(bit vc);
     pending_completion_t entry;
@@ -382,17 +393,19 @@ module partner_link
     step = partner_script.pop_front();
     if (step == STEP_NAK) begin
       rx_error = 1;
+      scripted_nak_seq = last_ack_seq;
       note("partner: scripted NAK with the numbers of its last ACK");
       return control_flit(TYPE_ACK, 1'b1, 1'b0, last_ack_seq[0], last_ack_seq[1], last_ack_freed[0], last_ack_freed[1]);
     end
 
-    // Bring the first completion with payload to the front of its queue
-    if (step == STEP_DATA_PACKET) begin
+    // Bring the first completion with payload, or without for a short packet, to the front of its queue
+    if (step == STEP_DATA_PACKET || step == STEP_SHORT_PACKET) begin
       for (int attempt = 0; attempt < 2; attempt++) begin
         bit vc;
         vc = next_vc ^ attempt[0];
         foreach (completion_queue[vc][i])
-          if (completion_queue[vc][i].length != 0 && credit_ok(vc, completion_queue[vc][i].length + 1)) begin
+          if ((completion_queue[vc][i].length != 0) == (step == STEP_DATA_PACKET) &&
+              credit_ok(vc, completion_queue[vc][i].length + 1)) begin
             pending_completion_t entry;
             entry = completion_queue[vc][i];
             completion_queue[vc].delete(i);
@@ -403,7 +416,8 @@ module partner_link
             return start_completion(vc);
           end
       end
-      fail("scripted data packet with no completion with payload to send");
+      fail($sformatf("scripted %s packet with no completion %s payload to send",
+                     step == STEP_DATA_PACKET ? "data" : "short", step == STEP_DATA_PACKET ? "with" : "without"));
       return control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
     end
 
@@ -582,7 +596,8 @@ module partner_link
       end
       if (flit[127:124] == TYPE_INIT)
         partner_last_init_cycle = cycle;
-      if (flit[127:124] == TYPE_ACK && flit[123] && nak_timing_armed && nak_word_index < 0) begin
+      // Read data can look like a NAK, so only a flit with a good control CRC is taken
+      if (flit[127:124] == TYPE_ACK && flit[123] && control_flit_ok(flit) && nak_timing_armed && nak_word_index < 0) begin
         nak_word_index = words_produced;
         for (int lane = 0; lane < 4; lane++)
           lane_nak_time[lane] = 0.0;
@@ -855,8 +870,8 @@ module partner_link
     replay_expect.delete();
 
     // A cut packet that the partner has acknowledged leaves no rest
-    rest = cut && 9'(cut_seq - last_ack_seq[cut_vc]) < 9'd256 &&
-           9'(cut_seq + 9'(cut_length) - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc]);
+    rest = cut && 9'(cut_seq - replay_base[cut_vc]) < 9'd256 &&
+           9'(cut_seq + 9'(cut_length) - replay_base[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - replay_base[cut_vc]);
     // A cut replayed packet leaves no rest, so either VC order is taken
     replay_flexible = cut && !rest;
     first_vc = rest ? !cut_vc : 1'b0;
@@ -866,10 +881,10 @@ module partner_link
       bit vc;
       logic [8:0] count;
       vc = pass == 0 ? first_vc : !first_vc;
-      count = block_sent[vc][8:0] - last_ack_seq[vc];
+      count = block_sent[vc][8:0] - replay_base[vc];
       for (int i = 0; i < int'(count); i++) begin
         slot.vc = vc;
-        slot.seq = last_ack_seq[vc] + 9'(i);
+        slot.seq = replay_base[vc] + 9'(i);
         replay_expect.push_back(slot);
       end
     end
@@ -877,7 +892,7 @@ module partner_link
       for (int i = 0; i <= cut_length; i++) begin
         logic [8:0] seq;
         seq = cut_seq + 9'(i);
-        if (9'(seq - last_ack_seq[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - last_ack_seq[cut_vc])) begin
+        if (9'(seq - replay_base[cut_vc]) >= 9'(block_sent[cut_vc][8:0] - replay_base[cut_vc])) begin
           slot.vc = cut_vc;
           slot.seq = seq;
           replay_expect.push_back(slot);
@@ -1332,6 +1347,7 @@ module partner_link
   int replay_cut_length = '0;
   bit first_replayed_next = '0;
   bit replay_first_next = '0;
+  logic [8:0] replay_base[2] = '{default: '0};
 
   function automatic void block_replay_start(bit cut);
     replays_started_seen++;
@@ -1340,6 +1356,8 @@ module partner_link
     replay_cut_vc = rx_vc;
     replay_cut_seq = rx_seq;
     replay_cut_length = rx_length;
+    replay_base = replay_from_nak ? scripted_nak_seq : last_ack_seq;
+    replay_from_nak = 0;
     expect_block_replay(cut, rx_vc, rx_seq, rx_length, 0);
     replay_cut_position = cut ? rx_index - 1 : -1;
     replay_cut_vc_seen = rx_vc;

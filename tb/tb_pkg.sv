@@ -333,12 +333,14 @@ package tb_pkg;
 
   // Scripted flits of the partner. A replay takes the next slot, even inside a packet, and the
   // other steps take the next slot between packets, ahead of ACKs. A scripted NAK carries the
-  // numbers of the partner's last ACK, and a data packet is the next completion with payload.
+  // numbers of the partner's last ACK, a data packet is the next completion with payload, and a short
+  // packet the next completion without.
   localparam int STEP_BAD_CONTROL = 0;
   localparam int STEP_PACKET = 1;
   localparam int STEP_REPLAY = 2;
   localparam int STEP_NAK = 3;
   localparam int STEP_DATA_PACKET = 4;
+  localparam int STEP_SHORT_PACKET = 5;
 
   int partner_script[$];
 
@@ -410,6 +412,10 @@ package tb_pkg;
   bit relaxed = '0;
   // Our block may replay from an older ACK than the partner's latest, which it ignored in framing doubt
   bit older_replay = '0;
+
+  // Expect our block's next replay from the numbers of the partner's last scripted NAK, which are those of
+  // the ACK before it. An ACK that the partner sends after that NAK can arrive once the replay has begun.
+  bit replay_from_nak = '0;
 
   // PHY lane model settings
   real lane_period[4] = '{0.9997, 0.9997, 0.9997, 0.9997};
