@@ -539,15 +539,22 @@ that it sends before the replay usually bring framing back by then.
 A cut with framing certain is checked instead of putting framing in doubt.
 The REPLAY_START is then either the partner's or a payload flit of the
 packet in progress. The receiver keeps parsing the flits after it as new
-units, and also runs them through the cut packet's LCRC as its remaining
-payload, up to that packet's length:
+units, and also runs the REPLAY_START and the flits after it through the cut
+packet's LCRC as that packet's remaining payload. A cut at the last payload
+flit is therefore decided at the REPLAY_START itself, and one right after a
+header of length 4 at the third flit after it:
 
 * If the cut packet fails that check, the REPLAY_START was the partner's and
   framing is certain. Packets with the expected number that end inside the
   check are taken when it fails, and are acknowledged only from then on.
 * If the cut packet passes, the REPLAY_START was payload. The packets that
   end inside the check are discarded, the receiver goes back to the error
-  state without a new NAK, and framing is in doubt.
+  state, and framing is in doubt. The pass requests no NAK of its own, but
+  a bad unit inside the check is an error like any other, and the cut has
+  ended the error state, so it requests one.
+
+The count of good units runs on through the check and is not changed by its
+outcome.
 
 Control flits inside the check are handled as in doubt, and so is an ACK or
 NAK right after it, whose numbers are taken before the check decides. When
