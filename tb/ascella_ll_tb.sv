@@ -2602,6 +2602,45 @@ module ascella_ll_tb;
     restart_if_failed(failures_before);
   endtask
 
+  // The same cut, with the read completion's last payload flit chosen so that its LCRC equals the LCRC of
+  // its header and a REPLAY_START alone. The check must run to the third flit after the REPLAY_START and
+  // fail there. A check decided at the REPLAY_START would pass and drop the header-only completion, which
+  // would then wait the 512 cycles of the partner's replay timer.
+  localparam int FULL_CHECK_DELIVERY = 100;
+
+  task automatic full_check_case();
+    int failures_before;
+    int naks;
+    longint sent;
+    string what;
+    what = "replay cutting a read completion whose LCRC also fits its header and a REPLAY_START";
+    failures_before = failures;
+    note("header-only completion with a wrong sequence number, a read completion whose LCRC also fits its header and a REPLAY_START, the partner's replay cuts it after its header, NAK lost");
+    quiet_partner(1, 1);
+    clear_lcrc_errors();
+    naks = observed_block_naks;
+    ignore_next_block_nak = 1;
+    inject_sequence_error = 1;
+    forge_cut_lcrc = 1;
+    partner_script = '{STEP_SHORT_PACKET, STEP_DATA_PACKET, STEP_REPLAY};
+    wait_partner_sent(what);
+    if (forge_cut_lcrc) begin
+      fail($sformatf("%s: the partner sent no completion with its LCRC closed on a REPLAY_START", what));
+      forge_cut_lcrc = 0;
+    end
+    completions_enabled = 1;
+
+    // Time the delivery from the read completion's header
+    sent = watched_sent_cycle;
+    expect_watched_delivered(FULL_CHECK_DELIVERY, what);
+    if (failures == failures_before)
+      note($sformatf("delivered %0d cycles after the read completion's header", cycle - sent));
+    ignore_next_block_nak = 0;
+    expect_lcrc_errors(1, what);
+    expect_naks(naks, 1, what);
+    restart_if_failed(failures_before);
+  endtask
+
   // A REPLAY_START image that the check of the cut finds to be payload. A read completion with a wrong
   // sequence number leaves our block in its error state with framing certain, and our NAK is answered
   // late. The next read completion carries a REPLAY_START image, an ACK image 400 flits of credit ahead
@@ -2860,6 +2899,7 @@ module ascella_ll_tb;
     traffic_pattern = 0;
     wait_cycles(300);
     short_replay_cut_case();
+    full_check_case();
     forged_payload_case(TYPE_INIT, 0, 124, "INIT image as payload 1, header type 8 read as 9");
     forged_payload_case(TYPE_INIT, 0, 122, "INIT image as payload 1, header length 4 read as 0");
     forged_payload_case(TYPE_ACK, 1, 124, "NAK image as payload 1, header type 8 read as 9");

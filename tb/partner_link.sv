@@ -281,7 +281,20 @@ module partner_link
     packet[0][122:120] = 3'(entry.length);
     packet[0][119:111] = sent_count[vc][8:0];
     packet[0][110:104] = '0;
+
+    // Give the last payload flit the value that closes the LCRC on the header and a REPLAY_START
+    if (forge_cut_lcrc && entry.length >= 2)
+      packet[entry.length] = lcrc_closing_flit(packet_lcrc(packet, entry.length - 1), cut_check_lcrc(packet[0]));
     packet = seal_packet(packet, entry.length);
+    if (forge_cut_lcrc && entry.length >= 2) begin
+      forge_cut_lcrc = 0;
+      if (cut_check_lcrc(packet[0]) != packet[0][103:72])
+        fail($sformatf("completion tag %0d VC%0d: LCRC %08h, but %08h over its header and a REPLAY_START", entry.tag,
+                       vc, packet[0][103:72], cut_check_lcrc(packet[0])));
+      else
+        note($sformatf("partner: completion tag %0d VC%0d seq %0d, %0d payload flits, LCRC %08h, %s", entry.tag, vc,
+                       sent_count[vc][8:0], entry.length, packet[0][103:72], "the same over its header and a REPLAY_START"));
+    end
     if (entry.ecrc_bad)
       packet[0][50] = ~packet[0][50];
     record.flits = packet;

@@ -124,6 +124,17 @@ package tb_pkg;
     return packet;
   endfunction
 
+  // Payload flit that moves the LCRC register from one value to another. Its top word clears the
+  // register, because the CRC has no final inversion, and its low word is the target times x^-32
+  // modulo the polynomial.
+  function automatic logic [127:0] lcrc_closing_flit(logic [31:0] from, logic [31:0] to);
+    logic [31:0] low;
+    low = to;
+    repeat (32)
+      low = low[0] ? (((low ^ LCRC_POLY) >> 1) | 32'h8000_0000) : (low >> 1);
+    return {from, 64'h0, low};
+  endfunction
+
   function automatic logic [127:0] control_flit(logic [3:0] kind, logic nak, logic seen,
                                                 logic [8:0] seq0, logic [8:0] seq1,
                                                 logic [15:0] freed0, logic [15:0] freed1);
@@ -142,6 +153,15 @@ package tb_pkg;
 
   // A constant, because a call in the transaction layer's packet builder moves its random stream
   localparam logic [127:0] REPLAY_START_FLIT = control_flit(TYPE_REPLAY_START, 0, 0, 0, 0, 0, 0);
+
+  // LCRC of a header followed by a REPLAY_START, as the check of a cut right after that header sees it
+  function automatic logic [31:0] cut_check_lcrc(logic [127:0] header);
+    packet_t packet;
+    packet = '0;
+    packet[0] = header;
+    packet[1] = REPLAY_START_FLIT;
+    return packet_lcrc(packet, 1);
+  endfunction
 
   // Check a control flit's CRC and its zero fields
   function automatic bit control_flit_ok(logic [127:0] flit);
@@ -324,6 +344,10 @@ package tb_pkg;
   // block's last acknowledged number on that VC plus forge_packet_seq_extra.
   int forge_third_image = -1;
   int forge_packet_seq_extra = '0;
+
+  // The next completion of two or more payload flits ends with a flit that gives it the LCRC of its
+  // header and a REPLAY_START alone
+  bit forge_cut_lcrc = '0;
 
   // Cycles without any ACK from the partner once that completion has left
   int forge_ack_silence = '0;
