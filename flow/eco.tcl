@@ -161,7 +161,8 @@ puts "eco: [llength $rerouted] cells and [llength $unpadded] nets of removed pad
 
 # Drop the wires of every net on a changed cell, and route them again
 # The router can stop on a pin of an untouched net that it finds without access (DRT-1231). That net's wires are
-# then dropped too and the nets routed again, at most three times.
+# then dropped too, or without the pin's name those of every cell near a changed cell, and the nets routed again,
+# at most three times. On clean-21 the error reached the script as its code alone.
 proc drop_wire {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -192,14 +193,65 @@ if {[llength $rerouted] == 0 && [llength $unpadded] == 0} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
             break
         }
-        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        if {$attempt == 3 || ($message ne "DRT-1231" && ![string match "*does not have access point*" $message])} {
             error $message
         }
-        set separator [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-        puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
-        drop_wire $net
+        # The error carries only its code, so the pin comes from the router's message in this stage's log
+        set pin_name ""
+        regexp {Pin (\S+) does not have access point} $message -> pin_name
+        set log_name $::env(LOG_DIR)/5_2_eco.log
+        if {$pin_name eq "" && [file exists $log_name]} {
+            set log [open $log_name]
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+            close $log
+            if {[llength $pins] != 0} {
+                set pin_name [lindex $pins end]
+            }
+        }
+        set net "NULL"
+        if {$pin_name ne ""} {
+            set separator [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+            }
+        }
+        if {$net ne "NULL"} {
+            puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
+            drop_wire $net
+            continue
+        }
+
+        # Without the pin, drop the signal wires of every cell within 2 um of a changed cell
+        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+        set boxes {}
+        foreach inst $rerouted {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+        set dropped 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            foreach near $boxes {
+                lassign $near nx0 ny0 nx1 ny1
+                if {$x1 >= $nx0 && $x0 <= $nx1 && $y1 >= $ny0 && $y0 <= $ny1} {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+                            drop_wire $net
+                            incr dropped
+                        }
+                    }
+                    break
+                }
+            }
+        }
+        puts "eco: routing stopped at a pin without access, dropping the wires of $dropped nets near changed cells and routing again"
     }
     write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
