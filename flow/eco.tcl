@@ -253,5 +253,36 @@ if {[llength $rerouted] == 0 && [llength $unpadded] == 0} {
         }
         puts "eco: routing stopped at a pin without access, dropping the wires of $dropped nets near changed cells and routing again"
     }
+
+    # Route the signal nets of any violation left again from scratch, at most twice
+    # A routing run that stopped on a pin can leave violations that the router no longer clears (63 on clean-21).
+    for {set round 1} {$round <= 2} {incr round} {
+        set report_name $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+        if {![file exists $report_name]} {
+            break
+        }
+        set report [open $report_name]
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+            lappend names $name
+        }
+        close $report
+        set dropped 0
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                drop_wire $net
+                incr dropped
+            }
+        }
+        if {$dropped == 0} {
+            break
+        }
+        puts "eco: violations left after routing, dropping the wires of $dropped nets and routing again"
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
