@@ -316,7 +316,8 @@ Changes after review
      - ``framing`` (ACK, NAK and INIT images, type and length bit);
        fault ``bench_framing_doubt_ignored``
      - passed in clean-18 and clean-20: the bench run on the RTL and on
-       both netlists, and the planted fault fails the bench
+       both netlists, and the planted fault fails the bench; the rule by
+       position passes the bench on the RTL at ``f3a8a77``
    * - CH-3
      - A REPLAY_START right after a header that follows an error is judged
        on the error state of two flits earlier: it is taken as payload, so
@@ -454,7 +455,9 @@ Changes after review
      - ``framing`` (VC1 writes whose payload equals REPLAY_START, no ACK
        for 600 cycles, the partner's NAK 50 cycles after the cut); fault
        ``bench_ack_past_written``
-     - passed on the RTL at the commit of the sign-off run
+     - passed on the RTL (bench at ``f3a8a77``, planted fault at
+       ``faa0123``); not yet on a netlist, because clean-21 has not reached
+       sign-off
    * - CH-14
      - After one bit error in a completion header, a header-only packet
        image with a good LCRC in the read data made framing certain, and an
@@ -470,4 +473,6 @@ Changes after review
      - ``framing`` (packet image and ACK image after a type error, and
        after a REPLAY_START image, with the expected and another number);
        fault ``bench_packet_image_certain``
-     - passed on the RTL at the commit of the sign-off run
+     - passed on the RTL (bench at ``f3a8a77``, planted fault at
+       ``faa0123``); not yet on a netlist, because clean-21 has not reached
+       sign-off

@@ -360,6 +360,16 @@ tree, with placement parasitics and no setup repair.
      - 0 (router); drc pass
      - 78,565 in the final netlist; SIGNOFF PASS, release PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 72.9 ps over every sink, insertion 327.2 ps)
      - ``clean-20.rst``
+   * - clean-21
+     - ``b12283d``
+     - ``make final`` in a fresh clone with an empty build folder: first attempt at ``7bf2668`` stopped in global routing (bench found a settled cut flit sent again); synthesis to detailed routing at ``b12283d``; ECO stopped on a pin without access (``2cdc477``), then 63 violations left (``cd07a52``); ECO third try still routing at the record (``eco-vt``, fill, GDS and sign-off not run)
+     - +3.5 at SS after the ECO's repair (sign-off parasitics of the routed database)
+     - 0
+     - +10.0 at FF after the ECO's repair
+     - 0
+     - 0 (router, detailed routing); 63 after the ECO's second try
+     - 76,574 after synthesis; not signed off
+     - ``clean-21.rst``
 
 ``signoff.csv`` holds the main figures of the clean-20 sign-off run, written
 by ``signoff run --record``: setup slack +3.3 ps, hold slack +5.7 ps, power
