@@ -362,12 +362,12 @@ tree, with placement parasitics and no setup repair.
      - ``clean-20.rst``
    * - clean-21
      - ``b12283d``
-     - ``make final`` in a fresh clone with an empty build folder: first attempt at ``7bf2668`` stopped in global routing (bench found a settled cut flit sent again); synthesis to detailed routing at ``b12283d``; ECO stopped on a pin without access (``2cdc477``), then 63 violations left (``cd07a52``); ECO third try still routing at the record (``eco-vt``, fill, GDS and sign-off not run)
+     - ``make final`` in a fresh clone with an empty build folder: first attempt at ``7bf2668`` stopped in global routing (bench found a settled cut flit sent again); synthesis to detailed routing at ``b12283d``; ECO stopped on a pin without access (``2cdc477``), then 63 violations left (``cd07a52``); ECO's routing again 63 after its nets were routed again in the same session (0 in a new session, probe); stopped in the ECO (``eco-vt``, fill, GDS and sign-off not run)
      - +3.5 at SS after the ECO's repair (sign-off parasitics of the routed database)
      - 0
      - +10.0 at FF after the ECO's repair
      - 0
-     - 0 (router, detailed routing); 63 after the ECO's second try
+     - 0 (router, detailed routing); 63 in the ECO's routing
      - 76,574 after synthesis; not signed off
      - ``clean-21.rst``
 

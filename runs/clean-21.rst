@@ -78,14 +78,35 @@ before and after its repair (the same in both tries)::
 
 The third try, with ``cd07a52``, met the pin again, routed to the 63
 violations, dropped the wires of the 52 signal nets in them and routed
-once more; its first iteration left 314 violations.
+once more. That routing went from 314 violations after its first iteration
+back to exactly 63, so dropping those nets' wires inside the same session
+does not clear them. Among the 32 shorts are clock nets on M4 to M6 against
+signal nets, for example ``clknet_clkbuf_core_middle_17`` against
+``replay_read_data0[15]`` on M4; the ECO took one pad out of that branch.
+The run was stopped in the second of these rounds.
+
+A probe then loaded the database of the second try (63 violations) in a new
+OpenROAD session, dropped the wires of the same 52 nets and routed them::
+
+    [INFO DRT-0199]   Number of violations = 252.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+So the router keeps its own copy of the design between calls in one
+session, and wires dropped from the database after its first call do not
+reach it. The same holds for the retry after a pin without access, which
+left the 63. Both retries must route in a session of their own: the ECO
+script writes its database when routing stops or leaves violations, and a
+step after it loads that database, drops the wires and routes. That change
+and a new ECO were not made in this run.
 
 Not run
 -------
 
-The ECO's third try was still routing when this record was written, so
-the swap stage (``eco-vt``), fill, GDS, ``make signoff``, the release bars,
-the hand-off views and the own checks have not run on clean-21. The bench,
+The ECO did not finish, so the swap stage (``eco-vt``), fill, GDS,
+``make signoff``, the release bars, the hand-off views and the own checks
+have not run on clean-21. The bench,
 mutants and coverage (``signoff run --only
 lock,design,bench,mutants,coverage`` at ``f3a8a77``: 21 of 21 bench items,
 30 of 30 mutants and 20 of 20 in control logic caught) and the planted
