@@ -618,7 +618,9 @@ in progress or cut. Outside its error state the partner reads a REPLAY_START
 that cuts a packet as payload, and when that packet then passes its LCRC the
 partner holds it whole and acknowledges its end. A replay that starts from
 that end settles the rest of the cut packet: its flits were counted as sent
-when the packet started, and they are neither replayed nor sent. An ACK or
+when the packet started, and they are neither replayed nor sent. The slot
+of the cut packet's next flit can leave after the replay as one IDLE flit,
+ahead of a pending NAK or ACK. An ACK or
 NAK with any other number cannot come from the partner, so neither its
 numbers nor its freed counts are taken, and such a NAK starts a replay from
 the acknowledged numbers.
