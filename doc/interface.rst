@@ -136,7 +136,9 @@ each other in each VC's order. The VCs alternate at packet boundaries. ``rsp_sid
 layout of ``req_sideband``, with the completion's VC and length. A header
 flit is delivered with bits [127:40] zero and the transaction header in
 [39:0]. A timeout completion made by the block has kind 2, status 1, the
-request's tag, generation and VC, and no payload.
+request's tag, generation and VC, and no payload. The block also makes one
+in place of a completion whose delivery a link restart interrupted after
+its tag was freed.
 
 ``rsp_valid`` is low while ``core_rst_n`` is low. Outside a core reset, once
 ``rsp_valid`` is high it holds, with ``rsp_data`` and ``rsp_sideband``,

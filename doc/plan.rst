@@ -465,8 +465,8 @@ that packet's payload.
        numbers, ignore ACK and INIT
    * - REPLAY_START where payload is due
      - error state, control CRC good
-     - end the packet and the error state; with framing certain, check the
-       cut packet (see below), otherwise framing in doubt
+     - end the packet and the error state, framing in doubt; with framing
+       certain before it, check the cut packet (see below)
    * - control flit or unknown type
      - control CRC bad or type invalid
      - error, framing in doubt
@@ -536,31 +536,30 @@ framing is in doubt, is discarded as an error, so its NAK brings it again.
 The partner sends its replay one link round trip after the NAK, and the flits
 that it sends before the replay usually bring framing back by then.
 
-A cut with framing certain is checked instead of putting framing in doubt.
-The REPLAY_START is then either the partner's or a payload flit of the
-packet in progress. The receiver keeps parsing the flits after it as new
-units, and also runs the REPLAY_START and the flits after it through the cut
-packet's LCRC as that packet's remaining payload. A cut at the last payload
-flit is therefore decided at the REPLAY_START itself, and one right after a
-header of length 4 at the third flit after it:
-
-* If the cut packet fails that check, the REPLAY_START was the partner's and
-  framing is certain. Packets with the expected number that end inside the
-  check are taken when it fails, and are acknowledged only from then on.
-* If the cut packet passes, the REPLAY_START was payload. The packets that
-  end inside the check are discarded, the receiver goes back to the error
-  state, and framing is in doubt. The pass requests no NAK of its own, but
-  a bad unit inside the check is an error like any other, and the cut has
-  ended the error state, so it requests one.
+A cut with framing certain before it is also checked. The REPLAY_START is
+then either the partner's or a payload flit of the packet in progress. The
+receiver keeps parsing the flits after it as new units, and also runs the
+REPLAY_START and the flits after it through the cut packet's LCRC as that
+packet's remaining payload. A cut at the last payload flit is therefore
+decided at the REPLAY_START itself, and one right after a header of length 4
+at the third flit after it. If the cut packet passes, the REPLAY_START was
+payload, and the receiver goes back to the error state from the flit after
+the check's last flit on. The pass requests no NAK of its own. If it fails,
+the REPLAY_START can still be a payload image: the partner's own
+REPLAY_START may have been hit by a bit error where payload was due and
+read as payload, so that the replayed flits after it are parsed as that
+packet's payload. Framing therefore stays in doubt after a cut whatever the
+check gives, and becomes certain again only by a run of good units.
 
 The count of good units runs on through the check and is not changed by its
-outcome.
-
-Control flits inside the check are handled as in doubt, and so is an ACK or
-NAK right after it, whose numbers are taken before the check decides. When
-the cut packet's remaining payload happens to equal the partner's
-REPLAY_START and the flits after it, the check passes although the cut was
-real, and the partner's replay timer then repeats the replay.
+outcome. A unit that ends inside the check ends at most four flits into the
+run, so it is handled in doubt, and a packet with the expected number there
+is discarded as an error. When the partner's replay begins with a packet
+that ends fewer than five flits after its REPLAY_START, that packet's NAK
+brings the replay again. When the cut packet's remaining payload happens to
+equal the partner's REPLAY_START and the flits after it, the check passes
+although the cut was real, and the partner's replay timer then repeats the
+replay.
 
 ACK values are cumulative, so the next ACK or the refresh makes good an ACK
 ignored in doubt. A NAK in doubt can be a payload image, so its numbers are
@@ -713,9 +712,9 @@ registers can move, the one accepted first goes first. Each VC keeps its
 own running CRCs, because one VC's packet can stop in staging while the
 other VC's packets pass it. With one ``req_ready`` for both VCs, a flit
 whose VC's head register is still occupied waits in a one-flit skid
-register. ``req_ready`` is low in the cycle after a head register has kept
-its flit and while the skid register is in use, because the port cannot see
-the VC of the next flit. This is the port's only head-of-line block.
+register. ``req_ready`` is low while the skid register holds a flit,
+because the port cannot see the VC of the next flit. This is the port's only
+head-of-line block.
 
 The transmit mux chooses, in this order: a replay's flits, a pending NAK or
 ACK at a packet boundary, the next flit of the packet in progress, a new
@@ -750,6 +749,14 @@ tag. A dropped packet's flits are freed without using the response port. A
 4-flit output FIFO holds flits for the response port and hides the one-cycle
 slips of the bank schedule. The tag table's timeout completions enter the
 response port between packets.
+
+A link clear discards the unread packets, but the output side keeps reading
+a packet whose header it has already read to its end, because that header
+may have freed a tag. These reads are not counted as freed, and the new
+session can have written its own flits at the same numbers before they are
+read. Such a packet is therefore never delivered. A completion whose tag was
+freed is replaced by a timeout completion (kind 2, status 1, counted in
+``TIMEOUTS``), and any other packet is dropped.
 
 Request tags and end-to-end retry
 ---------------------------------

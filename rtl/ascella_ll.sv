@@ -111,6 +111,7 @@ module ascella_ll #(
   logic [7:0]   lookup_generation;
   logic         lookup_match;
   logic         dup_completion;
+  logic         cut_timeout;
 
   // tag table
   logic [7:0]   alloc_tag;
@@ -415,7 +416,8 @@ module ascella_ll #(
     .rsp_ready          (rsp_ready),
     .rsp_data           (rsp_data),
     .rsp_sideband       (rsp_sideband),
-    .dup_completion     (dup_completion)
+    .dup_completion     (dup_completion),
+    .cut_timeout        (cut_timeout)
   );
 
   // Track request tags
@@ -616,6 +618,7 @@ module ascella_ll #(
     .dup_completion  (dup_completion),
     .reissue         (reissue),
     .timeout         (timeout),
+    .cut_timeout     (cut_timeout),
     .replay_started  (replay_started),
     .reissue_timeout (reissue_timeout),
     .retry_limit     (retry_limit)

@@ -38,7 +38,8 @@ module rx_buffer (
   output logic [23:0]  rsp_sideband,
 
   // events
-  output logic         dup_completion
+  output logic         dup_completion,
+  output logic         cut_timeout
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -74,6 +75,9 @@ module rx_buffer (
   logic         read_vc;
   logic         read_preferred;
   logic         drain_done [2];
+  logic [1:0]   frame_index [2];
+  logic         frame_queued [2];
+  logic         clear_cut [2];
 
   // Read pipeline
   logic         read1_valid;
@@ -96,6 +100,7 @@ module rx_buffer (
   logic         entry_drop [2][QUEUE_DEPTH];
   logic         entry_pending [2][QUEUE_DEPTH];
   logic [2:0]   entry_length [2][QUEUE_DEPTH];
+  logic         entry_cut [2][QUEUE_DEPTH];
 
   // Lookup result tracking
   logic         result_valid;
@@ -111,6 +116,8 @@ module rx_buffer (
   logic         head_drop [2];
   logic [2:0]   head_length [2];
   logic         head_ready [2];
+  logic         head_cut [2];
+  logic         head_completion [2];
   logic         output_space;
   logic         in_packet;
   logic         current_vc;
@@ -122,6 +129,9 @@ module rx_buffer (
   logic         take_timeout;
   logic         continue_go;
   logic [1:0]   pop;
+  logic         start_cut;
+  logic         fifo_cut;
+  logic [2:0]   current_count;
   logic         push;
   logic [127:0] push_data;
   logic [5:0]   push_sideband;
@@ -134,6 +144,9 @@ module rx_buffer (
   logic [2:0]   out_length;
   logic [2:0]   out_in_hand;
   logic         out_whole;
+  logic [2:0]   out_count;
+  logic [2:0]   cut_index;
+  logic         cut_kept;
 
   // Banks
   sram_256x128 u_bank_vc0_even (
@@ -233,6 +246,8 @@ module rx_buffer (
   // Track read and commit pointers per VC
   // A link clear keeps reading only to the end of a packet already begun,
   // because its header may have freed a tag. Such reads are not counted.
+  // The new session can already have written the flits that they return, so
+  // the packet is cut further down.
   always_ff @(posedge core_clk) begin
     for (int vc = 0; vc < 2; vc++) begin
       logic read_here;
@@ -301,6 +316,32 @@ module rx_buffer (
     end
   end
 
+  // Note where the header of the packet being read waits
+  always_ff @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++) begin
+      if (core_reset) begin
+        frame_queued[vc] <= 1'b0;
+      end else if (read2_valid & (read2_vc == vc[0]) & return_header) begin
+        frame_queued[vc] <= 1'b1;
+      end else if (pop[vc] & (queue_read_index[vc] == frame_index[vc])) begin
+        frame_queued[vc] <= 1'b0;
+      end
+      if (read2_valid & (read2_vc == vc[0]) & return_header) begin
+        frame_index[vc] <= queue_write_index[vc];
+      end
+    end
+  end
+
+  // Cut every packet that is not read whole when the link clears
+  // Its header can still wait in the queue, or already stand in the output
+  // FIFO with the packet in progress. A header returned after the clear is
+  // cut as it is stored.
+  for (genvar vc = 0; vc < 2; vc++) begin : g_clear_cut
+    assign clear_cut[vc] = link_clear & (frame_left[vc] != 3'd0) & frame_queued[vc];
+  end
+
+  assign fifo_cut = link_clear & in_packet & ~current_drop & (frame_left[current_vc] != 3'd0) & ~frame_queued[current_vc];
+
   // Store the returned flit in its VC queue
   always_ff @(posedge core_clk) begin
     for (int vc = 0; vc < 2; vc++) begin
@@ -316,6 +357,9 @@ module rx_buffer (
           entry_drop[vc][index] <= return_header & return_mark;
           entry_pending[vc][index] <= return_header & ~return_mark & return_completion;
           entry_length[vc][index] <= return_length;
+          entry_cut[vc][index] <= (draining[vc] | link_clear) & return_header & (return_length != 3'd0);
+        end else if (clear_cut[vc] & (frame_index[vc] == index[1:0])) begin
+          entry_cut[vc][index] <= 1'b1;
         end
       end
     end
@@ -363,6 +407,8 @@ module rx_buffer (
     assign head_length[vc] = entry_length[vc][index];
     assign head_drop[vc] = entry_pending[vc][index] ? ~lookup_match : entry_drop[vc][index];
     assign head_ready[vc] = (queue_filled[vc] != 3'd0) & (~entry_pending[vc][index] | resolving);
+    assign head_cut[vc] = entry_cut[vc][index] | (clear_cut[vc] & (frame_index[vc] == index));
+    assign head_completion[vc] = entry_data[vc][index][17:16] == 2'd2;
   end
 
   // Pick the next packet or continue the current one
@@ -379,6 +425,10 @@ module rx_buffer (
 
   assign timeout_ready = take_timeout;
 
+  // Answer a cut completion that freed its tag with a timeout completion
+  assign start_cut = start_go & head_cut[start_vc];
+  assign cut_timeout = (start_cut & ~head_drop[start_vc] & head_completion[start_vc]) | (fifo_cut & cut_kept);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_packet <= 1'b0;
@@ -388,10 +438,25 @@ module rx_buffer (
     end else if (start_go) begin
       in_packet <= ~head_last[start_vc];
       current_vc <= start_vc;
-      current_drop <= head_drop[start_vc];
+      current_drop <= head_drop[start_vc] | head_cut[start_vc];
       last_output_vc <= start_vc;
-    end else if (continue_go & head_last[current_vc]) begin
-      in_packet <= 1'b0;
+    end else begin
+      if (continue_go & head_last[current_vc]) begin
+        in_packet <= 1'b0;
+      end
+      if (fifo_cut) begin
+        current_drop <= 1'b1;
+      end
+    end
+  end
+
+  // Count the flits of the packet in progress in the output FIFO
+  // Its header stays in the FIFO until the whole packet is in hand.
+  always_ff @(posedge core_clk) begin
+    if (start_go) begin
+      current_count <= 3'(push);
+    end else if (push & ~take_timeout) begin
+      current_count <= current_count + 3'd1;
     end
   end
 
@@ -404,12 +469,16 @@ module rx_buffer (
       push = 1'b1;
       push_data = {108'd0, 2'd1, 2'd2, timeout_generation, timeout_tag};
       push_sideband = {3'd0, timeout_vc, 1'b1, 1'b1};
+    end else if (start_cut) begin
+      push = ~head_drop[start_vc] & head_completion[start_vc];
+      push_data = {108'd0, 2'd1, 2'd2, head_data[start_vc][15:0]};
+      push_sideband = {3'd0, start_vc, 1'b1, 1'b1};
     end else if (start_go) begin
       push = ~head_drop[start_vc];
       push_data = {88'd0, head_data[start_vc][39:0]};
       push_sideband = {head_length[start_vc], start_vc, head_last[start_vc], 1'b1};
     end else if (continue_go) begin
-      push = ~current_drop;
+      push = ~current_drop & ~fifo_cut;
     end
   end
 
@@ -454,10 +523,18 @@ module rx_buffer (
   // Shift the output FIFO
   assign out_pop = rsp_valid & rsp_ready;
 
+  // Find the header of a packet cut in the output FIFO
+  // The packet's flits are the last ones in the FIFO and its header was not offered, since the packet is not
+  // whole. The header becomes a timeout completion when it is a completion, and the flits behind it go.
+  assign out_count = 3'(out_valid[0]) + 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(out_valid[3]);
+  assign cut_index = out_count - current_count;
+  assign cut_kept = out_data[cut_index[1:0]][17:16] == 2'd2;
+
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < OUTPUT_DEPTH; index++) begin
       logic shifted_valid;
       logic below_valid;
+      int   source;
       if (index == OUTPUT_DEPTH - 1) begin
         shifted_valid = out_valid[index] & ~out_pop;
       end else begin
@@ -468,12 +545,19 @@ module rx_buffer (
       end else begin
         below_valid = out_pop ? out_valid[index] : out_valid[index-1];
       end
+      source = out_pop ? index + 1 : index;
       if (core_reset) begin
         out_valid[index] <= 1'b0;
+      end else if (fifo_cut) begin
+        out_valid[index] <= (source < OUTPUT_DEPTH) && out_valid[source % OUTPUT_DEPTH] &&
+                            ((source < 32'(cut_index)) || ((source == 32'(cut_index)) && cut_kept));
       end else begin
         out_valid[index] <= shifted_valid | (push & below_valid);
       end
-      if (push & ~shifted_valid & below_valid) begin
+      if (fifo_cut & (source == 32'(cut_index))) begin
+        out_data[index] <= {108'd0, 2'd1, 2'd2, out_data[cut_index[1:0]][15:0]};
+        out_sideband[index] <= {3'd0, out_sideband[cut_index[1:0]][2], 2'b11};
+      end else if (push & ~shifted_valid & below_valid) begin
         out_data[index] <= push_data;
         out_sideband[index] <= push_sideband;
       end else if (out_pop & (index != OUTPUT_DEPTH - 1)) begin

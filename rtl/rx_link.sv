@@ -144,7 +144,6 @@ module rx_link (
   logic         s2_bad;
   logic         s2_regained;
   logic         s2_cut;
-  logic         s2_window;
   logic         s2_window_last;
 
   // Run of good units and the check of a cut packet
@@ -163,7 +162,6 @@ module rx_link (
   logic [31:0]  window_next;
   logic         window_match;
   logic         window_pass;
-  logic         window_fail;
   logic         window_passed;
 
   // Verdict
@@ -189,27 +187,13 @@ module rx_link (
   logic        handle_packet;
   logic        considered;
   logic        accept;
-  logic        accept_base;
-  logic        accept_certain;
-  logic        accept_tentative;
   logic        unit_certain;
   logic        silent;
   logic        packet_error;
   logic        error_event;
   logic        restart;
   logic [1:0]  rollback;
-  logic [8:0]  restore [2];
-  logic [8:0]  acknowledged [2];
-  logic [2:0]  tentative_flits [2];
-  logic [1:0]  tentative_ecrc;
-  logic [3:0]  commit_count [2];
-  logic [2:0]  ecrc_owed;
-  logic [2:0]  ecrc_total;
   logic [3:0]  packet_flits;
-  logic [8:0]  expected_next [2];
-  logic        tentative_drop;
-  logic        tentative_next;
-  logic [2:0]  ecrc_now;
   logic        commit_valid;
   logic        commit_vc;
   logic [8:0]  commit_sequence;
@@ -260,9 +244,9 @@ module rx_link (
   assign replay_cut = in_valid & ~at_boundary & error_ahead & (flit_type == TYPE_REPLAY_START) & control_good;
 
   // Check a cut packet as if the REPLAY_START were its payload
-  // With framing certain, a cut REPLAY_START is either the partner's or a payload flit of the packet
-  // in progress. The flits up to that packet's length are also run through its LCRC, and packets that
-  // end among them are held until the check decides.
+  // With framing certain, a cut REPLAY_START can be a payload flit of the packet in progress. The flits up
+  // to that packet's length are also run through its LCRC, and a pass puts the receiver back in its error
+  // state, since the partner's replay is then still due.
   assign window_open = window_left != 3'd0;
   assign window_start = replay_cut & ~doubt_ahead;
   assign window_flit = window_start | (in_valid & window_open);
@@ -341,7 +325,7 @@ module rx_link (
   // A verdict that rolls the pointer back in this cycle is forwarded, so
   // that the first packet after a REPLAY_START sees the restored pointer.
   assign speculative_base = speculative[flit_vc];
-  assign expected_base = restore[flit_vc];
+  assign expected_base = expected[flit_vc];
   assign header_writing = rollback[flit_vc] ? (flit_sequence == expected_base) : (flit_sequence == speculative_base);
 
   always_ff @(posedge core_clk) begin
@@ -351,7 +335,7 @@ module rx_link (
       end else if (is_header & header_writing & (flit_vc == vc[0])) begin
         speculative[vc] <= flit_sequence + 9'(length_field) + 9'd1;
       end else if (rollback[vc] | (replay_cut & (packet_vc == vc[0]))) begin
-        speculative[vc] <= restore[vc];
+        speculative[vc] <= expected[vc];
       end
     end
   end
@@ -489,7 +473,6 @@ module rx_link (
       s2_bad <= 1'b0;
       s2_regained <= 1'b0;
       s2_cut <= 1'b0;
-      s2_window <= 1'b0;
       s2_window_last <= 1'b0;
     end else begin
       s2_packet <= s1_packet;
@@ -499,7 +482,6 @@ module rx_link (
       s2_bad <= s1_bad;
       s2_regained <= s1_regained;
       s2_cut <= s1_cut;
-      s2_window <= s1_window;
       s2_window_last <= s1_window_last;
     end
   end
@@ -563,29 +545,25 @@ module rx_link (
   end
 
   // Decide the check of a cut packet
-  assign window_fail = s2_window_last & ~window_pass;
   assign window_passed = s2_window_last & window_pass;
 
   // Follow the link state table
   assign good_control = s2_replay_start | s2_good_other;
   assign go_active = ~link_active & link_seen & (good_control | (packet_done & lcrc_good));
   assign handle_packet = packet_done & (link_active | go_active);
-  assign unit_certain = ~s2_window & (run_full | ~(framing_doubt | s2_regained));
+  assign unit_certain = run_full | ~(framing_doubt | s2_regained);
   assign restart = link_active & s2_init & ~s2_init_seen & unit_certain;
 
-  // Take a packet with framing certain, and hold one that ends inside the check of a cut
+  // Take a packet with framing certain
   assign considered = handle_packet & ~error_state;
-  assign accept_base = considered & lcrc_good & sequence_equal & s2_writing;
-  assign accept_certain = accept_base & unit_certain;
-  assign accept_tentative = accept_base & s2_window;
-  assign accept = accept_certain | accept_tentative;
+  assign accept = considered & lcrc_good & sequence_equal & s2_writing & unit_certain;
   assign silent = considered & lcrc_good & ~sequence_equal & duplicate;
   assign packet_error = considered & ~accept & ~silent;
   assign error_event = packet_error | (link_active & (s2_bad | s2_regained));
 
   // Undo the write pointer after a packet that wrote and was not taken
-  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained | window_passed;
-  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained | window_passed;
+  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained;
+  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -620,16 +598,18 @@ module rx_link (
   // Judge the error state for the flit in the deskew register
   // The register lags that flit by two flits. Payload is only due there
   // with a header or payload in stage 1, and a header moves the error state
-  // only as the flit that regains alignment.
-  assign error_ahead = error_next | (link_active & s1_regained);
+  // only as the flit that regains alignment or as the last flit of a check
+  // that passes.
+  assign error_ahead = error_next | (link_active & s1_regained) | (s1_window_last & window_match);
 
   // Track framing doubt
   // After a bad flit, a failed LCRC or a lane loss the parse can be off the
   // packet boundaries, and payload can then look like any control flit. The
   // regained flit is in doubt itself, even as a header that passes. A cut
-  // stands where payload was due, so it can be payload too. A cut with framing
-  // certain is judged by its check instead, and its flits count as in doubt until then.
-  assign doubt_set = s2_bad | s2_regained | (s2_cut & ~s2_window) | (packet_done & ~lcrc_good) | window_passed;
+  // stands where payload was due, so it can be payload too, and a cut that
+  // fails its check can still follow a REPLAY_START of the partner's that a
+  // bit error turned into payload.
+  assign doubt_set = s2_bad | s2_regained | s2_cut | (packet_done & ~lcrc_good);
   assign doubt_clear = run_full;
   assign doubt_next = ~restart & (doubt_set | (framing_doubt & ~doubt_clear));
 
@@ -671,87 +651,29 @@ module rx_link (
   assign nak_sent = nak_request;
 
   // Advance the expected sequence numbers
-  // The numbers acknowledged to the partner leave out packets held inside the check of a cut. A
-  // passed check or a lane loss drops those packets.
-  assign tentative_drop = window_passed | s2_regained;
-  assign tentative_next = ~(s2_window_last | tentative_drop) & ((tentative_flits[0] != 3'd0) | (tentative_flits[1] != 3'd0) | accept_tentative);
-
-  always_comb begin
-    for (int vc = 0; vc < 2; vc++) begin
-      restore[vc] = tentative_drop ? acknowledged[vc] : expected[vc];
-      if (tentative_drop) begin
-        expected_next[vc] = acknowledged[vc];
-      end else if (accept & (s2_vc == vc[0])) begin
-        expected_next[vc] = s2_next_sequence;
-      end else begin
-        expected_next[vc] = expected[vc];
-      end
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     for (int vc = 0; vc < 2; vc++) begin
       if (core_reset | restart) begin
         expected[vc] <= 9'd0;
-        acknowledged[vc] <= 9'd0;
-      end else begin
-        expected[vc] <= expected_next[vc];
-        if (~tentative_next) begin
-          acknowledged[vc] <= expected_next[vc];
-        end
+      end else if (accept & (s2_vc == vc[0])) begin
+        expected[vc] <= s2_next_sequence;
       end
     end
   end
 
-  assign expected_seq0 = acknowledged[0];
-  assign expected_seq1 = acknowledged[1];
-
-  // Count held packets and their ECRC errors
-  always_ff @(posedge core_clk) begin
-    if (core_reset | restart | s2_window_last | tentative_drop) begin
-      tentative_flits[0] <= 3'd0;
-      tentative_flits[1] <= 3'd0;
-      tentative_ecrc <= 2'd0;
-    end else if (accept_tentative) begin
-      tentative_flits[s2_vc] <= tentative_flits[s2_vc] + packet_flits[2:0];
-      tentative_ecrc <= tentative_ecrc + {1'b0, ~ecrc_good};
-    end
-  end
+  assign expected_seq0 = expected[0];
+  assign expected_seq1 = expected[1];
 
   // Count the flits committed to the receive buffer
-  always_comb begin
-    for (int vc = 0; vc < 2; vc++) begin
-      commit_count[vc] = 4'd0;
-      if (accept_certain & (s2_vc == vc[0])) begin
-        commit_count[vc] = packet_flits;
-      end
-      if (window_fail) begin
-        commit_count[vc] = {1'b0, tentative_flits[vc]} + ((accept_tentative & (s2_vc == vc[0])) ? packet_flits : 4'd0);
-      end
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       commit_flits0 <= 4'd0;
       commit_flits1 <= 4'd0;
-    end else begin
-      commit_flits0 <= commit_count[0];
-      commit_flits1 <= commit_count[1];
-    end
-  end
-
-  // Count ECRC errors of committed packets, one per cycle
-  assign ecrc_now = {2'b00, accept_certain & ~ecrc_good} + (window_fail ? {1'b0, tentative_ecrc} + {2'b00, accept_tentative & ~ecrc_good} : 3'd0);
-  assign ecrc_total = ecrc_owed + ecrc_now;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      ecrc_owed <= 3'd0;
       ecrc_error <= 1'b0;
     end else begin
-      ecrc_owed <= ecrc_total - {2'b00, ecrc_total != 3'd0};
-      ecrc_error <= ecrc_total != 3'd0;
+      commit_flits0 <= (accept & ~s2_vc) ? packet_flits : 4'd0;
+      commit_flits1 <= (accept & s2_vc) ? packet_flits : 4'd0;
+      ecrc_error <= accept & ~ecrc_good;
     end
   end
 

@@ -324,13 +324,13 @@ module tx_link (
   end
 
   // Drive req_ready a cycle ahead from the intake state
-  // The port cannot see the VC of its next flit, so it closes while any head
-  // waits for staging room or the skid is in use.
+  // The port cannot see the VC of its next flit, so it stays open only while the skid is free to take a flit
+  // whose head register is held.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ready_register <= 1'b0;
     end else begin
-      ready_register <= accept_enable && head_open == 2'b11 && !skid_valid_next && reissue_state_next == REISSUE_IDLE;
+      ready_register <= accept_enable && !skid_valid_next && reissue_state_next == REISSUE_IDLE;
     end
   end
 
