@@ -34,6 +34,7 @@ CTS_INPUTS     := flow/scan_enable.tcl flow/cts_prepare.tcl flow/core_clock_tree
 GRT_INPUTS     := flow/grt_pre.tcl flow/core_clock_balance.tcl flow/grt_post.tcl flow/grt_repair.tcl flow/grt_shift_hold.tcl \
                   constraints/func.sdc constraints/shift.sdc
 ECO_INPUTS     := flow/eco_clock.tcl flow/eco_margins.tcl flow/eco_parasitics.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_swap.tcl \
+                  flow/eco_route.tcl flow/eco_retry.tcl \
                   constraints/func.sdc constraints/shift.sdc $(CONFIG) signoff/ascella_ll.limits.toml
 ECO_VT_INPUTS  := flow/eco_vt_clock.tcl flow/eco_vt.tcl flow/eco_margins.tcl flow/eco_parasitics.tcl constraints/func.sdc $(CONFIG) \
                   signoff/ascella_ll.limits.toml
@@ -124,6 +125,12 @@ eco: route
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	    for round in 1 2 3; do \
+	        [ -f $(FLOW_RESULTS)/5_2_eco_retry.txt ] || break; \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_retry.tcl RUN_LOG_NAME_STEM=5_2_eco_retry_$$round \
+	            ECO_RETRY_LOG=5_2_eco_retry_$$round || exit 1; \
+	    done && \
+	    [ ! -f $(FLOW_RESULTS)/5_2_eco_retry.txt ] && \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap && \
 	    cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_eco.odb'
 

@@ -1,6 +1,8 @@
 # Timing and electrical ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ASCELLA_FLOW)/eco_route.tcl
+file delete $::env(RESULTS_DIR)/5_2_eco_retry.txt
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
@@ -159,15 +161,7 @@ foreach inst $changed_cells {
 }
 puts "eco: [llength $rerouted] cells and [llength $unpadded] nets of removed pads need new wires"
 
-# Drop the wires of every net on a changed cell, and route them again
-# The router can stop on a pin of an untouched net that it finds without access (DRT-1231). That net's wires are
-# then dropped too, or without the pin's name those of every cell near a changed cell, and the nets routed again,
-# at most three times. On clean-21 the error reached the script as its code alone.
-proc drop_wire {net} {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# Drop the wires of every net on a changed cell
 foreach inst $rerouted {
     foreach iterm [$inst getITerms] {
         drop_wire [$iterm getNet]
@@ -189,100 +183,5 @@ if {[llength $rerouted] == 0 && [llength $unpadded] == 0} {
 } else {
     file delete $swaps_file
     global_route -end_incremental
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-            break
-        }
-        if {$attempt == 3 || ($message ne "DRT-1231" && ![string match "*does not have access point*" $message])} {
-            error $message
-        }
-        # The error carries only its code, so the pin comes from the router's message in this stage's log
-        set pin_name ""
-        regexp {Pin (\S+) does not have access point} $message -> pin_name
-        set log_name $::env(LOG_DIR)/5_2_eco.log
-        if {$pin_name eq "" && [file exists $log_name]} {
-            set log [open $log_name]
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-            close $log
-            if {[llength $pins] != 0} {
-                set pin_name [lindex $pins end]
-            }
-        }
-        set net "NULL"
-        if {$pin_name ne ""} {
-            set separator [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-            if {$inst ne "NULL"} {
-                set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-            }
-        }
-        if {$net ne "NULL"} {
-            puts "eco: routing stopped at $pin_name, dropping the wires of [$net getName] and routing again"
-            drop_wire $net
-            continue
-        }
-
-        # Without the pin, drop the signal wires of every cell within 2 um of a changed cell
-        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-        set boxes {}
-        foreach inst $rerouted {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        set dropped 0
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            set x0 [$box xMin]
-            set y0 [$box yMin]
-            set x1 [$box xMax]
-            set y1 [$box yMax]
-            foreach near $boxes {
-                lassign $near nx0 ny0 nx1 ny1
-                if {$x1 >= $nx0 && $x0 <= $nx1 && $y1 >= $ny0 && $y0 <= $ny1} {
-                    foreach iterm [$inst getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-                            drop_wire $net
-                            incr dropped
-                        }
-                    }
-                    break
-                }
-            }
-        }
-        puts "eco: routing stopped at a pin without access, dropping the wires of $dropped nets near changed cells and routing again"
-    }
-
-    # Route the signal nets of any violation left again from scratch, at most twice
-    # A routing run that stopped on a pin can leave violations that the router no longer clears (63 on clean-21).
-    for {set round 1} {$round <= 2} {incr round} {
-        set report_name $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-        if {![file exists $report_name]} {
-            break
-        }
-        set report [open $report_name]
-        set names {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-            lappend names $name
-        }
-        close $report
-        set dropped 0
-        foreach name [lsort -unique $names] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ ""} $name]]
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                drop_wire $net
-                incr dropped
-            }
-        }
-        if {$dropped == 0} {
-            break
-        }
-        puts "eco: violations left after routing, dropping the wires of $dropped nets and routing again"
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    }
-    write_db $::env(RESULTS_DIR)/5_2_route.odb
+    route_eco 5_2_eco
 }
