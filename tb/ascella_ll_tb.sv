@@ -2578,8 +2578,11 @@ module ascella_ll_tb;
 
   // The partner's replay cuts a read completion after its header while our block is in its error state
   // with framing certain, after a header-only completion with a wrong sequence number. That completion is
-  // replayed first and ends inside the check of the cut. Our NAK is lost, so a completion that the check
-  // does not take waits for the partner's replay timer, past the delivery limit.
+  // replayed first and ends inside the check of the cut, two flits into the run, so it is discarded as an
+  // error. The cut has ended the error state, so this error requests a second NAK. The first NAK is lost,
+  // and without the second one the completions would wait for the partner's replay timer, past the
+  // delivery limit. The replay for the second NAK starts with the read completion, which ends at least
+  // six flits into the run and is taken.
   task automatic short_replay_cut_case();
     int failures_before;
     int naks;
@@ -2597,15 +2600,17 @@ module ascella_ll_tb;
     completions_enabled = 1;
     expect_watched_delivered(300, what);
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(1, what);
-    expect_naks(naks, 1, what);
+    expect_lcrc_errors(2, what);
+    expect_naks(naks, 2, what);
     restart_if_failed(failures_before);
   endtask
 
   // The same cut, with the read completion's last payload flit chosen so that its LCRC equals the LCRC of
   // its header and a REPLAY_START alone. The check must run to the third flit after the REPLAY_START and
-  // fail there. A check decided at the REPLAY_START would pass and drop the header-only completion, which
-  // would then wait the 512 cycles of the partner's replay timer.
+  // fail there, so the header-only completion ends inside it and requests the second NAK as above. A check
+  // decided at the REPLAY_START would pass and put our block back in its error state before that
+  // completion, which would then be discarded without a NAK and wait the 512 cycles of the partner's
+  // replay timer.
   localparam int FULL_CHECK_DELIVERY = 100;
 
   task automatic full_check_case();
@@ -2636,8 +2641,8 @@ module ascella_ll_tb;
     if (failures == failures_before)
       note($sformatf("delivered %0d cycles after the read completion's header", cycle - sent));
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(1, what);
-    expect_naks(naks, 1, what);
+    expect_lcrc_errors(2, what);
+    expect_naks(naks, 2, what);
     restart_if_failed(failures_before);
   endtask
 
@@ -2645,8 +2650,13 @@ module ascella_ll_tb;
   // sequence number leaves our block in its error state with framing certain, and our NAK is answered
   // late. The next read completion carries a REPLAY_START image, an ACK image 400 flits of credit ahead
   // and a header-only packet image with the expected number as its three payload flits. It runs after
-  // the packet image cases, while VC0 writes still wait for credit. A fourth payload flit of random data
-  // would be read as a bad unit inside the check and bring a NAK of its own, so these reads have three.
+  // the packet image cases, while VC0 writes still wait for credit. These reads have three payload flits,
+  // so that the check ends at the packet image and no random data is parsed inside it. The ACK image is
+  // ignored in doubt. The packet image ends three flits into the run, at the last flit of the check and
+  // so before the pass puts our block back in its error state. It is discarded as an error and requests
+  // a second NAK. The partner answers only the first NAK, 400 cycles late, and that replay delivers both
+  // completions. Note that a failed check would give the same counts here, because the packet image's
+  // error has already put our block back in its error state.
   task automatic passed_check_case();
     int failures_before;
     int naks;
@@ -2698,8 +2708,8 @@ module ascella_ll_tb;
     nak_answer_delay = 0;
     if (failures == failures_before) begin
       expect_watched_delivered(LATE_NAK_ANSWER + 300, what);
-      expect_lcrc_errors(1, what);
-      expect_naks(naks, 1, what);
+      expect_lcrc_errors(2, what);
+      expect_naks(naks, 2, what);
     end
     read_completion_length = 4;
     restart_if_failed(failures_before);
@@ -2859,9 +2869,12 @@ module ascella_ll_tb;
     wait_cycles(100);
 
     // The packet after the REPLAY_START ends three flits into the run and is discarded as an error, which
-    // hides the second bad control flit. The replay for that NAK cuts the partner's first replay after a
-    // header, once our error state has ended, so the cut packet fails its LCRC as a third error.
-    expect_lcrc_errors(3, "REPLAY_START at the first payload flit after an error and a header, then a second error");
+    // hides the second bad control flit. The partner's replays for these two NAKs each cut a header in our
+    // error state, and every cut puts framing in doubt, so the first replayed packet ends three flits into
+    // the run and is discarded as an error each time. The replay for the third NAK starts between packets
+    // and its first packet is taken. The replay for the fourth cuts a header once our error state has
+    // ended, so the REPLAY_START is read as payload and the cut packet fails its LCRC as a fifth error.
+    expect_lcrc_errors(5, "REPLAY_START at the first payload flit after an error and a header, then a second error");
     restart_if_failed(failures_before);
 
     note("bad control flit, REPLAY_START, at once a one-flit packet with a REPLAY_START image as payload, NAK lost");
@@ -2891,7 +2904,10 @@ module ascella_ll_tb;
     completions_enabled = 1;
     expect_watched_delivered(300, "replay cutting the header after a sequence error, without the partner's replay timer");
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(1, "replay cutting the header after a sequence error");
+
+    // The cut puts framing in doubt, so the first replayed packet ends three flits into the run and is
+    // discarded as an error. Its NAK brings the replay again, which makes a second error period.
+    expect_lcrc_errors(2, "replay cutting the header after a sequence error");
     restart_if_failed(failures_before);
 
     // Completions of four payload flits from here on
