@@ -449,7 +449,7 @@ module ascella_ll_tb;
     longint window;
     real tx_rate;
     real rx_rate;
-    watchdog_cycles = 17000;
+    watchdog_cycles = 40000;
     configure_lanes(300.0, 0, 1, 1, 0);
     lane_phase = '{0.0, 0.2, 0.4, 0.6};
     lane_delay = '{0.10, 0.20, 0.30, 0.45};
@@ -493,9 +493,77 @@ module ascella_ll_tb;
       fail($sformatf("flit rates %.2f%% and %.2f%% are below one flit per cycle", tx_rate, rx_rate));
 
     drain(3000);
+    full_load_case();
     check_counters_observed();
     if (observed_block_naks != 0 || replays_started_seen != 0)
       fail("NAK or replay in the error-free workload");
+  endtask
+
+  // Full load on both VCs: a request offered in every cycle, writes of four payload flits and header-only
+  // reads in random order on random VCs. Every data slot of our transmitter must carry a flit, ACKs,
+  // replays and reissues included, in each window. The random stream is seeded again for each window,
+  // and the partner withholds the completions of two reads in it, so that their reissues share the load.
+  localparam int FULL_LOAD_WINDOW = 6000;
+  localparam int FULL_LOAD_SEEDS[3] = '{11, 23, 37};
+  localparam int FULL_LOAD_WITHHELD = 2;
+
+  // Send one read with a free tag whose first completion the partner withholds
+  task automatic withheld_read();
+    int tag;
+    tag = int'(u_transaction.free_tags[$]);
+    drop_completion_count[tag] = 1;
+    request(KIND_READ, 1'($urandom_range(1)), tag);
+  endtask
+
+  task automatic full_load_case();
+    longint start_cycle;
+    longint start_idle;
+    longint start_nonidle;
+    longint start_skip;
+    longint slots;
+    longint idles;
+    longint start_gaps;
+    longint start_waits;
+    int start_reissues;
+    note("full load on both VCs, writes and reads in random order");
+
+    // Read completions of one payload flit keep the partner's direction below full load, so that
+    // completions return as fast as requests leave and the transaction layer never runs out of tags
+    read_completion_length = 1;
+    traffic_pattern = 7;
+    tag_limit = 256;
+    rsp_ready_pattern = 0;
+    traffic_enable = 1;
+    wait_cycles(300);
+    foreach (FULL_LOAD_SEEDS[i]) begin
+      void'($urandom(FULL_LOAD_SEEDS[i]));
+      start_cycle = cycle;
+      start_idle = block_flits_idle;
+      start_nonidle = block_flits_nonidle;
+      start_skip = block_skip_cycles;
+      start_gaps = u_transaction.offer_gaps;
+      start_reissues = observed_reissues;
+      start_waits = u_transaction.request_waits;
+      repeat (FULL_LOAD_WITHHELD) begin
+        withheld_read();
+        wait_cycles(FULL_LOAD_WINDOW / (2 * FULL_LOAD_WITHHELD));
+      end
+      wait_cycles(FULL_LOAD_WINDOW / 2);
+      slots = (cycle - start_cycle) - (block_skip_cycles - start_skip);
+      idles = block_flits_idle - start_idle;
+      note($sformatf("seed %0d: %0d data slots, %0d flits, %0d IDLE flits, %0d cycles with req_ready low, %0d reissues",
+                     FULL_LOAD_SEEDS[i], slots, block_flits_nonidle - start_nonidle, idles,
+                     u_transaction.request_waits - start_waits, observed_reissues - start_reissues));
+      if (u_transaction.offer_gaps != start_gaps)
+        fail($sformatf("full load, seed %0d: no request offered in %0d cycles, %0d tags outstanding", FULL_LOAD_SEEDS[i],
+                       u_transaction.offer_gaps - start_gaps, u_transaction.outstanding_tags()));
+      if (idles != 0) begin
+        fail($sformatf("full load, seed %0d: %0d IDLE flits in %0d data slots, last at cycle %0d", FULL_LOAD_SEEDS[i],
+                       idles, slots, block_idle_cycles[$]));
+      end
+    end
+    drain(3000);
+    read_completion_length = 4;
   endtask
 
   // Lanes at +300 or -300 ppm with the rated lane-to-lane skew
@@ -1434,9 +1502,55 @@ module ascella_ll_tb;
     relaxed = 0;
   endtask
 
+  // The partner restarts while completions wait behind rsp_ready held low, so that the output side has
+  // stopped inside a packet whose last flits are still in the receive RAM. The new session's packets
+  // take the same sequence numbers. Every packet delivered afterwards must be whole and as the
+  // partner sent it, and every tag must end with its completion or a timeout.
+  task automatic restart_with_response_held_case(bit reads_only);
+    int pattern;
+    int held;
+    pattern = traffic_pattern;
+    note($sformatf("partner restarts twice while rsp_ready is held low, %s at 0.2 flits per cycle",
+                   reads_only ? "reads" : "random requests"));
+    drain(3000);
+
+    // Bring the link up again with rsp_ready low
+    rsp_ready_pattern = 2;
+    relaxed = 1;
+    inject_partner_restart = 1;
+    wait_cycles(20);
+    wait_link(1000, "partner restart");
+
+    // Offer requests and let completions pile up
+    traffic_pattern = reads_only ? 4 : 3;
+    request_gap = 4;
+    completion_delay = 5;
+    completion_jitter = 5;
+    traffic_enable = 1;
+    held = $urandom_range(150, 250);
+    wait_cycles(held);
+    note($sformatf("%0d requests accepted, %0d completions waiting in the partner", requests_accepted,
+                   u_partner.completions_waiting()));
+
+    // Restart the link with the old session's packets still held
+    inject_partner_restart = 1;
+    wait_cycles(20);
+    wait_link(1000, "second partner restart");
+    wait_cycles(300);
+    relaxed = 0;
+    note("rsp_ready high again");
+    rsp_ready_pattern = 0;
+    drain(4000);
+    request_gap = 0;
+    completion_delay = 0;
+    completion_jitter = 0;
+    rsp_ready_pattern = 3;
+    traffic_pattern = pattern;
+  endtask
+
   task automatic test_resets();
     int restarts;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     configure_lanes(300.0, 0, 1, 1, 0);
     lane_phase = '{0.2, 0.4, 0.0, 0.7};
     traffic_pattern = 3;
@@ -1507,6 +1621,9 @@ module ascella_ll_tb;
     wait_ready(2200);
     wait_cycles(800);
     drain(3000);
+
+    restart_with_response_held_case(1);
+    restart_with_response_held_case(0);
   endtask
 
   // AHB registers
@@ -2834,10 +2951,202 @@ module ascella_ll_tb;
     traffic_pattern = pattern;
   endtask
 
+  // Raw flits for the cases below. Their packets are never accepted, so any tag will do.
+  localparam logic [7:0] RAW_TAG = 8'd255;
+
+  function automatic logic [127:0] raw_idle(bit bad_crc);
+    logic [127:0] flit;
+    flit = control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    if (bad_crc)
+      flit[33] = ~flit[33];
+    return flit;
+  endfunction
+
+  function automatic packet_t raw_packet(bit vc, int length, logic [8:0] seq);
+    packet_t packet;
+    packet = '0;
+    packet[0][127:124] = TYPE_HEADER;
+    packet[0][123] = vc;
+    packet[0][122:120] = 3'(length);
+    packet[0][119:111] = seq;
+    packet[0][39:20] = 20'($urandom());
+    packet[0][17:16] = KIND_COMPLETION;
+    packet[0][7:0] = RAW_TAG;
+    for (int i = 1; i <= length; i++)
+      packet[i] = {$urandom(), $urandom(), $urandom(), $urandom()};
+    return packet;
+  endfunction
+
+  function automatic void queue_raw_packet(packet_t packet, int length);
+    for (int i = 0; i <= length; i++)
+      partner_raw_flits.push_back(packet[i]);
+  endfunction
+
+  task automatic wait_raw_sent(string what);
+    longint start;
+    start = cycle;
+    while (partner_raw_flits.size() != 0 && cycle - start < 500)
+      @(negedge bench_clk);
+    if (partner_raw_flits.size() != 0)
+      fail($sformatf("%s: the partner did not send its flits", what));
+  endtask
+
+  // The partner holds its answer to our NAKs this long, so that its REPLAY_START comes after the
+  // raw flits of a case
+  localparam int RAW_NAK_ANSWER = 150;
+
+  // A header-only packet with a wrong number (error, NAK), then a VC0 packet whose payload is a random
+  // flit, a REPLAY_START image and the image of a header of length 2. The image cuts the packet and the
+  // check passes at the header image, so our block is back in its error state inside the image's packet.
+  // A good REPLAY_START, right behind or after some IDLE flits, ends that packet and the error state, and
+  // the bad control flit twelve IDLE flits later is a new error with its own NAK.
+  task automatic replay_start_after_passed_check_case(int idles);
+    int failures_before;
+    int naks;
+    packet_t packet;
+    string what;
+    what = "REPLAY_START right behind a cut whose check passed";
+    if (idles != 0)
+      what = $sformatf("REPLAY_START %0d IDLE flits behind a cut whose check passed", idles);
+    failures_before = failures;
+    note(what);
+    quiet_partner();
+    clear_lcrc_errors();
+    naks = observed_block_naks;
+    nak_answer_delay = RAW_NAK_ANSWER;
+
+    // Build the flits
+    packet = seal_packet(raw_packet(0, 0, u_partner.sent_count[0][8:0] + 9'd100), 0);
+    queue_raw_packet(packet, 0);
+    packet = raw_packet(0, 3, u_partner.sent_count[0][8:0]);
+    packet[2] = REPLAY_START_FLIT;
+    packet[3] = raw_packet(0, 2, u_partner.sent_count[0][8:0] + 9'd4)[0];
+    packet = seal_packet(packet, 3);
+    queue_raw_packet(packet, 3);
+    repeat (idles)
+      partner_raw_flits.push_back(raw_idle(0));
+    partner_raw_flits.push_back(REPLAY_START_FLIT);
+    repeat (12)
+      partner_raw_flits.push_back(raw_idle(0));
+    partner_raw_flits.push_back(raw_idle(1));
+
+    watch_case(RAW_NAK_ANSWER + 100, failures_before, what, 0);
+    wait_raw_sent(what);
+    nak_answer_delay = 0;
+    completions_enabled = 1;
+    if (failures == failures_before) begin
+      expect_naks(naks, 2, what);
+      expect_lcrc_errors(2, what);
+    end
+    restart_if_failed(failures_before);
+  endtask
+
+  // A bad control flit (error, NAK), eight IDLE flits that make framing certain again, and the header
+  // of a VC0 packet of length 4 that the partner cuts with a REPLAY_START hit by one bit error. The
+  // replay's first packet, a VC1 read completion that our block already holds, carries a REPLAY_START
+  // image and an INIT image with seen clear as its last two payload flits. That data must not restart
+  // our block, and the partner's real replay must still bring the link back.
+  task automatic init_image_after_failed_check_case();
+    int failures_before;
+    packet_t packet;
+    logic [127:0] flit;
+    string what;
+    what = "INIT image in read data behind a REPLAY_START with a bad control CRC that cut a packet";
+    failures_before = failures;
+    note(what);
+    quiet_partner();
+    nak_answer_delay = RAW_NAK_ANSWER;
+
+    // Build the flits
+    partner_raw_flits.push_back(raw_idle(1));
+    repeat (8)
+      partner_raw_flits.push_back(raw_idle(0));
+    packet = seal_packet(raw_packet(0, 4, u_partner.sent_count[0][8:0]), 4);
+    partner_raw_flits.push_back(packet[0]);
+    flit = REPLAY_START_FLIT;
+    flit[70] = ~flit[70];
+    partner_raw_flits.push_back(flit);
+    packet = raw_packet(1, 3, u_partner.sent_count[1][8:0] - 9'd4);
+    packet[2] = REPLAY_START_FLIT;
+    packet[3] = control_flit(TYPE_INIT, 0, 0, 0, 0, 0, 0);
+    packet = seal_packet(packet, 3);
+    queue_raw_packet(packet, 3);
+
+    watch_case(RAW_NAK_ANSWER + 100, failures_before, what, 0);
+    wait_raw_sent(what);
+    nak_answer_delay = 0;
+    completions_enabled = 1;
+    if (failures == failures_before)
+      watch_case(300, failures_before, what, 1);
+    restart_if_failed(failures_before);
+  endtask
+
+  // Random traffic with bit errors on the partner's flits and read data that holds REPLAY_START and INIT
+  // images. No image may restart our block, and NAK and replay must recover every error.
+  localparam int IMAGE_TRAFFIC_CYCLES = 4000;
+
+  task automatic image_traffic_case();
+    int failures_before;
+    int periods;
+    int naks;
+    longint start;
+    string what;
+    what = "random traffic with bit errors and REPLAY_START and INIT images in read data";
+    failures_before = failures;
+    note(what);
+    traffic_pattern = 3;
+    read_completion_length = -1;
+    traffic_enable = 1;
+    periods = block_init_periods;
+    naks = observed_block_naks;
+    image_data_percent = 50;
+    wire_error_per_mille = 4;
+    replay_start_error_percent = 50;
+    start = cycle;
+    while (cycle - start < IMAGE_TRAFFIC_CYCLES && block_init_periods == periods)
+      wait_cycles(1);
+    wire_error_per_mille = 0;
+    image_data_percent = 0;
+    replay_start_error_percent = 0;
+    if (block_init_periods != periods)
+      fail($sformatf("%s: our block restarted its link although the partner did not", what));
+    else
+      note($sformatf("%0d NAKs from our block, no restart", observed_block_naks - naks));
+    restart_if_failed(failures_before);
+    drain(3000);
+    read_completion_length = 4;
+  endtask
+
+  // Run the raw flit cases with VC0 writes and VC1 reads, and check that every write taken at the
+  // request port reached the partner exactly once
+  task automatic raw_flit_cases();
+    int failures_before;
+    longint port_flits;
+    longint partner_flits;
+    failures_before = failures;
+    traffic_pattern = 5;
+    port_flits = vc_flits_accepted[0];
+    partner_flits = u_partner.block_accepted[0];
+    traffic_enable = 1;
+    wait_cycles(300);
+    replay_start_after_passed_check_case(2);
+    replay_start_after_passed_check_case(1);
+    replay_start_after_passed_check_case(0);
+    init_image_after_failed_check_case();
+    drain(3000);
+    if (failures == failures_before) begin
+      note($sformatf("%0d VC0 flits taken at the request port, %0d accepted by the partner",
+                     vc_flits_accepted[0] - port_flits, u_partner.block_accepted[0] - partner_flits));
+      if (vc_flits_accepted[0] - port_flits != u_partner.block_accepted[0] - partner_flits)
+        fail($sformatf("%0d VC0 flits taken at the request port, but %0d accepted by the partner",
+                       vc_flits_accepted[0] - port_flits, u_partner.block_accepted[0] - partner_flits));
+    end
+  endtask
+
   task automatic test_framing();
     int failures_before;
     longint start;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     configure_lanes(300.0, 1, 0, 1, 0);
     lane_phase = '{0.4, 0.8, 0.1, 0.6};
     traffic_pattern = 4;
@@ -2964,6 +3273,8 @@ module ascella_ll_tb;
     traffic_vc_enable = '{1, 1};
     hold_credit[0] = 0;
     timer_cut_case();
+    raw_flit_cases();
+    image_traffic_case();
 
     drain(3000);
     start = cycle;

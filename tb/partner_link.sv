@@ -198,6 +198,10 @@ module partner_link
     replay_queue.delete();
     first_vc = cut ? !packet_vc : 1'b0;
     item.flit = control_flit(TYPE_REPLAY_START, 0, 0, 0, 0, 0, 0);
+    if (replay_start_error_percent > 0 && $urandom_range(99) < replay_start_error_percent) begin
+      item.flit[$urandom_range(127)] ^= 1'b1;
+      note("partner: REPLAY_START sent with one bit flipped");
+    end
     item.vc = 0;
     item.first_send = 0;
     replay_queue.push_back(item);
@@ -483,6 +487,10 @@ module partner_link
       return control_flit(TYPE_INIT, 0, 1'b1, 0, 0, 0, 0);
     end
 
+    // Raw flits take every slot once started between packets
+    if (partner_raw_flits.size() != 0 && packet_rest.size() == 0 && replay_queue.size() == 0)
+      return partner_raw_flits.pop_front();
+
     // replay timer
     if ((unacked(0) != 0 || unacked(1) != 0) && replay_queue.size() == 0) begin
       replay_timer++;
@@ -614,6 +622,15 @@ module partner_link
         nak_word_index = words_produced;
         for (int lane = 0; lane < 4; lane++)
           lane_nak_time[lane] = 0.0;
+      end
+      // Leave a header's ECRC field alone, because the LCRC does not cover it and the bench would then
+      // expect a completion that our block drops
+      if (wire_error_per_mille > 0 && $urandom_range(999) < wire_error_per_mille) begin
+        int flipped;
+        flipped = $urandom_range(127);
+        if (flit[127:124] == TYPE_HEADER && flipped inside {[40:71]})
+          flipped += 32;
+        flit[flipped] ^= 1'b1;
       end
       for (int lane = 0; lane < 4; lane++) begin
         word_history[slot][lane] = flit[32 * lane +: 32] ^ scramble_key(scrambler[lane]);
@@ -931,14 +948,23 @@ module partner_link
     entry.flits[0][39:0] = {packet[0][39:20], error_status_completion[tag] ? STATUS_ERROR : STATUS_GOOD,
                             KIND_COMPLETION, packet[0][15:8], tag};
     entry.length = kind == KIND_READ ? read_completion_length : 0;
+    if (kind == KIND_READ && read_completion_length < 0)
+      entry.length = $urandom_range(1, 4);
     for (int i = 1; i <= entry.length; i++)
       entry.flits[i] = {$urandom(), $urandom(), $urandom(), tag, packet[0][15:8], 8'(i), 8'hC0};
+    if (entry.length != 0 && image_data_percent > 0 && $urandom_range(99) < image_data_percent) begin
+      entry.flits[entry.length] = control_flit(TYPE_INIT, 0, 0, 0, 0, 0, 0);
+      if (entry.length >= 2)
+        entry.flits[entry.length - 1] = REPLAY_START_FLIT;
+    end
     entry.vc = vc;
     entry.tag = tag;
     entry.generation = packet[0][15:8];
     entry.ecrc_bad = ecrc_bad_completion[tag];
     ecrc_bad_completion[tag] = 0;
     entry.ready_cycle = cycle + completion_delay + completion_delay_tag[tag];
+    if (completion_jitter > 0)
+      entry.ready_cycle += $urandom_range(completion_jitter);
     entry.received_cycle = cycle;
     completion_delay_tag[tag] = 0;
     if ((inject_ecrc_error || ecrc_bad_every) && !entry.ecrc_bad) begin

@@ -308,12 +308,21 @@ package tb_pkg;
   int credit_release[2] = '{default: '0};
   int read_completion_length = 4;
   int completion_delay = '0;
+  int completion_jitter = '0;
   bit completions_enabled = 1;
   int drop_completion_count[256] = '{default: '0};
   int duplicate_completion[256] = '{default: '0};
   bit ecrc_bad_completion[256] = '{default: '0};
   bit error_status_completion[256] = '{default: '0};
   bit partner_ack_in_idle = 1;
+
+  // Read completions whose last two payload flits are a REPLAY_START image and an INIT image with seen
+  // clear, in percent, partner flits with one bit flipped on the wire, per thousand, and the partner's
+  // REPLAY_START flits with one bit flipped, in percent. A negative read_completion_length gives reads
+  // 1 to 4 payload flits at random.
+  int image_data_percent = '0;
+  int wire_error_per_mille = '0;
+  int replay_start_error_percent = '0;
 
   // One-shot fault requests to the partner transmitter
   bit inject_lcrc_error = '0;
@@ -367,6 +376,10 @@ package tb_pkg;
   localparam int STEP_SHORT_PACKET = 5;
 
   int partner_script[$];
+
+  // Flits that the partner puts on the wire as they are, in consecutive slots from the next slot between
+  // packets. They take no sequence number and leave the partner's own state alone.
+  logic [127:0] partner_raw_flits[$];
 
   // Tags of the forged and scripted completions
   int watched_tags[$];

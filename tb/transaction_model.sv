@@ -207,6 +207,7 @@ module transaction_model
   bit request_transfer = '0;
   longint round_trip_total = '0;
   longint request_waits = '0;
+  longint offer_gaps = '0;
 
   // Drive and sample at the falling edge, because the block's clocks pass through cells and a
   // value changed at the rising edge could reach its flops in the same time step.
@@ -245,6 +246,8 @@ module transaction_model
         gap_left--;
     end
     request_transfer = req_valid && req_ready === 1'b1;
+    if (!req_valid && traffic_enable)
+      offer_gaps++;
     if (req_valid && req_ready !== 1'b1)
       request_waits++;
   end
@@ -297,6 +300,14 @@ module transaction_model
     return 1;
   endfunction
 
+  function automatic bit later_record_matches(bit vc, logic [7:0] tag, logic [7:0] generation);
+    for (int i = 1; i < sent_completions[vc].size(); i++)
+      if (sent_completions[vc][i].tag == tag && sent_completions[vc][i].generation == generation &&
+          same_payload(sent_completions[vc][i]))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void completion_delivered();
     logic [7:0] tag;
     logic [7:0] generation;
@@ -346,6 +357,15 @@ module transaction_model
       if (head.tag == tag && head.generation == generation && !head.ecrc_bad &&
           !(head.optional && !same_payload(head)))
         break;
+
+      // Name the flit of a packet from before a restart that came back with other data. The answer to
+      // its reissue has the same tag and generation, so a later record with this payload clears it.
+      if (head.tag == tag && head.generation == generation && !head.ecrc_bad && head.length == rsp_length &&
+          !later_record_matches(rsp_vc, tag, generation))
+        for (int i = 1; i <= rsp_length; i++)
+          if (head.flits[i] != rsp_packet[i])
+            fail($sformatf("completion tag %0d VC%0d seq %0d from before a link restart: %s %0d is %032h, sent %032h",
+                           tag, rsp_vc, head.seq, "payload flit", i, rsp_packet[i], head.flits[i]));
       if (!drop_head(rsp_vc, 0)) begin
         fail($sformatf("completion tag %0d VC%0d delivered ahead of tag %0d seq %0d: lost or reordered", tag,
                        rsp_vc, head.tag, head.seq));
