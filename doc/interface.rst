@@ -115,7 +115,7 @@ with payload must be a write request and a header-only request a read.
 
 ``req_ready`` is low while ``core_rst_n`` is low, for 2,048 cycles after it
 rises, while a flit waits in the block for its VC's staging room,
-and in the cycles that a reissue takes. The link carries one flit per cycle for
+and in the cycle in which a reissued header enters the block. The link carries one flit per cycle for
 any mix of lengths on either VC, apart from skip sets. ACK flits and
 reissued requests share those link slots, so the request port itself takes
 somewhat fewer flits (94% of cycles for header-only reads on one VC in the
@@ -136,9 +136,7 @@ each other in each VC's order. The VCs alternate at packet boundaries. ``rsp_sid
 layout of ``req_sideband``, with the completion's VC and length. A header
 flit is delivered with bits [127:40] zero and the transaction header in
 [39:0]. A timeout completion made by the block has kind 2, status 1, the
-request's tag, generation and VC, and no payload. The block also makes one
-in place of a completion whose delivery a link restart interrupted after
-its tag was freed.
+request's tag, generation and VC, and no payload.
 
 ``rsp_valid`` is low while ``core_rst_n`` is low. Outside a core reset, once
 ``rsp_valid`` is high it holds, with ``rsp_data`` and ``rsp_sideband``,

@@ -754,9 +754,11 @@ A link clear discards the unread packets, but the output side keeps reading
 a packet whose header it has already read to its end, because that header
 may have freed a tag. These reads are not counted as freed, and the new
 session can have written its own flits at the same numbers before they are
-read. Such a packet is therefore never delivered. A completion whose tag was
-freed is replaced by a timeout completion (kind 2, status 1, counted in
-``TIMEOUTS``), and any other packet is dropped.
+read. Such a packet is therefore never delivered, and its flits are dropped
+from the queue and the output FIFO. A completion whose lookup freed its tag
+makes the tag valid again, with its entry as it was, so that the tag's
+deadline recovers the request by a reissue or a timeout completion, as for
+every packet that the clear discarded.
 
 Request tags and end-to-end retry
 ---------------------------------
@@ -787,12 +789,13 @@ each request's header flit at its tag.
   waits for the response port or for staging room therefore stays due. Such a tag
   is reissued when it is a read request with a
   retry count below ``RETRY_LIMIT``: the header is read from the header store
-  in a cycle in which ``req_ready`` is low, and is sent as a new packet with
-  the same tag and generation. The entry is rewritten with a new deadline and
-  the retry count plus one. A reissue starts only at a packet boundary of the
-  request port and while its VC's staging has room. If that room is lost
-  while the intake drains, ``req_ready`` rises again and the reissue waits,
-  so a reissue never closes the port for the other VC.
+  and is sent as a new packet with the same tag and generation. The entry is
+  rewritten with a new deadline and the retry count plus one. A reissue is
+  granted only while its VC's staging has room, and the header store is read
+  in a cycle without an allocation while the request port stays open. The
+  header then waits in a register for a packet boundary of the port with the
+  skid register free, and ``req_ready`` is low in the one cycle in which it
+  enters the intake, so the staging delay line never runs dry for a reissue.
 * A write request past its deadline, or a read past its retry limit, gets a
   completion with timeout status on the response port and its tag is freed.
   Transaction-header bits [39:20] of a timeout completion are zero.

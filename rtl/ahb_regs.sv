@@ -26,7 +26,6 @@ module ahb_regs (
   input  logic        dup_completion,
   input  logic        reissue,
   input  logic        timeout,
-  input  logic        cut_timeout,
   input  logic        replay_started,
   output logic [15:0] reissue_timeout,
   output logic [1:0]  retry_limit
@@ -78,7 +77,6 @@ module ahb_regs (
     .dup_completion  (dup_completion),
     .reissue         (reissue),
     .timeout         (timeout),
-    .cut_timeout     (cut_timeout),
     .replay_started  (replay_started),
     .reissue_timeout (reissue_timeout),
     .retry_limit     (retry_limit)

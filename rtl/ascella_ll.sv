@@ -111,7 +111,8 @@ module ascella_ll #(
   logic [7:0]   lookup_generation;
   logic         lookup_match;
   logic         dup_completion;
-  logic         cut_timeout;
+  logic         restore_valid;
+  logic [7:0]   restore_tag;
 
   // tag table
   logic [7:0]   alloc_tag;
@@ -417,7 +418,8 @@ module ascella_ll #(
     .rsp_data           (rsp_data),
     .rsp_sideband       (rsp_sideband),
     .dup_completion     (dup_completion),
-    .cut_timeout        (cut_timeout)
+    .restore_valid      (restore_valid),
+    .restore_tag        (restore_tag)
   );
 
   // Track request tags
@@ -443,6 +445,8 @@ module ascella_ll #(
     .lookup_tag         (lookup_tag),
     .lookup_generation  (lookup_generation),
     .lookup_match       (lookup_match),
+    .restore_valid      (restore_valid),
+    .restore_tag        (restore_tag),
     .timeout_valid      (timeout_valid),
     .timeout_tag        (timeout_tag),
     .timeout_generation (timeout_generation),
@@ -618,7 +622,6 @@ module ascella_ll #(
     .dup_completion  (dup_completion),
     .reissue         (reissue),
     .timeout         (timeout),
-    .cut_timeout     (cut_timeout),
     .replay_started  (replay_started),
     .reissue_timeout (reissue_timeout),
     .retry_limit     (retry_limit)

@@ -23,7 +23,6 @@ module core_registers (
   input  logic        dup_completion,
   input  logic        reissue,
   input  logic        timeout,
-  input  logic        cut_timeout,
   input  logic        replay_started,
 
   // configuration
@@ -51,7 +50,7 @@ module core_registers (
   logic        write_strobe;
   logic        read_strobe;
   logic [5:0]  status;
-  logic [6:0]  events;
+  logic [5:0]  events;
   logic [15:0] lcrc_errors;
   logic [15:0] ecrc_errors;
   logic [15:0] dup_completions;
@@ -107,10 +106,10 @@ module core_registers (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       status <= 6'd0;
-      events <= 7'd0;
+      events <= 6'd0;
     end else begin
       status <= {link_active, aligned, lane_locked};
-      events <= {cut_timeout, replay_started, timeout, reissue, dup_completion, ecrc_error, nak_sent};
+      events <= {replay_started, timeout, reissue, dup_completion, ecrc_error, nak_sent};
     end
   end
 
@@ -162,19 +161,13 @@ module core_registers (
     .count       (reissues)
   );
 
-  // Count timeouts of the tag table and of packets cut by a link clear
-  // The two can meet in one cycle, so this counter adds up to two at once.
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      timeouts <= 16'd0;
-    end else if (write_strobe & (access_index == INDEX_TIMEOUTS)) begin
-      timeouts <= 16'd0;
-    end else if (events[4] & events[6] & (timeouts < 16'hFFFE)) begin
-      timeouts <= timeouts + 16'd2;
-    end else if ((events[4] | events[6]) & ~&timeouts) begin
-      timeouts <= timeouts + 16'd1;
-    end
-  end
+  event_counter u_timeouts (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .clear       (write_strobe & (access_index == INDEX_TIMEOUTS)),
+    .event_pulse (events[4]),
+    .count       (timeouts)
+  );
 
   event_counter u_replays (
     .core_clk    (core_clk),

@@ -39,7 +39,10 @@ module rx_buffer (
 
   // events
   output logic         dup_completion,
-  output logic         cut_timeout
+
+  // tag given back by a cut completion
+  output logic         restore_valid,
+  output logic [7:0]   restore_tag
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -146,7 +149,7 @@ module rx_buffer (
   logic         out_whole;
   logic [2:0]   out_count;
   logic [2:0]   cut_index;
-  logic         cut_kept;
+  logic         cut_completion;
 
   // Banks
   sram_256x128 u_bank_vc0_even (
@@ -425,9 +428,17 @@ module rx_buffer (
 
   assign timeout_ready = take_timeout;
 
-  // Answer a cut completion that freed its tag with a timeout completion
+  // Give the tag back when a cut completion had freed it
   assign start_cut = start_go & head_cut[start_vc];
-  assign cut_timeout = (start_cut & ~head_drop[start_vc] & head_completion[start_vc]) | (fifo_cut & cut_kept);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      restore_valid <= 1'b0;
+    end else begin
+      restore_valid <= (start_cut & ~head_drop[start_vc] & head_completion[start_vc]) | (fifo_cut & cut_completion);
+    end
+    restore_tag <= fifo_cut ? out_data[cut_index[1:0]][7:0] : head_data[start_vc][7:0];
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -469,12 +480,8 @@ module rx_buffer (
       push = 1'b1;
       push_data = {108'd0, 2'd1, 2'd2, timeout_generation, timeout_tag};
       push_sideband = {3'd0, timeout_vc, 1'b1, 1'b1};
-    end else if (start_cut) begin
-      push = ~head_drop[start_vc] & head_completion[start_vc];
-      push_data = {108'd0, 2'd1, 2'd2, head_data[start_vc][15:0]};
-      push_sideband = {3'd0, start_vc, 1'b1, 1'b1};
     end else if (start_go) begin
-      push = ~head_drop[start_vc];
+      push = ~head_drop[start_vc] & ~head_cut[start_vc];
       push_data = {88'd0, head_data[start_vc][39:0]};
       push_sideband = {head_length[start_vc], start_vc, head_last[start_vc], 1'b1};
     end else if (continue_go) begin
@@ -524,11 +531,11 @@ module rx_buffer (
   assign out_pop = rsp_valid & rsp_ready;
 
   // Find the header of a packet cut in the output FIFO
-  // The packet's flits are the last ones in the FIFO and its header was not offered, since the packet is not
-  // whole. The header becomes a timeout completion when it is a completion, and the flits behind it go.
+  // The packet's flits are the last ones in the FIFO, and its header was not offered, since the packet is
+  // not whole. The header and the flits behind it go.
   assign out_count = 3'(out_valid[0]) + 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(out_valid[3]);
   assign cut_index = out_count - current_count;
-  assign cut_kept = out_data[cut_index[1:0]][17:16] == 2'd2;
+  assign cut_completion = out_data[cut_index[1:0]][17:16] == 2'd2;
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < OUTPUT_DEPTH; index++) begin
@@ -549,15 +556,11 @@ module rx_buffer (
       if (core_reset) begin
         out_valid[index] <= 1'b0;
       end else if (fifo_cut) begin
-        out_valid[index] <= (source < OUTPUT_DEPTH) && out_valid[source % OUTPUT_DEPTH] &&
-                            ((source < 32'(cut_index)) || ((source == 32'(cut_index)) && cut_kept));
+        out_valid[index] <= (source < OUTPUT_DEPTH) && out_valid[source % OUTPUT_DEPTH] && (source < 32'(cut_index));
       end else begin
         out_valid[index] <= shifted_valid | (push & below_valid);
       end
-      if (fifo_cut & (source == 32'(cut_index))) begin
-        out_data[index] <= {108'd0, 2'd1, 2'd2, out_data[cut_index[1:0]][15:0]};
-        out_sideband[index] <= {3'd0, out_sideband[cut_index[1:0]][2], 2'b11};
-      end else if (push & ~shifted_valid & below_valid) begin
+      if (push & ~shifted_valid & below_valid) begin
         out_data[index] <= push_data;
         out_sideband[index] <= push_sideband;
       end else if (out_pop & (index != OUTPUT_DEPTH - 1)) begin

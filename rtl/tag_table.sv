@@ -30,6 +30,8 @@ module tag_table (
   input  logic [7:0]   lookup_tag,
   input  logic [7:0]   lookup_generation,
   output logic         lookup_match,
+  input  logic         restore_valid,
+  input  logic [7:0]   restore_tag,
 
   // timeout completions to rx_buffer
   output logic         timeout_valid,
@@ -68,6 +70,7 @@ module tag_table (
   // One-hot tag selects
   logic [255:0] landing_select;
   logic [255:0] free_select;
+  logic [255:0] restore_select;
   logic [255:0] timeout_select;
 
   // Scanner
@@ -258,16 +261,18 @@ module tag_table (
   end
 
   // Set and clear the valid bits
-  // A landing allocation wins over a free of the same tag.
+  // A landing allocation wins over a free of the same tag. A completion that a link clear cut after its
+  // lookup gives its tag back, with the entry as it was, so the deadline recovers the request.
   assign landing_select = decode_tag(entry_write_tag);
   assign free_select = decode_tag(free_tag);
   assign timeout_select = decode_tag(scan2_tag);
+  assign restore_select = decode_tag(restore_tag);
 
   always_ff @(posedge core_clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (core_reset) begin
         valid[tag] <= 1'b0;
-      end else if (entry_write_valid & entry_write_alloc & landing_select[tag]) begin
+      end else if ((entry_write_valid & entry_write_alloc & landing_select[tag]) | (restore_valid & restore_select[tag])) begin
         valid[tag] <= 1'b1;
       end else if ((free_valid & free_select[tag]) | (start_timeout & timeout_select[tag])) begin
         valid[tag] <= 1'b0;

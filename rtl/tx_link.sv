@@ -143,41 +143,52 @@ module tx_link (
   end
 
   // Reissue slots
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     REISSUE_IDLE,
     REISSUE_WAIT,
     REISSUE_GRANTED,
+    REISSUE_FETCHED,
+    REISSUE_HELD,
     REISSUE_CAPTURE
   } reissue_state_t;
 
   reissue_state_t reissue_state;
   reissue_state_t reissue_state_next;
-  logic           queue_empty;
   logic           reissue_capture;
+  logic           reissue_slot;
   logic [1:0]     staging_room;
 
   assign reissue_room = staging_room[reissue_vc];
 
-  // Close the port for a reissue only while its VC has staging room
-  // A reissue that cannot be staged would otherwise hold the port closed for
-  // the other VC. Room lost while the intake drains reopens the port.
+  // Fetch a reissue's header while the port stays open, then take one port cycle for it
+  // The header store has one port, so the grant waits for a cycle without an allocation. A reissue is
+  // granted only while its VC has staging room, and the header waits in the tag table's register for a
+  // packet boundary of the port with the skid free.
   always_comb begin
     reissue_state_next = reissue_state;
     case (reissue_state)
       REISSUE_IDLE: begin
-        if (reissue_pending && reissue_room && accept_remaining_next == 3'd0) begin
+        if (reissue_pending && reissue_room) begin
           reissue_state_next = REISSUE_WAIT;
         end
       end
       REISSUE_WAIT: begin
         if (!reissue_room) begin
           reissue_state_next = REISSUE_IDLE;
-        end else if (queue_empty) begin
+        end else if (!alloc_valid) begin
           reissue_state_next = REISSUE_GRANTED;
         end
       end
       REISSUE_GRANTED: begin
-        reissue_state_next = REISSUE_CAPTURE;
+        reissue_state_next = REISSUE_FETCHED;
+      end
+      REISSUE_FETCHED: begin
+        reissue_state_next = reissue_valid ? REISSUE_HELD : REISSUE_IDLE;
+      end
+      REISSUE_HELD: begin
+        if (reissue_slot) begin
+          reissue_state_next = REISSUE_CAPTURE;
+        end
       end
       default: begin
         reissue_state_next = REISSUE_IDLE;
@@ -193,8 +204,8 @@ module tx_link (
     end
   end
 
-  assign reissue_grant = reissue_state == REISSUE_WAIT && reissue_room && queue_empty;
-  assign reissue_capture = reissue_state == REISSUE_CAPTURE && reissue_valid;
+  assign reissue_grant = reissue_state == REISSUE_WAIT && reissue_room && !alloc_valid;
+  assign reissue_capture = reissue_state == REISSUE_CAPTURE;
 
   // Form the incoming queue entry
   logic         entry_valid;
@@ -246,7 +257,6 @@ module tx_link (
   logic [1:0]   drop_open;
   logic [1:0]   assembly_open;
 
-  assign queue_empty = !head_valid[0] && !head_valid[1] && !skid_valid;
 
   // Pick one head to leave per cycle, the older one first
   logic         stage_vc;
@@ -280,6 +290,7 @@ module tx_link (
 
   assign skid_from_entry = entry_valid && !head_open[entry_vc];
   assign skid_valid_next = skid_valid ? !head_open[skid_vc] : skid_from_entry;
+  assign reissue_slot = accept_remaining_next == 3'd0 && !skid_valid_next;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -325,12 +336,12 @@ module tx_link (
 
   // Drive req_ready a cycle ahead from the intake state
   // The port cannot see the VC of its next flit, so it stays open only while the skid is free to take a flit
-  // whose head register is held.
+  // whose head register is held. A reissue closes it for the cycle of its header alone.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ready_register <= 1'b0;
     end else begin
-      ready_register <= accept_enable && !skid_valid_next && reissue_state_next == REISSUE_IDLE;
+      ready_register <= accept_enable && !skid_valid_next && reissue_state_next != REISSUE_CAPTURE;
     end
   end
 

@@ -214,3 +214,27 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_packet_image_certain.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_clear_cut_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_failed_check_certain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_pass_lags.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_ready_both_heads.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_reissue_port_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_cut_tag_kept.patch"
+fails = "bench"
