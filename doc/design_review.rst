@@ -476,3 +476,58 @@ Changes after review
      - passed on the RTL (bench at ``f3a8a77``, planted fault at
        ``faa0123``); not yet on a netlist, because clean-21 has not reached
        sign-off
+   * - CH-15
+     - The partner resets while ``rsp_ready`` is held low and the output
+       side stands inside a completion. After the restart the new
+       session's completions are accepted at the same numbers, and the
+       old completion is delivered with the last flit of the new
+       session's first completion on that VC.
+     - high
+     - A packet that the output side reads on after a link clear is
+       dropped whole, and a completion whose lookup freed its tag gives
+       the tag back, so its deadline recovers the request
+       (:doc:`plan`, Receive buffers).
+     - ``resets`` (``restart_with_response_held_case``, reads and random
+       requests at 0.2 flits per cycle); faults ``bench_clear_cut_lost``
+       and ``bench_cut_tag_kept``
+     - passed on the RTL (bench at ``7ee7c05``); netlists with clean-22
+   * - CH-16
+     - The partner's REPLAY_START is hit by a bit error where payload is
+       due and read as payload. A REPLAY_START image in the replayed read
+       data then cuts a packet that the partner never sent, the check
+       fails, framing stays certain, and an INIT image behind it restarts
+       this end alone.
+     - high
+     - Every cut puts framing in doubt, whatever its check gives, so a
+       packet that ends inside the check is an error in doubt and the
+       replay is taken once a run of good units makes framing certain
+       (:doc:`plan`, Receiving).
+     - ``framing`` (``init_image_after_failed_check_case``,
+       ``image_traffic_case``); fault ``bench_failed_check_certain``
+     - passed on the RTL (bench at ``7ee7c05``); netlists with clean-22
+   * - CH-17
+     - A check that passes sets the error state at stage 2, and the cut at
+       stage 0 does not see it for the flit right behind the check's last
+       flit. A REPLAY_START there is read as payload and the next error
+       requests no NAK.
+     - medium
+     - The error state for the flit in the deskew register also counts a
+       pass that is known in stage 1.
+     - ``framing`` (``replay_start_after_passed_check_case`` with zero,
+       one and two IDLE flits); fault ``bench_pass_lags``
+     - passed on the RTL (bench at ``7ee7c05``); netlists with clean-22
+   * - CH-18
+     - With a request offered in every cycle on both VCs, an IDLE flit
+       leaves in a data slot. One VC's full staging closed the request
+       port for two cycles, and a reissue closed it for four cycles to
+       insert one flit, which the 6-cycle staging delay line could not
+       cover.
+     - medium
+     - ``req_ready`` stays open while the skid register is free. A reissue
+       reads its header while the port stays open and takes one port
+       cycle at a packet boundary (:doc:`plan`, Transmit path and
+       Request tags and end-to-end retry).
+     - ``workload`` (``full_load_case``, seeds 11, 23 and 37, with two
+       reads left unanswered per window); faults
+       ``bench_ready_both_heads`` and ``bench_reissue_port_held``
+     - passed on the RTL (bench at ``7ee7c05``); netlists with clean-22

@@ -3112,6 +3112,10 @@ module ascella_ll_tb;
     image_data_percent = 50;
     wire_error_per_mille = 4;
     replay_start_error_percent = 50;
+
+    // A REPLAY_START image that cuts a read completion in our error state leaves framing in doubt, so
+    // the partner's next ACK is ignored and our block can later replay from an older one
+    older_replay = 1;
     start = cycle;
     while (cycle - start < IMAGE_TRAFFIC_CYCLES && block_init_periods == periods)
       wait_cycles(1);
@@ -3124,6 +3128,7 @@ module ascella_ll_tb;
       note($sformatf("%0d NAKs from our block, no restart", observed_block_naks - naks));
     restart_if_failed(failures_before);
     drain(3000);
+    older_replay = 0;
     read_completion_length = 4;
   endtask
 

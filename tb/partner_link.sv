@@ -66,6 +66,7 @@ module partner_link
 
   // acknowledgement state
   logic [8:0] last_ack_seq[2] = '{default: '0};
+  logic [8:0] ack_history[$][2];
   logic [8:0] nak_sent_seq[2] = '{default: '0};
   longint nak_sent_cycle = -1;
   logic [8:0] scripted_nak_seq[2] = '{default: '0};
@@ -119,6 +120,9 @@ module partner_link
       nak_sent_cycle = cycle;
     end
     last_ack_seq = expected_seq;
+    ack_history.push_back(expected_seq);
+    if (ack_history.size() > ACK_HISTORY_DEPTH)
+      void'(ack_history.pop_front());
     last_ack_freed = freed_count;
     partner_advertised_freed = freed_count;
     cycles_since_ack = 0;
@@ -147,9 +151,12 @@ module partner_link
       freed_count[vc] = '0;
       freed_held[vc] = '0;
       last_ack_seq[vc] = '0;
+      floor_known[vc] = 0;
       last_ack_freed[vc] = '0;
       partner_advertised_freed[vc] = '0;
     end
+    ack_history.delete();
+    ack_history.push_back('{9'd0, 9'd0});
     packet_rest.delete();
     packet_flip.delete();
     replay_queue.delete();
@@ -782,8 +789,9 @@ module partner_link
       note($sformatf("reissue of tag %0d (read, VC%0d), number %0d", tag, vc, tags[tag].reissues));
 
       // A reissue seen while the link recovers may have waited in staging for credit, so the cycle
-      // of its decision, and with it the next deadline, is not known
-      tags[tag].deadline = relaxed ? 0 : cycle - REISSUE_FLIGHT + deadline_timeout();
+      // of its decision, and with it the next deadline, is not known. Credit also lags while our block
+      // ignores the partner's ACKs in framing doubt.
+      tags[tag].deadline = relaxed || older_replay ? 0 : cycle - REISSUE_FLIGHT + deadline_timeout();
     end
 
     // A reissue decided before the completion freed its tag can still be on its way out, held in
@@ -832,12 +840,21 @@ module partner_link
       if (replay_first_pending && replay_flexible && replay_expect.size() != 0 && replay_expect[0].vc != vc)
         expect_block_replay(1, replay_cut_vc, replay_cut_seq, replay_cut_length, 1);
       replay_first_pending = 0;
+      if (older_replay && index == 0 && !replay_vc_started[vc] &&
+          !(replay_expect.size() != 0 && replay_expect[0].vc == vc && replay_expect[0].seq == seq))
+        rebase_block_replay(vc, seq);
+      if (index == 0 && !replay_vc_started[vc] && !relaxed) begin
+        replay_floor[vc] = block_sent[vc] - 16'(9'(block_sent[vc][8:0] - replay_base[vc]));
+        floor_known[vc] = 1;
+      end
+      if (index == 0)
+        replay_vc_started[vc] = 1;
       if (replay_expect.size() == 0)
         in_block_replay = 0;
       else begin
-        // After a lane loss or in framing doubt our block may not have taken the partner's latest ACK,
-        // so its replay can start with older flits of the expected VC
-        if ((relaxed || older_replay) && 9'(block_sent[vc][8:0] - seq) != 0 && 9'(block_sent[vc][8:0] - seq) <= 9'd256 &&
+        // After a lane loss our block may not have taken the partner's latest ACK, so its replay can
+        // start with older flits of the expected VC
+        if (relaxed && 9'(block_sent[vc][8:0] - seq) != 0 && 9'(block_sent[vc][8:0] - seq) <= 9'd256 &&
             !(replay_expect[0].vc == vc && replay_expect[0].seq == seq))
           ;
         else begin
@@ -846,8 +863,10 @@ module partner_link
                            replay_expect[0].vc, replay_expect[0].seq));
           void'(replay_expect.pop_front());
         end
+
+        // Keep the replay open for the other VC, whose flits can all lie behind the partner's last ACK
         if (replay_expect.size() == 0)
-          in_block_replay = 0;
+          in_block_replay = older_replay && !(replay_vc_started[0] && replay_vc_started[1]);
       end
     end
 
@@ -889,6 +908,47 @@ module partner_link
       end else if (!relaxed)
         fail($sformatf("flit VC%0d seq %0d ahead of the next new number %0d: flits lost", vc, seq, next));
     end
+  endfunction
+
+  // An ACK that reached our block in framing doubt was ignored, so its replay starts from the last ACK
+  // that it took. That is the VC's number in one of the partner's recent ACKs, never behind the base of
+  // its last replay. Replace the VC's expected flits with those from that number on.
+  localparam int ACK_HISTORY_DEPTH = 1024;
+  logic [15:0] replay_floor[2] = '{default: '0};
+  bit floor_known[2] = '{0, 0};
+  bit replay_vc_started[2] = '{0, 0};
+
+  function automatic void rebase_block_replay(bit vc, logic [8:0] seq);
+    logic [8:0] span;
+    bit known;
+    slot_t slot;
+    slot_t others[$];
+    span = block_sent[vc][8:0] - seq;
+    known = 0;
+    foreach (ack_history[i])
+      known |= ack_history[i][vc] == seq;
+    if (span == 0)
+      return;
+    if (span > 9'd256 || !known || (floor_known[vc] && 16'(block_sent[vc] - replay_floor[vc]) < 16'(span))) begin
+      note($sformatf("replay of VC%0d from seq %0d, which is not an ACK number of the partner since its replay from %0d",
+                     vc, seq, replay_floor[vc][8:0]));
+      return;
+    end
+    note($sformatf("replay of VC%0d from seq %0d, an older ACK than the partner's last (%0d)", vc, seq,
+                   replay_base[vc]));
+    foreach (replay_expect[i])
+      if (replay_expect[i].vc != vc || 9'(replay_expect[i].seq - replay_base[vc]) >= 9'(block_sent[vc][8:0] - replay_base[vc]))
+        others.push_back(replay_expect[i]);
+    replay_expect.delete();
+    for (int i = 0; i < int'(span); i++) begin
+      slot.vc = vc;
+      slot.seq = seq + 9'(i);
+      replay_expect.push_back(slot);
+    end
+    foreach (others[i])
+      replay_expect.push_back(others[i]);
+    replay_base[vc] = seq;
+    in_block_replay = 1;
   endfunction
 
   // Build the expected replay order after REPLAY_START from our block
@@ -1218,6 +1278,7 @@ module partner_link
       foreach (expected_requests[vc][i])
         expected_requests[vc][i].optional = 1;
       block_sent[vc] = '0;
+      floor_known[vc] = 0;
     end
     replay_expect.delete();
     in_block_replay = 0;
@@ -1266,6 +1327,9 @@ module partner_link
     if (unsure_cut)
       judge_replay_start(flit);
     check_refresh_due(kind);
+
+    if (in_block_replay && replay_expect.size() == 0 && kind != TYPE_HEADER)
+      in_block_replay = 0;
 
     // A replay sends whole packets back to back, from a header of an unacknowledged packet on
     if (in_block_replay && replay_expect.size() != 0 && !relaxed && kind != TYPE_HEADER &&
@@ -1397,7 +1461,10 @@ module partner_link
     replay_cut_length = rx_length;
     replay_base = replay_from_nak ? scripted_nak_seq : last_ack_seq;
     replay_from_nak = 0;
+    replay_vc_started = '{0, 0};
     expect_block_replay(cut, rx_vc, rx_seq, rx_length, 0);
+    if (older_replay)
+      in_block_replay = 1;
     replay_cut_position = cut ? rx_index - 1 : -1;
     replay_cut_vc_seen = rx_vc;
     replay_vc_flits = '{0, 0};
