@@ -1892,13 +1892,11 @@ module ascella_ll_tb;
     passed = 1;
   endtask
 
-  task automatic staged_reads_drain();
+  // Use up VC1 credit, the last of it with reads, and leave VC1 staging empty
+  task automatic use_up_vc1_credit(output bit done);
     longint start;
     int left;
-    bit passed;
-
-    // Use up VC1 credit, the last of it with reads. The sweep then runs twice, to move our skip sets
-    // against it.
+    done = 0;
     hold_credit[1] = 1;
     start = cycle;
     while (partner_advertised_freed[1] != u_partner.freed_count[1] && cycle - start < 400)
@@ -1924,6 +1922,17 @@ module ascella_ll_tb;
     repeat (left)
       request(KIND_READ, 1, -1);
     wait_vc1_staged(0);
+    done = 1;
+  endtask
+
+  task automatic staged_reads_drain();
+    bit done;
+    bit passed;
+
+    // The sweep runs twice, to move our skip sets against it
+    use_up_vc1_credit(done);
+    if (!done)
+      return;
 
     for (int pass = 0; pass < 2; pass++) begin
       for (int offset = STAGED_FIRST_OFFSET; offset <= STAGED_LAST_OFFSET; offset++) begin
@@ -1938,6 +1947,127 @@ module ascella_ll_tb;
     end
     hold_credit[1] = 0;
     completions_enabled = 1;
+  endtask
+
+  // Head-of-line block at the skid register. Without VC1 credit nothing leaves VC1 staging, so the VC1
+  // flits that the port takes fill its 8 staging slots, then its head register, then the skid.
+  localparam int STAGING_FLITS = 8;
+  localparam int SKID_FILL = STAGING_FLITS + 2;
+  localparam int SKID_HOLD = 200;
+  localparam int SKID_PACKETS = 8;
+  bit skid_watch = '0;
+  bit skid_early_seen = '0;
+  longint skid_taken_start[2];
+
+  // Judge each cycle in which the port keeps an offered flit waiting. A flit taken in the cycle before
+  // is in the skid already, so the counts of the flits taken so far are compared with SKID_FILL as
+  // they are. VC0 flits leave, so its count is an upper bound.
+  always @(posedge bench_clk)
+    if (skid_watch && !skid_early_seen && u_transaction.req_valid && !u_transaction.request_transfer) begin
+      longint taken[2];
+      for (int vc = 0; vc < 2; vc++)
+        taken[vc] = vc_flits_accepted[vc] - skid_taken_start[vc];
+      if (taken[0] < SKID_FILL && taken[1] < SKID_FILL) begin
+        skid_early_seen = 1;
+        fail($sformatf("req_ready low with %0d VC1 and %0d VC0 flits taken and no VC1 credit, %s (%0d flits of one VC)",
+                       taken[1], taken[0], "before the skid can hold a flit", SKID_FILL));
+      end
+    end
+
+  task automatic skid_block_case();
+    bit done;
+    logic [1:0] packet_kind[SKID_PACKETS];
+    bit packet_vc[SKID_PACKETS];
+    int packet_tag[SKID_PACKETS];
+    longint taken[2];
+    longint expected[2];
+    longint offer_cycle;
+    longint release_cycle;
+    longint start;
+    logic [15:0] vc1_sent;
+    logic [15:0] vc1_flits;
+    int last_vc1;
+
+    note("VC1 without credit fills staging, head register and skid, VC0 passes until the skid is taken");
+    use_up_vc1_credit(done);
+    if (!done)
+      return;
+
+    // Offer a VC1 write and four VC1 reads for staging and the head register, a VC0 write that must
+    // pass them, a VC1 read for the skid, and a VC0 write that waits behind it
+    packet_kind = '{KIND_WRITE, KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ, KIND_WRITE};
+    packet_vc = '{1, 1, 1, 1, 1, 0, 1, 0};
+    vc1_flits = '0;
+    for (int i = 0; i < SKID_PACKETS; i++) begin
+      packet_tag[i] = int'(u_transaction.free_tags[i]);
+      if (packet_vc[i])
+        vc1_flits += packet_kind[i] == KIND_WRITE ? 16'd5 : 16'd1;
+    end
+
+    // Count the flits that the port must take, up to the VC1 flit that fills the skid
+    expected = '{0, 0};
+    for (int i = 0; i < SKID_PACKETS; i++)
+      for (int flit = 0; flit < (packet_kind[i] == KIND_WRITE ? 5 : 1); flit++)
+        if (expected[1] < SKID_FILL)
+          expected[packet_vc[i]]++;
+    note($sformatf("port must take %0d VC1 and %0d VC0 flits back to back, then hold req_ready low", expected[1],
+                   expected[0]));
+    offer_cycle = cycle;
+    skid_taken_start = vc_flits_accepted;
+    skid_early_seen = 0;
+    skid_watch = 1;
+    for (int i = 0; i < SKID_PACKETS; i++)
+      request(packet_kind[i], packet_vc[i], packet_tag[i]);
+
+    // Hold VC1 credit and count what the port took
+    wait_cycles(SKID_HOLD);
+    for (int v = 0; v < 2; v++)
+      taken[v] = vc_flits_accepted[v] - skid_taken_start[v];
+    note($sformatf("port took %0d VC1 and %0d VC0 flits in %0d cycles without VC1 credit", taken[1], taken[0],
+                   SKID_HOLD));
+    if (taken[1] != expected[1] || taken[0] != expected[0])
+      fail($sformatf("port took %0d VC1 and %0d VC0 flits before req_ready stayed low, expected %0d and %0d",
+                     taken[1], taken[0], expected[1], expected[0]));
+    if (req_ready !== 1'b0)
+      fail("req_ready high with the skid holding a VC1 flit and no VC1 credit");
+    if (request_sent_cycle[packet_tag[5]] <= offer_cycle)
+      fail($sformatf("VC0 write tag %0d not sent while VC1 waits for credit", packet_tag[5]));
+    if (u_partner.block_sent[1] != 16'(partner_advertised_freed[1] + 16'd512))
+      fail("VC1 flits sent without credit");
+    skid_watch = 0;
+
+    // Return VC1 credit and wait for every flit on the link
+    release_cycle = cycle;
+    vc1_sent = u_partner.block_sent[1];
+    hold_credit[1] = 0;
+    start = cycle;
+    while ((directed_requests.size() != 0 || u_transaction.packet_queue.size() != 0 ||
+            expected_requests[0].size() != 0 || expected_requests[1].size() != 0) && cycle - start < 1000)
+      wait_cycles(1);
+    if (cycle - start >= 1000) begin
+      fail($sformatf("%0d VC1 and %0d VC0 flits not sent 1,000 cycles after VC1 credit returned",
+                     expected_requests[1].size(), expected_requests[0].size()));
+      return;
+    end
+    note($sformatf("every flit sent %0d cycles after VC1 credit returned", cycle - release_cycle));
+
+    // Check the order of the headers on each VC and the VC1 flit count
+    last_vc1 = -1;
+    for (int i = 0; i < SKID_PACKETS; i++) begin
+      if (request_sent_cycle[packet_tag[i]] <= offer_cycle)
+        fail($sformatf("tag %0d taken at the port but never sent", packet_tag[i]));
+      if (packet_vc[i] && last_vc1 >= 0 &&
+          request_sent_cycle[packet_tag[i]] <= request_sent_cycle[packet_tag[last_vc1]])
+        fail($sformatf("VC1 tag %0d sent at cycle %0d, not after tag %0d taken before it", packet_tag[i],
+                       request_sent_cycle[packet_tag[i]], packet_tag[last_vc1]));
+      if (packet_vc[i])
+        last_vc1 = i;
+    end
+    if (request_sent_cycle[packet_tag[7]] <= request_sent_cycle[packet_tag[5]])
+      fail($sformatf("VC0 tag %0d sent ahead of tag %0d", packet_tag[7], packet_tag[5]));
+    if (u_partner.block_sent[1] - vc1_sent != vc1_flits)
+      fail($sformatf("%0d VC1 flits sent after VC1 credit returned, expected %0d", u_partner.block_sent[1] - vc1_sent,
+                     vc1_flits));
   endtask
 
   // Credit and back-pressure
@@ -2098,6 +2228,8 @@ module ascella_ll_tb;
 
     note("VC1 reads staged without credit leave back to back, a VC1 read and a VC0 write taken at swept offsets");
     staged_reads_drain();
+    drain(3000);
+    skid_block_case();
     drain(3000);
     set_reissue_timeout(1024);
     check_counters_observed();
