@@ -527,7 +527,9 @@ Changes after review
        reads its header while the port stays open and takes one port
        cycle at a packet boundary (:doc:`plan`, Transmit path and
        Request tags and end-to-end retry).
-     - ``workload`` (``full_load_case``, seeds 11, 23 and 37, with two
-       reads left unanswered per window); faults
-       ``bench_ready_both_heads`` and ``bench_reissue_port_held``
+     - ``credit`` (``skid_block_case``: 10 VC1 and 5 VC0 flits taken
+       without VC1 credit before ``req_ready`` stays low), fault
+       ``bench_ready_both_heads``; ``workload`` (``full_load_case``, seeds
+       11, 23 and 37, with two reads left unanswered per window), fault
+       ``bench_reissue_port_held``
      - passed on the RTL (bench at ``7ee7c05``); netlists with clean-22
