@@ -499,9 +499,9 @@ Figures of the current database
 The figures below come from run clean-20 (``runs/clean-20.rst``), whose
 final database the flow of ``make signoff`` built from commits ``588b05e``
 to ``074e4ae``, and from the views that ``make views`` built from it. They
-describe release 1.6. Run clean-21 (``runs/clean-21.rst``) built the layout
+describe release 1.6. Run clean-22 (``runs/clean-22.rst``) builds the layout
 of the current RTL with the same outline, pins, port budgets and power grid;
-its views were not built, so these figures are not yet its own.
+until its views are built, these figures are not its own.
 
 Worst slack of sign-off, in ps:
 
