@@ -1,0 +1,54 @@
+clean-22: the repairs of release 1.6's port defects laid out
+============================================================
+
+Clean-22 builds a new layout for the repairs of six defects found at the
+ports of release 1.6 (``doc/design_review.rst``, CH-13 to CH-18). Against
+clean-21 the RTL of ``rx_link``, ``rx_buffer``, ``tx_link``,
+``tag_table`` and the top changed again (commits ``a6bbf96`` and
+``7ee7c05``), so every stage ran from synthesis, and the ECO's routing
+retries now run in an OpenROAD session of their own (``aba1383``).
+
+First attempt
+-------------
+
+The first attempt started at ``aba1383`` (RTL ``a6bbf96``). While it ran,
+the new bench cases found two more faults of that RTL: a completion cut by
+a link clear was answered by a timeout completion before the tag's
+deadline, and a reissue closed the request port for four cycles, which
+left an IDLE flit in a data slot under full load. Commit ``7ee7c05`` gives
+the cut completion's tag back and lets a reissue take one port cycle. The
+attempt was stopped in detailed routing.
+
+Run
+---
+
+The clone at ``7ee7c05`` with ``build`` on the first attempt's folder ran
+``make final FLOW_THREADS=8 FLOW_CPUS=7-14``; every stage ran again,
+because synthesis's inputs changed. Synthesis gave 78,684 cells against
+76,574 in clean-21::
+
+    flow: synth done in 400 s
+    flow: floorplan done in 66 s
+    flow: place done in 320 s
+    flow: cts done in 421 s
+    flow: grt done in 3453 s
+
+Global routing needed three rounds of 30 extra iterations to clear its
+overflow, and dropped the double-spacing rule of two clock nets
+(``bus_clock`` and a lane's reset synchronizer clock) on the way. The
+``core_clk`` tree came out late in sector 5 (x = 269 to 314 um, between
+the receive banks of VC0)::
+
+    core clock balance: before leaves 588 latest 283.6 to 408.6 ps, spread 125.0 ps, 0 pads
+    core clock balance: round 2 clkbuf_core_leaf_, 52 branches with 52 pads, 15.3 ps per pad leaves 588 latest 389.2 to 409.7 ps, spread 20.5 ps, 489 pads
+
+On placement parasitics at the clock-tree stage the same sector's leaves
+read 303.9 to 330.3 ps, and the latest leaf of any sector 362.4 ps, so the
+lateness comes from the global routes. The middle nets of sector 5 run
+130 to 156 um (``clkbuf_core_middle_53``, ``_54``, ``_56``, with wire on
+M2 to M5) where the other middle nets run 58 to 77 um on M6 and M7, and the
+root net has 252 um of M6 and 107 um of M7 for a span of 210 um (clean-20:
+240 and 33). The balance pads every other branch up to the late sector,
+and the ECO can only take out pads that the balance put in, so the
+insertion stays above the target of 350 ps. The setup repair after global
+routing ended at +0.16 ps.
