@@ -52,3 +52,36 @@ root net has 252 um of M6 and 107 um of M7 for a span of 210 um (clean-20:
 and the ECO can only take out pads that the balance put in, so the
 insertion stays above the target of 350 ps. The setup repair after global
 routing ended at +0.16 ps.
+
+Detailed routing ended with 0 violations (0th iteration 24,068) in 2,795 s.
+
+ECO
+---
+
+Sign-off's parasitics of the routed database read setup -2.5 ps at SS (one
+endpoint, ``rsp_ready`` to ``u_rx_buffer.out_data[1][6]``) and hold
++5.0 ps at FF. The ECO's clock step found the late sector and took out
+every pad above the cap of 330 ps, which it can do only where the balance
+put pads::
+
+    eco clock: 597 leaves and RAM pins, latest sink 419.1 ps, 446 pads out for the cap of 330.0 ps, then sinks 249.0 to 376.8 ps, skew 127.8 ps against the goal of 70.0; 1177 pads
+    eco before: slow setup -1.7 ps, hold 15.7 ps
+    eco before: fast setup 139.5 ps, hold 5.0 ps
+    eco after: slow setup 5.6 ps, hold 15.7 ps
+    eco after: fast setup 144.3 ps, hold 10.0 ps
+    eco: 1488 cells added or resized, 446 taken out
+
+The latest sink stays at 376.8 ps, 26.8 ps over the insertion target. The
+ECO's routing stopped on a pin without access, and the retry in a session
+of its own (``flow/eco_retry.tcl``) routed to 0 violations::
+
+    eco route: stopped at u_tag_table.issue_generation\[92\]\[6\]$_SDFFCE_PN0P_/SE, net net14421 goes to a new session
+    eco retry: dropped the wires of 1 nets
+    [INFO DRT-0199]   Number of violations = 1552.
+    [INFO DRT-0199]   Number of violations = 174.
+    [INFO DRT-0199]   Number of violations = 180.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage took 2,510 s.
