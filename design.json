@@ -102,6 +102,7 @@
       "+test=regs",
       "+test=credit",
       "+test=init",
+      "+test=init +seed=5 +verilator+rand+reset+1",
       "+test=deskew",
       "+test=shift",
       "+test=framing"

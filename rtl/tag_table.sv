@@ -367,8 +367,10 @@ module tag_table (
   // Let a new reissue replace one whose VC has no staging room
   // The replaced tag keeps its entry and stays past its deadline, so the
   // scanner finds it again. tx_link grants only with room, so a granted
-  // reissue is never replaced.
-  assign slot_free = ~slot_valid | (reissue_pending & ~reissue_room);
+  // reissue is never replaced. A new reissue waits for the granted one's
+  // entry rewrite, which an allocation can hold back and which reads the
+  // register.
+  assign slot_free = (~slot_valid & ~rewrite_pending) | (reissue_pending & ~reissue_room);
   assign slot_ok = ~slot_dirty & ~changed(slot_tag) & ~(lookup_valid & (lookup_tag == slot_tag));
 
   always_ff @(posedge core_clk) begin

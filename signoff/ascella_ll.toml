@@ -238,3 +238,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench_cut_tag_kept.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_rewrite_slot_lost.patch"
+fails = "bench"
