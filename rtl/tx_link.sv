@@ -183,7 +183,11 @@ module tx_link (
         reissue_state_next = REISSUE_FETCHED;
       end
       REISSUE_FETCHED: begin
-        reissue_state_next = reissue_valid ? REISSUE_HELD : REISSUE_IDLE;
+        if (reissue_valid) begin
+          reissue_state_next = REISSUE_HELD;
+        end else begin
+          reissue_state_next = REISSUE_IDLE;
+        end
       end
       REISSUE_HELD: begin
         if (reissue_slot) begin
