@@ -370,10 +370,22 @@ tree, with placement parasitics and no setup repair.
      - 0 (router, detailed routing); 63 in the ECO's routing
      - 76,574 after synthesis; not signed off
      - ``clean-21.rst``
+   * - clean-22
+     - ``7ee7c05``
+     - ``make final`` in a clone, first attempt at ``aba1383`` (RTL ``a6bbf96``) stopped in detailed routing for two RTL faults found by the bench; synthesis to GDS at ``7ee7c05`` (``core_clk`` sector 5 late after global routing, 408.6 ps before the balance); ECO routing stopped on a pin without access and a retry in its own session routed to 0; ``make signoff`` at ``812069f``
+     - +3.2 at SS (sign-off)
+     - 0
+     - -13.6 at FF (19 endpoints), -6.2 at TT, -0.2 at SS
+     - 0
+     - 0 (router, ECO retry); drc pass
+     - 78,684 after synthesis; SIGNOFF FAIL (``gatesim`` 20 of 24 from a tag-table fault of ``7ee7c05``, mended in ``2d2df94``; ``slack``), release bars the same
+     - ``clean-22.rst``
 
-``signoff.csv`` holds the main figures of the clean-20 sign-off run, written
-by ``signoff run --record``: setup slack +3.3 ps, hold slack +5.7 ps, power
-102.07 mW, cell area 11,322 um2 and wire length 601,829 um. Clean-18 wrote
+``signoff.csv`` holds the main figures of the clean-22 sign-off run, written
+by ``signoff run --record``: setup slack +3.2 ps, hold slack -13.6 ps, power
+103.87 mW, cell area 11,845 um2 and wire length 623,233 um. Clean-20 wrote
+setup slack +3.3 ps, hold slack +5.7 ps, power 102.07 mW, cell area
+11,322 um2 and wire length 601,829 um. Clean-18 wrote
 setup slack +5.0 ps, hold slack +4.9 ps, power
 101.39 mW, cell area 11,118 um2 and wire length 589,111 um. Clean-17 wrote
 setup slack -2.2 ps, hold slack +4.1 ps, power 105.20 mW, cell area

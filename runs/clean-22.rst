@@ -85,3 +85,82 @@ of its own (``flow/eco_retry.tcl``) routed to 0 violations::
     [INFO DRT-0199]   Number of violations = 0.
 
 The ECO stage took 2,510 s.
+
+The swap stage (``eco-vt``) took 273 s and fill and GDS 258 s.
+
+Sign-off
+--------
+
+``make signoff`` at ``812069f`` (flow stages kept by their stamps) ran the
+command on the final database: ``SIGNOFF FAIL``, 27 passed, failed
+``gatesim`` and ``slack``. The release bars (``signoff run --release`` on
+seven other cores) failed the same two checks. Every other check passed,
+among them ``drc``, ``lvs``, ``ir`` (1.02% on VDD, 0.98% on VSS),
+``clocks`` (40 of 40, skew 75.7 ps), ``equiv``, ``crossings``, ``bench``
+(21 of 21), ``mutants`` and ``faults`` (30 of 30)::
+
+    fail hold/func/FF: -0.013617 ns (at least 0), u_rx_buffer.bank_write_data[7]$_DFFE_PP_/QN to u_rx_buffer.u_bank_vc0_even.u_macro/wd_in[7]; 19 of 25614 endpoints miss, by 0.1129 ns in all
+    fail hold/func/TT: -0.006235 ns (at least 0), u_lane_rx2.u_elastic_buffer.read_gray[2]$_SDFFE_PP0P_/QN to u_lane_rx2.u_elastic_buffer.read_gray[1]$_SDFFE_PP0P_/SI; 3 of 25614 endpoints miss
+    fail hold/func/SS: -0.000195 ns (at least 0), u_lane_tx3.scrambler[26]$_SDFFE_PP1N_/QN to u_lane_tx3.scrambler[24]$_SDFFE_PP1N_/SI; 2 of 25614 endpoints miss
+    fail synth/test=resets,seed=3,verilator+rand+reset+2: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 20307: tag 39 reissued 3 times, retry limit 2
+    fail synth/test=init: fails from seed1, ones: BENCH FAIL cycle 8569: tag 152 reissued at cycle 8569 before its deadline 8687
+
+The hold misses at FF end on the write data of ``u_bank_vc0_even``, whose
+clock pin got four ECO pads (``clkbuf_core_eco_pad19702`` to ``19705``,
+the last driving 25.6 fF): the ECO timed those pads on its estimate of
+their new wires and read hold +10.0 ps, sign-off read -13.6 ps on the
+extracted ones.
+
+The gate-simulation failures are a fault of the RTL of ``7ee7c05``, seen
+only from non-zero start states. Since a reissue no longer waits for an
+empty intake, an allocation can hold the granted reissue's entry rewrite
+back, and a new reissue could load the tag table's reissue register in
+between: the rewrite then took the new tag, and the granted tag kept its
+old deadline and was reissued again at the scanner's next visit. The RTL
+bench ran ``init`` from zeros and passed; from flops at one it fails the
+same way. Commit ``2d2df94`` keeps the register busy until the rewrite is
+loaded, and the ``init`` run now starts from ones (``675e2f7``); every
+bench run then passes from ones and from random values. Neither change is
+in this layout.
+
+The own checks of ``make signoff`` stopped at the four-state run: Icarus
+could not compile the reissue state machine of ``7ee7c05`` (a ternary of
+two enum values). Commit ``675e2f7`` writes it as if/else, and the run
+then passes on the RTL (9 outputs known over 1,100 cycles). The scan shift
+simulation and the target checks ran on clean-22's final database by hand
+(``make scan-shift targets``), with the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-21
+     - clean-22
+   * - cells after synthesis
+     - 76,574
+     - 78,684
+   * - ``core_clk`` latest sink before the balance (global routes)
+     - 350.2 ps
+     - 408.6 ps
+   * - ECO before: setup SS / hold FF
+     - -22.3 / +5.5 ps
+     - -1.7 / +5.0 ps
+   * - ECO after: setup SS / hold FF
+     - +3.5 / +10.0 ps
+     - +5.6 / +10.0 ps
+   * - ECO routing
+     - 63 violations left (same session)
+     - 0 (second session)
+   * - sign-off setup / hold
+     - not run
+     - +3.2 / -13.6 ps
+   * - power, cell area, wire length
+     - not run
+     - 103.87 mW, 11,845 um2, 623,233 um
+
+Not run on clean-22: the hand-off views (``make views``), ``make
+checks-cases`` and the release record.
+
+The picture ``runs/pictures/routed.png`` was drawn from clean-22's
+``6_final.odb`` by ``flow/picture.tcl`` and scaled to 1,400 pixels wide
+with 256 colours (ImageMagick ``convert``).
