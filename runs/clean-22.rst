@@ -128,7 +128,17 @@ could not compile the reissue state machine of ``7ee7c05`` (a ternary of
 two enum values). Commit ``675e2f7`` writes it as if/else, and the run
 then passes on the RTL (9 outputs known over 1,100 cycles). The scan shift
 simulation and the target checks ran on clean-22's final database by hand
-(``make scan-shift targets``), with the results below.
+(``make scan-shift targets``). Every chain shifted (16 chains, 12,304
+flops, ``SCAN PASS``), and 24 of 25 targets were met. The miss is the
+``core_clk`` tree::
+
+    FAIL core_clk skew and insertion at SS: skew 140.5 ps, insertion 421.2 ps (target skew 80 ps, insertion 350 ps), 10658 flops 280.7 early to 404.2 late, 9 RAM clock pins 344.4 early, 393.5 to 421.2 late, 99.1 ps without OCV
+    TARGETS FAIL: 24 of 25 targets met
+
+So the late sector of the global routes stayed late after the ECO, and
+the ECO's pads in front of the RAM clock pins put those pins latest of
+all. The release bars gave ``SIGNOFF FAIL`` with 28 passed and the same
+two checks failed.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +168,8 @@ simulation and the target checks ran on clean-22's final database by hand
      - not run
      - 103.87 mW, 11,845 um2, 623,233 um
 
-Not run on clean-22: the hand-off views (``make views``), ``make
-checks-cases`` and the release record.
+Not run on clean-22: the hand-off views (``make views``) and ``make
+checks-cases``.
 
 The picture ``runs/pictures/routed.png`` was drawn from clean-22's
 ``6_final.odb`` by ``flow/picture.tcl`` and scaled to 1,400 pixels wide
