@@ -458,7 +458,7 @@ Changes after review
        for 600 cycles, the partner's NAK 50 cycles after the cut); fault
        ``bench_ack_past_written``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
    * - CH-14
      - After one bit error in a completion header, a header-only packet
        image with a good LCRC in the read data made framing certain, and an
@@ -475,7 +475,7 @@ Changes after review
        after a REPLAY_START image, with the expected and another number);
        fault ``bench_packet_image_certain``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
    * - CH-15
      - The partner resets while ``rsp_ready`` is held low and the output
        side stands inside a completion. After the restart the new
@@ -491,7 +491,9 @@ Changes after review
        requests at 0.2 flits per cycle); faults ``bench_clear_cut_lost``
        and ``bench_cut_tag_kept``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``); on clean-22's netlists the ``resets`` run failed
+       first on the tag-table fault of ``7ee7c05`` (mended in
+       ``2d2df94``, not laid out)
    * - CH-16
      - The partner's REPLAY_START is hit by a bit error where payload is
        due and read as payload. A REPLAY_START image in the replayed read
@@ -506,7 +508,7 @@ Changes after review
      - ``framing`` (``init_image_after_failed_check_case``,
        ``image_traffic_case``); fault ``bench_failed_check_certain``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
    * - CH-17
      - A check that passes sets the error state at stage 2, and the cut at
        stage 0 does not see it for the flit right behind the check's last
@@ -518,7 +520,7 @@ Changes after review
      - ``framing`` (``replay_start_after_passed_check_case`` with zero,
        one and two IDLE flits); fault ``bench_pass_lags``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
    * - CH-18
      - With a request offered in every cycle on both VCs, an IDLE flit
        leaves in a data slot. One VC's full staging closed the request
@@ -536,4 +538,4 @@ Changes after review
        11, 23 and 37, with two reads left unanswered per window), fault
        ``bench_reissue_port_held``
      - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); netlists with clean-22
+       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
