@@ -101,7 +101,7 @@
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=regs",
       "+test=credit",
-      "+test=init +seed=5 +verilator+rand+reset+1",
+      "+test=init +verilator+rand+reset+1",
       "+test=deskew",
       "+test=shift",
       "+test=framing"
