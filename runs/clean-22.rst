@@ -119,9 +119,10 @@ between: the rewrite then took the new tag, and the granted tag kept its
 old deadline and was reissued again at the scanner's next visit. The RTL
 bench ran ``init`` from zeros and passed; from flops at one it fails the
 same way. Commit ``2d2df94`` keeps the register busy until the rewrite is
-loaded, and the ``init`` run now starts from ones (``675e2f7``); every
-bench run then passes from ones and from random values. Neither change is
-in this layout.
+loaded, and the ``init`` run now starts from ones (``675e2f7``,
+``f43cc1f``); every bench run then passes from ones and from random
+values, and the planted fault ``bench_rewrite_slot_lost`` fails the bench
+(``faults``, 31 of 31 at ``f43cc1f``). Neither change is in this layout.
 
 The own checks of ``make signoff`` stopped at the four-state run: Icarus
 could not compile the reissue state machine of ``7ee7c05`` (a ternary of
