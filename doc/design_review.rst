@@ -21,7 +21,10 @@ ports of release 1.5, and their status is from run clean-20
 (``runs/clean-20.rst``), whose bench and gate simulation passed on the RTL
 that carries all twelve repairs. Rows CH-13 to CH-18 come from defects
 found at the ports of release 1.6; their bench cases and planted faults
-ran on the RTL, and their layout is run clean-22 (``runs/clean-22.rst``).
+ran on the RTL, and their status is from run clean-23
+(``runs/clean-23.rst``), whose sign-off, with bench, mutants, planted
+faults and gate simulation, passed on the RTL that carries all eighteen
+repairs.
 
 Ordinary operation
 ------------------
@@ -457,8 +460,8 @@ Changes after review
      - ``framing`` (VC1 writes whose payload equals REPLAY_START, no ACK
        for 600 cycles, the partner's NAK 50 cycles after the cut); fault
        ``bench_ack_past_written``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
    * - CH-14
      - After one bit error in a completion header, a header-only packet
        image with a good LCRC in the read data made framing certain, and an
@@ -474,8 +477,8 @@ Changes after review
      - ``framing`` (packet image and ACK image after a type error, and
        after a REPLAY_START image, with the expected and another number);
        fault ``bench_packet_image_certain``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
    * - CH-15
      - The partner resets while ``rsp_ready`` is held low and the output
        side stands inside a completion. After the restart the new
@@ -490,10 +493,8 @@ Changes after review
      - ``resets`` (``restart_with_response_held_case``, reads and random
        requests at 0.2 flits per cycle); faults ``bench_clear_cut_lost``
        and ``bench_cut_tag_kept``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``); on clean-22's netlists the ``resets`` run failed
-       first on the tag-table fault of ``7ee7c05`` (mended in
-       ``2d2df94``, not laid out)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
    * - CH-16
      - The partner's REPLAY_START is hit by a bit error where payload is
        due and read as payload. A REPLAY_START image in the replayed read
@@ -507,8 +508,8 @@ Changes after review
        (:doc:`plan`, Receiving).
      - ``framing`` (``init_image_after_failed_check_case``,
        ``image_traffic_case``); fault ``bench_failed_check_certain``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
    * - CH-17
      - A check that passes sets the error state at stage 2, and the cut at
        stage 0 does not see it for the flit right behind the check's last
@@ -519,8 +520,8 @@ Changes after review
        pass that is known in stage 1.
      - ``framing`` (``replay_start_after_passed_check_case`` with zero,
        one and two IDLE flits); fault ``bench_pass_lags``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
    * - CH-18
      - With a request offered in every cycle on both VCs, an IDLE flit
        leaves in a data slot. One VC's full staging closed the request
@@ -537,5 +538,5 @@ Changes after review
        ``bench_ready_both_heads``; ``workload`` (``full_load_case``, seeds
        11, 23 and 37, with two reads left unanswered per window), fault
        ``bench_reissue_port_held``
-     - passed on the RTL (bench, mutants and planted faults at
-       ``e3380e2``) and on both netlists of clean-22 (``gatesim``)
+     - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)

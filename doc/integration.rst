@@ -496,12 +496,9 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-20 (``runs/clean-20.rst``), whose
-final database the flow of ``make signoff`` built from commits ``588b05e``
-to ``074e4ae``, and from the views that ``make views`` built from it. They
-describe release 1.6. Run clean-22 (``runs/clean-22.rst``) builds the layout
-of the current RTL with the same outline, pins, port budgets and power grid;
-until its views are built, these figures are not its own.
+The figures below come from run clean-23 (``runs/clean-23.rst``), whose
+final database the flow of ``make signoff`` built from commits ``277c175``
+and ``ba38d42``, and from the views that ``make views`` built from it.
 
 Worst slack of sign-off, in ps:
 
@@ -513,18 +510,18 @@ Worst slack of sign-off, in ps:
      - TT setup / hold
      - FF setup / hold
    * - ``func``
-     - +3.3 / +16.4
-     - +101.4 / +13.6
-     - +133.5 / +5.7
+     - +6.9 / +20.9
+     - +97.3 / +15.1
+     - +131.6 / +7.4
    * - ``shift``
-     - +467.5 / +24.9
-     - +628.4 / +13.6
-     - +716.9 / +5.7
+     - +470.7 / +25.6
+     - +629.4 / +15.1
+     - +716.8 / +7.4
 
-Hold at FF is +5.7 ps, from ``u_replay_ctrl.upcoming_valid`` to
-``u_replay_ctrl.upcoming_vc``, and four more reported endpoints (scan
-inputs between neighbouring registers) lie under the block's 10 ps hold
-margin at FF. Check them in flat timing of the chip (see `Clocks`_).
+Hold at FF is +7.4 ps, from ``u_tag_table.issue_generation[67][6]`` to the
+scan input of ``u_tag_table.issue_generation[35][0]``, and four more
+reported endpoints (scan inputs between neighbouring registers, up to
++8.3 ps) lie under the block's 10 ps hold margin at FF. Check them in flat timing of the chip (see `Clocks`_).
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -536,44 +533,44 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 278.9 / 292.2 / 311.6
-     - 212.3 / 224.8 / 238.9
-     - 176.9 / 188.9 / 202.0
+     - 272.9 / 296.1 / 310.0
+     - 213.3 / 228.1 / 239.0
+     - 181.9 / 191.9 / 201.2
    * - ``rx_clk[0]``
-     - 159.7 / 167.7 / 180.1
-     - 115.3 / 123.1 / 133.6
-     - 90.1 / 98.4 / 107.7
+     - 139.8 / 146.2 / 151.7
+     - 101.7 / 107.6 / 113.5
+     - 80.0 / 86.2 / 92.4
    * - ``rx_clk[1]``
-     - 123.2 / 128.9 / 133.6
-     - 89.7 / 94.5 / 98.5
-     - 70.5 / 74.9 / 78.6
+     - 121.6 / 127.7 / 132.6
+     - 88.7 / 93.7 / 97.8
+     - 70.0 / 74.4 / 78.4
    * - ``rx_clk[2]``
-     - 152.9 / 165.3 / 172.3
-     - 110.4 / 121.2 / 127.0
-     - 87.0 / 96.9 / 103.5
+     - 145.9 / 157.1 / 168.4
+     - 105.5 / 116.4 / 128.1
+     - 82.7 / 93.6 / 105.8
    * - ``rx_clk[3]``
-     - 116.0 / 120.2 / 123.3
-     - 83.8 / 88.1 / 91.3
-     - 65.7 / 70.1 / 73.3
+     - 117.6 / 122.0 / 126.6
+     - 85.8 / 89.5 / 93.2
+     - 67.8 / 71.1 / 74.5
    * - ``hclk``
-     - 87.1 / 89.5 / 93.0
-     - 63.6 / 65.7 / 68.5
-     - 50.4 / 52.3 / 54.8
+     - 85.6 / 87.7 / 90.5
+     - 62.4 / 64.4 / 67.0
+     - 49.4 / 51.4 / 53.9
    * - ``scan_clk`` (``shift``)
-     - 158.9 / 449.4 / 562.4
-     - 113.8 / 344.8 / 416.2
-     - 87.7 / 287.3 / 333.1
+     - 166.9 / 416.7 / 473.6
+     - 119.1 / 317.3 / 343.6
+     - 91.9 / 263.3 / 286.9
 
 The ``core_clk`` spread over every sink, the nine RAM clock pins included,
-is 34.3 ps at SS without derates, and 72.9 ps with the 5% derates against
-the specification's 80 ps. The latest sink arrives at 327.2 ps with the
-derates, against 350 ps (``runs/clean-20.rst``). A chip that balances its
-own registers to the mean of this table should leave that spread in its
-budget.
+is 39.0 ps at SS without derates, and 76.5 ps with the 5% derates against
+the specification's 80 ps. The latest sink arrives at 325.5 ps with the
+derates, against 350 ps (``make targets`` on clean-23). A chip that
+balances its own registers to the mean of this table should leave that
+spread in its budget.
 
-Static IR drop at SS (0.63 V), from sign-off of clean-20 with ideal
-supplies at the 42 straps of each rail and a block power of 102.07 mW,
-about 162 mA per rail (see `Supply`_):
+Static IR drop at SS (0.63 V), from sign-off of clean-23 with ideal
+supplies at the 42 straps of each rail and a block power of 103.43 mW,
+about 164 mA per rail (see `Supply`_):
 
 .. list-table::
    :header-rows: 1
@@ -581,25 +578,25 @@ about 162 mA per rail (see `Supply`_):
    * - Rail
      - Block's drop
      - Chip's share of 2% (12.6 mV)
-     - Resistance from the bumps to the straps at 162 mA
+     - Resistance from the bumps to the straps at 164 mA
    * - ``VDD``
-     - 1.084% (6.83 mV)
-     - 0.916% (5.77 mV)
-     - 36 mOhm
+     - 1.021% (6.43 mV)
+     - 0.979% (6.17 mV)
+     - 38 mOhm
    * - ``VSS``
-     - 1.224% (7.71 mV)
-     - 0.776% (4.89 mV)
-     - 30 mOhm
+     - 1.051% (6.62 mV)
+     - 0.949% (5.98 mV)
+     - 36 mOhm
 
-The worst drop on both rails is at the spine buffer
-``clkbuf_core_spine3_6`` of the ``core_clk`` tree (6.83 mV on ``VDD``,
-7.71 mV on ``VSS``).
+The worst drop on ``VDD`` is at the register file ``u_tag_table.u_tag_even``
+(6.43 mV), and on ``VSS`` at the buffer ``clkbuf_core_middle_58`` of the
+``core_clk`` tree (6.62 mV).
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
-derate (see `Timing models`_). Every other pin is below 6.9 fF at SS and
-7.0 fF at FF. ``make views-pins`` measured them on clean-20's ``func``
-models (``scripts/pin_caps.py``).
+derate (see `Timing models`_). Every other pin is below 9.7 fF at SS and
+9.8 fF at FF (``req_data[43]`` next). ``make views-pins`` measured them on
+clean-23's ``func`` models (``scripts/pin_caps.py``).
 
 .. list-table::
    :header-rows: 1
@@ -608,80 +605,80 @@ models (``scripts/pin_caps.py``).
      - Capacitance at SS / FF (fF)
      - ``BUFx4`` delay into it at SS, rise / fall (ps)
      - ``BUFx4`` delay into it at FF, rise / fall (ps)
+   * - ``test_mode``
+     - 21.9 / 23.7
+     - 31.3 / 27.1
+     - 15.9 / 15.1
    * - ``rsp_ready``
-     - 27.7 / 27.8
-     - 38.8 / 32.9
-     - 18.3 / 17.3
-   * - ``rx_clk[2]``
-     - 17.6 / 17.7
-     - 25.6 / 22.4
-     - 12.2 / 11.7
+     - 21.2 / 21.3
+     - 30.3 / 26.3
+     - 14.4 / 13.8
    * - ``scan_en``
-     - 17.1 / 19.3
-     - 24.9 / 21.9
-     - 13.2 / 12.7
+     - 17.2 / 19.7
+     - 25.0 / 22.0
+     - 13.5 / 12.9
+   * - ``rx_clk[2]``
+     - 12.8 / 12.9
+     - 19.3 / 17.3
+     - 9.3 / 9.1
+   * - ``req_data[46]``
+     - 10.8 / 10.9
+     - 16.6 / 15.0
+     - 8.0 / 7.9
    * - ``rx_clk[0]``
-     - 12.1 / 12.2
-     - 18.4 / 16.5
-     - 8.9 / 8.7
-   * - ``core_clk``
-     - 9.9 / 10.0
-     - 15.3 / 13.9
-     - 7.4 / 7.3
-   * - ``req_data[41]``
-     - 7.2 / 7.3
-     - 11.5 / 10.6
-     - 5.6 / 5.5
+     - 10.4 / 10.5
+     - 16.0 / 14.5
+     - 7.7 / 7.6
 
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-20, where every item of the check
-passes. Clean-9 to clean-18 gave largest differences of 0.88 ps at worst.
+column is the current form on clean-23, where every item of the check
+passes. Clean-9 to clean-20 gave largest differences of 0.88 ps at worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-20 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-23 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - +0.01 ps at ``rx_data2[24]`` (+0.01)
+     - -0.01 ps at ``rx_data1[2]`` (+0.00)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.24 ps at ``rx_data0[9]`` (+0.00)
+     - -0.13 ps at ``req_data[95]`` (+0.01)
    * - ``func`` TT setup
      - not run
-     - +0.01 ps at ``rx_data2[8]`` (+0.01)
+     - +0.01 ps at ``hwdata[8]`` (+0.01)
    * - ``func`` TT hold
      - not run
-     - -0.17 ps at ``req_valid`` (+0.01)
+     - -0.11 ps at ``req_data[95]`` (+0.00)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - +0.01 ps at ``req_data[57]`` (+0.01)
+     - -0.01 ps at ``req_data[97]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.08 ps at ``req_sideband[4]`` (+0.00)
+     - -0.04 ps at ``req_sideband[2]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
-     - -0.01 ps at ``scan_in[8]`` (+0.00)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.83 ps at ``scan_in[6]`` (+0.00)
+     - -0.29 ps at ``scan_in[8]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - +0.01 ps at ``scan_in[5]`` (+0.01)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` TT hold
      - not run
-     - -0.64 ps at ``scan_in[6]`` (+0.00)
+     - -0.33 ps at ``scan_in[9]`` (+0.00)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - -0.01 ps at ``scan_in[7]`` (+0.00)
+     - -0.01 ps at ``scan_in[12]`` (+0.01)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
-     - -0.87 ps at ``scan_in[3]`` (+0.00)
+     - -0.89 ps at ``scan_in[3]`` (+0.00)
 
 In clean-9 each scan input drives a buffer beside its pin, so ``scan_in[10]``
 has 0.76 fF at SS and no longer stands out. The setback form was also run

@@ -380,10 +380,22 @@ tree, with placement parasitics and no setup repair.
      - 0 (router, ECO retry); drc pass
      - 78,684 after synthesis; SIGNOFF FAIL (``gatesim`` 20 of 24 from a tag-table fault of ``7ee7c05``, mended in ``2d2df94``; ``slack``), release bars the same
      - ``clean-22.rst``
+   * - clean-23
+     - ``277c175``
+     - ``make cts`` and ``make grt`` in a clone of ``277c175`` with an empty build folder: global routing stopped with overflow over ``u_bank_vc0_odd`` (GRT-0116, 272 after layer assignment); probes of the M6 reserve; ``make final`` at ``ba38d42`` (10% of M6 in reserve) from global routing to GDS, ``core_clk`` latest sink 328.7 ps before the balance; ``make signoff`` at ``ba38d42`` (a first attempt beside the release bars was ended by the OOM killer)
+     - +6.9 at SS (sign-off)
+     - 0
+     - +7.4 at FF
+     - 272 at ``277c175``; 0 at ``ba38d42``
+     - 0 (router, ECO); drc pass
+     - 78,319 after synthesis, 82,761 placed; SIGNOFF PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 76.5 ps, insertion 325.5 ps); release bars SIGNOFF PASS (30 passed); views accepted
+     - ``clean-23.rst``
 
-``signoff.csv`` holds the main figures of the clean-22 sign-off run, written
-by ``signoff run --record``: setup slack +3.2 ps, hold slack -13.6 ps, power
-103.87 mW, cell area 11,845 um2 and wire length 623,233 um. Clean-20 wrote
+``signoff.csv`` holds the main figures of the clean-23 sign-off run, written
+by ``signoff run --record``: setup slack +6.9 ps, hold slack +7.4 ps, power
+103.43 mW, cell area 11,664 um2 and wire length 604,496 um. Clean-22 wrote
+setup slack +3.2 ps, hold slack -13.6 ps, power 103.87 mW, cell area
+11,845 um2 and wire length 623,233 um. Clean-20 wrote
 setup slack +3.3 ps, hold slack +5.7 ps, power 102.07 mW, cell area
 11,322 um2 and wire length 601,829 um. Clean-18 wrote
 setup slack +5.0 ps, hold slack +4.9 ps, power
@@ -397,8 +409,8 @@ setup slack +8.9 ps, hold slack +10.2 ps, power 100.45 mW, cell area
 +10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
 Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
-to clean-11 the same apart from hold slack (+4.2 ps). ``clean-16-paths.txt``
-lists the worst paths of clean-16, ``clean-17-paths.txt`` and ``clean-18-paths.txt`` those of clean-17 and clean-18, ``clean-14-paths.txt`` those of clean-14
+to clean-11 the same apart from hold slack (+4.2 ps). ``clean-23-paths.txt`` lists the worst paths of clean-23,
+``clean-16-paths.txt`` those of clean-16, ``clean-17-paths.txt`` and ``clean-18-paths.txt`` those of clean-17 and clean-18, ``clean-14-paths.txt`` those of clean-14
 (clean-15's are the same line for line), and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
 (``make paths``, ``scripts/worst_paths.py``).
