@@ -944,6 +944,12 @@ and M5 open to them, the global router's passes that clear signal overflow
 can move the root net into a long detour, which makes half of the tree late
 (``runs/clean-20.rst``).
 
+Global routing keeps 10% of M6 in reserve, against the platform's 25% on
+the other layers (``flow/grt_pre.tcl``). The macros block M1 to M4, so over
+each macro column M6 is the only horizontal layer, and about 1,040 nets
+cross the receive bank ``u_bank_vc0_odd``; at 25% they need more M6 than
+that column offers (``runs/clean-23.rst``).
+
 The tree's wires are balanced after global routing
 (``flow/core_clock_balance.tcl``). In the global-route stage's session,
 after its repair, the tree is timed on that stage's routes, which
