@@ -481,7 +481,7 @@ that packet's payload.
      - accept: write to the receive buffer, expected += *n* + 1
    * - packet, at its last flit
      - LCRC good, sequence number = expected, framing in doubt
-     - discard, error
+     - hold (see below)
    * - packet, at its last flit
      - LCRC good, sequence number 1 to 256 behind expected
      - discard silently (duplicate of an accepted packet)
@@ -532,9 +532,42 @@ there. Core reset and a restart make framing certain. In INIT, doubt only
 keeps the values of an ACK or NAK from the replay control.
 
 A packet with the expected number that ends earlier in the run, while
-framing is in doubt, is discarded as an error, so its NAK brings it again.
-The partner sends its replay one link round trip after the NAK, and the flits
-that it sends before the replay usually bring framing back by then.
+framing is in doubt, is held. Its flits stay in the receive buffer without
+being committed or acknowledged, and the number expected next on its VC
+moves past it. The held packets of a VC are accepted together with the next
+packet of that VC if it carries the number after them, passes its LCRC and
+ends with framing certain. If it ends in doubt with that number, it is held
+behind them. Any other packet of that VC, an error, a REPLAY_START and a
+restart discard the held packets of both VCs, and the expected numbers go
+back to those after the last accepted packets. A held packet requests no
+NAK and takes no part in the error state. Control flits and packets of the
+other VC are handled as usual meanwhile. The held packets of a VC end at
+most four flits into the run, so at most four flits are held per VC.
+
+The packet that accepts the held ones ends with framing certain, so it
+starts on a packet boundary, and so do the held packets' ends. A payload
+image that ends there lies in the tail of one real packet of the partner,
+after its header and after the REPLAY_START or bad flit that began the run.
+An image of that packet's VC claims the expected number and fewer flits than
+the real packet, which starts at that number or later, so the partner's next
+packet on that VC carries a higher number than the one after the image, and
+the image is discarded. An image of the other VC is accepted only if the
+partner's next packet on that VC follows the real packet and carries the
+number after the image. That takes a packet of that VC that the receiver
+lost after its last accepted one, a second channel error that made the cut's
+check fail or hid the partner's REPLAY_START, and an image that copies the
+lost packet's number and length.
+
+A channel error therefore costs one NAK round trip, whatever the traffic.
+The first packets of the replay that end within four flits of its
+REPLAY_START are held and accepted with the next packet of their VC. When
+they are the last packets of their VC, two IDLE or ACK flits in a row with
+framing certain show that the partner has paused. The held packets are then
+discarded as an error, and its NAK brings a replay that starts between
+packets, so they are taken with framing certain one round trip later. A
+held packet whose VC sends nothing more, while the other VC keeps the
+partner busy without a pause, waits for the next packet of its VC or for
+the partner's first pause.
 
 A cut with framing certain before it is also checked. The REPLAY_START is
 then either the partner's or a payload flit of the packet in progress. The
@@ -554,9 +587,8 @@ check gives, and becomes certain again only by a run of good units.
 The count of good units runs on through the check and is not changed by its
 outcome. A unit that ends inside the check ends at most four flits into the
 run, so it is handled in doubt, and a packet with the expected number there
-is discarded as an error. When the partner's replay begins with a packet
-that ends fewer than five flits after its REPLAY_START, that packet's NAK
-brings the replay again. When the cut packet's remaining payload happens to
+is held. A check that passes puts the receiver back in its error state, which
+discards the held packets. When the cut packet's remaining payload happens to
 equal the partner's REPLAY_START and the flits after it, the check passes
 although the cut was real, and the partner's replay timer then repeats the
 replay.

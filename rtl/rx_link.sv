@@ -188,6 +188,7 @@ module rx_link (
   logic        considered;
   logic        accept;
   logic        unit_certain;
+  logic        hold;
   logic        silent;
   logic        packet_error;
   logic        error_event;
@@ -201,6 +202,21 @@ module rx_link (
   logic        commit_drop;
   logic [39:0] commit_transaction;
   logic        payload_write;
+
+  // Packets held in framing doubt
+  logic [8:0]  awaited [2];
+  logic [2:0]  held_flits [2];
+  logic [2:0]  held_ecrc [2];
+  logic [1:0]  held;
+  logic [1:0]  held_after;
+  logic        held_any;
+  logic        hold_drop;
+  logic        held_lost;
+  logic        control_before;
+  logic        pause;
+  logic [2:0]  ecrc_count;
+  logic [3:0]  ecrc_backlog;
+  logic        ecrc_error_next;
 
   // Ignore every flit for 256 cycles after a core reset
   // A stale INIT with seen set from the link before the reset would
@@ -506,7 +522,7 @@ module rx_link (
   assign packet_flits = {1'b0, s2_packet_length} + 4'd1;
   assign ecrc_good = (ecrc_running == s2_ecrc);
   assign expected_packet = expected[s2_vc];
-  assign sequence_equal = (s2_packet_sequence == expected_packet);
+  assign sequence_equal = (s2_packet_sequence == awaited[s2_vc]);
   assign distance = expected_packet - s2_packet_sequence;
   assign duplicate = (~distance[8] & (distance != 9'd0)) | (distance == 9'h100);
 
@@ -554,16 +570,39 @@ module rx_link (
   assign unit_certain = run_full | ~(framing_doubt | s2_regained);
   assign restart = link_active & s2_init & ~s2_init_seen & unit_certain;
 
-  // Take a packet with framing certain
+  // Take a packet with framing certain, and hold one in doubt
   assign considered = handle_packet & ~error_state;
   assign accept = considered & lcrc_good & sequence_equal & s2_writing & unit_certain;
+  assign hold = considered & lcrc_good & sequence_equal & s2_writing & ~unit_certain;
   assign silent = considered & lcrc_good & ~sequence_equal & duplicate;
-  assign packet_error = considered & ~accept & ~silent;
-  assign error_event = packet_error | (link_active & (s2_bad | s2_regained));
+  assign packet_error = considered & ~accept & ~hold & ~silent;
+  assign error_event = packet_error | pause | (link_active & (s2_bad | s2_regained));
 
-  // Undo the write pointer after a packet that wrote and was not taken
-  assign rollback[0] = (packet_done & s2_writing & ~accept & ~s2_vc) | s2_regained;
-  assign rollback[1] = (packet_done & s2_writing & ~accept & s2_vc) | s2_regained;
+  // Drop held packets when the partner pauses
+  // Two IDLE or ACK flits in a row with framing certain mean that no packet of the held VC is coming
+  // soon. The error's NAK then brings a replay that starts between packets instead of a long wait.
+  assign held[0] = held_flits[0] != 3'd0;
+  assign held[1] = held_flits[1] != 3'd0;
+  assign held_any = held[0] | held[1];
+  assign pause = link_active & held_any & s2_good_other & control_before & unit_certain;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      control_before <= 1'b0;
+    end else if (s2_packet | s2_init | s2_replay_start | s2_good_other | s2_bad) begin
+      control_before <= s2_good_other;
+    end
+  end
+
+  // Undo the write pointer after a packet that wrote and was neither taken nor held
+  // Dropped held packets give their flits back too. At a REPLAY_START in stage 1 they give them back a
+  // cycle early, since the replayed header behind it is being judged against the pointer now.
+  assign held_after[0] = (held[0] | (hold & ~s2_vc)) & ~(accept & ~s2_vc);
+  assign held_after[1] = (held[1] | (hold & s2_vc)) & ~(accept & s2_vc);
+  assign held_lost = error_event | window_passed | (silent & held[s2_vc]);
+  assign hold_drop = restart | held_lost | s2_replay_start;
+  assign rollback[0] = (packet_done & s2_writing & ~accept & ~(hold & ~held_lost) & ~s2_vc) | s2_regained | (s1_replay_start & held_after[0]) | (held_lost & held[0]);
+  assign rollback[1] = (packet_done & s2_writing & ~accept & ~(hold & ~held_lost) & s2_vc) | s2_regained | (s1_replay_start & held_after[1]) | (held_lost & held[1]);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -661,6 +700,29 @@ module rx_link (
     end
   end
 
+  // Hold packets in doubt until the next packet of their VC
+  always_ff @(posedge core_clk) begin
+    for (int vc = 0; vc < 2; vc++) begin
+      if (core_reset) begin
+        awaited[vc] <= 9'd0;
+        held_flits[vc] <= 3'd0;
+        held_ecrc[vc] <= 3'd0;
+      end else if (hold_drop) begin
+        awaited[vc] <= restart ? 9'd0 : expected[vc];
+        held_flits[vc] <= 3'd0;
+        held_ecrc[vc] <= 3'd0;
+      end else if (accept & (s2_vc == vc[0])) begin
+        awaited[vc] <= s2_next_sequence;
+        held_flits[vc] <= 3'd0;
+        held_ecrc[vc] <= 3'd0;
+      end else if (hold & (s2_vc == vc[0])) begin
+        awaited[vc] <= s2_next_sequence;
+        held_flits[vc] <= held_flits[vc] + packet_flits[2:0];
+        held_ecrc[vc] <= held_ecrc[vc] + {2'b00, ~ecrc_good};
+      end
+    end
+  end
+
   assign expected_seq0 = expected[0];
   assign expected_seq1 = expected[1];
 
@@ -669,20 +731,34 @@ module rx_link (
     if (core_reset) begin
       commit_flits0 <= 4'd0;
       commit_flits1 <= 4'd0;
-      ecrc_error <= 1'b0;
     end else begin
-      commit_flits0 <= (accept & ~s2_vc) ? packet_flits : 4'd0;
-      commit_flits1 <= (accept & s2_vc) ? packet_flits : 4'd0;
-      ecrc_error <= accept & ~ecrc_good;
+      commit_flits0 <= (accept & ~s2_vc) ? packet_flits + {1'b0, held_flits[0]} : 4'd0;
+      commit_flits1 <= (accept & s2_vc) ? packet_flits + {1'b0, held_flits[1]} : 4'd0;
     end
   end
 
-  // Commit an accepted packet with its header
+  // Count ECRC errors as packets are accepted
+  // A packet that accepts held ones can bring several errors at once, so they leave one a cycle.
+  assign ecrc_count = accept ? held_ecrc[s2_vc] + {2'b00, ~ecrc_good} : 3'd0;
+  assign ecrc_error_next = (ecrc_backlog != 4'd0) | (ecrc_count != 3'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ecrc_backlog <= 4'd0;
+      ecrc_error <= 1'b0;
+    end else begin
+      ecrc_backlog <= ecrc_backlog + {1'b0, ecrc_count} - {3'd0, ecrc_error_next};
+      ecrc_error <= ecrc_error_next;
+    end
+  end
+
+  // Write the header of an accepted or held packet
+  // A held packet's flits count in the receive buffer only once the packet after it accepts them.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       commit_valid <= 1'b0;
     end else begin
-      commit_valid <= accept;
+      commit_valid <= accept | hold;
     end
   end
 
