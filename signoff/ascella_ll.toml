@@ -224,6 +224,18 @@ patch = "tests/cases/bench_failed_check_certain.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/bench_held_rejected.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_pause_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_held_any_number.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/bench_pass_lags.patch"
 fails = "bench"
 
