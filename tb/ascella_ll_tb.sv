@@ -2769,28 +2769,32 @@ module ascella_ll_tb;
   endtask
 
   // A header-only packet image with a good LCRC and an ACK image 400 flits of credit ahead as read data,
-  // while VC0 writes wait for credit. The packet image carries our block's expected number on its VC plus
-  // seq_extra. It follows either a header whose type is read as 9, or a REPLAY_START image after a bit error.
+  // while VC0 writes wait for credit. The packet image carries our block's expected number on the VC of the
+  // completion that carries it, or on the other VC, plus seq_extra. It follows either a header whose type is
+  // read as 9, which leaves our block in its error state, or a REPLAY_START image after a bit error, which
+  // cuts that completion, so that the image is held inside the check of the cut until the check passes.
+  localparam int IMAGE_AFTER_TYPE = 0;
+  localparam int IMAGE_AFTER_REPLAY_START = 1;
   localparam int PACKET_IMAGE_OFFSET = 100;
 
-  task automatic packet_image_case(bit after_replay_start, int seq_extra);
+  task automatic packet_image_case(int place, int seq_extra, bit other_vc = 0);
     int failures_before;
     string number;
-    string place;
+    string where;
     string what;
-    number = "the expected number";
+    number = other_vc ? "the other VC's expected number" : "the expected number";
     if (seq_extra != 0)
-      number = $sformatf("the expected number plus %0d", seq_extra);
-    place = "of a header whose type is read as 9";
-    if (after_replay_start)
-      place = "after a REPLAY_START image";
+      number = $sformatf("%s plus %0d", number, seq_extra);
+    where = place == IMAGE_AFTER_TYPE ? "of a header whose type is read as 9" : "after a REPLAY_START image";
     what = $sformatf("VC0 short of credit, a packet image with %s and an ACK 400 flits of credit ahead as read data %s",
-                     number, place);
+                     number, where);
     starve_vc0();
     forge_packet_seq_extra = seq_extra;
-    if (after_replay_start) begin
+    forge_packet_other_vc = other_vc;
+    if (place == IMAGE_AFTER_REPLAY_START) begin
       replay_image_case(TYPE_HEADER, 0, 0, 400, what, TYPE_ACK);
       forge_packet_seq_extra = 0;
+      forge_packet_other_vc = 0;
       return;
     end
 
@@ -2817,6 +2821,7 @@ module ascella_ll_tb;
     forge_freed_extra = 0;
     forge_ack_silence = 0;
     forge_packet_seq_extra = 0;
+    forge_packet_other_vc = 0;
     flip_bit = -1;
     if (failures == failures_before) begin
       expect_watched_delivered(800, what);
@@ -2827,11 +2832,10 @@ module ascella_ll_tb;
 
   // The partner's replay cuts a read completion after its header while our block is in its error state
   // with framing certain, after a header-only completion with a wrong sequence number. That completion is
-  // replayed first and ends inside the check of the cut, two flits into the run, so it is discarded as an
-  // error. The cut has ended the error state, so this error requests a second NAK. The first NAK is lost,
-  // and without the second one the completions would wait for the partner's replay timer, past the
-  // delivery limit. The replay for the second NAK starts with the read completion, which ends at least
-  // six flits into the run and is taken.
+  // replayed first and ends inside the check of the cut, two flits into the run, so it is held. The read
+  // completion ends seven flits into the run and is taken, and the next completion of the held one's VC
+  // takes it, so the lost first NAK is the only one. Discarded without a NAK, the held completion would
+  // wait for the partner's replay timer, past the delivery limit.
   task automatic short_replay_cut_case();
     int failures_before;
     int naks;
@@ -2849,17 +2853,16 @@ module ascella_ll_tb;
     completions_enabled = 1;
     expect_watched_delivered(300, what);
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(2, what);
-    expect_naks(naks, 2, what);
+    expect_lcrc_errors(1, what);
+    expect_naks(naks, 1, what);
     restart_if_failed(failures_before);
   endtask
 
   // The same cut, with the read completion's last payload flit chosen so that its LCRC equals the LCRC of
   // its header and a REPLAY_START alone. The check must run to the third flit after the REPLAY_START and
-  // fail there, so the header-only completion ends inside it and requests the second NAK as above. A check
-  // decided at the REPLAY_START would pass and put our block back in its error state before that
-  // completion, which would then be discarded without a NAK and wait the 512 cycles of the partner's
-  // replay timer.
+  // fail there, so the header-only completion is held inside it and taken as above. A check decided at
+  // the REPLAY_START would pass and put our block back in its error state before that completion, which
+  // would then be discarded without a NAK and wait the 512 cycles of the partner's replay timer.
   localparam int FULL_CHECK_DELIVERY = 100;
 
   task automatic full_check_case();
@@ -2890,8 +2893,8 @@ module ascella_ll_tb;
     if (failures == failures_before)
       note($sformatf("delivered %0d cycles after the read completion's header", cycle - sent));
     ignore_next_block_nak = 0;
-    expect_lcrc_errors(2, what);
-    expect_naks(naks, 2, what);
+    expect_lcrc_errors(1, what);
+    expect_naks(naks, 1, what);
     restart_if_failed(failures_before);
   endtask
 
@@ -2901,18 +2904,21 @@ module ascella_ll_tb;
   // and a header-only packet image with the expected number as its three payload flits. It runs after
   // the packet image cases, while VC0 writes still wait for credit. These reads have three payload flits,
   // so that the check ends at the packet image and no random data is parsed inside it. The ACK image is
-  // ignored in doubt. The packet image ends three flits into the run, at the last flit of the check and
-  // so before the pass puts our block back in its error state. It is discarded as an error and requests
-  // a second NAK. The partner answers only the first NAK, 400 cycles late, and that replay delivers both
-  // completions. Note that a failed check would give the same counts here, because the packet image's
-  // error has already put our block back in its error state.
-  task automatic passed_check_case();
+  // ignored in doubt. The packet image ends three flits into the run, at the last flit of the check, and
+  // is held. The pass puts our block back in its error state, which discards the image and requests no
+  // NAK of its own, so the first NAK is the only one. The partner answers it 400 cycles late, and that
+  // replay delivers both completions. A check that failed would leave the image held until the next
+  // completion of its VC, whose number does not follow the image's, and that error would bring a second
+  // NAK. The image may also carry the other VC's expected number, with the same counts.
+  task automatic passed_check_case(bit other_vc);
     int failures_before;
     int naks;
     int credit;
     longint start;
+    string number;
     string what;
-    what = "REPLAY_START image that passes the check after a sequence error";
+    number = other_vc ? "the other VC's expected number" : "the expected number";
+    what = $sformatf("REPLAY_START image that passes the check after a sequence error, packet image with %s", number);
     failures_before = failures;
 
     // Send the reads answered with four payload flits first
@@ -2922,7 +2928,8 @@ module ascella_ll_tb;
       wait_cycles(10);
     if (u_partner.data_completions_other(3) != 0)
       fail($sformatf("%s: read completions of four payload flits still wait after 2,000 cycles", what));
-    note("a read with a wrong sequence number, then REPLAY_START, an ACK 400 flits of credit ahead and a packet image with the expected number as read data");
+    note($sformatf("a read with a wrong sequence number, then REPLAY_START, an ACK 400 flits of credit ahead and a packet image with %s as read data",
+                   number));
     quiet_partner(2);
     credit = int'(16'(partner_advertised_freed[0] + 16'd512 - u_partner.block_sent[0]));
     note($sformatf("VC0 credit for %0d flits, %0d VC0 flits waiting at our block", credit,
@@ -2939,6 +2946,7 @@ module ascella_ll_tb;
     forge_image = TYPE_REPLAY_START;
     forge_second_image = TYPE_ACK;
     forge_third_image = TYPE_HEADER;
+    forge_packet_other_vc = other_vc;
     forge_freed_extra = 400;
     forge_ack_silence = 300;
     partner_script = '{STEP_DATA_PACKET, STEP_DATA_PACKET};
@@ -2951,14 +2959,15 @@ module ascella_ll_tb;
     forge_image = -1;
     forge_second_image = -1;
     forge_third_image = -1;
+    forge_packet_other_vc = 0;
     forge_skip = 0;
     forge_freed_extra = 0;
     forge_ack_silence = 0;
     nak_answer_delay = 0;
     if (failures == failures_before) begin
       expect_watched_delivered(LATE_NAK_ANSWER + 300, what);
-      expect_lcrc_errors(2, what);
-      expect_naks(naks, 2, what);
+      expect_lcrc_errors(1, what);
+      expect_naks(naks, 1, what);
     end
     read_completion_length = 4;
     restart_if_failed(failures_before);
@@ -3290,10 +3299,432 @@ module ascella_ll_tb;
     end
   endtask
 
+  // Replays whose first packets end in framing doubt
+
+  // Wait until no tag is outstanding, then send writes and reads with free tags and hold their completions at
+  // the partner until all of them wait there and both ends have acknowledged every flit. The requests go in
+  // the order VC0 writes, VC1 writes, VC0 reads, VC1 reads, bit i of ecrc_bad gives the completion of request
+  // i a bad ECRC, and the tags come back in that order.
+  task automatic collect_completions(int vc0_writes, int vc1_writes, int vc0_reads, int vc1_reads, int length,
+                                     int ecrc_bad, output int chosen[$]);
+    longint start;
+    int count;
+    start = cycle;
+    while (u_transaction.outstanding_tags() != 0 && cycle - start < 3000)
+      wait_cycles(1);
+    if (u_transaction.outstanding_tags() != 0)
+      fail($sformatf("%0d tags still outstanding before a replay case", u_transaction.outstanding_tags()));
+    completions_enabled = 0;
+    read_completion_length = length;
+
+    // Send the requests
+    count = vc0_writes + vc1_writes + vc0_reads + vc1_reads;
+    chosen.delete();
+    for (int i = 0; i < count; i++)
+      chosen.push_back(int'(u_transaction.free_tags[i]));
+    foreach (chosen[i]) begin
+      ecrc_bad_completion[chosen[i]] = ecrc_bad[i];
+      if (i < vc0_writes)
+        request(KIND_WRITE, 0, chosen[i]);
+      else if (i < vc0_writes + vc1_writes)
+        request(KIND_WRITE, 1, chosen[i]);
+      else if (i < vc0_writes + vc1_writes + vc0_reads)
+        request(KIND_READ, 0, chosen[i]);
+      else
+        request(KIND_READ, 1, chosen[i]);
+    end
+
+    // Wait for the completions and the ACKs
+    start = cycle;
+    while ((u_partner.completions_waiting() < count || u_partner.unacked(0) != 0 || u_partner.unacked(1) != 0 ||
+            u_partner.ack_changed() || !u_partner.all_freed()) && cycle - start < 1000)
+      wait_cycles(1);
+    if (cycle - start >= 1000)
+      fail($sformatf("%0d of %0d completions at the partner, or flits unacknowledged, 1,000 cycles after the requests",
+                     u_partner.completions_waiting(), count));
+    wait_cycles(20);
+  endtask
+
+  function automatic bit listed(int tag, int list[$]);
+    foreach (list[i])
+      if (list[i] == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  // Cycles from the errored packet's last flit leaving the partner to the partner taking our NAK. The lanes,
+  // elastic buffers and deskew take 11, the two receive stages and the NAK request register 3, and the
+  // transmit mux choice, its register, the stripe and the output registers 4, which is 18 at the bench's lane
+  // phases. Our skip set can hold the NAK for 3 more.
+  localparam int ERROR_NAK_LOOP = 21;
+
+  // Cycles that one skip set of the partner adds to its stream
+  localparam int PARTNER_SKIP = 3;
+
+  // Delivery limit of a stream without a bit error, which only measures it
+  localparam int CLEAN_LIMIT = 400;
+
+  // Places of the bit error in a replay case
+  localparam int ERROR_NONE = 0;
+  localparam int ERROR_SHORT = 1;
+  localparam int ERROR_DATA = 2;
+
+  // Flits that a replay adds to the partner's stream: the REPLAY_START, the errored packet and every flit sent
+  // after it until the partner took our NAK, which it answers delay cycles late or holds for up to hold
+  // cycles to cut its packet in progress at a given place
+  function automatic int replay_flits(int errored, int delay, int hold);
+    return 1 + errored + ERROR_NAK_LOOP + delay + hold;
+  endfunction
+
+  // Run the partner's script of a replay case and wait for every completion that it sends. One header bit of
+  // the first completion without payload (ERROR_SHORT) or with payload (ERROR_DATA) is flipped on the wire.
+  // The partner answers our NAK delay cycles late or, with cut_after set, holds it to cut its packet in
+  // progress after that many payload flits. The deadline counts from the first completion leaving the
+  // partner, or with from_end set from the partner's last flit of the script. The completions of the tags in
+  // dropped must not be delivered, every flit must be acknowledged, and no tag may be reissued or time out.
+  // The case must bring errors_due NAKs and replays_due replays.
+  task automatic run_replay_script(string what, int script[$], int error, int delay, int cut_after, int errors_due,
+                                   int replays_due, longint allowed, bit from_end, int dropped[$], output longint span,
+                                   output longint first_span);
+    int failures_before;
+    int naks;
+    int replays;
+    int reissues;
+    int timeouts;
+    int first_cut;
+    bit waiting;
+    longint first;
+    longint deadline;
+    longint last;
+    string cut;
+    string delivered;
+    string start;
+    failures_before = failures;
+    clear_lcrc_errors();
+    naks = observed_block_naks;
+    replays = partner_replays;
+    reissues = observed_reissues;
+    timeouts = delivered_timeouts;
+
+    // Start the script
+    watched_tags.delete();
+    nak_answer_delay = delay;
+    nak_cut_after = cut_after;
+    if (error == ERROR_DATA) begin
+      flip_flit = 0;
+      flip_bit = 4;
+    end else if (error == ERROR_SHORT)
+      flip_short_bit = 4;
+    partner_script = script;
+    first = cycle;
+    while (watched_tags.size() == 0 && cycle - first < 100)
+      wait_cycles(1);
+    if (watched_tags.size() == 0)
+      fail($sformatf("%s: the partner sent no completion", what));
+    first = watched_sent_cycle;
+
+    // Wait for the deliveries
+    deadline = from_end ? -1 : first + allowed;
+    last = -1;
+    first_span = -1;
+    first_cut = -2;
+    forever begin
+      if (deadline < 0 && partner_script.size() == 0 && u_partner.packet_rest.size() == 0 &&
+          u_partner.replay_queue.size() == 0)
+        deadline = cycle + allowed;
+      if (deadline < 0 && cycle - first > CLEAN_LIMIT) begin
+        fail($sformatf("%s: the partner still sends its script %0d cycles after the first completion", what,
+                       CLEAN_LIMIT));
+        deadline = cycle;
+      end
+      if (first_cut == -2 && partner_replays != replays)
+        first_cut = partner_cut_payload;
+      if (first_span < 0 && watched_tags.size() != 0 && !tags[watched_tags[0]].outstanding)
+        first_span = cycle - first;
+      waiting = partner_script.size() != 0;
+      foreach (watched_tags[i])
+        if (tags[watched_tags[i]].outstanding && !listed(watched_tags[i], dropped))
+          waiting = 1;
+      if (!waiting) begin
+        last = cycle;
+        break;
+      end
+      if (deadline >= 0 && cycle > deadline)
+        break;
+      @(negedge bench_clk);
+    end
+    span = last - first;
+
+    // Wait for the dropped completions to be acknowledged too
+    while ((u_partner.unacked(0) != 0 || u_partner.unacked(1) != 0) && cycle <= deadline)
+      @(negedge bench_clk);
+    if (u_partner.unacked(0) != 0 || u_partner.unacked(1) != 0)
+      fail($sformatf("%s: partner flits not acknowledged by cycle %0d", what, deadline));
+
+    // Report and judge
+    cut = first_cut == -2 ? "no replay" : first_cut < 0 ? "the first replay between packets" :
+          $sformatf("the first replay cutting after %0d payload flits", first_cut);
+    delivered = last < 0 ? "not every completion delivered" :
+                $sformatf("every completion delivered %0d cycles after the first left the partner", span);
+    note($sformatf("%s: %0d NAKs, %0d replays, %s, %s", what, observed_block_naks - naks, partner_replays - replays, cut,
+                   delivered));
+    start = from_end ? "the partner's last flit" : "the first completion left the partner";
+    foreach (watched_tags[i])
+      if (listed(watched_tags[i], dropped)) begin
+        if (!tags[watched_tags[i]].outstanding)
+          fail($sformatf("%s: completion tag %0d with a bad ECRC delivered", what, watched_tags[i]));
+      end else if (tags[watched_tags[i]].outstanding)
+        fail($sformatf("%s: completion tag %0d not delivered by cycle %0d, %0d cycles after %s", what, watched_tags[i],
+                       deadline, allowed, start));
+
+    // Clear the knobs
+    flip_short_bit = -1;
+    flip_bit = -1;
+    nak_answer_delay = 0;
+    nak_cut_after = -1;
+    partner_script.delete();
+    completions_enabled = 1;
+
+    expect_naks(naks, errors_due, what);
+    if (partner_replays - replays != replays_due)
+      fail($sformatf("%s: %0d replays from the partner, expected %0d", what, partner_replays - replays, replays_due));
+    if (observed_reissues != reissues || delivered_timeouts != timeouts)
+      fail($sformatf("%s: %0d reissues and %0d timeouts", what, observed_reissues - reissues,
+                     delivered_timeouts - timeouts));
+    expect_lcrc_errors(errors_due, what);
+    restart_if_failed(failures_before);
+  endtask
+
+  // Cycles from the first completion of a stream leaving the partner to the last delivery without a bit error,
+  // per payload length, and to the first delivery, which is the write completion's way to the response port
+  longint clean_delivery[5] = '{default: 0};
+  longint clean_first_delivery = '0;
+
+  // Our block has one write and 16 reads outstanding on VC0, and the partner sends the write's completion,
+  // one IDLE flit, then the 16 read completions back to back. Without an error this measures the stream. An
+  // error costs one NAK round trip, so every completion must be delivered within the time without error,
+  // the flits of one replay, and a partner skip set that the stream without error may not have had. The
+  // stream leaves no IDLE or ACK flit between packets, so the pause rule adds no NAK, and the check of a
+  // cut passes only by a chance match of the LCRC, so each error must bring exactly one NAK.
+  task automatic held_replay_case(int length, int delay, int error, int cut_after = -1);
+    int script[$];
+    int chosen[$];
+    int none[$];
+    longint allowed;
+    longint span;
+    longint first_span;
+    string place;
+    string answer;
+    place = error == ERROR_NONE ? "no error" : error == ERROR_SHORT ? "a header bit error in the write's" :
+            "a header bit error in the first read's";
+    answer = cut_after >= 0 ? $sformatf("NAK held for a cut after %0d payload flits", cut_after) :
+             $sformatf("NAK answered %0d cycles late", delay);
+    collect_completions(1, 0, 16, 0, length, 0, chosen);
+    script = '{STEP_VC0_PACKET, STEP_IDLE};
+    repeat (16)
+      script.push_back(STEP_VC0_PACKET);
+    allowed = clean_delivery[length] + replay_flits(error == ERROR_DATA ? length + 1 : 1, delay,
+                                                    cut_after >= 0 ? length : 0) + PARTNER_SKIP;
+    if (error == ERROR_NONE)
+      allowed = CLEAN_LIMIT;
+    run_replay_script($sformatf("16 read completions of %0d payload flits behind the write's, %s, %s", length, place, answer),
+                      script, error, delay, cut_after, error != ERROR_NONE, error != ERROR_NONE, allowed, 0, none, span,
+                      first_span);
+    if (error == ERROR_NONE) begin
+      clean_delivery[length] = span;
+      clean_first_delivery = first_span;
+    end
+  endtask
+
+  // The tail. The write completion on VC1 is the partner's last VC1 packet, and its header bit error is
+  // followed by 8 read completions of 3 payload flits on VC0. The partner cuts the VC0 completion in progress
+  // after its header when our NAK arrives, and its replay sends VC1 first, so the write completion ends two
+  // flits after the REPLAY_START and is held while the VC0 completions are taken. Once the partner's flits
+  // run out, the second IDLE or ACK flit in a row with framing certain is an error, and the replay for that
+  // NAK starts between packets and brings the write completion with framing certain. It must be delivered
+  // within those two flits, one more NAK round trip and its way to the response port behind at most one VC0
+  // completion, far ahead of the partner's 512-cycle replay timer.
+  task automatic held_tail_case(bit ecrc_bad);
+    int script[$];
+    int chosen[$];
+    int dropped[$];
+    longint allowed;
+    longint span;
+    longint first_span;
+    string what;
+    what = ecrc_bad ? "VC1 write completion with a bad ECRC and a header bit error ahead of 8 VC0 read completions, VC1 silent after it" :
+           "VC1 write completion with a header bit error ahead of 8 VC0 read completions, VC1 silent after it";
+    collect_completions(0, 1, 8, 0, 3, ecrc_bad, chosen);
+    if (ecrc_bad)
+      dropped.push_back(chosen[0]);
+    script = '{STEP_VC1_PACKET, STEP_IDLE};
+    repeat (8)
+      script.push_back(STEP_VC0_PACKET);
+    allowed = 2 + replay_flits(1, 0, 0) + clean_first_delivery + 4 + PARTNER_SKIP;
+    run_replay_script(what, script, ERROR_SHORT, 0, 0, 2, 2, allowed, 1, dropped, span, first_span);
+  endtask
+
+  // Two VCs. The write completion on VC1 has the header bit error and is followed by one IDLE flit, the write
+  // completion on VC0, 8 read completions on VC0 and 4 on VC1. The partner's replay cuts a VC0 read
+  // completion after its header and sends VC1 first, so the VC1 write completion ends two flits after the
+  // REPLAY_START and the VC0 one three. Both are held, the VC0 one is taken with the first VC0 read
+  // completion and the VC1 one with the first VC1 read completion after the replay. The error costs one NAK
+  // round trip over the same stream without it, held for up to 3 cycles to place the cut.
+  task automatic held_two_vc_case();
+    int script[$];
+    int chosen[$];
+    int none[$];
+    longint allowed;
+    longint span;
+    longint first_span;
+    longint clean;
+    script = '{STEP_VC1_PACKET, STEP_IDLE, STEP_VC0_PACKET};
+    repeat (8)
+      script.push_back(STEP_VC0_PACKET);
+    repeat (4)
+      script.push_back(STEP_VC1_PACKET);
+    collect_completions(1, 1, 8, 4, 3, 0, chosen);
+    run_replay_script("write completions on VC1 and VC0 and read completions on both, no error", script, ERROR_NONE, 0,
+                      -1, 0, 0, CLEAN_LIMIT, 0, none, clean, first_span);
+    collect_completions(1, 1, 8, 4, 3, 0, chosen);
+    allowed = clean + replay_flits(1, 0, 3) + PARTNER_SKIP;
+    run_replay_script("write completions on VC1 and VC0 and read completions on both, a header bit error in the VC1 write's",
+                      script, ERROR_SHORT, 0, 0, 1, 1, allowed, 0, none, span, first_span);
+  endtask
+
+  // ECRC errors in held packets. The write completion and the first read completion of one payload flit carry
+  // a bad ECRC. After the cut both are held and the second read completion takes them, so ECRC_ERRORS counts
+  // two at once and neither reaches the response port. In the tail the held write completion with a bad ECRC
+  // is discarded at the pause and taken from the next replay, which counts it once. The deadlines of the
+  // dropped tags then bring a reissue of the read and a timeout of each write. REISSUE_TIMEOUT is shortened
+  // for these cases only, and still leaves every other completion delivered well before its deadline.
+  localparam int HELD_ECRC_TIMEOUT = 400;
+
+  task automatic held_ecrc_case();
+    int failures_before;
+    int script[$];
+    int chosen[$];
+    int dropped[$];
+    int reissues;
+    int timeouts;
+    longint span;
+    longint first_span;
+    longint start;
+    string what;
+    what = "bad ECRC in held packets";
+    failures_before = failures;
+    set_reissue_timeout(HELD_ECRC_TIMEOUT);
+    reissues = observed_reissues;
+    timeouts = delivered_timeouts;
+
+    // Take two at once
+    reg_write(REG_ECRC_ERRORS, 32'h0);
+    collect_completions(1, 0, 16, 0, 1, 32'b11, chosen);
+    dropped = '{chosen[0], chosen[1]};
+    script = '{STEP_VC0_PACKET, STEP_IDLE};
+    repeat (16)
+      script.push_back(STEP_VC0_PACKET);
+    run_replay_script("write and first read completion with a bad ECRC, a header bit error in the write's", script,
+                      ERROR_SHORT, 0, 0, 1, 1, clean_delivery[1] + replay_flits(1, 0, 1) + PARTNER_SKIP, 0, dropped,
+                      span, first_span);
+    expect_reg(REG_ECRC_ERRORS, 2, "ECRC_ERRORS");
+
+    // Take one after the pause
+    reg_write(REG_ECRC_ERRORS, 32'h0);
+    held_tail_case(1);
+    expect_reg(REG_ECRC_ERRORS, 1, "ECRC_ERRORS");
+
+    // Let the deadlines end the dropped tags
+    start = cycle;
+    while (u_transaction.outstanding_tags() != 0 && cycle - start < 2000)
+      wait_cycles(1);
+    if (u_transaction.outstanding_tags() != 0)
+      fail($sformatf("%s: %0d tags still outstanding 2,000 cycles after the cases", what, u_transaction.outstanding_tags()));
+    if (observed_reissues - reissues != 1 || delivered_timeouts - timeouts != 2)
+      fail($sformatf("%s: %0d reissues and %0d timeouts for the dropped completions, expected 1 and 2", what,
+                     observed_reissues - reissues, delivered_timeouts - timeouts));
+    else
+      note("dropped completions ended by one reissue and two timeouts");
+    set_reissue_timeout(1024);
+    restart_if_failed(failures_before);
+  endtask
+
+  // Packet images held in doubt. The first VC1 read completion's header has its type read as 9 or its length
+  // 4 read as 0, and its payload is a REPLAY_START image, a header-only packet image with our block's expected
+  // number on VC1 or on VC0, an ACK image and an IDLE image. The bad header is an error, and the REPLAY_START
+  // between packets ends the error state, so the packet image ends two flits into the run and is held. The
+  // VC0 write completion behind the carrier ends five flits in, with framing certain. A VC0 image makes it
+  // an error, because it repeats the image's number. Past a VC1 image it is taken, and the next VC1 read
+  // completion is the error, because its number follows the lost carrier. Either error is the second NAK.
+  // The partner answers the first NAK once the second has arrived, so that one replay brings every
+  // completion, well within 200 cycles. The image must never reach the response port.
+  localparam int IMAGE_NAK_ANSWER = 40;
+  localparam int IMAGE_LIMIT = 200;
+
+  task automatic held_image_case(int flipped, bit other_vc);
+    int script[$];
+    int chosen[$];
+    int none[$];
+    longint span;
+    longint first_span;
+    string header;
+    string number;
+    header = flipped == 122 ? "length 4 read as 0" : "type read as 9";
+    number = other_vc ? "VC0's" : "VC1's";
+    collect_completions(1, 0, 0, 4, 4, 0, chosen);
+    forge_image = TYPE_REPLAY_START;
+    forge_second_image = TYPE_HEADER;
+    forge_third_image = TYPE_ACK;
+    forge_fourth_image = TYPE_IDLE;
+    forge_packet_other_vc = other_vc;
+    flip_flit = 0;
+    flip_bit = flipped;
+    script = '{STEP_VC1_PACKET, STEP_VC0_PACKET, STEP_VC1_PACKET, STEP_VC1_PACKET, STEP_VC1_PACKET};
+    run_replay_script($sformatf("VC1 read completion with its %s, a packet image with %s expected number behind a REPLAY_START image",
+                                header, number), script, ERROR_NONE, IMAGE_NAK_ANSWER, -1, 2, 1, IMAGE_LIMIT, 0, none,
+                      span, first_span);
+    forge_image = -1;
+    forge_second_image = -1;
+    forge_third_image = -1;
+    forge_fourth_image = -1;
+    forge_packet_other_vc = 0;
+  endtask
+
+  // Run the replay cases at 0 ppm, with the run's lane skew
+  task automatic held_replay_cases();
+    traffic_enable = 0;
+    drain(3000);
+    configure_lanes(0.0, 1, 0, 1, 0);
+    wait_cycles(100);
+
+    // Measure each stream without an error
+    for (int length = 1; length <= 4; length++)
+      held_replay_case(length, 0, ERROR_NONE);
+
+    // Cut a read completion after its header, the write completion replayed first
+    held_replay_case(3, 0, ERROR_SHORT, 0);
+
+    held_tail_case(0);
+    held_two_vc_case();
+    held_ecrc_case();
+    for (int other_vc = 0; other_vc < 2; other_vc++) begin
+      held_image_case(124, other_vc);
+      held_image_case(122, other_vc);
+    end
+
+    // Sweep the cut through the stream
+    for (int error = ERROR_SHORT; error <= ERROR_DATA; error++)
+      for (int length = 1; length <= 4; length++)
+        for (int delay = 0; delay < 8; delay++)
+          held_replay_case(length, delay, error);
+    configure_lanes(300.0, 1, 0, 1, 0);
+    read_completion_length = 4;
+  endtask
+
   task automatic test_framing();
     int failures_before;
     longint start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     configure_lanes(300.0, 1, 0, 1, 0);
     lane_phase = '{0.4, 0.8, 0.1, 0.6};
     traffic_pattern = 4;
@@ -3314,13 +3745,12 @@ module ascella_ll_tb;
     expect_watched_delivered(300, "REPLAY_START after an error and a header");
     wait_cycles(100);
 
-    // The packet after the REPLAY_START ends three flits into the run and is discarded as an error, which
-    // hides the second bad control flit. The partner's replays for these two NAKs each cut a header in our
-    // error state, and every cut puts framing in doubt, so the first replayed packet ends three flits into
-    // the run and is discarded as an error each time. The replay for the third NAK starts between packets
-    // and its first packet is taken. The replay for the fourth cuts a header once our error state has
-    // ended, so the REPLAY_START is read as payload and the cut packet fails its LCRC as a fifth error.
-    expect_lcrc_errors(5, "REPLAY_START at the first payload flit after an error and a header, then a second error");
+    // The packet after the REPLAY_START ends three flits into the run and is held. The cut ended the error
+    // state, so the second bad control flit discards it with a NAK of its own. The partner's replay for the
+    // first NAK cuts a header in our error state, and its first packet is held and taken with the packet
+    // behind it. The two errors are five flits apart and so are their NAKs, so the replay for the second
+    // starts between those two packets and is taken with framing certain.
+    expect_lcrc_errors(2, "REPLAY_START at the first payload flit after an error and a header, then a second error");
     restart_if_failed(failures_before);
 
     note("bad control flit, REPLAY_START, at once a one-flit packet with a REPLAY_START image as payload, NAK lost");
@@ -3335,8 +3765,9 @@ module ascella_ll_tb;
     expect_watched_delivered(300, "one-flit packet with a REPLAY_START image as payload, right after a REPLAY_START");
     ignore_next_block_nak = 0;
 
-    // The packet ends three flits into the run, so it is discarded as an error and its NAK brings it again
-    expect_lcrc_errors(2, "REPLAY_START image as payload after a REPLAY_START");
+    // The packet ends three flits into the run and is held, with no NAK of its own. The next packet of its
+    // VC ends with framing certain and takes it, so it is delivered although the first NAK is lost.
+    expect_lcrc_errors(1, "REPLAY_START image as payload after a REPLAY_START");
     restart_if_failed(failures_before);
 
     note("sequence error at a packet's last flit, the next header at once, the partner's replay cuts it, NAK lost");
@@ -3351,9 +3782,9 @@ module ascella_ll_tb;
     expect_watched_delivered(300, "replay cutting the header after a sequence error, without the partner's replay timer");
     ignore_next_block_nak = 0;
 
-    // The cut puts framing in doubt, so the first replayed packet ends three flits into the run and is
-    // discarded as an error. Its NAK brings the replay again, which makes a second error period.
-    expect_lcrc_errors(2, "replay cutting the header after a sequence error");
+    // The cut puts framing in doubt, so the first replayed packet ends three flits into the run and is held.
+    // The next packet of its VC ends with framing certain and takes it, so the lost NAK needs no second one.
+    expect_lcrc_errors(1, "replay cutting the header after a sequence error");
     restart_if_failed(failures_before);
 
     // Completions of four payload flits from here on
@@ -3418,16 +3849,20 @@ module ascella_ll_tb;
     doubt_nak_case();
 
     // VC0 writes wait for credit while VC1 carries the reads
-    packet_image_case(0, 0);
-    packet_image_case(0, PACKET_IMAGE_OFFSET);
-    packet_image_case(1, 0);
-    packet_image_case(1, PACKET_IMAGE_OFFSET);
-    passed_check_case();
+    packet_image_case(IMAGE_AFTER_TYPE, 0);
+    packet_image_case(IMAGE_AFTER_TYPE, PACKET_IMAGE_OFFSET);
+    packet_image_case(IMAGE_AFTER_REPLAY_START, 0);
+    packet_image_case(IMAGE_AFTER_REPLAY_START, PACKET_IMAGE_OFFSET);
+    packet_image_case(IMAGE_AFTER_REPLAY_START, 0, 1);
+    passed_check_case(0);
+    starve_vc0();
+    passed_check_case(1);
     traffic_vc_enable = '{1, 1};
     hold_credit[0] = 0;
     timer_cut_case();
     raw_flit_cases();
     image_traffic_case();
+    held_replay_cases();
 
     drain(3000);
     start = cycle;

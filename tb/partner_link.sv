@@ -56,6 +56,7 @@ module partner_link
   // packet in progress, first sends
   logic [127:0] packet_rest[$];
   bit packet_vc = '0;
+  int packet_length = '0;
   logic [127:0] packet_flip[$];
 
   // replay
@@ -63,6 +64,7 @@ module partner_link
   bit replay_requested = '0;
   int replay_timer = '0;
   longint nak_answer_cycle = -1;
+  bit nak_cut_pending = '0;
 
   // acknowledgement state
   logic [8:0] last_ack_seq[2] = '{default: '0};
@@ -163,6 +165,7 @@ module partner_link
     replay_requested = 0;
     replay_timer = 0;
     nak_answer_cycle = -1;
+    nak_cut_pending = 0;
     nak_pending = 0;
     nak_held = 0;
     rx_error = 0;
@@ -198,6 +201,8 @@ module partner_link
         rest.push_back(replay_queue[i].flit);
     if (rest.size() != 0)
       cut = 1;
+    partner_cut_payload = packet_rest.size() != 0 ? packet_length - packet_rest.size() : -1;
+    partner_replays++;
     foreach (packet_rest[i])
       rest.push_back(packet_rest[i]);
     packet_rest.delete();
@@ -231,8 +236,10 @@ module partner_link
     replay_timer = 0;
     nak_answer_cycle = -1;
     last_replay_cycle = cycle;
-    note($sformatf("partner: replay from VC0 seq %0d and VC1 seq %0d, %0d flits", acked_seq[0], acked_seq[1],
-                   replay_queue.size()));
+    note($sformatf("partner: replay from VC0 seq %0d and VC1 seq %0d, %0d flits%s", acked_seq[0], acked_seq[1],
+                   replay_queue.size(), partner_cut_payload < 0 ? "" :
+                   $sformatf(", cutting a VC%0d packet after %0d of its %0d payload flits", packet_vc, partner_cut_payload,
+                             packet_length)));
   endfunction
 
   function automatic bit credit_ok(bit vc, int flits);
@@ -287,6 +294,8 @@ module partner_link
       packet[2] = forged_payload(forge_second_image, vc, packet[0][39:0]);
     if (forged && forge_third_image >= 0 && entry.length >= 3)
       packet[3] = forged_payload(forge_third_image, vc, packet[0][39:0]);
+    if (forged && forge_fourth_image >= 0 && entry.length >= 4)
+      packet[4] = forged_payload(forge_fourth_image, vc, packet[0][39:0]);
     packet[0][127:124] = TYPE_HEADER;
     packet[0][123] = vc;
     packet[0][122:120] = 3'(entry.length);
@@ -318,9 +327,18 @@ module partner_link
     record.sent_cycle = cycle;
     sent_completions[vc].push_back(record);
     packet_vc = vc;
+    packet_length = entry.length;
     for (int i = 1; i <= entry.length; i++) begin
       packet_rest.push_back(packet[i]);
       packet_flip.push_back('0);
+    end
+    if (flip_short_bit >= 0 && entry.length == 0) begin
+      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with header bit %0d flipped", entry.tag, vc,
+                     record.seq, flip_short_bit));
+      record_first_send(vc, packet[0]);
+      packet[0][flip_short_bit] = ~packet[0][flip_short_bit];
+      flip_short_bit = -1;
+      return packet[0];
     end
     if (inject_lcrc_error) begin
       inject_lcrc_error = 0;
@@ -346,10 +364,11 @@ module partner_link
                      wrong[0][119:111]));
     end
     if (forged) begin
-      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with %s as payload 1%s%s%s", entry.tag, vc,
+      note($sformatf("partner: completion tag %0d VC%0d seq %0d sent with %s as payload 1%s%s%s%s", entry.tag, vc,
                      record.seq, forge_image < 0 ? "data" : $sformatf("a type %0d image", forge_image),
                      forge_second_image < 0 ? "" : $sformatf(", a type %0d image as payload 2", forge_second_image),
                      forge_third_image < 0 ? "" : $sformatf(", a type %0d image as payload 3", forge_third_image),
+                     forge_fourth_image < 0 ? "" : $sformatf(", a type %0d image as payload 4", forge_fourth_image),
                      flip_bit < 0 ? "" : $sformatf(", bit %0d of flit %0d flipped", flip_bit, flip_flit)));
       if (flip_bit >= 0 && flip_flit == 0)
         packet[0][flip_bit] = ~packet[0][flip_bit];
@@ -362,6 +381,7 @@ module partner_link
       forge_image = -1;
       forge_second_image = -1;
       forge_third_image = -1;
+      forge_fourth_image = -1;
       forge_nak = 0;
       flip_bit = -1;
       flip_flit = 0;
@@ -394,10 +414,12 @@ module partner_link
     freed0 = freed_count[0] + 16'(forge_freed_extra);
     freed1 = freed_count[1] + 16'(forge_freed_extra);
     if (image == TYPE_HEADER) begin
+      bit image_vc;
+      image_vc = vc ^ forge_packet_other_vc;
       packet = '0;
       packet[0][127:124] = TYPE_HEADER;
-      packet[0][123] = vc;
-      packet[0][119:111] = acked_seq[vc] + 9'(forge_packet_seq_extra);
+      packet[0][123] = image_vc;
+      packet[0][119:111] = acked_seq[image_vc] + 9'(forge_packet_seq_extra);
       packet[0][39:0] = header;
       packet = seal_packet(packet, 0);
       return packet[0];
@@ -442,6 +464,21 @@ module partner_link
       end
       fail($sformatf("scripted %s packet with no completion %s payload to send",
                      step == STEP_DATA_PACKET ? "data" : "short", step == STEP_DATA_PACKET ? "with" : "without"));
+      return control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+    end
+
+    if (step == STEP_IDLE)
+      return control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
+
+    if (step == STEP_VC0_PACKET || step == STEP_VC1_PACKET) begin
+      bit vc;
+      vc = step == STEP_VC1_PACKET;
+      if (completion_queue[vc].size() != 0 && credit_ok(vc, completion_queue[vc][0].length + 1)) begin
+        watched_tags.push_back(completion_queue[vc][0].tag);
+        watched_sent_cycle = cycle;
+        return start_completion(vc);
+      end
+      fail($sformatf("scripted VC%0d packet with no completion to send", vc));
       return control_flit(TYPE_IDLE, 0, 0, 0, 0, 0, 0);
     end
 
@@ -517,6 +554,11 @@ module partner_link
     // Answer a NAK held back
     if (nak_answer_cycle >= 0 && cycle >= nak_answer_cycle)
       replay_requested = 1;
+    if (nak_cut_pending && packet_rest.size() != 0 && packet_length - packet_rest.size() == nak_cut_after) begin
+      nak_cut_pending = 0;
+      nak_cut_after = -1;
+      replay_requested = 1;
+    end
 
     if (replay_requested) begin
       replay_requested = 0;
@@ -1199,6 +1241,10 @@ module partner_link
         if (ignore_next_block_nak) begin
           ignore_next_block_nak = 0;
           note("partner: this NAK is lost");
+        end else if (nak_cut_after >= 0) begin
+          nak_cut_pending = 1;
+          note($sformatf("partner: holds this NAK until its packet in progress has sent %0d payload flits",
+                         nak_cut_after));
         end else if (nak_answer_delay > 0) begin
           if (nak_answer_cycle < 0) begin
             nak_answer_cycle = cycle + nak_answer_delay;

@@ -354,6 +354,14 @@ package tb_pkg;
   int forge_third_image = -1;
   int forge_packet_seq_extra = '0;
 
+  // The packet image takes the other VC, with our block's last acknowledged number on it, and a fourth image
+  // goes in as payload 4
+  bit forge_packet_other_vc = '0;
+  int forge_fourth_image = -1;
+
+  // One bit of the next header-only completion flipped on the wire, -1 for none
+  int flip_short_bit = -1;
+
   // The next completion of two or more payload flits ends with a flit that gives it the LCRC of its
   // header and a REPLAY_START alone
   bit forge_cut_lcrc = '0;
@@ -366,14 +374,18 @@ package tb_pkg;
 
   // Scripted flits of the partner. A replay takes the next slot, even inside a packet, and the
   // other steps take the next slot between packets, ahead of ACKs. A scripted NAK carries the
-  // numbers of the partner's last ACK, a data packet is the next completion with payload, and a short
-  // packet the next completion without.
+  // numbers of the partner's last ACK, a data packet is the next completion with payload, a short
+  // packet the next completion without, a VC0 or VC1 packet the next completion of that VC, and an
+  // idle step one IDLE flit.
   localparam int STEP_BAD_CONTROL = 0;
   localparam int STEP_PACKET = 1;
   localparam int STEP_REPLAY = 2;
   localparam int STEP_NAK = 3;
   localparam int STEP_DATA_PACKET = 4;
   localparam int STEP_SHORT_PACKET = 5;
+  localparam int STEP_IDLE = 6;
+  localparam int STEP_VC0_PACKET = 7;
+  localparam int STEP_VC1_PACKET = 8;
 
   int partner_script[$];
 
@@ -441,6 +453,11 @@ package tb_pkg;
   longint partner_last_ack_word = -1;
   bit partner_last_ack_open = '0;
 
+  // Replays that the partner started, and the payload flits of its packet in progress that the last one let
+  // through before its cut (-1 for a replay between packets)
+  int partner_replays = '0;
+  int partner_cut_payload = -1;
+
   // Replays seen on our lanes
   int replays_started_seen = '0;
   longint last_replay_cycle = '0;
@@ -484,6 +501,10 @@ package tb_pkg;
 
   // The partner starts its replay this many cycles after a NAK from our block, 0 for at once
   int nak_answer_delay = '0;
+
+  // The partner holds our next NAK until the packet it is sending has sent this many payload flits, and cuts
+  // that packet there, -1 for none
+  int nak_cut_after = -1;
 
   // Directed requests: kind, VC and a tag (or -1 for the next free one)
   typedef struct {
