@@ -232,7 +232,7 @@ patch = "tests/cases/bench_pause_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/bench_held_any_number.patch"
+patch = "tests/cases/bench_held_other_vc.patch"
 fails = "bench"
 
 [[fault]]
