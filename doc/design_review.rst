@@ -24,7 +24,8 @@ found at the ports of release 1.6; their bench cases and planted faults
 ran on the RTL, and their status is from run clean-23
 (``runs/clean-23.rst``), whose sign-off, with bench, mutants, planted
 faults and gate simulation, passed on the RTL that carries all eighteen
-repairs.
+repairs. Row CH-19 comes from a defect found at the ports of release 1.7,
+and its status is from run clean-24 (``runs/clean-24.rst``).
 
 Ordinary operation
 ------------------
@@ -471,7 +472,8 @@ Changes after review
      - high
      - A packet no longer makes framing certain. A unit is certain once it
        ends five or more flits into a run of good units, a packet with the
-       expected number earlier in that run is an error, and a cut with
+       expected number earlier in that run is held until the next packet of
+       its VC continues its numbers with framing certain, and a cut with
        framing certain is checked by running the cut packet's LCRC on
        through the flits after it (:doc:`plan`, Receiving).
      - ``framing`` (packet image and ACK image after a type error, and
@@ -503,8 +505,8 @@ Changes after review
        this end alone.
      - high
      - Every cut puts framing in doubt, whatever its check gives, so a
-       packet that ends inside the check is an error in doubt and the
-       replay is taken once a run of good units makes framing certain
+       packet that ends inside the check is held in doubt and taken only
+       with the next packet of its VC that ends with framing certain
        (:doc:`plan`, Receiving).
      - ``framing`` (``init_image_after_failed_check_case``,
        ``image_traffic_case``); fault ``bench_failed_check_certain``
@@ -539,4 +541,26 @@ Changes after review
        11, 23 and 37, with two reads left unanswered per window), fault
        ``bench_reissue_port_held``
      - passed on the RTL and on both netlists of clean-23 (``bench``,
+       ``mutants``, ``faults`` and ``gatesim`` in its sign-off)
+   * - CH-19
+     - One bit error in a header-only completion, with read completions of
+       four flits behind it back to back. The partner's replay cuts a
+       completion after its header, so framing is in doubt, and its first
+       packet ends two flits after the REPLAY_START and was discarded as an
+       error. The partner took every NAK right behind a header and cut
+       again, so the same NAK left every 20 to 40 cycles and nothing was
+       accepted for more than 40,000 cycles.
+     - high
+     - A packet with the expected number that ends in doubt is held and
+       accepted with the next packet of its VC that carries the number
+       after it and ends with framing certain. Two IDLE or ACK flits in a
+       row with framing certain while packets are held are an error, so
+       a replay whose first packets are the last of their VC comes again
+       between packets (:doc:`plan`, Receiving).
+     - ``framing`` (``held_replay_case`` on the failing input and a sweep
+       of 64 points over lengths, NAK delays and error places,
+       ``held_tail_case``, ``held_two_vc_case``, ``held_ecrc_case``,
+       ``held_image_case``); faults ``bench_held_rejected``,
+       ``bench_pause_ignored`` and ``bench_held_other_vc``
+     - passed on the RTL and on both netlists of clean-24 (``bench``,
        ``mutants``, ``faults`` and ``gatesim`` in its sign-off)

@@ -496,9 +496,10 @@ model whose arcs are off and a model pin without arcs
 Figures of the current database
 -------------------------------
 
-The figures below come from run clean-23 (``runs/clean-23.rst``), whose
-final database the flow of ``make signoff`` built from commits ``277c175``
-and ``ba38d42``, and from the views that ``make views`` built from it.
+The figures below come from run clean-24 (``runs/clean-24.rst``), whose
+final database the flow of ``make signoff`` built from commits ``f247c4e``
+(synthesis to detailed routing) and ``23aa3d8`` (ECO to GDS, the same
+result), and from the views that ``make views`` built from it.
 
 Worst slack of sign-off, in ps:
 
@@ -510,18 +511,20 @@ Worst slack of sign-off, in ps:
      - TT setup / hold
      - FF setup / hold
    * - ``func``
-     - +6.9 / +20.9
-     - +97.3 / +15.1
-     - +131.6 / +7.4
+     - +6.6 / +22.2
+     - +87.7 / +17.5
+     - +121.6 / +7.9
    * - ``shift``
-     - +470.7 / +25.6
-     - +629.4 / +15.1
-     - +716.8 / +7.4
+     - +489.9 / +28.7
+     - +644.8 / +17.5
+     - +730.2 / +7.9
 
-Hold at FF is +7.4 ps, from ``u_tag_table.issue_generation[67][6]`` to the
-scan input of ``u_tag_table.issue_generation[35][0]``, and four more
-reported endpoints (scan inputs between neighbouring registers, up to
-+8.3 ps) lie under the block's 10 ps hold margin at FF. Check them in flat timing of the chip (see `Clocks`_).
+Hold at FF is +7.9 ps, from ``u_tx_link.tx_flit[55]`` to the scan input of
+``u_tx_link.tx_flit[61]``. Four more endpoints lie under the block's 10 ps
+hold margin at FF: the scan input of ``u_lane_tx1.stripe[19]`` (+8.4 ps),
+the data inputs of ``u_lane_tx1.stripe[13]`` and ``[12]`` (+9.1 and
++9.2 ps) and a write-data pin of ``u_rx_buffer.u_bank_vc1_even`` (+9.3 ps).
+Check them in flat timing of the chip (see `Clocks`_).
 
 Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
 
@@ -533,43 +536,43 @@ Clock insertion, earliest / mean / latest register, in ps (see `Clocks`_):
      - TT
      - FF
    * - ``core_clk``
-     - 272.9 / 296.1 / 310.0
-     - 213.3 / 228.1 / 239.0
-     - 181.9 / 191.9 / 201.2
+     - 285.1 / 302.9 / 316.1
+     - 217.5 / 231.8 / 244.5
+     - 180.7 / 194.0 / 206.8
    * - ``rx_clk[0]``
-     - 139.8 / 146.2 / 151.7
-     - 101.7 / 107.6 / 113.5
-     - 80.0 / 86.2 / 92.4
+     - 139.4 / 147.7 / 161.1
+     - 100.8 / 108.4 / 120.8
+     - 79.1 / 86.5 / 98.3
    * - ``rx_clk[1]``
-     - 121.6 / 127.7 / 132.6
-     - 88.7 / 93.7 / 97.8
-     - 70.0 / 74.4 / 78.4
+     - 123.7 / 130.3 / 136.0
+     - 90.1 / 95.6 / 100.6
+     - 70.8 / 75.9 / 80.7
    * - ``rx_clk[2]``
-     - 145.9 / 157.1 / 168.4
-     - 105.5 / 116.4 / 128.1
-     - 82.7 / 93.6 / 105.8
+     - 136.7 / 143.8 / 150.0
+     - 98.8 / 105.1 / 110.5
+     - 77.4 / 83.4 / 88.5
    * - ``rx_clk[3]``
-     - 117.6 / 122.0 / 126.6
-     - 85.8 / 89.5 / 93.2
-     - 67.8 / 71.1 / 74.5
+     - 118.4 / 122.2 / 126.4
+     - 85.7 / 89.5 / 93.0
+     - 67.3 / 71.0 / 74.0
    * - ``hclk``
-     - 85.6 / 87.7 / 90.5
-     - 62.4 / 64.4 / 67.0
-     - 49.4 / 51.4 / 53.9
+     - 86.3 / 88.8 / 90.6
+     - 63.0 / 65.1 / 66.5
+     - 49.8 / 51.7 / 53.3
    * - ``scan_clk`` (``shift``)
-     - 166.9 / 416.7 / 473.6
-     - 119.1 / 317.3 / 343.6
-     - 91.9 / 263.3 / 286.9
+     - 148.1 / 475.0 / 540.8
+     - 107.0 / 352.3 / 390.7
+     - 83.0 / 286.1 / 314.1
 
 The ``core_clk`` spread over every sink, the nine RAM clock pins included,
-is 39.0 ps at SS without derates, and 76.5 ps with the 5% derates against
-the specification's 80 ps. The latest sink arrives at 325.5 ps with the
-derates, against 350 ps (``make targets`` on clean-23). A chip that
+is 32.6 ps at SS without derates, and 72.2 ps with the 5% derates against
+the specification's 80 ps. The latest sink arrives at 331.9 ps with the
+derates, against 350 ps (``make targets`` on clean-24). A chip that
 balances its own registers to the mean of this table should leave that
 spread in its budget.
 
-Static IR drop at SS (0.63 V), from sign-off of clean-23 with ideal
-supplies at the 42 straps of each rail and a block power of 103.43 mW,
+Static IR drop at SS (0.63 V), from sign-off of clean-24 with ideal
+supplies at the 42 straps of each rail and a block power of 103.10 mW,
 about 164 mA per rail (see `Supply`_):
 
 .. list-table::
@@ -580,23 +583,22 @@ about 164 mA per rail (see `Supply`_):
      - Chip's share of 2% (12.6 mV)
      - Resistance from the bumps to the straps at 164 mA
    * - ``VDD``
-     - 1.021% (6.43 mV)
-     - 0.979% (6.17 mV)
+     - 1.020% (6.43 mV)
+     - 0.980% (6.17 mV)
      - 38 mOhm
    * - ``VSS``
-     - 1.051% (6.62 mV)
-     - 0.949% (5.98 mV)
-     - 36 mOhm
+     - 0.978% (6.16 mV)
+     - 1.022% (6.44 mV)
+     - 39 mOhm
 
-The worst drop on ``VDD`` is at the register file ``u_tag_table.u_tag_even``
-(6.43 mV), and on ``VSS`` at the buffer ``clkbuf_core_middle_58`` of the
-``core_clk`` tree (6.62 mV).
+The worst drop on both rails is at the register file
+``u_tag_table.u_tag_even`` (6.43 mV on ``VDD``, 6.16 mV on ``VSS``).
 
 Signal pins with the largest capacitance, and the delay of the ``BUFx4`` of
 the budgets into each, by which their arcs are set back before the 5%
-derate (see `Timing models`_). Every other pin is below 9.7 fF at SS and
-9.8 fF at FF (``req_data[43]`` next). ``make views-pins`` measured them on
-clean-23's ``func`` models (``scripts/pin_caps.py``).
+derate (see `Timing models`_). Every other pin is below 9.8 fF at SS and
+9.9 fF at FF (``core_clk`` next). ``make views-pins`` measured them on
+clean-24's ``func`` models (``scripts/pin_caps.py``).
 
 .. list-table::
    :header-rows: 1
@@ -605,80 +607,80 @@ clean-23's ``func`` models (``scripts/pin_caps.py``).
      - Capacitance at SS / FF (fF)
      - ``BUFx4`` delay into it at SS, rise / fall (ps)
      - ``BUFx4`` delay into it at FF, rise / fall (ps)
-   * - ``test_mode``
-     - 21.9 / 23.7
-     - 31.3 / 27.1
-     - 15.9 / 15.1
    * - ``rsp_ready``
-     - 21.2 / 21.3
-     - 30.3 / 26.3
-     - 14.4 / 13.8
+     - 30.3 / 30.8
+     - 42.1 / 35.5
+     - 20.1 / 18.9
    * - ``scan_en``
-     - 17.2 / 19.7
-     - 25.0 / 22.0
-     - 13.5 / 12.9
-   * - ``rx_clk[2]``
-     - 12.8 / 12.9
-     - 19.3 / 17.3
-     - 9.3 / 9.1
-   * - ``req_data[46]``
-     - 10.8 / 10.9
-     - 16.6 / 15.0
-     - 8.0 / 7.9
+     - 21.9 / 25.3
+     - 31.3 / 27.1
+     - 16.8 / 15.9
+   * - ``test_mode``
+     - 19.5 / 21.0
+     - 28.1 / 24.5
+     - 14.2 / 13.6
+   * - ``req_valid``
+     - 14.3 / 14.3
+     - 21.2 / 18.8
+     - 10.1 / 9.9
+   * - ``req_sideband[2]``
+     - 13.9 / 14.4
+     - 20.7 / 18.4
+     - 10.2 / 9.9
    * - ``rx_clk[0]``
-     - 10.4 / 10.5
-     - 16.0 / 14.5
-     - 7.7 / 7.6
+     - 10.5 / 10.6
+     - 16.2 / 14.6
+     - 7.8 / 7.7
 
 Acceptance check of the views, model minus flat, so that a positive figure
 is a model that reads more slack than flat timing. The first column is the
 same check on clean-8 with models written with an ideal edge at each pin,
 the form before the driver setback, and was not repeated later. The second
-column is the current form on clean-23, where every item of the check
-passes. Clean-9 to clean-20 gave largest differences of 0.88 ps at worst.
+column is the current form on clean-24, where every item of the check
+passes. Clean-9 to clean-23 gave largest differences of 0.89 ps at worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner and check
      - Ideal edge at the pin, clean-8 (largest, most optimistic)
-     - ``BUFx4`` at the pin, set back, clean-23 (largest, most optimistic)
+     - ``BUFx4`` at the pin, set back, clean-24 (largest, most optimistic)
    * - ``func`` SS setup
      - -7.57 ps at ``rsp_ready`` (+4.21)
-     - -0.01 ps at ``rx_data1[2]`` (+0.00)
+     - +0.01 ps at ``hwdata[13]`` (+0.01)
    * - ``func`` SS hold
      - +7.52 ps at ``rsp_ready`` (+7.52)
-     - -0.13 ps at ``req_data[95]`` (+0.01)
+     - -0.18 ps at ``rsp_ready`` (+0.00)
    * - ``func`` TT setup
      - not run
-     - +0.01 ps at ``hwdata[8]`` (+0.01)
+     - +0.01 ps at ``haddr[2]`` (+0.01)
    * - ``func`` TT hold
      - not run
-     - -0.11 ps at ``req_data[95]`` (+0.00)
+     - -0.17 ps at ``req_sideband[4]`` (+0.01)
    * - ``func`` FF setup
      - -5.00 ps at ``rsp_ready`` (+2.09)
-     - -0.01 ps at ``req_data[97]`` (+0.01)
+     - -0.01 ps at ``req_data[104]`` (+0.01)
    * - ``func`` FF hold
      - +4.65 ps at ``rsp_ready`` (+4.65)
-     - -0.04 ps at ``req_sideband[2]`` (+0.01)
+     - -0.05 ps at ``req_sideband[5]`` (+0.01)
    * - ``shift`` SS setup
      - +3.53 ps at ``scan_out[3]`` (+3.53)
      - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` SS hold
      - -2.85 ps at ``scan_out[0]`` (+0.47)
-     - -0.29 ps at ``scan_in[8]`` (+0.00)
+     - +0.00 ps at ``scan_out[9]`` (+0.00)
    * - ``shift`` TT setup
      - not run
-     - +0.00 ps at ``scan_out[9]`` (+0.00)
+     - +0.01 ps at ``scan_in[12]`` (+0.01)
    * - ``shift`` TT hold
      - not run
-     - -0.33 ps at ``scan_in[9]`` (+0.00)
+     - +0.01 ps at ``scan_in[13]`` (+0.01)
    * - ``shift`` FF setup
      - +1.69 ps at ``scan_out[3]`` (+1.69)
-     - -0.01 ps at ``scan_in[12]`` (+0.01)
+     - -0.01 ps at ``scan_in[8]`` (+0.00)
    * - ``shift`` FF hold
      - -1.36 ps at ``scan_out[0]`` (+0.24)
-     - -0.89 ps at ``scan_in[3]`` (+0.00)
+     - -0.76 ps at ``scan_in[3]`` (+0.00)
 
 In clean-9 each scan input drives a buffer beside its pin, so ``scan_in[10]``
 has 0.76 fF at SS and no longer stands out. The setback form was also run

@@ -390,9 +390,21 @@ tree, with placement parasitics and no setup repair.
      - 0 (router, ECO); drc pass
      - 78,319 after synthesis, 82,761 placed; SIGNOFF PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 76.5 ps, insertion 325.5 ps); release bars SIGNOFF PASS (30 passed); views accepted
      - ``clean-23.rst``
+   * - clean-24
+     - ``f247c4e``
+     - ``make final`` in a clone of ``f247c4e`` with an empty build folder (packets that end in framing doubt held, CH-19), ``core_clk`` latest sink 344.9 ps before the balance; ``make signoff`` at ``23aa3d8``, which ran the ECO to GDS again because the sign-off configuration is an ECO input, with the same result
+     - +6.6 at SS (sign-off)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 (router, ECO); drc pass
+     - 78,921 after synthesis, 82,898 placed; SIGNOFF PASS; ``make targets`` PASS 25 of 25 (``core_clk`` skew 72.2 ps, insertion 331.9 ps); release bars SIGNOFF PASS (30 passed); views accepted
+     - ``clean-24.rst``
 
-``signoff.csv`` holds the main figures of the clean-23 sign-off run, written
-by ``signoff run --record``: setup slack +6.9 ps, hold slack +7.4 ps, power
+``signoff.csv`` holds the main figures of the clean-24 sign-off run, written
+by ``signoff run --record``: setup slack +6.6 ps, hold slack +7.9 ps, power
+103.10 mW, cell area 11,699 um2 and wire length 608,547 um. Clean-23 wrote
+setup slack +6.9 ps, hold slack +7.4 ps, power
 103.43 mW, cell area 11,664 um2 and wire length 604,496 um. Clean-22 wrote
 setup slack +3.2 ps, hold slack -13.6 ps, power 103.87 mW, cell area
 11,845 um2 and wire length 623,233 um. Clean-20 wrote
@@ -409,7 +421,7 @@ setup slack +8.9 ps, hold slack +10.2 ps, power 100.45 mW, cell area
 +10.2 ps, power 99.63 mW, cell area 10,837 um2 and wire length 580,547 um.
 Clean-12 wrote setup slack +13.8 ps, power
 99.69 mW, cell area 10,857 um2 and wire length 582,879 um, and runs clean-9
-to clean-11 the same apart from hold slack (+4.2 ps). ``clean-23-paths.txt`` lists the worst paths of clean-23,
+to clean-11 the same apart from hold slack (+4.2 ps). ``clean-24-paths.txt`` lists the worst paths of clean-24, ``clean-23-paths.txt`` those of clean-23,
 ``clean-16-paths.txt`` those of clean-16, ``clean-17-paths.txt`` and ``clean-18-paths.txt`` those of clean-17 and clean-18, ``clean-14-paths.txt`` those of clean-14
 (clean-15's are the same line for line), and ``clean-13-paths.txt``, ``clean-12-paths.txt``,
 ``clean-11-paths.txt`` and ``clean-9-paths.txt`` those of the earlier runs
